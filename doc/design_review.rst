@@ -1,0 +1,166 @@
+plrx design review
+==================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later from the plan alone. Each finding
+below came with a concrete failing case. The table keeps the case, its
+severity, the fix that went into *plrx design plan* or *plrx interface
+specification*, and the test or run that covers it. The status column says
+what has been run so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 18 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - With ``dec_ready`` low mid-frame in DQPSK 3/4 the ACS array keeps
+       writing 126 steps a symbol into the 256-step survivor ring and
+       overwrites steps the traceback still needs within one to three symbols.
+       Stalling only the ACS array lets the next symbol overwrite an unread
+       bank half, and ``bin_ready`` never falls.
+     - serious
+     - A stall chain from the output through the traceback, the ACS array
+       (ring room), the combiner (read credit), the slots and the demapper to
+       the FIFO and ``bin_ready``, and a descriptor per slot so that a stalled
+       frame tail keeps its own mode.
+     - bench run ``backpressure`` on RTL and both netlists; RTL assertions on
+       the survivor ring, the slots and the Viterbi input queue
+     - planned
+   * - R2
+     - The SRAM data register loads every cycle, so after a held read the
+       sky130 build sees unknown data where the IHP build holds the word.
+     - serious
+     - The wrapper's data register loads only in the cycle after a read and
+       holds until the next one, in both kits.
+     - wrapper comparison test (tests/wrapper), bench run ``backpressure`` on
+       both netlists
+     - planned
+   * - R3
+     - A reset of one domain reaches the other only through a synchronizer, so
+       ``bin_ready`` stays high while the core is in reset, and a front-end
+       reset makes the Gray write pointer jump so that the core sees 98
+       entries for a cycle.
+     - serious
+     - The reset handshake of *plrx design plan*, section "Clocks, resets and
+       test". The write side leaves the core reset two ``fe_clk`` edges late
+       and its bins are discarded, which the specification states. Pointers
+       return to 0 only while the other side ignores them.
+     - bench runs ``reset_core``, ``reset_frontend``, ``reset_both`` at eight
+       offsets, with the bench's port checks
+     - planned
+   * - R4
+     - The clock insertion estimate was 0.3 to 0.45 ns low, giving 3.5 to
+       3.75 ns against the 3.5 ns cap.
+     - serious
+     - About 1 mm trunk stages, taps near each sink group, gated logic within
+       about 3 mm of the entry, only ungated registers in the far north-east.
+     - trunk latency at placement; insertion and skew script on the routed
+       design at every corner
+     - planned
+   * - R5
+     - The 10.5 ns stage budget left out skew and clock-path derate, so a path
+       at -0.6 ns with ideal clocks ends near -1.45 ns after the tree.
+     - serious
+     - A 9.5 ns stage budget and 0.85 ns of flow-only uncertainty at placement.
+     - placement timing report with that uncertainty; slow-corner setup after
+       the tree
+     - planned
+   * - R6
+     - With a row-column interleaver whose column count is a multiple of four,
+       a DQPSK carrier's two values land in one bank, which doubles the
+       demapper's time.
+     - minor
+     - The bank of each position is (row + column) mod 4, so a carrier's two
+       values always lie in two banks.
+     - model assertion over every table; ``demap_cycles`` in ``workload``
+     - planned
+   * - R7
+     - One latency figure cannot show equal latency between the builds.
+     - minor
+     - Every run prints ``transfer_signature``.
+     - comparison of every run's figures on RTL and both netlists
+     - planned
+   * - R8
+     - If the carrier index addressed the bin memory, a repeated index could
+       make it read and write one address in one cycle.
+     - minor
+     - The demapper's own carrier counter addresses the memory, and
+       out-of-sequence bins are dropped.
+     - bench run ``errors``; wrapper assertion on a same-address read and
+       write
+     - planned
+   * - R9
+     - A 12.5 ns bound on the read pointer equals its launch period, so two
+       changes can be in flight.
+     - minor
+     - 10 ns on paths launched by ``clk``, 12.5 ns on those launched by
+       ``fe_clk``.
+     - constraints read in sign-off; arrival spread of the pointer bits on the
+       routed design
+     - planned
+   * - R10
+     - The lower copy banks sat flush with the south edge, where their unused
+       port-1 pins cannot be reached for tie-offs.
+     - minor
+     - The bank group starts 40 um above the south edge.
+     - global routing with no open on the tie nets
+     - planned
+   * - R11
+     - ``set_max_delay -datapath_only`` does not exist in OpenSTA.
+     - minor
+     - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
+     - ``signoff run --early`` reads the constraints
+     - planned
+   * - R12
+     - The utilization figure left out tap cells.
+     - minor
+     - The core is sized with taps counted.
+     - the utilization check on the placed floorplan
+     - planned
+   * - R13
+     - A reset that clears the FIFO's read side asynchronously changes the
+       empty flag and read data inside the setup window of running core
+       registers, and a core reset dropping ``bin_ready`` asynchronously does
+       the same to the front end.
+     - serious
+     - No reset reaches a running register of the other clock except through
+       a synchronizer, and the write side has no asynchronous reset at all.
+       The pointers are cleared only inside the handshake, within the
+       minimum reset length.
+     - bench runs ``reset_frontend`` and ``reset_both`` at eight offsets;
+       sign-off crossing check
+     - planned
+   * - R14
+     - After a front-end reset the demapper still expects carrier 50, drops
+       the new frame's first bins with its start mark, and joins the old
+       frame's tail to it. One missing bin in normal traffic also joins two
+       symbols.
+     - serious
+     - Carrier 0 always ends a partial symbol. A partial symbol, a front-end
+       reset or a new start mark closes the open frame as aborted, and only a
+       start mark opens a frame.
+     - bench runs ``reset_frontend`` and ``errors``
+     - planned
+   * - R15
+     - With ``dec_ready`` low, three short frames can each produce a
+       frame-control word while nothing waits for the frame-control decoder,
+       so a later word overwrites an earlier one.
+     - serious
+     - The demapper starts a frame only when the frame-control decoder is idle
+       and holds no word.
+     - bench run ``backpressure`` (short frames under a held ``dec_ready``)
+     - planned
+   * - R16
+     - A frame starting in the middle of a tone-map packet uses part of the old
+       map and part of the new one.
+     - serious
+     - A write packet's registers change together after its last word, and a
+       frame takes its settings when its start bin is taken.
+     - bench run ``config`` (a packet split across a frame start)
+     - planned

@@ -1,0 +1,534 @@
+plrx design plan
+================
+
+plrx is the HomePlug 1.0 receive decoder of the powerline-to-Ethernet bridge,
+moved from IHP SG13G2 to sky130_fd_sc_hd at an 80 MHz core clock. It holds an
+input FIFO, a differential demapper, a ROBO copy combiner, a K=7 Viterbi
+decoder with 64 add-compare-select (ACS) units, a frame-control decoder, a
+configuration handler and an output stage, with seven 256x32 SRAMs. The IHP
+build is kept as a synthesized reference from the same RTL. Only the memory
+and clock-gate wrappers differ between the two builds. What the ports and
+registers do is in *plrx interface specification*, and this plan covers how the
+block is built.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - clock
+     - job
+   * - ``u_bin_fifo``
+     - ``plrx_bin_fifo``
+     - both
+     - 64 x 32-bit asynchronous FIFO with Gray pointers and the reset handshake
+   * - ``u_demapper``
+     - ``plrx_demapper``
+     - ``clk``
+     - bin acceptance, frame tracking, differential product, weights, soft values
+   * - ``u_combiner``
+     - ``plrx_combiner``
+     - ``clk``
+     - four copy banks, deinterleaving, ROBO sums, read credit
+   * - ``u_viterbi``
+     - ``plrx_viterbi``, ``plrx_acs``, ``plrx_traceback``
+     - ``clk``
+     - depuncturing, 64 ACS units, survivor ring, chunked traceback, payload bytes
+   * - ``u_fc_decoder``
+     - ``plrx_fc_decoder``
+     - ``clk``
+     - repetition sums and min-sum decoding of the frame-control word
+   * - ``u_config``
+     - ``plrx_config``
+     - ``clk``
+     - command packets, registers, counters, readback
+   * - ``u_output``
+     - ``plrx_output``
+     - ``clk``
+     - byte arbitration onto ``dec_``
+   * - ``u_core_reset``
+     - ``plrx_reset_sync``
+     - ``clk``
+     - release of ``rst_n``
+
+The wrappers are ``plrx_sram_sp``, ``plrx_sram_2p``, ``plrx_clock_gate``,
+``plrx_sync`` and ``plrx_reset_sync``. The sky130 versions are in rtl/sky130/
+and the IHP versions in rtl/ihp/. Only ``plrx_sram_sp``, ``plrx_sram_2p`` and
+``plrx_clock_gate`` differ between the kits, and ``plrx_sync`` and
+``plrx_reset_sync`` are kept in rtl/ and shared.
+
+Data flow
+---------
+
+A symbol's bins cross into ``clk`` through the FIFO. The demapper starts taking
+a symbol once 40 bins are queued, or once bins are queued and the count has not
+grown for 16 cycles. The front end delivers at most 0.625 bins per core cycle,
+so 40 queued bins cover the 31.5 bins that the rate difference needs over 84
+cycles plus the pointer synchronizer lag, and the demapper then runs one
+carrier per cycle without a gap. The demapper addresses the bin memory from
+its own carrier counter and reads the previous bin and weight of carrier ``k``
+at the head of its pipeline and writes the new ones at its end, so a read and a
+write of one address are a symbol apart. When a symbol restarts at carrier 0
+after a partial one, the demapper waits until its pipeline is empty before the
+first read, so that no read meets a pending write of the same carrier.
+
+Frame-control values go to the frame-control decoder and payload values to the
+combiner, which writes them into the copy banks with byte masks. Each bank has
+two halves of 128 words, and half ``h`` of all four banks together is slot
+``h``. A slot holds one DBPSK or DQPSK symbol (84 or 168 values spread over the
+four banks) or one ROBO block (copy ``c`` in bank ``c``). The demapper fills one
+slot while the combiner reads the other.
+
+In DBPSK and DQPSK the combiner writes each value at its deinterleaved position
+``p``. Position ``p`` (row ``r`` = p div 12, column ``c`` = p mod 12) goes to
+bank (r + c) mod 4, at index ``q`` = p div 4 in that bank, word 128h + q div 4
+and byte lane q mod 4. Every aligned group of four positions then lies in four
+different banks at the same word and lane, so one read of all four banks gives
+four values in order (value ``j`` of group ``g`` comes from bank
+(g div 3 + j) mod 4). A DQPSK carrier's two values lie in one column at rows
+``r`` and ``r`` + 1 (R = 14 is even, so a pair never straddles two columns),
+which are different banks, so a carrier is always written in one cycle.
+The reference model asserts this over both tables.
+
+In ROBO the combiner writes copy ``c`` in bank ``c`` at index ``v`` (the slot
+number), and reads the four banks in parallel at the four copies' slots for
+each position, one combined value per cycle.
+
+A bank does one access a cycle and a write wins, so a read waits. Once issued,
+a read reaches the Viterbi input through a fixed pipeline of four cycles:
+address register, SRAM read and data register at the macro, select or sum, and
+saturation. The combiner issues a read only when the Viterbi input queue has
+room for every group in flight, so the read pipeline never stalls.
+
+The Viterbi decoder depunctures the stream and takes one trellis step a cycle
+with 64 ACS units. Path metrics use modulo arithmetic, so no renormalization
+enters the recursion. The compare uses the difference of the two path metrics
+and the difference of the two branch metrics computed a stage earlier, so it
+does not wait for the sums. Each step writes 64 decision bits at the step
+number modulo 256, states 0 to 31 to ``u_survivor_low`` and 32 to 63 to
+``u_survivor_high``. The traceback reads both banks on their read ports, one
+step a cycle, and selects the decision of its current state. A chunk reads at
+most 127 steps and releases up to 121 bits into a 128-bit reversal register,
+from which payload bytes go to the output stage. The ACS array writes step
+``g`` only while ``g`` is less than 256 steps ahead of the oldest step that the
+traceback still needs, so a write never meets a read of the same address and
+never overwrites a needed step.
+
+In the DQPSK 3/4 workload a symbol gives 168 coded values and 126 steps. The
+demapper time is about 92 cycles (84 carriers and an 8-stage pipeline). The
+decoder time is about 135 cycles (126 steps, the read pipeline and the ACS
+pipeline). With 32 ACS units a step would take two cycles and the decoder time
+would be about 260, over the 200-cycle target, so ``N_ACS`` is 64.
+
+Unit interfaces
+---------------
+
+Signals are named from the receiving unit's point of view in the RTL. All are
+synchronous to ``clk`` except the FIFO's write side. Every handshake is
+valid/ready unless the table says otherwise.
+
+.. list-table:: ``u_bin_fifo`` to ``u_demapper``
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``queue_valid``
+     - 1
+     - the head entry is valid (a registered output)
+   * - ``queue_data``
+     - 32
+     - the head entry, in ``bin_data`` format
+   * - ``queue_pop``
+     - 1
+     - from the demapper: take the head entry in this cycle
+   * - ``queue_level``
+     - 7
+     - entries queued, as the read side sees them (0 to 64)
+   * - ``frontend_reset``
+     - 1
+     - high while the read side sees the front end in reset or still leaving
+       it; the queue is empty meanwhile
+
+.. list-table:: ``u_config`` to ``u_demapper`` and the event lines back
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``setting_mode``
+     - 2
+     - committed ``MODE[1:0]``
+   * - ``setting_rate``
+     - 1
+     - committed ``MODE[4]``
+   * - ``setting_tonemap``
+     - 84
+     - committed tone map, bit ``k`` for carrier ``k``
+   * - ``setting_shift``
+     - 5
+     - committed ``SHIFT[4:0]``
+   * - ``event_dropped``
+     - 1
+     - pulse: one bin dropped
+   * - ``event_frame_started``
+     - 1
+     - pulse: a frame started
+   * - ``event_frame_aborted``
+     - 1
+     - pulse: a frame was closed as aborted
+   * - ``demap_time_valid``, ``demap_time``
+     - 1, 16
+     - pulse with the demapper time of a completed symbol
+   * - ``decode_time_valid``, ``decode_time``
+     - 1, 16
+     - from ``u_viterbi``: pulse with the decoder time of a completed slot
+
+.. list-table:: ``u_demapper`` to ``u_fc_decoder``
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``fc_valid``
+     - 1
+     - a frame-control soft value, no ready (the decoder always takes it)
+   * - ``fc_value``
+     - 8
+     - the value, in order ``t`` = 0 to 335
+   * - ``fc_abort``
+     - 1
+     - pulse: the frame closed before value 335, discard the sums
+   * - ``fc_idle``
+     - 1
+     - from the decoder: its sums are free and it holds no word, so a frame
+       may start
+
+The demapper holds a start bin in the queue until ``fc_idle`` is high. The
+frame-control decoder is then never asked to take a second frame while it
+still holds a word, so back-pressure from ``dec_ready`` reaches the bins
+through it too.
+
+.. list-table:: ``u_demapper`` to ``u_combiner``
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``soft_valid``
+     - 1
+     - soft values of one carrier, no ready once the symbol has started
+   * - ``soft_pair``
+     - 1
+     - two values (DQPSK), else one
+   * - ``soft_value0``, ``soft_value1``
+     - 8, 8
+     - the values, for slots ``soft_slot`` and ``soft_slot`` + 1
+   * - ``soft_slot``
+     - 8
+     - slot number ``v`` of the first value
+   * - ``symbol_start``
+     - 1
+     - with the first values of a payload symbol; the descriptor below is valid
+   * - ``symbol_end``
+     - 1
+     - with the last values of a payload symbol
+   * - ``symbol_mode``, ``symbol_rate``
+     - 2, 1
+     - the frame's modulation and rate
+   * - ``symbol_copy``
+     - 2
+     - ROBO copy number (payload symbol number modulo 4)
+   * - ``symbol_first``
+     - 1
+     - the frame's first payload symbol
+   * - ``symbol_room``
+     - 1
+     - from the combiner: a payload symbol may start now
+   * - ``close_valid``, ``close_status``
+     - 1, 8
+     - the frame ends, with its status byte (``robo_partial`` left 0)
+   * - ``close_ready``
+     - 1
+     - from the combiner: a close can be queued now
+
+The demapper checks ``symbol_room`` before it takes carrier 0 of a payload
+symbol from the queue, and ``close_ready`` before it closes a frame. A close
+always follows the frame's last values. The combiner discards an incomplete
+ROBO block at a close and sets ``robo_partial``.
+
+.. list-table:: ``u_combiner`` to ``u_viterbi``
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``group_valid``
+     - 1
+     - a group of coded values or a close, no ready (credit below)
+   * - ``group_count``
+     - 3
+     - values in the group, 1 to 4 (0 with a close)
+   * - ``group_values``
+     - 32
+     - values in coded order, value 0 in bits 7:0
+   * - ``group_first``
+     - 1
+     - the group starts a frame's payload (metrics and puncturing restart)
+   * - ``group_slot_start``, ``group_slot_end``
+     - 1, 1
+     - first and last group of a slot (for the decoder time)
+   * - ``group_rate``
+     - 1
+     - rate 3/4
+   * - ``group_close``, ``group_status``
+     - 1, 8
+     - the frame ends here, with its status byte
+   * - ``group_space``
+     - 4
+     - from the Viterbi: free group entries in its input queue (8 deep)
+
+.. list-table:: byte sources to ``u_output``
+   :header-rows: 1
+
+   * - source
+     - signals
+     - tags
+   * - ``u_config``
+     - ``readback_valid``, ``readback_data``, ``readback_last``, ``readback_ready``
+     - 2
+   * - ``u_fc_decoder``
+     - ``word_valid``, ``word_data``, ``word_last``, ``word_ready``
+     - 1
+   * - ``u_viterbi``
+     - ``payload_valid``, ``payload_data``, ``payload_tag``, ``payload_last``,
+       ``payload_ready``
+     - 0 and 3
+
+Every unit with a gated clock takes ``test_enable`` (``scan_en``) for its
+``plrx_clock_gate`` instances.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - role
+     - wrapper
+     - IHP macro
+     - sky130 ports used
+   * - ``u_combiner/u_bank0`` to ``u_bank3``
+     - copy banks, soft values four to a word
+     - ``plrx_sram_sp``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - port 0 read or write, port 1 off
+   * - ``u_viterbi/u_survivor_low``, ``u_survivor_high``
+     - decisions of states 0 to 31 and 32 to 63
+     - ``plrx_sram_2p``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - port 0 write, port 1 read
+   * - ``u_demapper/u_bin_memory``
+     - previous bin (I in 31:20, Q in 19:8) and weight (7:0) per carrier
+     - ``plrx_sram_2p``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - port 0 write, port 1 read
+
+The sky130 macro is sky130_sram_1kbyte_1rw1r_32x256_8 in every role, and the
+macro inside each wrapper is ``u_macro``. Both wrappers give read data from a
+register two cycles after the cycle in which the read is requested, in both
+builds. The data register loads only in the cycle after a read and holds its
+value until the next read. This matters because the sky130 model drives
+unknown data after every rising edge while the IHP macro holds its output, so
+a register that loaded every cycle would make the two builds differ after any
+stall. The sky130 macro drives read data after the falling edge, so a read has
+half a cycle, and the data register sits at the macro's pins with only its
+load enable in front. A write and a read of one address in one cycle never
+happen by design, and the sky130 wrapper asserts it in simulation.
+
+The sky130 macro has a typical Liberty view only, so it gets a 10% derate, and
+every timing figure that involves it is an estimate. Its 0.04 ns input-slew
+limit is met by no cell and is listed as a macro-pin exception with that
+reason. Its LEF has no antenna gate area, so the flow reads a run-time copy
+that adds it.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` and ``fe_clk`` are asynchronous. The only crossing is the input FIFO:
+Gray pointers through two-stage synchronizers, FIFO words qualified by the
+synchronized pointer, and two status flags of the reset handshake through
+two-stage synchronizers. The crossings carry ``set_max_delay
+-ignore_clock_latency`` with ``set_false_path -hold``, 12.5 ns on paths
+launched by ``fe_clk`` and 10 ns on paths launched by ``clk``. The read pointer
+changes at most every 12.5 ns, so a 10 ns bound keeps two of its changes from
+being in flight at once. There are no generated clocks.
+
+``rst_n`` is asserted asynchronously in the core and released through
+``u_core_reset``, whose output ``core_reset_n`` resets every core register,
+the FIFO's read side included. The FIFO's write side has no asynchronous
+reset. ``fe_rst_n`` reaches it only through the two-stage synchronizer
+``u_write_reset_sync``, assertion included, because the write pointer must
+never change between ``fe_clk`` edges while the read side still reads it. The
+handshake uses two flags:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flag
+     - side
+     - value
+     - seen by the other side through
+   * - ``write_busy``
+     - write (``fe_clk``)
+     - the synchronized front-end reset
+     - ``u_write_busy_sync``
+   * - ``read_busy``
+     - read (``clk``)
+     - 1 during a core reset, else the synchronized ``write_busy``
+     - ``u_read_busy_sync``
+
+The write side lowers ``bin_ready`` while its own reset or ``read_busy`` is
+seen, and clears its pointer while ``read_busy`` is seen. The read side clears
+its pointer and holds ``queue_valid`` low while ``write_busy`` is seen (and
+asynchronously at a core reset), and drives ``frontend_reset`` from
+``read_busy``. So each pointer returns to 0 only while the other side ignores
+it, and neither side ever reads a pointer that jumps. ``bin_ready`` rises again
+only when the write side sees ``read_busy`` fall, after both pointers are 0.
+The round trip is two synchronizers each way, about 6 ``fe_clk`` and 6 ``clk``
+cycles, well inside the 400 ns minimum reset length. A core reset leaves the
+write side taking bins for two ``fe_clk`` edges, and those bins are discarded
+with the queue.
+
+.. list-table:: ``u_bin_fifo`` registers on the crossing
+   :header-rows: 1
+
+   * - register
+     - clock
+     - synchronizer
+     - bound
+   * - ``write_gray[6:0]``
+     - ``fe_clk``
+     - ``u_write_gray_sync`` (``clk``)
+     - 12.5 ns
+   * - ``memory`` (64 x 32)
+     - ``fe_clk``
+     - qualified by ``u_write_gray_sync``, read into ``head_data``
+     - 12.5 ns
+   * - ``write_busy``
+     - ``fe_clk``
+     - ``u_write_busy_sync`` (``clk``)
+     - 12.5 ns
+   * - ``read_gray[6:0]``
+     - ``clk``
+     - ``u_read_gray_sync`` (``fe_clk``)
+     - 10 ns
+   * - ``read_busy``
+     - ``clk``
+     - ``u_read_busy_sync`` (``fe_clk``)
+     - 10 ns
+
+Each synchronizer is a ``plrx_sync`` instance whose two stages are
+``stage1_reg`` and ``stage2_reg``.
+
+Scan is full scan with eight chains of balanced length, stitched by placement,
+none mixing the two clocks and none ending on a synchronizer's first stage.
+``scan_mode`` is static and bypasses every reset synchronizer. ``scan_en``
+drives the test enable of every clock gate. In mode ``shift`` both clocks run at
+50 ns. Clock gates are explicit ``plrx_clock_gate`` instances on the ACS array,
+the traceback, the frame-control decoder, the demapper and the configuration
+registers. They map to sky130_fd_sc_hd__sdlclkp and to the IHP kit's
+sg13g2_slgcp_1.
+
+Timing budget
+-------------
+
+At ss, 1.60 V, 100 C the core period of 12.5 ns loses 0.4 ns of uncertainty,
+up to 0.6 ns of skew, about 0.25 ns of 5% derate on the clock paths that two
+registers do not share, 0.8 ns of clock-to-output of a scan flop and 0.5 ns of
+setup with the scan mux. With 5% derate on the logic this leaves about 9.5 ns
+of logic and wire a stage. A sky130 full adder or 4-input mux takes about
+1.2 ns at this corner. The ACS recurrence (one 14-bit add, a compare on the
+metric difference and a select) is the longest planned stage. At placement the
+clocks are still ideal, so the flow adds 0.85 ns of setup uncertainty for the
+tree's skew and clock-path derate. The target there is a worst setup slack no
+worse than -0.625 ns (5% of the period).
+
+Core clock insertion must stay at or under 3.5 ns and skew at or under 0.6 ns
+at every corner. The clock enters at the south-west corner and the farthest
+sinks are up to about 4 mm away along the rows. The tree is a designed trunk of
+clkbuf_16 repeaters about 1 mm apart on met3 and met4 with double width and
+spacing, to taps in free rows near the centre of each group of sinks, and the
+tree builder takes the leaves below the taps. A clkbuf_16 stage costs about
+0.53 ns per mm at that spacing, two leaf levels about 0.86 ns and a clock gate
+about 0.57 ns, all before the 5% derate. A gated register 3 mm from the entry
+then sees about 3.2 ns with derate, and an ungated one 4 mm away about 3.1 ns.
+So gated logic stays within about 3 mm of the clock entry, and the far
+north-east corner holds only ungated registers, such as the survivor banks'
+read data registers.
+
+Floorplan
+---------
+
+The block is flat. Seven macros of 479.78 x 397.5 um take 1.335 mm2. The core
+is sized from the first synthesis for a starting utilization of 46% with cells,
+taps and macros counted, as a 3:2 rectangle (about 2430 x 1620 um for 0.43 mm2
+of cells). The cells then cover about a fifth of the free area, so placement
+density is set to keep logic beside the macros it serves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region (core coordinates, origin south-west)
+     - contents
+   * - west, x 0 to 540
+     - input FIFO at the ``bin_`` pins, demapper, bin memory in the north-west
+       (R0)
+   * - centre-south, x 560 to 1600, y 40 to 1035
+     - the copy banks as a 2 x 2 group, bank 0 (MY) and bank 1 (R0) on top,
+       bank 2 (R180) and bank 3 (MX) below, so that the port-0 corners meet at
+       the group's centre. A 200 um channel between the rows holds the
+       combiner. The group sits 40 um above the south edge because the lower
+       banks' unused port-1 pins face south and still need tie-offs
+   * - east of the channel
+     - ACS array and traceback
+   * - north-east
+     - the survivor banks side by side in R0, write edges facing the ACS
+       array, with a channel of at least 40 um on their read side for their
+       read data registers only
+   * - north, between the bin memory and the survivors
+     - frame-control decoder
+   * - east edge, southern half
+     - configuration handler and output stage beside the ``cmd_`` and ``dec_``
+       pins
+
+Macros are never rotated by 90 degrees. Every macro is flush with a core edge
+or at least 40 um from it and from other macros, so no row beside a macro is
+shorter than the tap distance. Channels between macros get soft placement
+blockages.
+
+Signals route on met1 to met4. The grid uses met1 rails, met4 vertical straps
+and met5 horizontal straps, with met5 straps over the macros joined to their
+met4 supply pins. It is fed at the met5 strap ends on the west and east edges,
+where the chip's grid joins the block. Static drop must stay at or under 2%
+(36 mV at 1.80 V) on each rail, counting 5 mW for each SRAM. About 35 mW in
+the SRAMs and 20 mW in logic and clock give about 31 mA a rail, and the straps
+are sized for half the budget.
+
+Verification
+------------
+
+The Python reference model in model/ follows *plrx interface specification*
+bit for bit. It writes the stimulus and the expected output of every bench run
+to tests/cases/. The SystemVerilog testbench in tb/ reads them, drives the
+ports and checks every tag's stream bit-exact, with a watchdog. It has at most
+twelve runs, under 40 s together on RTL. Every run prints ``FIGURE
+transfer_signature``, a CRC of the cycle number, tag and data of every ``dec_``
+transfer, so that RTL and both netlists can be compared transfer by transfer.
+The sustained workload also prints ``FIGURE demap_cycles``, ``FIGURE
+decode_cycles`` (read from ``DEMAP_MAX`` and ``DECODE_MAX``) and ``FIGURE
+latency_cycles``.
