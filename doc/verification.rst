@@ -128,6 +128,13 @@ Runs
      - symbols back to back at the full front-end rate, so that the queue fills
        and ``bin_ready`` falls
 
+The registers ``DEMAP_MAX`` and ``DECODE_MAX`` depend on timing, and so do
+the counters 10 to 12 while traffic is in flight, so the model reads them only
+where they are known (after a core reset, or after the pipeline has drained).
+At the end of the ``workload`` run the bench sends its own read of
+``DEMAP_MAX`` and ``DECODE_MAX``, takes the readback packet itself and leaves it
+out of the tag-2 check.
+
 Figures
 -------
 
