@@ -436,7 +436,8 @@ these rules, and is otherwise free:
 * bytes of one tag leave in the order that they are made, and the units of one
   tag never interleave;
 * a frame's frame-control word leaves before its first payload byte;
-* a frame's status byte leaves after its last payload byte;
+* a frame's status byte leaves after its frame-control word and its last
+  payload byte;
 * readback packets leave in the order of their commands.
 
 Bytes of different tags may interleave at any byte. The block gives readback

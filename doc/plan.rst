@@ -257,6 +257,9 @@ through it too.
 
 The demapper checks ``symbol_room`` before it takes carrier 0 of a payload
 symbol from the queue, and ``close_ready`` before it closes a frame. A close
+of a frame whose frame-control values were all sent also waits for
+``fc_idle``, so the frame-control word is with the output stage before the
+status byte can follow it. A close
 always follows the frame's last values. The combiner discards an incomplete
 ROBO block at a close and sets ``robo_partial``.
 

@@ -158,8 +158,8 @@ Besides the byte streams, the bench checks at the ports:
   ``rst_n`` is low;
 * ``bin_ready`` rises within 16 ``fe_clk`` cycles and ``cmd_ready`` within 4
   ``clk`` cycles of the release, when nothing else holds them;
-* a frame's frame-control word leaves before its payload and its status byte
-  after it;
+* a frame's frame-control word leaves before its payload, and its status byte
+  after both;
 * a watchdog ends the run with a failure when no port moves for 20,000 ``clk``
   cycles or the run's time limit passes.
 
