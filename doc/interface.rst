@@ -577,14 +577,14 @@ between its clock edges.
      - ``bin_`` port
      - core
    * - ``rst_n`` low
-     - ``bin_ready`` low from the third ``fe_clk`` edge after ``rst_n`` falls.
-       Bins taken before that edge are discarded.
+     - ``bin_ready`` falls at the third ``fe_clk`` edge after ``rst_n`` falls.
+       Bins taken up to that edge are discarded.
      - Every core register returns to its reset value, and the input queue is
        emptied. ``cmd_ready`` and ``dec_valid`` are low from the fall of
        ``rst_n`` until the core leaves reset.
    * - ``fe_rst_n`` low
-     - ``bin_ready`` low from the third ``fe_clk`` edge after ``fe_rst_n``
-       falls. Bins taken before that edge are discarded.
+     - ``bin_ready`` falls at the third ``fe_clk`` edge after ``fe_rst_n``
+       falls. Bins taken up to that edge are discarded.
      - The input queue is emptied, a partial symbol is discarded and an open
        frame is closed as aborted. Everything else carries on, registers,
        pending output and frames already closed included. The next frame

@@ -68,6 +68,11 @@ sequencer:
        after an event 3)
      -
      - word in bits 15:0
+   * - 9
+     - offer the same bin the given number of times, each as soon as the last
+       one is taken (a long run of one bin without a file line for each)
+     - count
+     - ``bin_data``
 
 ``exp_tag0.hex`` to ``exp_tag3.hex`` hold the expected bytes of each tag, one a
 line as a 12-bit value: bit 8 is ``dec_last`` and bits 7:0 the byte. The line
@@ -153,7 +158,7 @@ Besides the byte streams, the bench checks at the ports:
 
 * ``dec_valid``, ``dec_data``, ``dec_tag`` and ``dec_last`` hold until the byte
   is taken;
-* no ``bin_`` transfer from the third ``fe_clk`` edge after either reset falls
+* no ``bin_`` transfer after the third ``fe_clk`` edge after either reset falls
   until the handshake after its release, and no ``cmd_`` transfer while
   ``rst_n`` is low;
 * ``bin_ready`` rises within 16 ``fe_clk`` cycles and ``cmd_ready`` within 4

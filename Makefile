@@ -1,0 +1,196 @@
+# plrx physical flow, up to a placed design.
+#
+#   make                 platform, synth, floorplan, place, check-floorplan, ihp-synth
+#   make platform        the two kits' set-ups and the SRAM run-time copies (build/platform/)
+#   make synth           build/plrx/synth.v (sky130hd)
+#   make ihp-synth       build/plrx_ihp/synth.v and its timing in mode func (IHP SG13G2 reference)
+#   make floorplan       build/plrx/floorplan.odb, pdn.odb (macros, pins, scan flops, taps, grid)
+#   make place           build/plrx/place.odb (global placement, scan chains, repair, legal rows, reports)
+#   make check-floorplan scripts/check_floorplan.tcl on the placed design
+#   make early           signoff's --early run on the placed design (needs signoff/plrx.toml)
+#   make ci-flow         synth, floorplan and global placement with CI's failure checks, and its wall time
+#   make THREADS=4 ...   thread count of the openroad runs (8 at most), so that runs repeat exactly
+#
+# Each stage reruns when the content of its inputs changes, not their dates: build/stamps/STAGE.hash holds a
+# hash of every input file, the settings that shape the stage and the tools' versions, and is rewritten only when
+# that hash changes. The checkout is laid anew each session while build/ persists, so dates say nothing.
+# Later stages (cts, route, eco) are not written yet.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all platform synth ihp-synth floorplan place check-floorplan early ci-flow ci model bench wrapper-test cts route eco FORCE
+
+THREADS ?= 8
+ABC_DELAY_PS ?= 7000
+OPENROAD ?= openroad
+YOSYS ?= yosys
+PYTHON ?= python3
+# Yosys's abc hangs where TMPDIR is long ('Known to fail').
+export TMPDIR := /tmp
+export THREADS
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+B := build
+ST := $(B)/stamps
+P := $(B)/plrx
+PI := $(B)/plrx_ihp
+CI := $(B)/plrx-ci
+SKY := $(B)/platform/sky130hd
+IHP := $(B)/platform/ihp-sg13g2
+
+TOOLS := $(shell $(OPENROAD) -version 2>/dev/null | head -1) $(shell $(YOSYS) -V 2>/dev/null)
+json_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+RTL := $(call json_files,designs/plrx.json)
+RTL_IHP := $(call json_files,designs/plrx_ihp.json)
+LIB_TCL := $(sort $(wildcard flow/lib/*.tcl))
+SDC := constraints/plrx.sdc constraints/plrx_shift.sdc constraints/flow_placement.tcl
+SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+KIT_FILES := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	$(SRAM)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(SRAM)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
+	$(wildcard $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.*.calibre) \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+
+# $(call stamp,FILE,INPUTS,SETTINGS): write the hash of INPUTS' contents and SETTINGS to FILE if it differs.
+# A stamp depends on the previous stage's output, so that make builds that first and then hashes it.
+define stamp
+mkdir -p $(dir $(1)); \
+h=$$( { for f in $(2); do [ -f "$$f" ] || { echo "missing input: $$f" >&2; exit 1; }; echo "== $$f"; cat "$$f"; done; \
+       echo '$(3)'; } | sha256sum | cut -d' ' -f1 ); \
+if [ "$$(cat $(1) 2>/dev/null)" != "$$h" ]; then echo "$$h" > $(1); echo "$(notdir $(1)): inputs changed"; fi
+endef
+
+# Run a stage with its log; the log keeps the whole output, make shows its tail on failure.
+define logged
+mkdir -p $(dir $(2)); \
+if ! ( $(1) ) > $(2) 2>&1; then tail -30 $(2); echo "FAILED: see $(2)"; exit 1; fi; \
+grep -h "^FIGURE" $(2) || true
+endef
+
+all: platform synth floorplan place check-floorplan ihp-synth
+
+# --- platform ------------------------------------------------------------------------------------------------
+$(ST)/platform.hash: FORCE
+	@$(call stamp,$@,flow/platform/make_platform.py $(KIT_FILES),$(TOOLS))
+$(SKY)/platform.tcl $(IHP)/platform.tcl &: $(ST)/platform.hash
+	$(PYTHON) flow/platform/make_platform.py sky130hd $(SKY)
+	$(PYTHON) flow/platform/make_platform.py ihp-sg13g2 $(IHP)
+platform: $(SKY)/platform.tcl $(IHP)/platform.tcl
+
+# --- synthesis -----------------------------------------------------------------------------------------------
+$(ST)/synth.hash: FORCE $(SKY)/platform.tcl
+	@[ -n "$(RTL)" ] || { echo "designs/plrx.json is missing or has no files" >&2; exit 1; }
+	@$(call stamp,$@,designs/plrx.json $(RTL) flow/synth.tcl flow/abc.script $(SKY)/platform.tcl $(SKY)/dont_use.txt,$(TOOLS) $(ABC_DELAY_PS))
+$(P)/synth.v: $(ST)/synth.hash $(SKY)/platform.tcl
+	@$(call logged,PLRX_KIT=sky130hd PLRX_OUT=$(P) PLRX_DESIGN_JSON=designs/plrx.json PLRX_ABC_DELAY_PS=$(ABC_DELAY_PS) \
+		$(YOSYS) -c flow/synth.tcl,$(P)/logs/synth.log)
+	@$(PYTHON) -c "$$CELL_COUNT" $(P)/synth.v sky130hd | tee $(P)/synth.figures
+synth: $(P)/synth.v
+
+$(ST)/ihp-synth.hash: FORCE $(IHP)/platform.tcl
+	@[ -n "$(RTL_IHP)" ] || { echo "designs/plrx_ihp.json is missing or has no files" >&2; exit 1; }
+	@$(call stamp,$@,designs/plrx_ihp.json $(RTL_IHP) flow/synth.tcl flow/abc.script $(IHP)/platform.tcl constraints/plrx_ihp.sdc \
+		flow/lib/netlist_timing.tcl flow/lib/flow.tcl flow/lib/checks.tcl flow/plrx/setup.tcl,$(TOOLS) $(ABC_DELAY_PS))
+$(PI)/synth.v: $(ST)/ihp-synth.hash $(IHP)/platform.tcl
+	@$(call logged,PLRX_KIT=ihp-sg13g2 PLRX_OUT=$(PI) PLRX_DESIGN_JSON=designs/plrx_ihp.json PLRX_ABC_DELAY_PS=$(ABC_DELAY_PS) \
+		$(YOSYS) -c flow/synth.tcl,$(PI)/logs/synth.log)
+	@$(PYTHON) -c "$$CELL_COUNT" $(PI)/synth.v ihp-sg13g2 | tee $(PI)/synth.figures
+	@$(call logged,PLRX_KIT=ihp-sg13g2 PLRX_OUT=$(PI) PLRX_NETLIST=$(PI)/synth.v PLRX_SDC_FILE=constraints/plrx_ihp.sdc \
+		$(OPENROAD) -no_init -exit flow/lib/netlist_timing.tcl,$(PI)/logs/netlist_timing.log)
+	@$(call sdc_clean,$(PI)/logs/netlist_timing.log)
+ihp-synth: $(PI)/synth.v
+
+# Cell counts of a netlist: all cells, and logic cells (buffers, ties and macros aside).
+define CELL_COUNT
+import re, sys, collections
+text = open(sys.argv[1]).read()
+cells = collections.Counter(re.findall(r"^\s+(sky130_\w+|sg13g2_\w+|RM_IHPSG13_\w+)\s+\S+\s*\(", text, re.M))
+macro = sum(n for c, n in cells.items() if "sram" in c or c.startswith("RM_IHPSG13"))
+buf = sum(n for c, n in cells.items() if re.search(r"__(buf|clkbuf)_|^sg13g2_buf_", c))
+tie = sum(n for c, n in cells.items() if re.search(r"__conb_|^sg13g2_tie", c))
+flops = sum(n for c, n in cells.items() if re.search(r"__s?df|^sg13g2_s?df", c))
+total = sum(cells.values())
+print(f"FIGURE {sys.argv[2]} synth_cells = {total - macro}")
+print(f"FIGURE {sys.argv[2]} logic_cells = {total - macro - buf - tie}")
+print(f"FIGURE {sys.argv[2]} buffers = {buf}")
+print(f"FIGURE {sys.argv[2]} ties = {tie}")
+print(f"FIGURE {sys.argv[2]} flops = {flops}")
+print(f"FIGURE {sys.argv[2]} macros = {macro}")
+endef
+export CELL_COUNT
+
+# A constraint that matches nothing (or is refused) fails the stage: OpenSTA only warns.
+define sdc_clean
+if grep -E "\[(WARNING|ERROR) STA-[0-9]+\].*(not found|matches nothing|no valid|ignored|unknown|not allowed|unsupported)" $(1); then \
+	echo "FAILED: a constraint matches nothing or was refused (see $(1))"; exit 1; fi
+endef
+
+# --- floorplan and power grid ---------------------------------------------------------------------------------
+FLOORPLAN_IN = $(P)/synth.v $(SKY)/platform.tcl $(LIB_TCL) flow/plrx/setup.tcl flow/plrx/floorplan.tcl
+$(ST)/floorplan.hash: FORCE $(P)/synth.v
+	@$(call stamp,$@,$(FLOORPLAN_IN),$(TOOLS) $(THREADS))
+$(P)/floorplan.odb: $(ST)/floorplan.hash $(P)/synth.v
+	@$(call logged,PLRX_KIT=sky130hd PLRX_OUT=$(P) PLRX_NETLIST=$(P)/synth.v $(OPENROAD) -no_init -exit flow/plrx/floorplan.tcl,$(P)/logs/floorplan.log)
+
+$(ST)/pdn.hash: FORCE $(P)/floorplan.odb
+	@$(call stamp,$@,$(P)/floorplan.odb $(SKY)/platform.tcl $(LIB_TCL) flow/plrx/setup.tcl flow/plrx/pdn.tcl,$(TOOLS) $(THREADS))
+$(P)/pdn.odb: $(ST)/pdn.hash $(P)/floorplan.odb
+	@$(call logged,PLRX_KIT=sky130hd PLRX_OUT=$(P) $(OPENROAD) -no_init -exit flow/plrx/pdn.tcl,$(P)/logs/pdn.log)
+	@$(call logged,PLRX_KIT=sky130hd CHECK_ODB=$(P)/pdn.odb CHECK_STAGE=pdn $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl,$(P)/logs/check_pdn.log)
+floorplan: $(P)/pdn.odb
+
+# --- placement ------------------------------------------------------------------------------------------------
+$(ST)/place.hash: FORCE $(P)/pdn.odb
+	@$(call stamp,$@,$(P)/pdn.odb $(SKY)/platform.tcl $(LIB_TCL) flow/plrx/setup.tcl flow/plrx/place.tcl $(SDC),$(TOOLS) $(THREADS))
+$(P)/place.odb: $(ST)/place.hash $(P)/pdn.odb
+	@$(call logged,QT_QPA_PLATFORM=offscreen PLRX_KIT=sky130hd PLRX_OUT=$(P) PLRX_PLACE_STAGE=full $(OPENROAD) -no_init -exit flow/plrx/place.tcl,$(P)/logs/place.log)
+	@$(call sdc_clean,$(P)/logs/place.log)
+place: $(P)/place.odb
+
+$(ST)/check-floorplan.hash: FORCE $(P)/place.odb
+	@$(call stamp,$@,$(P)/place.odb $(P)/scan_chains.tcl scripts/check_floorplan.tcl flow/plrx/setup.tcl flow/lib/scan.tcl signoff/plrx.limits.toml,$(TOOLS))
+$(P)/check_floorplan.txt: $(ST)/check-floorplan.hash $(P)/place.odb
+	@PLRX_KIT=sky130hd CHECK_ODB=$(P)/place.odb CHECK_STAGE=place $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+		2>&1 | grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components" > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@; cat $@
+check-floorplan: $(P)/check_floorplan.txt
+
+early: $(P)/place.odb
+	@[ -f signoff/plrx.toml ] || { echo "signoff/plrx.toml is missing (the lead writes it)" >&2; exit 1; }
+	signoff run signoff/plrx.toml --early $(P)/place.odb
+
+# --- CI: synthesis, floorplan and global placement, with the failure checks -----------------------------------
+# Fails on an unconstrained endpoint or a port without a delay (check_setup, report_checks -unconstrained), a
+# constraint that matches nothing, an illegal macro placement or an unconnected supply (scripts/check_floorplan.tcl).
+ci-flow:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory synth floorplan; \
+	mkdir -p $(CI); \
+	$(call logged,PLRX_KIT=sky130hd PLRX_OUT=$(CI) PLRX_IN=$(P)/pdn.odb PLRX_PLACE_STAGE=global $(OPENROAD) -no_init -exit flow/plrx/place.tcl,$(CI)/logs/global.log); \
+	$(call sdc_clean,$(CI)/logs/global.log); \
+	PLRX_KIT=sky130hd CHECK_ODB=$(CI)/global.odb CHECK_STAGE=global $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+		2>&1 | grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components" | tee $(CI)/check_floorplan.txt; \
+	echo "ci-flow wall time: $$(( $$(date +%s) - start )) s (THREADS=$(THREADS))"
+
+# --- function --------------------------------------------------------------------------------------------------
+model:
+	$(PYTHON) model/make_cases.py
+	$(PYTHON) model/test_model.py
+
+bench:
+	bash tb/run.sh designs/plrx.json
+
+wrapper-test:
+	bash tests/wrapper/run.sh
+
+# The landing checks that .ci/run calls.
+ci:
+	THREADS=$(THREADS) bash scripts/ci.sh
+
+# Later stages: not written yet.
+cts route eco:
+	@echo "make $@: not written yet (the flow ends at placement)"; exit 1
+
+FORCE:

@@ -1,0 +1,103 @@
+# Timing checks and reports shared by the placement stage and CI (make ci-flow).
+
+namespace eval checks {
+    # Inputs that have no input delay on purpose: the asynchronous resets (bounded by set_max_delay) and the
+    # static test mode (case analysis). Clock ports are not listed by check_setup.
+    variable no_input_delay {rst_n fe_rst_n scan_mode}
+}
+
+# check_setup must be clean: no unconstrained endpoint, no unclocked register, no loop, no port without a delay
+# (but the ones above). Fails the session otherwise; the report goes to file.
+proc checks::constraints {file {unstitched 0}} {
+    variable no_input_delay
+    sta::redirect_string_begin
+    check_setup -verbose
+    set text [sta::redirect_string_end]
+    sta::redirect_string_begin
+    report_checks -unconstrained -path_delay max -group_path_count 5 -format end
+    set unconstrained [sta::redirect_string_end]
+    set fh [open $file w]
+    puts $fh $text
+    puts $fh "--- report_checks -unconstrained (first 5)"
+    puts $fh $unconstrained
+    close $fh
+    # {section {items}}: each 'Warning: There are N ...' and the names listed under it
+    set sections {}
+    set section ""
+    foreach line [split $text \n] {
+        if {[regexp {^Warning: There (?:are|is) (\d+) (.*)\.$} $line -> n what]} {
+            set section $what
+            dict set sections $section {}
+        } elseif {$section ne "" && [regexp {^\s+(\S+)$} $line -> name]} {
+            dict lappend sections $section $name
+        }
+    }
+    set problems {}
+    dict for {what names} $sections {
+        set left {}
+        foreach name $names {
+            # before stitching the scan flops' SCD and SCE are unconnected, and show as endpoints
+            if {$unstitched && [regexp {/(SCD|SCE)$} $name]} continue
+            if {[string match "*input ports missing set_input_delay*" $what] && $name in $no_input_delay} continue
+            lappend left $name
+        }
+        if {[llength $left] || ![llength $names]} { lappend problems "[llength $left] $what ([lrange $left 0 4] ...)" }
+    }
+    if {[llength $problems]} { flow::fail "check_setup: [join $problems {; }] (see $file)" }
+    puts "check_setup clean (see $file)"
+}
+
+# The worst setup paths (setup at every corner loaded; the slow one binds) and the worst hold, with logic depth.
+proc checks::path_rows {count} {
+    set rows {}
+    foreach pe [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+        set points [get_property $pe points]
+        set depth 0
+        set cells 0
+        set i 0
+        foreach p $points {
+            set pin [get_property $p pin]
+            if {$i > 0 && [get_property $pin direction] eq "output"} {
+                incr depth
+                set ref [get_property [get_cells -of_objects $pin] ref_name]
+                if {![regexp {__(buf|clkbuf|dlygate|clkdlybuf)} $ref]} { incr cells }
+            }
+            incr i
+        }
+        lappend rows [list [get_property $pe slack] [get_full_name [get_property $pe startpoint]] \
+            [get_full_name [get_property $pe endpoint]] $depth $cells]
+    }
+    return $rows
+}
+
+proc checks::timing_summary {file count} {
+    set fh [open $file w]
+    foreach what {{report_worst_slack -max} {report_tns -max} {report_worst_slack -min} {report_tns -min}} {
+        sta::redirect_string_begin
+        {*}$what -digits 3
+        puts $fh "[join $what { }]: [string trim [sta::redirect_string_end]]"
+    }
+    puts $fh "\n$count worst setup endpoints: slack (ns), startpoint, endpoint, stages, stages without buffers"
+    foreach row [checks::path_rows $count] {
+        puts $fh [format "%8.3f  %-60s %-60s %3d %3d" {*}$row]
+    }
+    sta::redirect_string_begin
+    report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 3
+    puts $fh "\nworst setup path\n[sta::redirect_string_end]"
+    sta::redirect_string_begin
+    report_checks -path_delay min -group_path_count 3 -format end -digits 3
+    puts $fh "worst hold endpoints\n[sta::redirect_string_end]"
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    puts $fh "design-rule violators\n[sta::redirect_string_end]"
+    close $fh
+    puts "timing summary in $file"
+}
+
+proc checks::slack_figures {} {
+    return [list \
+        setup_wns_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
+        setup_tns_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] \
+        hold_wns_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] \
+        hold_tns_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]]
+}
