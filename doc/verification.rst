@@ -103,11 +103,14 @@ Runs
      - DQPSK 3/4 frames on all carriers at one symbol per 685 cycles. Prints the
        cycle figures and gives the activity for power.
    * - ``robo``
-     - ROBO frames of whole blocks, and a frame that ends inside a block
+     - ROBO frames of whole blocks, a frame that ends inside a block, and a
+       frame at low SNR
    * - ``dbpsk``
-     - DBPSK at rate 1/2 and 3/4, with masked carriers
+     - DBPSK at rate 1/2 and 3/4, with masked carriers, and long frames at low
+       SNR
    * - ``dqpsk``
-     - DQPSK at rate 1/2 with masked carriers, and a change of ``SHIFT``
+     - DQPSK at rate 1/2 with masked carriers, a change of ``SHIFT``, and long
+       frames at rate 1/2 and 3/4 at low SNR
    * - ``fc_noise``
      - noisy frame-control symbols that the iterations must correct
    * - ``config``
@@ -128,7 +131,8 @@ Runs
    * - ``errors``
      - repeated carrier indices at distances 1 to 10, out-of-order and
        out-of-range indices, a missing bin, carrier 0 in mid-symbol with and
-       without a mark, bins outside a frame
+       without a mark, bins outside a frame, and over 65,535 dropped bins in one
+       run that take ``DROPPED`` to its limit
    * - ``burst``
      - symbols back to back at the full front-end rate, so that the queue fills
        and ``bin_ready`` falls
@@ -136,9 +140,19 @@ Runs
 The registers ``DEMAP_MAX`` and ``DECODE_MAX`` depend on timing, and so do
 the counters 10 to 12 while traffic is in flight, so the model reads them only
 where they are known (after a core reset, or after the pipeline has drained).
+Bins that closely follow such a read can already be counted in its readback,
+so in mid-run the model lets the packet leave before it sends more bins.
 At the end of the ``workload`` run the bench sends its own read of
 ``DEMAP_MAX`` and ``DECODE_MAX``, takes the readback packet itself and leaves it
 out of the tag-2 check.
+
+Frames at low SNR have small bins (amplitude 60 to 120) with their own gain
+and phase on each carrier, and ``SHIFT`` is set between 14 and 18. Their soft
+values then depend on the low bits of the demapper products. The noise sigma
+ranges from 0.28 of the amplitude in DQPSK 3/4 to 0.8 in ROBO, where the four
+copies add 6 dB. The decoder has to correct many errors and sometimes fails,
+so the payload of these frames is checked against the model and not against
+the bits that were sent.
 
 Figures
 -------

@@ -8,9 +8,9 @@ import random
 import sys
 
 from plrx_model import (
-    CARRIERS, DBPSK, DQPSK, DROPPED, FIRST_PAYLOAD_SYMBOL, FRAMES, LAST_CARRIER, MODE, RATE_HALF,
-    RATE_THREE_QUARTERS, ROBO, SHIFT, STREAM_END, TAGS, TONEMAP0, FrameSpec, Receiver, control_sums,
-    frame_control_code, frame_words, pack_bin, tonemap_words, transmit_frame, unpack_bin,
+    CARRIERS, COUNTER_LIMIT, DBPSK, DQPSK, DROPPED, FIRST_PAYLOAD_SYMBOL, FRAMES, LAST_CARRIER, MODE,
+    RATE_HALF, RATE_THREE_QUARTERS, ROBO, SHIFT, STREAM_END, TAGS, TONEMAP0, FrameSpec, Receiver,
+    control_sums, frame_control_code, frame_words, pack_bin, tonemap_words, transmit_frame, unpack_bin,
 )
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
@@ -31,6 +31,7 @@ EVENT_WAIT = 5
 EVENT_RANDOM = 6
 EVENT_DRAIN = 7
 EVENT_FIRST_COMMAND = 8
+EVENT_REPEAT = 9
 
 RESET_CORE = 1
 RESET_FRONTEND = 2
@@ -81,6 +82,7 @@ class Run:
         self.period_ns = SYMBOL_PERIOD_NS
         self.next_symbol_ns = None
         self.checks = []
+        self.noisy = []
         self.reset(core=True, frontend=True, length_ns=POWER_UP_NS)
 
     def add(self, kind, middle=0, low=0):
@@ -93,6 +95,13 @@ class Run:
         self.now_ns += (idle + 1) * FE_PERIOD_NS
         self.last_bin_ns = self.now_ns
         self.receiver.take_bin(word)
+
+    def repeat_bin(self, word, count):
+        self.add(EVENT_REPEAT, count, word)
+        self.now_ns += count * FE_PERIOD_NS
+        self.last_bin_ns = self.now_ns
+        for _ in range(count):
+            self.receiver.take_bin(word)
 
     def command(self, word, first_after_reset=False):
         self.add(EVENT_FIRST_COMMAND if first_after_reset else EVENT_COMMAND, 0, word)
@@ -171,6 +180,10 @@ class Run:
         self.checks.append((key, frame, check_payload, check_control))
         return frame
 
+    def send_noisy_frame(self, spec):
+        self.noisy.append(len(self.receiver.records))
+        return self.send_frame(spec, check_payload=False)
+
     # results
 
     def estimate_cycles(self):
@@ -201,26 +214,27 @@ def check_event_rules(events):
     for event in events:
         kind, middle, low = decode_event(event)
 
-        if kind == EVENT_BIN:
+        if kind in (EVENT_BIN, EVENT_REPEAT):
             carrier, mark, _, _ = unpack_bin(low)
-            if bins_since_start is not None:
-                bins_since_start += 1
-            if carrier == 0 and mark:
-                frame_open, symbol, expected, symbol_clean = True, 0, 1, True
-                bins_since_start = 0
-            elif carrier == 0 and expected:
-                frame_open, expected = False, 0
-            elif not frame_open:
-                pass
-            elif carrier == expected:
-                expected = (expected + 1) % CARRIERS
-                if expected == 0:
-                    symbol += 1
-                    symbol_clean = True
-                    if mark and symbol > FIRST_PAYLOAD_SYMBOL:
-                        frame_open = False
-            else:
-                symbol_clean = False
+            for _ in range(middle if kind == EVENT_REPEAT else 1):
+                if bins_since_start is not None:
+                    bins_since_start += 1
+                if carrier == 0 and mark:
+                    frame_open, symbol, expected, symbol_clean = True, 0, 1, True
+                    bins_since_start = 0
+                elif carrier == 0 and expected:
+                    frame_open, expected = False, 0
+                elif not frame_open:
+                    pass
+                elif carrier == expected:
+                    expected = (expected + 1) % CARRIERS
+                    if expected == 0:
+                        symbol += 1
+                        symbol_clean = True
+                        if mark and symbol > FIRST_PAYLOAD_SYMBOL:
+                            frame_open = False
+                else:
+                    symbol_clean = False
             idle_cycles = 0
 
         elif kind == EVENT_WAIT:
@@ -282,6 +296,12 @@ def robo_run():
     run.write(MODE, [0x0012] + tonemap_words(frozenset()))
     run.send_frame(FrameSpec(ROBO, payload_symbols=6, control_word=0xFFFF, amplitude=AMPLITUDE_ROBO,
                              noise=NOISE, rotation=True, seed=202), check_payload=False)
+
+    # We use more noise here than in the other modes because the four copies gain 6 dB and the decoder must
+    # still see errors.
+    run.write(SHIFT, [17])
+    run.send_noisy_frame(FrameSpec(ROBO, payload_symbols=16, control_word=0x5A5A, amplitude=100,
+                                   amplitude_spread=0.5, noise=80, rotation=True, seed=203))
     run.finish()
     return run
 
@@ -303,6 +323,15 @@ def dbpsk_run():
     run.write(MODE, [0x0000] + tonemap_words(MASK_B))
     run.send_frame(FrameSpec(DBPSK, RATE_HALF, payload_symbols=1, control_word=0x0001,
                              amplitude=AMPLITUDE_DBPSK, noise=NOISE, masked=MASK_B, rotation=True, seed=303))
+
+    # low SNR with small bins
+    run.write(TONEMAP0, tonemap_words(frozenset()) + [18])
+    run.send_noisy_frame(FrameSpec(DBPSK, RATE_HALF, payload_symbols=12, control_word=0x1EE1,
+                                   amplitude=120, amplitude_spread=0.5, noise=70, rotation=True, seed=304))
+
+    run.write(MODE, [0x0010] + tonemap_words(frozenset()) + [14])
+    run.send_noisy_frame(FrameSpec(DBPSK, RATE_THREE_QUARTERS, payload_symbols=8, control_word=0xE11E,
+                                   amplitude=70, amplitude_spread=0.4, noise=35, rotation=True, seed=305))
     run.finish()
     return run
 
@@ -325,6 +354,20 @@ def dqpsk_run():
     run.write(TONEMAP0, tonemap_words(MASK_A) + [22])
     run.send_frame(FrameSpec(DQPSK, RATE_HALF, payload_symbols=2, control_word=0xA55A,
                              amplitude=1300, noise=80, masked=MASK_A, rotation=True, seed=403))
+
+    # low SNR with small bins
+    run.write(TONEMAP0, tonemap_words(frozenset()) + [16])
+    run.send_noisy_frame(FrameSpec(DQPSK, RATE_HALF, payload_symbols=8, control_word=0x0FF0,
+                                   amplitude=100, amplitude_spread=0.4, noise=50, rotation=True, seed=404))
+
+    run.write(MODE, [0x0011] + tonemap_words(MASK_B) + [15])
+    run.send_noisy_frame(FrameSpec(DQPSK, RATE_THREE_QUARTERS, payload_symbols=8, control_word=0xF00F,
+                                   amplitude=80, amplitude_spread=0.4, noise=22, masked=MASK_B, rotation=True,
+                                   seed=405))
+
+    run.write(TONEMAP0, tonemap_words(frozenset()) + [14])
+    run.send_noisy_frame(FrameSpec(DQPSK, RATE_THREE_QUARTERS, payload_symbols=6, control_word=0x00FF,
+                                   amplitude=60, amplitude_spread=0.4, noise=17, rotation=True, seed=406))
     run.finish()
     return run
 
@@ -714,6 +757,25 @@ def errors_run():
     run.send_symbol(symbols[0][:40] + [symbols[1][0]] + symbols[1][1:20])
 
     run.send_frame(short_frame(1107, payload_symbols=2))
+    run.wait(QUIET_CYCLES)
+    run.read(DROPPED, 3)
+
+    # DROPPED stops at 0xFFFF. Bins that closely follow a read of the counters can already count in its
+    # readback, so we let each packet leave before the next bins.
+    run.wait(QUIET_CYCLES)
+    run.repeat_bin(garbage_bin(42, noise), COUNTER_LIMIT + 1)
+    run.wait(QUIET_CYCLES)
+    run.read(DROPPED, 3)
+
+    # frame status with DROPPED at its limit
+    run.wait(QUIET_CYCLES)
+    frame = transmit_frame(short_frame(1108))
+    key = len(run.receiver.records)
+    symbols = frame_words(frame)
+    symbols[2] = with_repeats(symbols[2], {60: 3}, noise)
+    for words in symbols:
+        run.send_symbol(words)
+    run.checks.append((key, frame, True, True))
     run.wait(QUIET_CYCLES)
     run.read(DROPPED, 3)
     run.finish()

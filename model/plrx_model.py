@@ -471,6 +471,7 @@ class FrameRecord:
     closed: bool = False
     control_word: int | None = None
     control_values: list = field(default_factory=list)
+    coded_values: list = field(default_factory=list)
     payload: list = field(default_factory=list)
 
 
@@ -631,6 +632,7 @@ class Receiver:
             coded = deinterleave(values)
 
         self.decode_timed = True
+        frame.record.coded_values += coded
         released = frame.decoder.feed(coded)
         frame.record.payload += released
         self.emit_partial(TAG_PAYLOAD, released)
@@ -710,6 +712,7 @@ class FrameSpec:
     payload_symbols: int = 1
     control_word: int = 0
     amplitude: float = 560.0
+    amplitude_spread: float = 0.0
     noise: float = 0.0
     noisy_symbols: tuple | None = None
     rotation: bool = False
@@ -777,6 +780,10 @@ def transmit_frame(spec):
         phase_changes.append(payload_phase_steps(spec, coded, index, random_source))
 
     rotation = [random_source.uniform(0.0, 2.0 * math.pi) if spec.rotation else 0.0 for _ in range(CARRIERS)]
+    amplitudes = [spec.amplitude] * CARRIERS
+    if spec.amplitude_spread:
+        low, high = 1.0 - spec.amplitude_spread, 1.0 + spec.amplitude_spread
+        amplitudes = [spec.amplitude * random_source.uniform(low, high) for _ in range(CARRIERS)]
     phase = [0] * CARRIERS
     symbols = []
     for index, changes in enumerate(phase_changes):
@@ -788,7 +795,7 @@ def transmit_frame(spec):
             noise = spec.noise if noisy else 0.0
             if index >= FIRST_PAYLOAD_SYMBOL and carrier in spec.masked:
                 noise = math.hypot(noise, spec.amplitude / 2)
-            bins.append(sample(spec.amplitude, angle, noise, random_source))
+            bins.append(sample(amplitudes[carrier], angle, noise, random_source))
         symbols.append(bins)
     return TransmittedFrame(spec, payload_bits, symbols)
 

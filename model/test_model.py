@@ -223,6 +223,31 @@ def test_frame_control_noise_run():
         assert record.control_word == frame.spec.control_word
 
 
+# noisy payload
+
+def sign_errors(values, bits):
+    return sum(1 for value, bit in zip(values, bits) if value and (value < 0) != bool(bit))
+
+
+def test_noisy_payload_frames():
+    decoded_errors = 0
+    for run in built_runs():
+        for key, frame, _, _ in run.checks:
+            if key not in run.noisy:
+                continue
+            record = run.receiver.records[key]
+            coded = puncture(convolutional_encode(frame.payload_bits + [0] * 6), frame.spec.rate)
+            values = record.coded_values
+            assert len(values) == len(coded), (run.name, key)
+            assert sign_errors(values, coded) >= 0.03 * len(values), (run.name, key)
+            assert sum(1 for value in values if abs(value) == 127) <= 0.02 * len(values), (run.name, key)
+            assert record.control_word == frame.spec.control_word, (run.name, key)
+
+            bits = [(byte >> offset) & 1 for byte in record.payload for offset in range(8)]
+            decoded_errors += sum(1 for sent, decoded in zip(frame.payload_bits, bits) if sent != decoded)
+    assert decoded_errors > 0
+
+
 # bin acceptance and status
 
 def test_missing_bin_aborts_at_carrier_zero():
@@ -275,6 +300,15 @@ def test_start_mark_mid_symbol_and_robo_partial():
     assert statuses == [STATUS_ROBO_PARTIAL, 0x10 | STATUS_ABORTED, 0x20]
     assert receiver.records[2].payload == second.payload
     assert receiver.frames_started == 3 and receiver.aborts == 1
+
+
+def test_dropped_counter_saturates():
+    receiver = Receiver()
+    for _ in range(0x10005):
+        receiver.take_bin(0x2A)
+    assert receiver.dropped == 0xFFFF
+    receiver.take_command(0x2A01)
+    assert data_bytes(receiver.streams[TAG_READBACK]) == [DROPPED, 1, 0xFF, 0xFF]
 
 
 # commands and registers
@@ -396,11 +430,32 @@ def test_transmitted_frames_decode_in_runs():
                 assert record.payload == frame.payload, (run.name, key)
 
 
+def readback_packets(stream):
+    data = data_bytes(stream)
+    packets = []
+    while data:
+        first, count = data[0], data[1]
+        words = [data[2 + 2 * index] | data[3 + 2 * index] << 8 for index in range(count)]
+        packets.append((first, words))
+        data = data[2 + 2 * count:]
+    return packets
+
+
+def test_errors_run_saturates_dropped():
+    run = next(run for run in built_runs() if run.name == "errors")
+    events = [make_cases.decode_event(event) for event in run.events]
+    assert any(kind == make_cases.EVENT_REPEAT and count > 0xFFFF for kind, count, _ in events)
+    packets = readback_packets(run.receiver.streams[TAG_READBACK])
+    dropped = [words[0] for first, words in packets if first == DROPPED]
+    assert dropped[0] < 0xFFFF and dropped[-2:] == [0xFFFF, 0xFFFF]
+    assert run.receiver.records[-1].status & STATUS_DROPPED
+
+
 def test_run_lengths():
     for run in built_runs():
-        assert 10000 <= run.estimate_cycles() <= 40000, run.name
-        assert run.estimate_cycles() + run.held_cycles() <= 45000, run.name
-    assert sum(run.estimate_cycles() + run.held_cycles() for run in built_runs()) <= 400000
+        assert 10000 <= run.estimate_cycles() <= 150000, run.name
+        assert run.estimate_cycles() + run.held_cycles() <= 155000, run.name
+    assert sum(run.estimate_cycles() + run.held_cycles() for run in built_runs()) <= 600000
 
 
 def test_case_file_format():

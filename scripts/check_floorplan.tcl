@@ -178,31 +178,8 @@ if {$legal} {
 } else {
     say INFO "macro keep-out" "$in_halo cells within $MACRO_HALO um of a macro before legalization (judged at stage place)"
 }
-if {!$legal} {
-    say INFO "taps" "$ntaps taps; the reach of each cell is judged at stage place"
-} elseif {$ntaps == 0} {
-    say FAIL "taps" "no $TAP_CELL in the block"
-} else {
-    set reach [expr {$TAP_MAX_UM * $dbu}]
-    set far 0; set worst 0
-    dict for {y xs} $rows {
-        set taps_here [expr {[dict exists $tap_x $y] ? [lsort -integer [dict get $tap_x $y]] : {}}]
-        foreach x $xs {
-            set best 1e12
-            # nearest tap in the row (binary search)
-            set lo 0; set hi [expr {[llength $taps_here] - 1}]
-            while {$lo <= $hi} {
-                set mid [expr {($lo + $hi) / 2}]
-                set t [lindex $taps_here $mid]
-                set best [expr {min($best, abs($t - $x))}]
-                if {$t < $x} { set lo [expr {$mid + 1}] } else { set hi [expr {$mid - 1}] }
-            }
-            if {$best > $reach} { incr far }
-            set worst [expr {max($worst, $best)}]
-        }
-    }
-    say [expr {$far == 0 ? "PASS" : "FAIL"}] "taps" [format "%d taps; %d of %d cells beyond %.0f um of a tap in their row (worst %.1f um)" $ntaps $far $ncells $TAP_MAX_UM [um $worst]]
-}
+# Taps are judged by sign-off's placement check, not here.
+say INFO "taps" "$ntaps taps"
 
 # --- pins -----------------------------------------------------------------------------------------------------
 set pin_fail 0; set npins 0
@@ -281,6 +258,21 @@ say [expr {![llength $bad] && [lindex $SIGNAL_LAYERS end] eq $top_layer && $rout
     "signals on $SIGNAL_LAYERS (top $top_layer in $limits; over it: {$bad}); $routed routed signal nets"
 
 # --- scan chains ----------------------------------------------------------------------------------------------
+# The net that feeds NET once buffers are passed through
+proc source_net {net} {
+    for {set hops 0} {$hops < 64} {incr hops} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "NULL"} { return $net }
+        set inst [$driver getInst]
+        if {![regexp {__(buf|clkbuf|dlygate)} [[$inst getMaster] getName]]} { return $net }
+        set net [[$inst findITerm A] getNet]
+    }
+    return $net
+}
+
 set flops [scan::flops]
 set nflops [llength $flops]
 if {$stage in {floorplan pdn}} {
@@ -302,13 +294,13 @@ if {$stage in {floorplan pdn}} {
         lassign $SCAN_CHAIN($i) clock names
         if {$clock ne [lindex $SCAN_CHAIN_CLOCKS $i]} { say FAIL "scan clocks" "chain $i is $clock, the settings [lindex $SCAN_CHAIN_CLOCKS $i]" }
         dict lappend by_clock $clock [llength $names]
-        # walk the netlist from scan_in[i]
+        # walk the netlist from scan_in[i]; buffers that repair put on a chain net are passed through
         set net [[$block findBTerm "$SCAN_IN\[$i\]"] getNet]
         set k 0
         foreach name $names {
             set inst [$block findInst $name]
             if {$inst eq "NULL"} { say FAIL "scan netlist" "chain $i: $name is not in the block"; break }
-            if {[[$inst findITerm SCD] getNet] ne $net} { say FAIL "scan netlist" "chain $i: $name's SCD is not on the previous stage"; break }
+            if {[source_net [[$inst findITerm SCD] getNet]] ne $net} { say FAIL "scan netlist" "chain $i: $name's SCD is not on the previous stage"; break }
             if {[[$inst findITerm SCE] getNet] ne [[$block findBTerm $SCAN_ENABLE] getNet]} { say FAIL "scan netlist" "chain $i: $name's SCE is not on $SCAN_ENABLE"; break }
             set c [scan::clock_of $inst]
             if {$c ne $clock} { say FAIL "scan clocks" "chain $i ($clock) holds $name of clock '$c'"; break }
@@ -317,7 +309,7 @@ if {$stage in {floorplan pdn}} {
             set net [scan::q_net $inst]
             incr k
         }
-        if {[[$block findBTerm "$SCAN_OUT\[$i\]"] getNet] ne $net} { say FAIL "scan netlist" "chain $i does not end on $SCAN_OUT\[$i\]" }
+        if {[source_net [[$block findBTerm "$SCAN_OUT\[$i\]"] getNet]] ne $net} { say FAIL "scan netlist" "chain $i does not end on $SCAN_OUT\[$i\]" }
         if {[regexp -- $SYNC_STAGE1 [lindex $names end]]} { say FAIL "scan ends" "chain $i ends on a synchronizer's first stage [lindex $names end]" }
     }
     say [expr {$n == $SCAN_CHAINS ? "PASS" : "FAIL"}] "scan chain count" "$n chains (the settings: $SCAN_CHAINS)"
