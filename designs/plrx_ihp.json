@@ -49,7 +49,7 @@
   "model": "model/plrx_model.py",
   "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/plrx_ihp/setup.tcl", "sdc": ["constraints/plrx_ihp.sdc"]},
+  "flow": {"config": "flow/synth.tcl", "sdc": ["constraints/plrx_ihp.sdc"]},
   "goal": {"figure": "bench_decode_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

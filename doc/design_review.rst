@@ -31,7 +31,7 @@ what has been run so far.
        frame tail keeps its own mode.
      - bench run ``backpressure`` on RTL and both netlists; RTL assertions on
        the survivor ring, the slots and the Viterbi input queue
-     - planned
+     - passes on RTL (3e13b4f); netlists not run
    * - R2
      - The SRAM data register loads every cycle, so after a held read the
        sky130 build sees unknown data where the IHP build holds the word.
@@ -40,7 +40,7 @@ what has been run so far.
        holds until the next one, in both kits.
      - wrapper comparison test (tests/wrapper), bench run ``backpressure`` on
        both netlists
-     - planned
+     - wrapper test passes on both kits; netlists not run
    * - R3
      - A reset of one domain reaches the other only through a synchronizer, so
        ``bin_ready`` stays high while the core is in reset, and a front-end
@@ -53,7 +53,7 @@ what has been run so far.
        return to 0 only while the other side ignores them.
      - bench runs ``reset_core``, ``reset_frontend``, ``reset_both`` at eight
        offsets, with the bench's port checks
-     - planned
+     - passes on RTL (3e13b4f); netlists not run
    * - R4
      - The clock insertion estimate was 0.3 to 0.45 ns low, giving 3.5 to
        3.75 ns against the 3.5 ns cap.
@@ -62,7 +62,7 @@ what has been run so far.
        about 3 mm of the entry, only ungated registers in the far north-east.
      - trunk latency at placement; insertion and skew script on the routed
        design at every corner
-     - planned
+     - trunk not built yet
    * - R5
      - The 10.5 ns stage budget left out skew and clock-path derate, so a path
        at -0.6 ns with ideal clocks ends near -1.45 ns after the tree.
@@ -70,7 +70,7 @@ what has been run so far.
      - A 9.5 ns stage budget and 0.85 ns of flow-only uncertainty at placement.
      - placement timing report with that uncertainty; slow-corner setup after
        the tree
-     - planned
+     - placement +0.062 ns with the added uncertainty (place-2); tree not built
    * - R6
      - With a row-column interleaver whose column count is a multiple of four,
        a DQPSK carrier's two values land in one bank, which doubles the
@@ -79,13 +79,13 @@ what has been run so far.
      - The bank of each position is (row + column) mod 4, so a carrier's two
        values always lie in two banks.
      - model assertion over every table; ``demap_cycles`` in ``workload``
-     - planned
+     - model assertion passes; ``demap_cycles`` 92
    * - R7
      - One latency figure cannot show equal latency between the builds.
      - minor
      - Every run prints ``transfer_signature``.
      - comparison of every run's figures on RTL and both netlists
-     - planned
+     - printed in every run on RTL; netlists not run
    * - R8
      - If the carrier index addressed the bin memory, a repeated index could
        make it read and write one address in one cycle.
@@ -94,7 +94,7 @@ what has been run so far.
        out-of-sequence bins are dropped.
      - bench run ``errors``; wrapper assertion on a same-address read and
        write
-     - planned
+     - passes on RTL (3e13b4f)
    * - R9
      - A 12.5 ns bound on the read pointer equals its launch period, so two
        changes can be in flight.
@@ -103,26 +103,26 @@ what has been run so far.
        ``fe_clk``.
      - constraints read in sign-off; arrival spread of the pointer bits on the
        routed design
-     - planned
+     - early run passes (place-2); spread on the routed design not measured
    * - R10
      - The lower copy banks sat flush with the south edge, where their unused
        port-1 pins cannot be reached for tie-offs.
      - minor
      - The bank group starts 40 um above the south edge.
      - global routing with no open on the tie nets
-     - planned
+     - global route of the placed design with no overflow (place-2); detailed routing not run
    * - R11
      - ``set_max_delay -datapath_only`` does not exist in OpenSTA.
      - minor
      - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
      - ``signoff run --early`` reads the constraints
-     - planned
+     - early run passes (place-2)
    * - R12
      - The utilization figure left out tap cells.
      - minor
      - The core is sized with taps counted.
      - the utilization check on the placed floorplan
-     - planned
+     - 45.95% at the floorplan, 49.43% placed (place-2)
    * - R13
      - A reset that clears the FIFO's read side asynchronously changes the
        empty flag and read data inside the setup window of running core
@@ -135,7 +135,7 @@ what has been run so far.
        minimum reset length.
      - bench runs ``reset_frontend`` and ``reset_both`` at eight offsets;
        sign-off crossing check
-     - planned
+     - passes on RTL (3e13b4f); crossing check not run yet
    * - R14
      - After a front-end reset the demapper still expects carrier 50, drops
        the new frame's first bins with its start mark, and joins the old
@@ -146,7 +146,7 @@ what has been run so far.
        reset or a new start mark closes the open frame as aborted, and only a
        start mark opens a frame.
      - bench runs ``reset_frontend`` and ``errors``
-     - planned
+     - passes on RTL (3e13b4f)
    * - R15
      - With ``dec_ready`` low, three short frames can each produce a
        frame-control word while nothing waits for the frame-control decoder,
@@ -155,7 +155,7 @@ what has been run so far.
      - The demapper starts a frame only when the frame-control decoder is idle
        and holds no word.
      - bench run ``backpressure`` (short frames under a held ``dec_ready``)
-     - planned
+     - passes on RTL (3e13b4f)
    * - R16
      - A frame starting in the middle of a tone-map packet uses part of the old
        map and part of the new one.
@@ -163,4 +163,4 @@ what has been run so far.
      - A write packet's registers change together after its last word, and a
        frame takes its settings when its start bin is taken.
      - bench run ``config`` (a packet split across a frame start)
-     - planned
+     - passes on RTL (3e13b4f)

@@ -77,9 +77,11 @@ flow::write_figures [file join $OUT place.figures] [list \
     scan_chain_lengths [join $lengths ,] {*}[checks::slack_figures]]
 flow::save place.odb
 
-# A picture of the placed block (supply nets hidden), beside the database.
-if {[info commands save_image] ne ""} {
-    catch {gui::set_display_controls "Nets/Power" visible false}
-    catch {gui::set_display_controls "Nets/Ground" visible false}
-    if {[catch {save_image -resolution 1.5 [file join $OUT place.png]} err]} { puts "no picture: $err" }
+# A picture of the placed block, beside the database. The display controls need the GUI, so the grid's wires
+# are dropped from this session (after the save) to let the cells show.
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+    }
 }
+if {[catch {save_image -width 900 [file join $OUT place.png]} err]} { flow::fail "no picture: $err" }

@@ -1,0 +1,52 @@
+plrx runs
+=========
+
+One line per run that decided something. Slack is at ss 1.60 V 100 C with 5%
+derates, scan flops and clock gates in, and at placement the flow's 0.85 ns of
+extra setup uncertainty for the clocks that are still ideal. "Placement"
+slack uses placement parasitics and "global route" slack the parasitics of a
+global route of the placed cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - synth-1
+     - 0359aed
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 374,906
+     - *First synthesis and sizing*
+   * - place-1
+     - 0359aed (flow before 55274ca)
+     - placement, global route
+     - -23.21 (-1.90 with scan_en held at 0)
+     - -82,674 (-30.6)
+     - +0.102
+     - 0
+     - not run
+     - 512,968
+     - *Placement timing*
+   * - place-2
+     - 55274ca
+     - placement, global route
+     - +0.488 placement, +0.062 global route
+     - 0
+     - +0.104
+     - 0
+     - not run
+     - 518,915
+     - *Placement timing*
