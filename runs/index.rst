@@ -50,3 +50,13 @@ global route of the placed cells.
      - not run
      - 518,915
      - *Placement timing*
+   * - trunk-1
+     - 55274ca design, trunk script after it
+     - clock trunk on the placed design
+     - latency at tap inputs 1.57 to 2.16
+     -
+     -
+     -
+     -
+     - 518,915 and 9 clkbuf_16
+     - *Clock trunk at placement*
