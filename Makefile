@@ -1,37 +1,23 @@
-# plrx physical flow, up to a placed design.
-#
-#   make                 platform, synth, floorplan, place, check-floorplan, ihp-synth
-#   make platform        the two kits' set-ups and the SRAM run-time copies (build/platform/)
-#   make synth           build/plrx/synth.v (sky130hd)
-#   make ihp-synth       build/plrx_ihp/synth.v and its timing in mode func (IHP SG13G2 reference)
-#   make floorplan       build/plrx/floorplan.odb, pdn.odb (macros, pins, scan flops, taps, grid)
-#   make place           build/plrx/place.odb (global placement, scan chains, repair, legal rows, reports)
-#   make check-floorplan scripts/check_floorplan.tcl on the placed design
-#   make early           signoff's --early run on the placed design (needs signoff/plrx.toml)
-#   make ci-flow         synth, floorplan and global placement with CI's failure checks, and its wall time
-#   make THREADS=4 ...   thread count of the openroad runs (8 at most), so that runs repeat exactly
-#
-# Each stage reruns when the content of its inputs changes, not their dates: build/stamps/STAGE.hash holds a
-# hash of every input file, the settings that shape the stage and the tools' versions, and is rewritten only when
-# that hash changes. The checkout is laid anew each session while build/ persists, so dates say nothing.
-# Later stages (cts, route, eco) are not written yet.
+# plrx physical flow up to placement
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all platform synth ihp-synth floorplan place check-floorplan early ci-flow ci model bench wrapper-test cts route eco FORCE
 
+# tools and settings
 THREADS ?= 8
 ABC_DELAY_PS ?= 7000
 OPENROAD ?= openroad
 YOSYS ?= yosys
 PYTHON ?= python3
-# Yosys's abc hangs where TMPDIR is long ('Known to fail').
+# Yosys's abc hangs when TMPDIR is a long path.
 export TMPDIR := /tmp
 export THREADS
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
+# build folders
 B := build
 ST := $(B)/stamps
 P := $(B)/plrx
@@ -40,6 +26,7 @@ CI := $(B)/plrx-ci
 SKY := $(B)/platform/sky130hd
 IHP := $(B)/platform/ihp-sg13g2
 
+# inputs
 TOOLS := $(shell $(OPENROAD) -version 2>/dev/null | head -1) $(shell $(YOSYS) -V 2>/dev/null)
 json_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
 RTL := $(call json_files,designs/plrx.json)
@@ -53,8 +40,9 @@ KIT_FILES := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	$(wildcard $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.*.calibre) \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 
-# $(call stamp,FILE,INPUTS,SETTINGS): write the hash of INPUTS' contents and SETTINGS to FILE if it differs.
-# A stamp depends on the previous stage's output, so that make builds that first and then hashes it.
+# stage stamp, $(call stamp,FILE,INPUTS,SETTINGS)
+# A stamp is rewritten only when the hash of its inputs' contents, settings and tool versions changes. We hash
+# contents because the checkout is laid out anew while build/ persists, which leaves file dates meaningless.
 define stamp
 mkdir -p $(dir $(1)); \
 h=$$( { for f in $(2); do [ -f "$$f" ] || { echo "missing input: $$f" >&2; exit 1; }; echo "== $$f"; cat "$$f"; done; \
@@ -62,7 +50,7 @@ h=$$( { for f in $(2); do [ -f "$$f" ] || { echo "missing input: $$f" >&2; exit 
 if [ "$$(cat $(1) 2>/dev/null)" != "$$h" ]; then echo "$$h" > $(1); echo "$(notdir $(1)): inputs changed"; fi
 endef
 
-# Run a stage with its log; the log keeps the whole output, make shows its tail on failure.
+# stage run with its log
 define logged
 mkdir -p $(dir $(2)); \
 if ! ( $(1) ) > $(2) 2>&1; then tail -30 $(2); echo "FAILED: see $(2)"; exit 1; fi; \
@@ -71,7 +59,7 @@ endef
 
 all: platform synth floorplan place check-floorplan ihp-synth
 
-# --- platform ------------------------------------------------------------------------------------------------
+# platform
 $(ST)/platform.hash: FORCE
 	@$(call stamp,$@,flow/platform/make_platform.py $(KIT_FILES),$(TOOLS))
 $(SKY)/platform.tcl $(IHP)/platform.tcl &: $(ST)/platform.hash
@@ -79,7 +67,7 @@ $(SKY)/platform.tcl $(IHP)/platform.tcl &: $(ST)/platform.hash
 	$(PYTHON) flow/platform/make_platform.py ihp-sg13g2 $(IHP)
 platform: $(SKY)/platform.tcl $(IHP)/platform.tcl
 
-# --- synthesis -----------------------------------------------------------------------------------------------
+# synthesis
 $(ST)/synth.hash: FORCE $(SKY)/platform.tcl
 	@[ -n "$(RTL)" ] || { echo "designs/plrx.json is missing or has no files" >&2; exit 1; }
 	@$(call stamp,$@,designs/plrx.json $(RTL) flow/synth.tcl flow/abc.script $(SKY)/platform.tcl $(SKY)/dont_use.txt,$(TOOLS) $(ABC_DELAY_PS))
@@ -89,6 +77,7 @@ $(P)/synth.v: $(ST)/synth.hash $(SKY)/platform.tcl
 	@$(PYTHON) -c "$$CELL_COUNT" $(P)/synth.v sky130hd | tee $(P)/synth.figures
 synth: $(P)/synth.v
 
+# IHP reference synthesis and netlist timing
 $(ST)/ihp-synth.hash: FORCE $(IHP)/platform.tcl
 	@[ -n "$(RTL_IHP)" ] || { echo "designs/plrx_ihp.json is missing or has no files" >&2; exit 1; }
 	@$(call stamp,$@,designs/plrx_ihp.json $(RTL_IHP) flow/synth.tcl flow/abc.script $(IHP)/platform.tcl constraints/plrx_ihp.sdc \
@@ -102,7 +91,7 @@ $(PI)/synth.v: $(ST)/ihp-synth.hash $(IHP)/platform.tcl
 	@$(call sdc_clean,$(PI)/logs/netlist_timing.log)
 ihp-synth: $(PI)/synth.v
 
-# Cell counts of a netlist: all cells, and logic cells (buffers, ties and macros aside).
+# netlist cell counts
 define CELL_COUNT
 import re, sys, collections
 text = open(sys.argv[1]).read()
@@ -121,13 +110,13 @@ print(f"FIGURE {sys.argv[2]} macros = {macro}")
 endef
 export CELL_COUNT
 
-# A constraint that matches nothing (or is refused) fails the stage: OpenSTA only warns.
+# OpenSTA only warns when a constraint matches nothing or is refused, so we fail the stage on those warnings.
 define sdc_clean
 if grep -E "\[(WARNING|ERROR) STA-[0-9]+\].*(not found|matches nothing|no valid|ignored|unknown|not allowed|unsupported)" $(1); then \
 	echo "FAILED: a constraint matches nothing or was refused (see $(1))"; exit 1; fi
 endef
 
-# --- floorplan and power grid ---------------------------------------------------------------------------------
+# floorplan and power grid
 FLOORPLAN_IN = $(P)/synth.v $(SKY)/platform.tcl $(LIB_TCL) flow/plrx/setup.tcl flow/plrx/floorplan.tcl
 $(ST)/floorplan.hash: FORCE $(P)/synth.v
 	@$(call stamp,$@,$(FLOORPLAN_IN),$(TOOLS) $(THREADS))
@@ -141,7 +130,7 @@ $(P)/pdn.odb: $(ST)/pdn.hash $(P)/floorplan.odb
 	@$(call logged,PLRX_KIT=sky130hd CHECK_ODB=$(P)/pdn.odb CHECK_STAGE=pdn $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl,$(P)/logs/check_pdn.log)
 floorplan: $(P)/pdn.odb
 
-# --- placement ------------------------------------------------------------------------------------------------
+# placement
 $(ST)/place.hash: FORCE $(P)/pdn.odb
 	@$(call stamp,$@,$(P)/pdn.odb $(SKY)/platform.tcl $(LIB_TCL) flow/plrx/setup.tcl flow/plrx/place.tcl $(SDC),$(TOOLS) $(THREADS))
 $(P)/place.odb: $(ST)/place.hash $(P)/pdn.odb
@@ -149,6 +138,7 @@ $(P)/place.odb: $(ST)/place.hash $(P)/pdn.odb
 	@$(call sdc_clean,$(P)/logs/place.log)
 place: $(P)/place.odb
 
+# floorplan checks
 $(ST)/check-floorplan.hash: FORCE $(P)/place.odb
 	@$(call stamp,$@,$(P)/place.odb $(P)/scan_chains.tcl scripts/check_floorplan.tcl flow/plrx/setup.tcl flow/lib/scan.tcl signoff/plrx.limits.toml,$(TOOLS))
 $(P)/check_floorplan.txt: $(ST)/check-floorplan.hash $(P)/place.odb
@@ -157,13 +147,12 @@ $(P)/check_floorplan.txt: $(ST)/check-floorplan.hash $(P)/place.odb
 	@mv $@.tmp $@; cat $@
 check-floorplan: $(P)/check_floorplan.txt
 
+# early sign-off
 early: $(P)/place.odb
-	@[ -f signoff/plrx.toml ] || { echo "signoff/plrx.toml is missing (the lead writes it)" >&2; exit 1; }
+	@[ -f signoff/plrx.toml ] || { echo "signoff/plrx.toml is missing" >&2; exit 1; }
 	signoff run signoff/plrx.toml --early $(P)/place.odb
 
-# --- CI: synthesis, floorplan and global placement, with the failure checks -----------------------------------
-# Fails on an unconstrained endpoint or a port without a delay (check_setup, report_checks -unconstrained), a
-# constraint that matches nothing, an illegal macro placement or an unconnected supply (scripts/check_floorplan.tcl).
+# CI flow to global placement
 ci-flow:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory synth floorplan; \
@@ -174,7 +163,7 @@ ci-flow:
 		2>&1 | grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components" | tee $(CI)/check_floorplan.txt; \
 	echo "ci-flow wall time: $$(( $$(date +%s) - start )) s (THREADS=$(THREADS))"
 
-# --- function --------------------------------------------------------------------------------------------------
+# function
 model:
 	$(PYTHON) model/make_cases.py
 	$(PYTHON) model/test_model.py
@@ -185,11 +174,11 @@ bench:
 wrapper-test:
 	bash tests/wrapper/run.sh
 
-# The landing checks that .ci/run calls.
+# landing checks
 ci:
 	THREADS=$(THREADS) bash scripts/ci.sh
 
-# Later stages: not written yet.
+# later stages
 cts route eco:
 	@echo "make $@: not written yet (the flow ends at placement)"; exit 1
 

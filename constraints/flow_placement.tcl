@@ -1,8 +1,8 @@
-# Flow-only additions to constraints/plrx.sdc before the clock tree (floorplan and placement); not sign-off.
-# Sourced by flow::read_constraints right after the SDC.
+# Flow additions to the sign-off SDC before the clock tree
 
-# The clocks are still ideal: 0.85 ns more setup uncertainty on each clock stands for the tree's skew and the
-# 5% derate on clock paths that two registers do not share (doc/plan.rst, timing budget).
+# ideal-clock setup margin
+# The 0.85 ns stands for the tree's skew and the 5% derate on clock paths that two registers do not share
+# (*plrx design plan*, section Timing budget).
 set ::plrx_flow_setup_margin 0.85
 if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
     foreach clock {clk fe_clk} {
@@ -11,5 +11,5 @@ if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
     }
 }
 
-# scan_en keeps the functional case analysis here. Left free, its 7,000-load net was timed as a 12.5 ns data
-# path with a 6.25 ns input delay and dominated placement (-21.8 ns); shift paths get their own mode later.
+# scan_en keeps the case analysis of mode func here. Left free, its 7,000-load net was timed as a 12.5 ns data
+# path with a 6.25 ns input delay and dominated placement at -21.8 ns. Shift paths get their own mode later.

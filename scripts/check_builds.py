@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the two builds to one RTL: the file lists may differ only in the wrapper folders."""
+"""Check that the two builds share their RTL except for the wrapper folders."""
 import json
 import sys
 

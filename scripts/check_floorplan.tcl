@@ -1,18 +1,6 @@
-# Holds a plrx database and the flow's settings to the floorplan and scan targets.
-#
-#   CHECK_ODB=build/plrx/place.odb CHECK_STAGE=place openroad -no_init -exit scripts/check_floorplan.tcl
-#
-# Environment: CHECK_ODB (the database), CHECK_STAGE (floorplan, pdn, global or place: what must exist by then),
-# CHECK_SETTINGS (default flow/plrx/setup.tcl), CHECK_CHAINS (the stitched chains, default scan_chains.tcl beside
-# the database; needed from stage global on), PLRX_KIT (default sky130hd; build/platform/KIT/platform.tcl).
-# Checks: core shape and utilization (cells, taps and macros over the core), macros (inside the core, on the
-# manufacturing grid, never turned by 90 degrees, as the plan orients them, flush with an edge or 40 um clear of it
-# and of each other, top edges on the routing grid, no pin edge against the core's edge), keep-outs (no cell in a
-# macro's halo), taps (every cell within reach of one in its row), pins (side, range, layer), supplies (every
-# supply pin on VPWR or VGND, the grid connected, its layers), routing layers of signal wires, and the scan
-# chains (count, clocks, balance, ends, the netlist as stitched). Prints PASS or FAIL per check, exits 1 on any
-# FAIL, and also when something that it checks cannot be read.
+# usage: CHECK_ODB=build/plrx/place.odb CHECK_STAGE=place openroad -no_init -exit scripts/check_floorplan.tcl
 
+# reporting
 proc say {status what {detail ""}} {
     puts [format "%-4s %-28s %s" $status $what $detail]
     if {$status eq "FAIL"} { incr ::failures }
@@ -26,11 +14,11 @@ proc env_or {name default} {
     return $default
 }
 set failures 0
-# one line per unconnected shape or instance is too much; the count and the verdict stay
+# quiet PSM messages per shape
 suppress_message PSM 38
 suppress_message PSM 39
 
-# --- read what is checked -------------------------------------------------------------------------------------
+# inputs
 set odb [env_or CHECK_ODB ""]
 set stage [env_or CHECK_STAGE place]
 set settings [env_or CHECK_SETTINGS flow/plrx/setup.tcl]
@@ -59,7 +47,7 @@ set cx0 [$core xMin]; set cy0 [$core yMin]; set cx1 [$core xMax]; set cy1 [$core
 source [file join [file dirname [info script]] .. flow lib scan.tcl]
 namespace eval flow { proc fail {m} { say FAIL scan $m } ; proc to_dbu {um} { return [expr {round($um * $::dbu)}] } }
 
-# --- core and utilization -------------------------------------------------------------------------------------
+# core and utilization
 set core_w [um [$core dx]]; set core_h [um [$core dy]]
 set aspect [expr {$core_w / $core_h}]
 say [expr {abs($aspect - $ASPECT) <= 0.01 * $ASPECT ? "PASS" : "FAIL"}] "core aspect" \
@@ -74,8 +62,7 @@ foreach inst [$block getInsts] {
     set cells [expr {$cells + $a}]; incr ncells
 }
 set util [expr {($cells + $taps + $macros) / ($core_w * $core_h)}]
-# Before placement the core must hold the target (the synthesized cells sized it; scan flops add up to about
-# 4 points); from global placement on, repair may add up to UTILIZATION_MAX.
+# Scan flops add up to about 4 points before placement, and repair can add more up to UTILIZATION_MAX.
 set ulo [expr {$UTILIZATION - 0.01}]
 set uhi [expr {$stage in {floorplan pdn} ? $UTILIZATION + 0.04 : $UTILIZATION_MAX}]
 say [expr {$util >= $ulo && $util <= $uhi ? "PASS" : "FAIL"}] "utilization" \
@@ -85,9 +72,9 @@ if {$stage in {global place}} {
     say [expr {$unplaced == 0 ? "PASS" : "FAIL"}] "all placed" "$unplaced of [llength [$block getInsts]] instances unplaced"
 }
 
-# --- macros ---------------------------------------------------------------------------------------------------
+# macros
 if {[llength $macro_insts] != [llength [dict keys $MACRO_ROLES]]} {
-    say FAIL "macro count" "[llength $macro_insts] macros, the plan has [llength [dict keys $MACRO_ROLES]]"
+    say FAIL "macro count" "[llength $macro_insts] macros, MACRO_ROLES has [llength [dict keys $MACRO_ROLES]]"
 }
 set grid [expr {round($MANUFACTURING_GRID * $dbu)}]
 set boxes {}
@@ -104,17 +91,17 @@ foreach inst $macro_insts {
     lassign [$inst getLocation] lx ly
     if {$lx % $grid || $ly % $grid} { say FAIL "macro on grid" "$role $name at $lx $ly dbu" }
     if {$orient ni {R0 R180 MX MY}} { say FAIL "macro not turned" "$role $name is $orient" }
-    if {$orient ne [dict get $MACRO_ORIENT $role]} { say FAIL "macro orientation" "$role $name is $orient, the plan [dict get $MACRO_ORIENT $role]" }
+    if {$orient ne [dict get $MACRO_ORIENT $role]} { say FAIL "macro orientation" "$role $name is $orient, MACRO_ORIENT [dict get $MACRO_ORIENT $role]" }
     set top [um [$b yMax]]
     set off [expr {fmod($top - $SRAM_TOP_OFFSET + 1e-6, $SRAM_TOP_PITCH)}]
     if {$off > 0.01 && $off < $SRAM_TOP_PITCH - 0.01} { say FAIL "macro top on grid" [format "%s top %.3f is not %.1f above a multiple of %.1f" $role $top $SRAM_TOP_OFFSET $SRAM_TOP_PITCH] }
-    # edges: flush (0) or clear by MACRO_CLEARANCE
+    # edges flush or clear
     foreach {edge gap} [list west [um [expr {[$b xMin] - $cx0}]] east [um [expr {$cx1 - [$b xMax]}]] \
                             south [um [expr {[$b yMin] - $cy0}]] north [um [expr {$cy1 - [$b yMax]}]]] {
         if {$gap > 0.001 && $gap < $MACRO_CLEARANCE - 0.001} { say FAIL "macro edge clearance" [format "%s %s edge %.3f um from the core edge" $role $edge $gap] }
         if {$gap <= 0.001} { dict lappend flush $name $edge }
     }
-    # pin sides in the master's frame, then as placed
+    # pin sides as placed
     set sides {}
     foreach mt [[$inst getMaster] getMTerms] {
         if {[$mt getSigType] in {POWER GROUND}} continue
@@ -132,12 +119,14 @@ foreach inst $macro_insts {
     lappend boxes [list [$b xMin] [$b yMin] [$b xMax] [$b yMax] $name $role]
     puts [format "     macro %-10s %-36s %s pins %s" $role $name $where $sides]
 }
+# no pins on a flush edge
 set flushes [expr {[info exists flush] ? $flush : {}}]
 foreach {name edges} $flushes {
     foreach edge $edges {
         if {[dict exists $pinsides $name $edge]} { say FAIL "macro pin edge" "$name has [dict get $pinsides $name $edge] pins on its $edge edge, flush with the core's" }
     }
 }
+# macro spacing
 set pairs_ok 1
 for {set i 0} {$i < [llength $boxes]} {incr i} {
     for {set j [expr {$i + 1}]} {$j < [llength $boxes]} {incr j} {
@@ -155,7 +144,7 @@ for {set i 0} {$i < [llength $boxes]} {incr i} {
 if {$pairs_ok && [llength $boxes]} { say PASS "macro spacing" "[llength $boxes] macros, every pair at least $MACRO_CLEARANCE um apart" }
 set macro_fails $failures
 
-# --- keep-outs and taps ---------------------------------------------------------------------------------------
+# keep-outs and taps
 set halo [expr {round($MACRO_HALO * $dbu)}]
 set in_halo 0
 set rows {}
@@ -171,7 +160,7 @@ foreach inst [$block getInsts] {
     set cxm [expr {([$b xMin] + [$b xMax]) / 2}]
     if {[$m getType] eq "CORE_WELLTAP"} { dict lappend tap_x [$b yMin] $cxm } else { dict lappend rows [$b yMin] $cxm }
 }
-# Global placement is not legal yet: cells lie off the rows and may overlap halos, so both wait for stage place.
+# After global placement cells still lie off the rows and can overlap halos, so keep-outs are judged at stage place.
 set legal [expr {$stage ne "global"}]
 if {$legal} {
     say [expr {$in_halo == 0 ? "PASS" : "FAIL"}] "macro keep-out" "$in_halo cells within $MACRO_HALO um of a macro"
@@ -181,7 +170,7 @@ if {$legal} {
 # Taps are judged by sign-off's placement check, not here.
 say INFO "taps" "$ntaps taps"
 
-# --- pins -----------------------------------------------------------------------------------------------------
+# pins
 set pin_fail 0; set npins 0
 foreach bt [$block getBTerms] {
     set net [$bt getNet]
@@ -209,7 +198,7 @@ foreach bt [$block getBTerms] {
 }
 if {!$pin_fail} { say PASS "pins" "$npins signal pins on their sides and ranges, on $SIGNAL_LAYERS" }
 
-# --- supplies -------------------------------------------------------------------------------------------------
+# supplies
 if {$stage ne "floorplan"} {
     set open 0; set wrong 0
     foreach inst [$block getInsts] {
@@ -224,12 +213,12 @@ if {$stage ne "floorplan"} {
     say [expr {$open + $wrong == 0 ? "PASS" : "FAIL"}] "supply pins" "$open unconnected, $wrong on the wrong net"
     foreach net {VPWR VGND} {
         if {[$block findNet $net] eq "NULL"} { say FAIL "grid $net" "no net"; continue }
-        # before legalization the cells are not on their rails yet: the grid alone is checked then
+        # Before legalization the cells are off their rails, so only the grid is checked.
         set args [expr {$legal ? {} : {-floorplanning}}]
         if {[catch {check_power_grid -net $net {*}$args} err]} { say FAIL "grid $net" $err } else { say PASS "grid $net" "check_power_grid $args clean" }
         set layers {}
         foreach sw [[$block findNet $net] getSWires] {
-            # via stacks' minimum-area patches (DRCFILL) on met2 and met3 belong to the vias
+            # DRCFILL patches on met2 and met3 belong to via stacks.
             foreach w [$sw getWires] { if {![$w isVia] && [$w getWireShapeType] ne "DRCFILL"} { dict incr layers [[$w getTechLayer] getName] } }
         }
         set extra [lsearch -all -inline -not -regexp [dict keys $layers] {^(met1|met4|met5)$}]
@@ -238,9 +227,7 @@ if {$stage ne "floorplan"} {
     }
 }
 
-# --- routing layers -------------------------------------------------------------------------------------------
-# The flow's signal layers against the specification's top layer (signoff/plrx.limits.toml [routing]); no signal
-# wire exists before routing (routed layers are judged by signoff's routing check later).
+# signal layers against the top layer limit
 set limits signoff/plrx.limits.toml
 if {![file readable $limits]} { stop "no readable $limits" }
 set fh [open $limits]; set text [read $fh]; close $fh
@@ -257,8 +244,8 @@ foreach net [$block getNets] {
 say [expr {![llength $bad] && [lindex $SIGNAL_LAYERS end] eq $top_layer && $routed == 0 ? "PASS" : "FAIL"}] "routing layers" \
     "signals on $SIGNAL_LAYERS (top $top_layer in $limits; over it: {$bad}); $routed routed signal nets"
 
-# --- scan chains ----------------------------------------------------------------------------------------------
-# The net that feeds NET once buffers are passed through
+# scan chains
+# source net through buffers
 proc source_net {net} {
     for {set hops 0} {$hops < 64} {incr hops} {
         set driver NULL
@@ -294,7 +281,7 @@ if {$stage in {floorplan pdn}} {
         lassign $SCAN_CHAIN($i) clock names
         if {$clock ne [lindex $SCAN_CHAIN_CLOCKS $i]} { say FAIL "scan clocks" "chain $i is $clock, the settings [lindex $SCAN_CHAIN_CLOCKS $i]" }
         dict lappend by_clock $clock [llength $names]
-        # walk the netlist from scan_in[i]; buffers that repair put on a chain net are passed through
+        # walk from scan_in through repair buffers
         set net [[$block findBTerm "$SCAN_IN\[$i\]"] getNet]
         set k 0
         foreach name $names {
@@ -312,6 +299,7 @@ if {$stage in {floorplan pdn}} {
         if {[source_net [[$block findBTerm "$SCAN_OUT\[$i\]"] getNet]] ne $net} { say FAIL "scan netlist" "chain $i does not end on $SCAN_OUT\[$i\]" }
         if {[regexp -- $SYNC_STAGE1 [lindex $names end]]} { say FAIL "scan ends" "chain $i ends on a synchronizer's first stage [lindex $names end]" }
     }
+    # count, coverage and balance
     say [expr {$n == $SCAN_CHAINS ? "PASS" : "FAIL"}] "scan chain count" "$n chains (the settings: $SCAN_CHAINS)"
     say [expr {[dict size $seen] == $nflops ? "PASS" : "FAIL"}] "scan coverage" "[dict size $seen] of $nflops scan flops in a chain"
     dict for {clock lengths} $by_clock {

@@ -1,11 +1,13 @@
 #!/usr/bin/env bash
-# Landing checks: function, model, wrappers, the flow through global placement, and the early sign-off runs.
+# Landing checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
 out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
+
+# step runner
 passed=0
 failed=0
 failures=()
@@ -25,7 +27,7 @@ step() {
     fi
 }
 
-# A signoff run passes here on SIGNOFF PASS, OPEN or PARTIAL; FAIL and ERROR exit non-zero.
+# A sign-off run passes on SIGNOFF PASS, OPEN or PARTIAL with a zero exit status.
 verdict() {
     local log=$1
     shift
@@ -34,6 +36,7 @@ verdict() {
     grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)" "$log" && [ "$status" -eq 0 ]
 }
 
+# checks
 step lock signoff lock
 step model python3 model/test_model.py
 step cases bash -c "python3 model/make_cases.py $out/cases && diff -r $out/cases tests/cases"

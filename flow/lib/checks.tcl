@@ -1,13 +1,12 @@
-# Timing checks and reports shared by the placement stage and CI (make ci-flow).
+# Timing checks and reports for the openroad stages
 
 namespace eval checks {
-    # Inputs that have no input delay on purpose: the asynchronous resets (bounded by set_max_delay) and the
-    # static test mode (case analysis). Clock ports are not listed by check_setup.
+    # The resets are bounded by set_max_delay and scan_mode is held by case analysis, so these inputs may lack
+    # an input delay. check_setup does not list clock ports.
     variable no_input_delay {rst_n fe_rst_n scan_mode}
 }
 
-# check_setup must be clean: no unconstrained endpoint, no unclocked register, no loop, no port without a delay
-# (but the ones above). Fails the session otherwise; the report goes to file.
+# clean check_setup or stop
 proc checks::constraints {file {unstitched 0}} {
     variable no_input_delay
     sta::redirect_string_begin
@@ -21,7 +20,7 @@ proc checks::constraints {file {unstitched 0}} {
     puts $fh "--- report_checks -unconstrained (first 5)"
     puts $fh $unconstrained
     close $fh
-    # {section {items}}: each 'Warning: There are N ...' and the names listed under it
+    # names under each warning
     set sections {}
     set section ""
     foreach line [split $text \n] {
@@ -36,7 +35,7 @@ proc checks::constraints {file {unstitched 0}} {
     dict for {what names} $sections {
         set left {}
         foreach name $names {
-            # before stitching the scan flops' SCD and SCE are unconnected, and show as endpoints
+            # Before stitching, the scan flops' SCD and SCE pins are unconnected and show up as endpoints.
             if {$unstitched && [regexp {/(SCD|SCE)$} $name]} continue
             if {[string match "*input ports missing set_input_delay*" $what] && $name in $no_input_delay} continue
             lappend left $name
@@ -47,7 +46,7 @@ proc checks::constraints {file {unstitched 0}} {
     puts "check_setup clean (see $file)"
 }
 
-# The worst setup paths (setup at every corner loaded; the slow one binds) and the worst hold, with logic depth.
+# worst setup paths with logic depth
 proc checks::path_rows {count} {
     set rows {}
     foreach pe [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
@@ -70,6 +69,7 @@ proc checks::path_rows {count} {
     return $rows
 }
 
+# timing summary report
 proc checks::timing_summary {file count} {
     set fh [open $file w]
     foreach what {{report_worst_slack -max} {report_tns -max} {report_worst_slack -min} {report_tns -min}} {
@@ -94,6 +94,7 @@ proc checks::timing_summary {file count} {
     puts "timing summary in $file"
 }
 
+# slack figures
 proc checks::slack_figures {} {
     return [list \
         setup_wns_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] \

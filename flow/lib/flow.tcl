@@ -1,25 +1,23 @@
-# plrx flow library: small shared procedures for the openroad stages (flow/plrx/*.tcl).
-# Every stage is one openroad session: `openroad -no_init -exit flow/plrx/STAGE.tcl`, from the project's root,
-# with the environment that the Makefile gives (PLRX_KIT, PLRX_OUT, THREADS, and the stage's inputs).
+# Shared procedures for the openroad stages
 
 namespace eval flow {
     variable root [file normalize [file join [file dirname [info script]] .. ..]]
 }
 
-# Stop the session with a message that make shows; exit status 1.
+# stop the session
 proc flow::fail {message} {
     puts stderr "FLOW FAIL: $message"
     exit 1
 }
 
+# environment
 proc flow::env {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
     if {$default eq ""} { flow::fail "environment variable $name is not set (run the stage through make)" }
     return $default
 }
 
-# The kit's set-up (build/platform/KIT/platform.tcl, made by flow/platform/make_platform.py), the design's
-# settings (flow/plrx/setup.tcl) and a fixed thread count, so that runs repeat exactly.
+# kit, settings and threads
 proc flow::start {} {
     set kit [flow::env PLRX_KIT sky130hd]
     set platform [file join build platform $kit platform.tcl]
@@ -33,13 +31,14 @@ proc flow::start {} {
     file mkdir $::OUT
 }
 
+# LEFs
 proc flow::read_lefs {} {
     read_lef $::TECH_LEF
     read_lef $::SC_LEF
     foreach lef $::MACRO_LEFS { read_lef $lef }
 }
 
-# Liberty for every corner of the kit (macros' views included); the first corner is the slow one.
+# Liberty per corner, slow first
 proc flow::read_libs {{corners {}}} {
     if {$corners eq ""} { set corners [concat $::SLOW [lsearch -all -inline -not $::CORNERS $::SLOW]] }
     define_corners {*}$corners
@@ -49,8 +48,8 @@ proc flow::read_libs {{corners {}}} {
     set ::FLOW_CORNERS $corners
 }
 
-# Per-layer RC at each corner (from the kit's RC rules, see make_platform.py); signal wires are estimated on
-# met2 and met3, clock wires on met3 and met4, where the trunk runs.
+# wire RC per corner
+# Clock wires are estimated on met3 and met4 because the clock trunk runs there.
 proc flow::set_rc {} {
     foreach corner $::FLOW_CORNERS {
         if {![info exists ::RC_TCL($corner)]} continue
@@ -61,6 +60,7 @@ proc flow::set_rc {} {
     }
 }
 
+# dont-use cells
 proc flow::apply_dont_use {} {
     foreach pattern $::DONT_USE {
         set cells [get_lib_cells -quiet */$pattern]
@@ -68,21 +68,21 @@ proc flow::apply_dont_use {} {
     }
 }
 
-# The sign-off SDC (mode func) and the flow's own additions (constraints/flow_placement.tcl). Every warning that
-# read_sdc gives about a name that matches nothing is counted by flow::sdc_warnings from the log (see ci-flow).
+# sign-off SDC and flow additions
 proc flow::read_constraints {} {
     set ::plrx_flow 1
     read_sdc $::SDC_FUNC
     uplevel #0 [list source $::SDC_FLOW]
 }
 
+# database access and units
 proc flow::block {} { return [ord::get_db_block] }
 
 proc flow::dbu {} { return [[ord::get_db_tech] getDbUnitsPerMicron] }
 proc flow::to_dbu {um} { return [expr {round($um * [flow::dbu])}] }
 proc flow::to_um {dbu} { return [expr {double($dbu) / [flow::dbu]}] }
 
-# Round a length in um to a multiple of step (um), downwards, upwards or to the nearest.
+# snap a length to a step
 proc flow::snap {um step {how nearest}} {
     set n [expr {$um / $step}]
     switch $how {
@@ -93,7 +93,7 @@ proc flow::snap {um step {how nearest}} {
     return [expr {$n * $step}]
 }
 
-# The macros of the block, found by master (a LEF CLASS BLOCK listed in SRAM_MASTERS).
+# SRAM macro instances
 proc flow::macros {} {
     set found {}
     foreach inst [[flow::block] getInsts] {
@@ -103,8 +103,7 @@ proc flow::macros {} {
     return $found
 }
 
-# The role of each macro, from its instance name and the patterns in setup.tcl (MACRO_ROLES): {role inst ...}.
-# Every macro must take exactly one role and every role exactly one macro.
+# macro roles by instance name
 proc flow::macro_roles {} {
     set roles {}
     foreach inst [flow::macros] {
@@ -123,7 +122,7 @@ proc flow::macro_roles {} {
     return $roles
 }
 
-# Standard-cell area in um2 (no macros), optionally only the masters of one LEF class (CORE WELLTAP for taps).
+# Standard-cell area in um2 without taps, or of one LEF class such as CORE_WELLTAP.
 proc flow::cell_area {{class ""}} {
     set dbu2 [expr {double([flow::dbu]) * [flow::dbu]}]
     set area 0.0
@@ -137,6 +136,7 @@ proc flow::cell_area {{class ""}} {
     return $area
 }
 
+# areas in um2
 proc flow::macro_area {} {
     set dbu2 [expr {double([flow::dbu]) * [flow::dbu]}]
     set area 0.0
@@ -152,7 +152,7 @@ proc flow::core_area {} {
     return [expr {[flow::to_um [$core dx]] * [flow::to_um [$core dy]]}]
 }
 
-# Write a small key = value report (numbers for the lead's runs/ record) and echo it to the log.
+# figures file, echoed to the log
 proc flow::write_figures {file figures} {
     set fh [open $file w]
     foreach {key value} $figures {
@@ -162,6 +162,7 @@ proc flow::write_figures {file figures} {
     close $fh
 }
 
+# database output
 proc flow::save {name} {
     set path [file join $::OUT $name]
     write_db $path

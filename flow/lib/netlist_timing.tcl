@@ -1,6 +1,4 @@
-# Timing of a synthesized netlist (no placement, no wires): the IHP reference in mode func, and a first look at
-# the sky130 netlist. Run as `openroad -no_init -exit flow/lib/netlist_timing.tcl` with PLRX_KIT, PLRX_NETLIST,
-# PLRX_SDC_FILE and PLRX_OUT; writes PLRX_OUT/netlist_timing.txt and netlist_timing.figures.
+# Timing of a synthesized netlist without wires
 source [file join [file dirname [info script]] flow.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 flow::start

@@ -1,14 +1,8 @@
-# Scan chains stitched by location (an own odb script: execute_dft_plan mixes clocks, takes falling-edge flops
-# for rising ones and may end a chain on a synchronizer's first stage; 'signoff help closing').
-#
-# scan::stitch chain_clocks: chain i takes only flops of the clock source (port) chain_clocks[i]; each domain's
-# flops are ordered along a serpentine over the core and cut into its chains of equal length (within one flop).
-# A synchronizer's first stage (instance name with SYNC_STAGE1) always comes right before the flop that its Q
-# feeds, its second stage, so that no chain ends on it and its Q feeds only flops.
+# Scan chain stitching by location
 
 namespace eval scan {}
 
-# Scan flops: instances whose master has SCD and SCE pins.
+# scan flops by their SCD and SCE pins
 proc scan::flops {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -18,8 +12,7 @@ proc scan::flops {} {
     return $found
 }
 
-# The clock port that reaches an instance's CLK pin, through buffers, inverters and clock gates; with '!' in front
-# when an odd number of inverters lies on the way (a falling-edge register of that clock).
+# Clock port behind a CLK pin. A leading '!' marks a falling-edge register (an odd number of inverters on the way).
 proc scan::clock_of {inst {pin CLK}} {
     set it [$inst findITerm $pin]
     set inverted 0
@@ -35,7 +28,7 @@ proc scan::clock_of {inst {pin CLK}} {
         set d [$driver getInst]
         set m [[$d getMaster] getName]
         if {[regexp {clkinv|__inv_} $m]} { set inverted [expr {!$inverted}] }
-        # the driver's clock input: CLK of a clock gate, else its first input
+        # driver's clock input
         set next [$d findITerm CLK]
         if {$next eq "NULL"} { set next [$d findITerm A] }
         if {$next eq "NULL"} { return "" }
@@ -44,13 +37,13 @@ proc scan::clock_of {inst {pin CLK}} {
     return ""
 }
 
+# instance centre
 proc scan::centre {inst} {
     set b [$inst getBBox]
     return [list [expr {([$b xMin] + [$b xMax]) / 2}] [expr {([$b yMin] + [$b yMax]) / 2}]]
 }
 
-# Serpentine order over bands of the core's height: band by band from the south, west to east in even bands and
-# east to west in odd ones.
+# serpentine order by band
 proc scan::serpentine {insts band} {
     set keyed {}
     foreach inst $insts {
@@ -59,13 +52,14 @@ proc scan::serpentine {insts band} {
         set k [expr {$b % 2 ? -$x : $x}]
         lappend keyed [list $b $k [$inst getName] $inst]
     }
-    # lsort is stable: by name, then position within the band, then band
+    # stable sorts by band, position and name
     set keyed2 [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]]
     set out {}
     foreach e $keyed2 { lappend out [lindex $e 3] }
     return $out
 }
 
+# net on Q or Q_N
 proc scan::q_net {inst} {
     set it [$inst findITerm Q]
     if {$it eq "NULL" || [$it getNet] eq "NULL"} {
@@ -75,13 +69,14 @@ proc scan::q_net {inst} {
     return [$it getNet]
 }
 
+# reconnect a pin
 proc scan::connect {inst pin net} {
     set it [$inst findITerm $pin]
     if {[$it getNet] ne "NULL"} { $it disconnect }
     $it connect $net
 }
 
-# Put each synchronizer first stage right before the flop that its Q drives (same clock by construction).
+# A synchronizer's first stage goes right before its second stage to avoid a chain ending on it.
 proc scan::keep_stages_together {order stage1} {
     if {![llength $stage1]} { return $order }
     set first {}
@@ -108,7 +103,8 @@ proc scan::keep_stages_together {order stage1} {
     return $out
 }
 
-# Stitch. chain_clocks: a clock port name for each chain, in the order of the scan_in/scan_out bits.
+# We stitch with our own code because execute_dft_plan mixes clocks, takes falling-edge flops for rising ones and
+# can end a chain on a synchronizer's first stage. chain_clocks gives the clock port of each chain in bit order.
 proc scan::stitch {chain_clocks enable_port in_bus out_bus stage1_pattern} {
     set block [ord::get_db_block]
     set flops [scan::flops]
@@ -126,6 +122,7 @@ proc scan::stitch {chain_clocks enable_port in_bus out_bus stage1_pattern} {
     set band [expr {[flow::to_dbu 30]}]
     set chains {}
     foreach clock [lsort -unique $chain_clocks] {
+        # domain cut into chains of equal length
         set indices [lsearch -all $chain_clocks $clock]
         set members [expr {[dict exists $domains $clock] ? [dict get $domains $clock] : {}}]
         set stage1 {}
@@ -146,6 +143,7 @@ proc scan::stitch {chain_clocks enable_port in_bus out_bus stage1_pattern} {
     for {set i 0} {$i < [llength $chain_clocks]} {incr i} {
         set chain [dict get $chains $i]
         if {![llength $chain]} { flow::fail "scan chain $i is empty" }
+        # connect SCE and SCD along the chain
         set in_net [[$block findBTerm "${in_bus}\[$i\]"] getNet]
         set prev $in_net
         foreach inst $chain {
@@ -154,7 +152,7 @@ proc scan::stitch {chain_clocks enable_port in_bus out_bus stage1_pattern} {
             set prev [scan::q_net $inst]
             if {$prev eq "NULL"} { flow::fail "scan flop [$inst getName] has no Q net" }
         }
-        # scan_out[i]: off its tie, onto the last flop's Q
+        # scan_out from its tie to the last Q
         set bterm [$block findBTerm "${out_bus}\[$i\]"]
         set old [$bterm getNet]
         $bterm disconnect
@@ -176,7 +174,7 @@ proc scan::stitch {chain_clocks enable_port in_bus out_bus stage1_pattern} {
         lappend lengths [llength $chain]
         puts "scan chain $i ([lindex $chain_clocks $i]): [llength $chain] flops, [[lindex $chain 0] getName] ... [[lindex $chain end] getName]"
     }
-    # Write the chains for the checker.
+    # chain list for the checker
     set fh [open [file join $::OUT scan_chains.tcl] w]
     puts $fh "# scan chains as stitched: chain index, clock, flops in order from scan_in"
     dict for {i chain} $chains {

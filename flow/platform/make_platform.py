@@ -1,18 +1,8 @@
 #!/usr/bin/env python3
-"""Make plrx's technology set-up for one kit from the installed kits, into OUT (build/platform/KIT).
+"""Write plrx's technology set-up for one kit from the installed kits.
 
     python3 flow/platform/make_platform.py sky130hd build/platform/sky130hd
     python3 flow/platform/make_platform.py ihp-sg13g2 build/platform/ihp-sg13g2
-
-The kits' own files are read where they lie ($PDK_ROOT, and $FLOW_HOME/platforms for the technology
-and cell LEFs that signoff reads too). What this writes only takes away from them:
-  - dont_use.txt: cells the flow must not pick (the whole library stays readable);
-  - platform.tcl: paths, corners, tracks and RC for the flow (plain Tcl 'set', read by openroad and yosys -c);
-and, for sky130hd, the two run-time copies of the SRAM views that the brief asks for:
-  - the typical Liberty without its 0.04 ns max_transition on the address and mask buses (the SDC sets
-    a limit of its own on those pins, and [[timing.macro_pin]] lists them);
-  - the LEF with 'ANTENNAGATEAREA 0.06 ;' on each input pin (the kit's has no antenna values).
-Nothing here is committed output: OUT lies under build/.
 """
 
 import os
@@ -26,17 +16,16 @@ FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 SRAM_SKY130 = "sky130_sram_1kbyte_1rw1r_32x256_8"
 SRAM_IHP = ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"]
 
-# Cells the flow never uses. sky130hd: probe cells (metal on every layer), the multi-supply lpflow cells
-# (this block has one supply), and the enable flops, whose scan twins sedfxtp cost about twice the setup time of
-# sdfxtp (signoff help closing, scan): enables become a mux ahead of a plain flop. Clock gates and delay cells
-# stay usable (the RTL instantiates sdlclkp; hold repair needs delay cells).
+# sky130hd cells the flow never uses
+# The enable flops are left out because their scan twins (sedfxtp) cost about twice the setup time of sdfxtp.
+# Synthesis then builds each enable as a mux ahead of a plain flop.
 SKY130_DONT_USE = [
     "sky130_fd_sc_hd__probe_p_*", "sky130_fd_sc_hd__probec_p_*",
     "sky130_fd_sc_hd__lpflow_*",
     "sky130_fd_sc_hd__edfxtp_*", "sky130_fd_sc_hd__edfxbp_*",
     "sky130_fd_sc_hd__sedfxtp_*", "sky130_fd_sc_hd__sedfxbp_*",
 ]
-# IHP: gates and a hold cell that synthesis must not infer, and the pads' cells in case a pad library is read.
+# IHP cells the flow never uses
 IHP_DONT_USE = ["sg13g2_lgcp_1", "sg13g2_slgcp_1", "sg13g2_sighold", "sg13g2_dfrbp_2", "sg13g2_IOPad*"]
 
 
@@ -45,7 +34,7 @@ def tcl_list(items):
 
 
 def lef_layers(tlef):
-    """{layer: {type, direction, pitch (x, y), offset (x, y), width, rpersq, cut resistance}} from a technology LEF."""
+    """Layer properties and layer order from a technology LEF."""
     layers, order = {}, []
     for m in re.finditer(r"^LAYER (\S+)\s*$(.*?)^END \1", tlef.read_text(), re.S | re.M):
         name, body = m.groups()
@@ -74,9 +63,10 @@ def lef_layers(tlef):
 
 
 def rcx_capacitance(rules, index, spacing):
-    """pF/um of a wire of the rules' width between the conductors below and above it ('Metal N OVER N-1 UNDER N+1',
-    else the one-sided table at the stack's ends) with a neighbour on each side at the given spacing: fringe plus
-    twice the coupling, read at the nearest tabulated spacing at or above it."""
+    """Capacitance in pF/um of a wire with a neighbour on each side, taken as fringe plus twice the coupling.
+
+    The table is the one between the conductors below and above, or the one-sided table at the stack's ends, read
+    at the nearest tabulated spacing at or above the given one."""
     text = rules.read_text()
     for name in (f"Metal {index} OVER {index - 1} UNDER {index + 1}", f"Metal {index} OVER {index - 1}",
                  f"Metal {index} UNDER {index + 1}"):
@@ -98,7 +88,10 @@ def write(path, text):
 
 
 def sram_liberty_copy(src, dst):
-    """The typical view without its 0.04 ns max_transition lines; every other line as the kit has it."""
+    """The typical view without its 0.04 ns max_transition lines.
+
+    No cell meets that limit, so the SDC sets its own on the address and mask pins and [[timing.macro_pin]] lists
+    them."""
     lines = src.read_text().splitlines(keepends=True)
     kept = [line for line in lines if not re.match(r"\s*max_transition\s*:\s*0\.04\s*;", line)]
     removed = len(lines) - len(kept)
@@ -108,8 +101,9 @@ def sram_liberty_copy(src, dst):
 
 
 def sram_lef_copy(src, dst):
-    """The kit's LEF with 'ANTENNAGATEAREA 0.06 ;' on each input pin (LEF 5.7 syntax, so the VERSION is raised and
-    the obsolete NAMESCASESENSITIVE statement goes)."""
+    """The kit's LEF with 'ANTENNAGATEAREA 0.06 ;' on each input pin, because the kit's LEF has no antenna values.
+
+    The statement needs LEF 5.7, so the VERSION is raised and the obsolete NAMESCASESENSITIVE statement goes."""
     text = src.read_text()
     count = 0
 
@@ -139,12 +133,14 @@ def sky130hd(out):
         if not p.exists():
             raise SystemExit(f"missing kit file {p}")
 
+    # SRAM run-time copies
     sram_src = ref / "sky130_sram_macros"
     sram_lib = out / f"sram/{SRAM_SKY130}_TT_1p8V_25C.flow.lib"
     sram_lef = out / f"sram/{SRAM_SKY130}.flow.lef"
     sram_liberty_copy(sram_src / f"lib/{SRAM_SKY130}_TT_1p8V_25C.lib", sram_lib)
     inputs = sram_lef_copy(sram_src / f"lef/{SRAM_SKY130}.lef", sram_lef)
 
+    # tracks
     layers, order = lef_layers(tlef)
     _, kit_order = lef_layers(kit_tlef)
     kit_layers, _ = lef_layers(kit_tlef)
@@ -154,9 +150,8 @@ def sky130hd(out):
         (px, py), (ox, oy) = layers[n]["pitch"], layers[n]["offset"]
         tracks.append(f"{n} {ox} {px} {oy} {py}")
 
-    # RC per corner: capacitance from sky130A's OpenRCX rules (*.calibre: min, nom, max), resistance from the
-    # kit's sheet resistance over the minimum width, vias from the kit's nominal LEF. The rules number the
-    # conductors from li1 (Metal 1) up to met5 (Metal 6).
+    # RC per corner
+    # The OpenRCX rules number the conductors from li1 (Metal 1) up to met5 (Metal 6).
     rc = {}
     for corner, which in rc_of.items():
         rules = PDK_ROOT / f"sky130A/libs.tech/openlane/rules.openrcx.sky130A.{which}.calibre"
@@ -176,6 +171,7 @@ def sky130hd(out):
     for corner, text in rc.items():
         write(out / f"rc_{corner}.tcl", text + "\n")
 
+    # dont-use list and platform.tcl
     write(out / "dont_use.txt", "\n".join(SKY130_DONT_USE) + "\n")
     tcl = [
         "# made by flow/platform/make_platform.py from the installed kits; not committed",

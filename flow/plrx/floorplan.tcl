@@ -1,5 +1,4 @@
-# plrx floorplan: core from the synthesized area, macros by role, pins, scan flops, taps, keep-outs.
-# In: PLRX_NETLIST (build/plrx/synth.v). Out: $PLRX_OUT/floorplan.odb and floorplan.figures.
+# plrx floorplan
 source [file join [file dirname [info script]] .. lib flow.tcl]
 flow::start
 flow::read_lefs
@@ -11,9 +10,9 @@ flow::apply_dont_use
 set block [flow::block]
 set dbu [flow::dbu]
 
-# --- core size ------------------------------------------------------------------------------------------------
-# utilization = (cells + taps + macros) / core; taps take a fixed share of the row area outside the macros,
-# measured by a trial tap insertion on a first estimate and then used to size the core once more.
+# core size
+# Utilization counts cells, taps and macros. We measure the taps' share by a trial insertion on a first core
+# estimate and then size the core again with it.
 set cell_area [flow::cell_area]
 set macro_area [flow::macro_area]
 if {$cell_area <= 0} { flow::fail "the netlist has no standard cells" }
@@ -25,6 +24,7 @@ if {$site eq "NULL"} { flow::fail "no site $SITE in the LEFs" }
 set site_w [flow::to_um [$site getWidth]]
 set site_h [flow::to_um [$site getHeight]]
 
+# core shape and initialization
 proc core_for {area} {
     set w [flow::snap [expr {sqrt($area * $::ASPECT)}] $::site_w up]
     set h [flow::snap [expr {$w / $::ASPECT}] $::site_h up]
@@ -36,14 +36,14 @@ proc init_core {w h} {
     initialize_floorplan -die_area $die -core_area $core -site $::SITE
 }
 
-# First estimate: taps at 1.6% of the free area (checked below).
+# first tap share estimate
 set tap_share 0.016
 foreach round {1 2} {
     set need [expr {($cell_area + $macro_area * (1 - $tap_share)) / ($UTILIZATION - $tap_share)}]
     lassign [core_for $need] core_w core_h
     puts "floorplan round $round: tap share [format %.4f $tap_share], core [format %.2f $core_w] x [format %.2f $core_h] um"
     if {$round == 2} break
-    # Trial: rows over the whole core, with the macros' area taken out in proportion.
+    # trial tap insertion
     init_core $core_w $core_h
     tapcell -tapcell_master $TAP_CELL -distance $TAP_DISTANCE -tap_prefix TRIAL_TAP_
     set trial_taps [flow::cell_area CORE_WELLTAP]
@@ -52,6 +52,7 @@ foreach round {1 2} {
         if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} { odb::dbInst_destroy $inst }
     }
 }
+# final core and tracks
 init_core $core_w $core_h
 foreach entry $TRACKS {
     lassign $entry layer xo xp yo yp
@@ -61,22 +62,22 @@ set core [$block getCoreArea]
 set cx0 [flow::to_um [$core xMin]]
 set cy0 [flow::to_um [$core yMin]]
 
-# --- macros ---------------------------------------------------------------------------------------------------
+# macros
 set roles [flow::macro_roles]
 set any [dict get $roles COPY0]
 set mw [flow::to_um [[$any getMaster] getWidth]]
 set mh [flow::to_um [[$any getMaster] getHeight]]
 
-# A macro's bottom y (core frame) whose top edge lies SRAM_TOP_OFFSET above a multiple of SRAM_TOP_PITCH in
-# the die frame, at or above (up) or at or below (down) the nominal bottom.
+# macro bottom with its top edge on the SRAM top grid
 proc sram_y {nominal how} {
     set top_die [expr {$::cy0 + $nominal + $::mh - $::SRAM_TOP_OFFSET}]
     set top_die [expr {[flow::snap $top_die $::SRAM_TOP_PITCH $how] + $::SRAM_TOP_OFFSET}]
     return [expr {$top_die - $::mh - $::cy0}]
 }
-# x on the site grid (the core's origin is on it), which is also on the manufacturing grid.
+# x on the site grid
 proc site_x {x how} { return [flow::snap $x $::site_w $how] }
 
+# macro positions
 set y_low [sram_y $BANK_GROUP_Y0 up]
 set y_high [sram_y [expr {$y_low + $mh + $BANK_CHANNEL}] up]
 set x_left [site_x $BANK_GROUP_X0 up]
@@ -92,6 +93,7 @@ set plan [dict create \
     SURV_LOW [list $x_surv_low $y_north] SURV_HIGH [list $x_surv_high $y_north] \
     BIN_MEMORY [list $x_bin $y_north]]
 
+# place and fix
 foreach {role inst} $roles {
     lassign [dict get $plan $role] x y
     set orient [dict get $MACRO_ORIENT $role]
@@ -104,8 +106,7 @@ foreach {role inst} $roles {
         [expr {[flow::to_um [$box xMax]] - $cx0}] [expr {[flow::to_um [$box yMax]] - $cy0}]]
 }
 
-# --- keep-outs and channels -----------------------------------------------------------------------------------
-# A hard blockage of MACRO_HALO round each macro keeps cells off its pins (tapcell cuts the rows there too).
+# hard halo around each macro
 foreach inst [flow::macros] {
     set box [$inst getBBox]
     set h [flow::to_dbu $MACRO_HALO]
@@ -114,7 +115,7 @@ foreach inst [flow::macros] {
         [expr {min([$core yMax], [$box yMax] + $h)}]]
 }
 
-# Soft blockages over channels between two macros that face each other across at most SOFT_CHANNEL_MAX.
+# soft blockages in narrow channels
 set boxes {}
 foreach inst [flow::macros] {
     set b [$inst getBBox]
@@ -130,7 +131,7 @@ foreach a $boxes {
         set ylo [expr {max($ay0, $by0)}]; set yhi [expr {min($ay1, $by1)}]
         set xlo [expr {max($ax0, $bx0)}]; set xhi [expr {min($ax1, $bx1)}]
         if {$yhi > $ylo} {
-            # side by side: the gap in x
+            # side by side, gap in x
             set g0 [expr {min($ax1, $bx1)}]; set g1 [expr {max($ax0, $bx0)}]
             if {$g1 > $g0 && [flow::to_um [expr {$g1 - $g0}]] <= $SOFT_CHANNEL_MAX} {
                 set s [odb::dbBlockage_create $block $g0 $ylo $g1 $yhi]
@@ -139,6 +140,7 @@ foreach a $boxes {
                 lappend channels [list x $g0 $ylo $g1 $yhi]
             }
         } elseif {$xhi > $xlo} {
+            # stacked, gap in y
             set g0 [expr {min($ay1, $by1)}]; set g1 [expr {max($ay0, $by0)}]
             if {$g1 > $g0 && [flow::to_um [expr {$g1 - $g0}]] <= $SOFT_CHANNEL_MAX} {
                 set s [odb::dbBlockage_create $block $xlo $g0 $xhi $g1]
@@ -151,8 +153,7 @@ foreach a $boxes {
 }
 puts "soft blockages over $soft channels between macros"
 
-# --- pins -----------------------------------------------------------------------------------------------------
-# Evenly spread over each group's range, on the layer's tracks, at the die edge.
+# pins on tracks at the die edge
 proc track_on {layer dir um} {
     foreach entry $::TRACKS {
         lassign $entry name xo xp yo yp
@@ -182,6 +183,7 @@ foreach {side from to layer names} $PIN_GROUPS {
         place_pin -pin_name $name -layer $layer -location $loc -pin_size $size -force_to_die_boundary -placed_status
     }
 }
+# every signal port placed
 foreach bterm [$block getBTerms] {
     if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
         if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
@@ -189,8 +191,8 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# --- scan flops -----------------------------------------------------------------------------------------------
-# Before placement, so that timing sees the scan mux; chains are stitched after global placement (place.tcl).
+# scan flops
+# We replace the flops before placement so that timing sees the scan mux. Chains are stitched after global placement.
 set flops_before [llength [all_registers -edge_triggered]]
 set_dft_config -max_chains $SCAN_CHAINS -clock_mixing no_mix
 scan_replace
@@ -199,9 +201,10 @@ foreach inst [$block getInsts] {
     if {[string match "*sdf*" [[$inst getMaster] getName]]} { incr scan_cells }
 }
 
-# --- taps -----------------------------------------------------------------------------------------------------
+# taps
 tapcell -tapcell_master $TAP_CELL -distance $TAP_DISTANCE -halo_width_x $MACRO_HALO -halo_width_y $MACRO_HALO
 
+# figures and database
 set tap_area [flow::cell_area CORE_WELLTAP]
 set cells_now [flow::cell_area]
 set core_um2 [flow::core_area]

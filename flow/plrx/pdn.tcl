@@ -1,6 +1,4 @@
-# plrx power grid: met1 rails, met4 vertical straps, met5 horizontal straps to the die's west and east edges,
-# met5 over the macros joined to their met4 supply pins (vccd1/vssd1, globally connected to VPWR/VGND).
-# In: $PLRX_OUT/floorplan.odb. Out: $PLRX_OUT/pdn.odb, pdn.figures and feed_points.tcl (signoff's [power] sources).
+# plrx power grid
 source [file join [file dirname [info script]] .. lib flow.tcl]
 flow::start
 read_db [file join $OUT floorplan.odb]
@@ -12,7 +10,7 @@ set cy0 [flow::to_um [$core yMin]]
 set cx1 [flow::to_um [$core xMax]]
 set cy1 [flow::to_um [$core yMax]]
 
-# Every supply pin to its net: the cells' VPWR/VPB and VGND/VNB, the SRAMs' vccd1 and vssd1.
+# supply nets and global connections
 foreach net {VPWR VGND} {
     if {[$block findNet $net] eq "NULL"} {
         set n [odb::dbNet_create $block $net]
@@ -27,17 +25,17 @@ global_connect
 set_voltage_domain -name CORE -power VPWR -ground VGND
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 
-# Rails on met1 along the rows.
+# met1 rails
 add_pdn_stripe -grid core -layer met1 -width $PDN_RAIL_WIDTH -followpins
 
-# met4: a regular pair every PDN_M4_PITCH, VPWR and VGND half a pitch apart.
+# regular met4 straps
 set m4_spacing [expr {$PDN_M4_PITCH / 2.0 - $PDN_M4_WIDTH}]
 add_pdn_stripe -grid core -layer met4 -width $PDN_M4_WIDTH -pitch $PDN_M4_PITCH -offset $PDN_M4_OFFSET \
     -spacing $m4_spacing
 
-# Rows in a vertical channel (between two macros, or a macro and the core's edge) are cut off from the rest by
-# the macros, so each such channel needs a VPWR and a VGND strap of its own. Where the regular pitch leaves a
-# channel without both, a pair is added at the channel's centre.
+# met4 pairs in narrow channels
+# Rows in a vertical channel beside a macro are cut off from the other rows, so each channel needs a VPWR and a
+# VGND strap. Where the regular pitch misses one, we add a pair at the channel's centre.
 set halo $MACRO_HALO
 set spans {}
 foreach inst [flow::macros] {
@@ -45,7 +43,7 @@ foreach inst [flow::macros] {
     lappend spans [list [flow::to_um [$b xMin]] [flow::to_um [$b yMin]] [flow::to_um [$b xMax]] [flow::to_um [$b yMax]]]
 }
 proc regular_m4 {net} {
-    # x of the regular straps' left edges (die frame) for a net
+    # regular strap left edges, die frame
     set first [expr {$::cx0 + $::PDN_M4_OFFSET + ($net eq "VGND" ? $::PDN_M4_PITCH / 2.0 : 0)}]
     set xs {}
     for {set x $first} {$x + $::PDN_M4_WIDTH <= $::cx1} {set x [expr {$x + $::PDN_M4_PITCH}]} { lappend xs $x }
@@ -54,7 +52,7 @@ proc regular_m4 {net} {
 set vchannels {}
 foreach a $spans {
     lassign $a ax0 ay0 ax1 ay1
-    # the nearest obstacle to the east in the macro's rows: another macro or the core's edge
+    # nearest obstacles east and west
     set east $cx1
     foreach b $spans {
         lassign $b bx0 by0 bx1 by1
@@ -92,28 +90,29 @@ foreach ch $vchannels {
     puts [format "met4 pair added in the channel x %.2f to %.2f (core %.2f)" $lo $hi [expr {$x}]]
 }
 
-# met5: pairs every PDN_M5_PITCH across the whole die width, so that each strap has an end on the west and the
-# east edge to be fed from.
+# met5 straps
+# The met5 straps run across the whole die because the grid is fed at their west and east ends.
 set m5_spacing [expr {$PDN_M5_PITCH / 2.0 - $PDN_M5_WIDTH}]
 add_pdn_stripe -grid core -layer met5 -width $PDN_M5_WIDTH -pitch $PDN_M5_PITCH -offset $PDN_M5_OFFSET \
     -spacing $m5_spacing -extend_to_boundary
 
+# core grid vias
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
-# The SRAMs: their met4 supply pins (the ring's upright sides) meet the met5 straps that cross them.
+# SRAM supply pins to met5
 define_pdn_grid -name sram -macro -cells $SRAM_MASTERS -halo [list $halo $halo $halo $halo] -grid_over_boundary \
     -starts_with POWER
 add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen
 
-# --- checks and feed points -----------------------------------------------------------------------------------
+# grid checks
 foreach net {VPWR VGND} {
     if {[catch {check_power_grid -net $net} result]} { flow::fail "check_power_grid -net $net: $result" }
 }
 
-# The met5 strap ends on the die's west and east edges: the feed points, for signoff's [power] sources (um, die).
+# feed points at the met5 strap ends
 set die [$block getDieArea]
 set dx0 [flow::to_um [$die xMin]]
 set dx1 [flow::to_um [$die xMax]]
@@ -144,8 +143,9 @@ foreach net {VPWR VGND} {
 }
 close $fh
 
-# A first estimate of the drop for sizing (the plan's current, spread evenly, fed from both ends of the met5
-# straps): V = I * Rsq * L / (8 * f * H), with f the share of the height that one net's met5 covers.
+# first drop estimate
+# V = I * Rsq * L / (8 * f * H) for a current spread evenly and fed from both ends of the met5 straps, where f is
+# the share of the height that one net's met5 covers.
 set L [expr {$dx1 - $dx0}]
 set H [expr {$cy1 - $cy0}]
 set rsq 0.0285

@@ -1,7 +1,4 @@
-# plrx placement: port buffers, global placement, scan stitching by location, design repair, legalization and
-# the reports at ss with ideal clocks (flow uncertainty added).
-# In: PLRX_IN ($PLRX_OUT/pdn.odb by default). PLRX_PLACE_STAGE=global stops after global placement and stitching (make ci-flow).
-# Out: $PLRX_OUT/global.odb (stage global) or place.odb, with place.figures and reports/.
+# plrx placement
 source [file join [file dirname [info script]] .. lib flow.tcl]
 source [file join [file dirname [info script]] .. lib scan.tcl]
 source [file join [file dirname [info script]] .. lib checks.tcl]
@@ -10,6 +7,7 @@ set stage [flow::env PLRX_PLACE_STAGE full]
 set reports [file join $OUT reports]
 file mkdir $reports
 
+# design and constraints
 read_db [flow::env PLRX_IN [file join $OUT pdn.odb]]
 flow::read_libs
 flow::apply_dont_use
@@ -18,24 +16,26 @@ flow::read_constraints
 checks::constraints [file join $reports ${stage}_check_setup.txt] 1
 
 set block [flow::block]
-# conb_1 beside some cells breaks npc.2 ('signoff help closing'): a site of padding on each side.
+# A conb_1 next to some cells breaks the npc.2 rule, so tie cells get a site of padding on each side.
 set_placement_padding -masters $TIE_CELL -left 1 -right 1
 
-# A buffer at each port that switches, so that the ports see one cell each; ties split to one cell a load.
+# port buffers and tie fanout
 buffer_ports -inputs -outputs -buffer_cell $BUF_CELL
 repair_tie_fanout -separation 5 [lindex $TIEHI_PORT 0]/[lindex $TIEHI_PORT 1]
 repair_tie_fanout -separation 5 [lindex $TIELO_PORT 0]/[lindex $TIELO_PORT 1]
 
+# global placement
 set t0 [clock seconds]
 set gpl_args [list -density $PLACE_DENSITY -pad_left 0 -pad_right 0]
 if {$stage eq "full"} { lappend gpl_args -timing_driven -routability_driven }
 global_placement {*}$gpl_args
 set gpl_s [expr {[clock seconds] - $t0}]
 
-# Scan chains: by clock, balanced, in placement order.
+# scan stitching in placement order
 set lengths [scan::stitch $SCAN_CHAIN_CLOCKS $SCAN_ENABLE $SCAN_IN $SCAN_OUT $SYNC_STAGE1]
 global_connect
 
+# stage global ends here (make ci-flow)
 if {$stage eq "global"} {
     estimate_parasitics -placement
     checks::constraints [file join $reports global_check_setup_stitched.txt]
@@ -46,7 +46,7 @@ if {$stage eq "global"} {
     exit 0
 }
 
-# Slew, capacitance and fanout limits (the SDC's 0.5 ns slew too), then legal rows.
+# repair and legalization
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 set_placement_padding -masters $TIE_CELL -left 1 -right 1
@@ -55,11 +55,12 @@ optimize_mirroring
 if {[catch {check_placement -verbose} err]} { flow::fail "check_placement: $err" }
 global_connect
 
+# timing after legalization
 estimate_parasitics -placement
 checks::constraints [file join $reports place_check_setup.txt]
 checks::timing_summary [file join $reports place_timing.txt] 10
 
-# Congestion: a global route of the placed cells (signals on met1 to met4), overflow as the router reports it.
+# congestion from a global route
 set_routing_layers -signal met1-met4 -clock met3-met4
 foreach {layer adj} {met1 0.45 met2 0.35 met3 0.2 met4 0.2} { set_global_routing_layer_adjustment $layer $adj }
 set t0 [clock seconds]
@@ -68,6 +69,7 @@ set grt_s [expr {[clock seconds] - $t0}]
 estimate_parasitics -global_routing
 checks::timing_summary [file join $reports place_timing_grt.txt] 10
 
+# figures and database
 set cells 0
 foreach inst [$block getInsts] { if {![[$inst getMaster] isBlock]} { incr cells } }
 flow::write_figures [file join $OUT place.figures] [list \
@@ -77,8 +79,8 @@ flow::write_figures [file join $OUT place.figures] [list \
     scan_chain_lengths [join $lengths ,] {*}[checks::slack_figures]]
 flow::save place.odb
 
-# A picture of the placed block, beside the database. The display controls need the GUI, so the grid's wires
-# are dropped from this session (after the save) to let the cells show.
+# placement picture
+# Hiding the grid needs the GUI's display controls, so we delete its wires from this session after the save.
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }

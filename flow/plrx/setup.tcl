@@ -1,28 +1,27 @@
-# plrx: the block's flow settings, read by every stage after the kit's platform.tcl (flow::start).
-# Coordinates are in um in the core's frame (origin at the core's south-west corner) unless a name says die.
+# plrx flow settings
 
+# design
 set DESIGN plrx
 set TOP plrx
 
-# Constraints: the sign-off SDC of mode func, which the flow reads too, and the flow's own additions.
+# constraints
 set SDC_FUNC constraints/plrx.sdc
 set SDC_SHIFT constraints/plrx_shift.sdc
 set SDC_FLOW constraints/flow_placement.tcl
-# A what-if run may point the flow at another SDC (never for results that are reported as the block's).
+# A what-if run can swap in another SDC, but its results must not be reported as the block's.
 if {[info exists ::env(PLRX_SDC_FUNC)] && $::env(PLRX_SDC_FUNC) ne ""} { set SDC_FUNC $::env(PLRX_SDC_FUNC) }
 
-# ---------------------------------------------------------------------------------------------------------------
-# Floorplan: a 3:2 core sized for 46% of cells, taps and macros over the core (cells as synthesized).
+# floorplan
+# Lengths are in um from the core's south-west corner unless a name says die.
 set UTILIZATION 0.46
-# Most that the checker allows once scan, buffers and repair have added to the cells (placement).
+# utilization limit after scan and repair
 set UTILIZATION_MAX 0.60
 set ASPECT 1.5
-# Die margin around the core, on the site grid (x 0.46, y 2.72): room for pins and the grid's ends.
+# die margin on the site grid
 set DIE_MARGIN_X [expr {22 * 0.46}]
 set DIE_MARGIN_Y [expr {4 * 2.72}]
 
-# Macros by role: instance-name patterns (regexp on the flat name; '.' or '/' as the hierarchy divider) of the
-# macros whose master is in SRAM_MASTERS. floorplan.tcl places each role.
+# macro roles by flat instance name
 set MACRO_ROLES {
     COPY0 {^u_combiner[./]u_bank0[./]u_macro$}
     COPY1 {^u_combiner[./]u_bank1[./]u_macro$}
@@ -32,26 +31,27 @@ set MACRO_ROLES {
     SURV_HIGH {^u_viterbi[./]u_survivor_high[./]u_macro$}
     BIN_MEMORY {^u_demapper[./]u_bin_memory[./]u_macro$}
 }
-# Orientation of each role: port-0 corners of the copy banks meet at the group's centre; R0 elsewhere.
+# The copy banks are mirrored so that their port-0 corners meet at the group's centre.
 set MACRO_ORIENT {COPY0 MY COPY1 R0 COPY2 R180 COPY3 MX SURV_LOW R0 SURV_HIGH R0 BIN_MEMORY R0}
-# Copy-bank group: x from 560 to 1600, bottom row 40 um above the south edge, a 200 um channel between rows.
+# copy-bank group
+# The group sits 40 um above the south edge because the lower banks' unused port-1 pins face south.
 set BANK_GROUP_X0 560.0
 set BANK_GROUP_X1 1600.0
 set BANK_GROUP_Y0 40.0
 set BANK_CHANNEL 200.0
-# Clearance of a macro that is not flush with a core edge, to the edge and to other macros (rule: >= 40).
+# clearance of a macro off the edge
 set MACRO_CLEARANCE 40.0
-# Between the two survivor banks (their facing edges both carry pins).
+# The survivor banks get a wider gap because both facing edges carry pins.
 set SURVIVOR_GAP 60.0
-# SRAM top edges 0.8 um above a multiple of 6.9 um (die frame) routed well on sky130.
+# SRAM top edges 0.8 um above a multiple of 6.9 um (die frame) route cleanly on sky130.
 set SRAM_TOP_PITCH 6.9
 set SRAM_TOP_OFFSET 0.8
-# Keep-out around each macro: no standard cell (hard blockage) and no tap within this distance.
+# macro halo for cells and taps
 set MACRO_HALO 4.0
-# Channels between macros up to this width get a soft placement blockage (the combiner channel is wider).
+# Channels up to this width get a soft blockage, which leaves the 200 um combiner channel open.
 set SOFT_CHANNEL_MAX 100.0
 
-# Pins: {side from to layer names...}; side W/E give y ranges, S gives x ranges (core frame), evenly spread.
+# pin groups {side from to layer names}
 set PIN_GROUPS {
     W 450 750 met3 {bin_valid bin_data[0] bin_data[1] bin_data[2] bin_data[3] bin_data[4] bin_data[5] bin_data[6]
         bin_data[7] bin_data[8] bin_data[9] bin_data[10] bin_data[11] bin_data[12] bin_data[13] bin_data[14]
@@ -67,9 +67,8 @@ set PIN_GROUPS {
         cmd_data[14] cmd_data[15] cmd_ready dec_ready dec_valid dec_last dec_tag[0] dec_tag[1] dec_data[0]
         dec_data[1] dec_data[2] dec_data[3] dec_data[4] dec_data[5] dec_data[6] dec_data[7]}
 }
-# Where the placed pins must lie (checked by scripts/check_floorplan.tcl): {pattern side from to} in the core
-# frame; the brief's limits.
-# 'half' is half the edge's length and 'all' all of it.
+# pin limits {pattern side from to}
+# A limit of 'half' or 'all' stands for half or all of the edge's length.
 set PIN_RULES {
     {fe_clk W 0 all} {fe_rst_n W 0 all} {bin_* W 0 all}
     {clk S 0 60} {rst_n S 0 60}
@@ -79,12 +78,10 @@ set PIN_RULES {
 set PIN_SIZE_H {2.0 0.3}
 set PIN_SIZE_V {0.14 2.0}
 
-# ---------------------------------------------------------------------------------------------------------------
-# Taps: tapvpwrvgnd_1 in a checkerboard, every cell within 15 um of one along its wells.
+# taps
 set TAP_DISTANCE 14
 
-# ---------------------------------------------------------------------------------------------------------------
-# Power grid (pdn.tcl): met1 rails, met4 vertical and met5 horizontal straps, fed at the met5 ends west and east.
+# power grid
 set PDN_RAIL_WIDTH 0.48
 set PDN_M4_WIDTH 1.6
 set PDN_M4_PITCH 100.0
@@ -92,26 +89,24 @@ set PDN_M4_OFFSET 10.0
 set PDN_M5_WIDTH 3.2
 set PDN_M5_PITCH 40.0
 set PDN_M5_OFFSET 10.0
-# Current and budget for sizing (the plan: about 31 mA a rail, 2% of 1.80 V, straps sized for half).
+# Straps are sized for half of the 2% drop budget at about 31 mA a rail.
 set PDN_RAIL_CURRENT_MA 31.0
 set PDN_DROP_BUDGET_MV 18.0
 
-# ---------------------------------------------------------------------------------------------------------------
-# Scan: eight chains of balanced length, by clock domain, stitched by location after global placement.
+# scan
 set SCAN_CHAINS 8
 set SCAN_CLOCKS {clk fe_clk}
 set SCAN_ENABLE scan_en
 set SCAN_IN scan_in
 set SCAN_OUT scan_out
-# The clock gates' test pin and the cell that the RTL instantiates.
+# clock gate cell in the RTL
 set CLOCK_GATE_CELL sky130_fd_sc_hd__sdlclkp_1
 
-# ---------------------------------------------------------------------------------------------------------------
-# Placement.
+# placement
 set PLACE_DENSITY 0.55
 set FLOW_SETUP_MARGIN 0.85
-# Chain i takes the flops of clock port SCAN_CHAIN_CLOCKS[i]; the SDCs count the ends of chains 0 and 1 from
-# fe_clk. Two of eight for fe_clk suits the FIFO's 64 x 32 word registers against the core's (check the lengths).
+# Chains 0 and 1 take the fe_clk flops (mostly the FIFO's 64 x 32 words) and the rest take the clk flops. The
+# SDCs time the ends of chains 0 and 1 from fe_clk, so they must change together with this list.
 set SCAN_CHAIN_CLOCKS {fe_clk fe_clk clk clk clk clk clk clk}
-# A synchronizer's first stage (plrx_sync: stage1_reg, stage2_reg), by flat instance name.
+# synchronizer first stages by flat name
 set SYNC_STAGE1 {\.stage1_reg\[\d+\]_reg$|\.stage1_reg_reg$}

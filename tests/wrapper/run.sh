@@ -7,6 +7,7 @@ root=$(cd "$here/../.." && pwd)
 pdk=${PDK_ROOT:-/opt/pdk}
 out=$root/build/wrapper
 
+# kit models and wrappers
 sky130_macro=$pdk/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 ihp_models=$pdk/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
@@ -24,6 +25,7 @@ ihp_files=(
   "$ihp_models/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 )
 
+# tools and files
 command -v verilator >/dev/null || { echo "FAIL: verilator not found"; exit 1; }
 for file in "$here/sram_wrapper_tb.sv" "${sky130_files[@]}" "${ihp_files[@]}"; do
   [ -f "$file" ] || { echo "FAIL: missing $file"; exit 1; }
@@ -32,7 +34,8 @@ done
 rm -rf "$out"
 mkdir -p "$out"
 
-# Only errors stop the build, because the kit models are not lint-clean. The
+# builds
+# Only errors stop the build because the kit models are not lint-clean. The
 # explicit X that the sky130 model drives after each edge becomes a random
 # value, which shows up in the trace when a data register loads outside a read.
 verilator_flags=(--binary --timing --assert --timescale 1ns/1ps --x-assign unique --x-initial unique
@@ -45,6 +48,7 @@ verilator "${verilator_flags[@]}" -DFUNCTIONAL -Mdir "$out/ihp" -o sim \
   "$here/sram_wrapper_tb.sv" "${ihp_files[@]}" > "$out/ihp_build.log" 2>&1 \
   || { tail -20 "$out/ihp_build.log"; echo "FAIL: IHP build"; exit 1; }
 
+# runs against the contract
 status=0
 for kit in sky130 ihp; do
   if "$out/$kit/sim" +verilator+seed+1 +verilator+rand+reset+2 +trace="$out/$kit.trace" > "$out/$kit.log" 2>&1; then
