@@ -31,7 +31,7 @@ what has been run so far.
        frame tail keeps its own mode.
      - bench run ``backpressure`` on RTL and both netlists; RTL assertions on
        the survivor ring, the slots and the Viterbi input queue
-     - passes on RTL (3e13b4f); netlists not run
+     - passes on RTL and both synthesized netlists (3e13b4f); routed netlist not run
    * - R2
      - The SRAM data register loads every cycle, so after a held read the
        sky130 build sees unknown data where the IHP build holds the word.
@@ -40,7 +40,7 @@ what has been run so far.
        holds until the next one, in both kits.
      - wrapper comparison test (tests/wrapper), bench run ``backpressure`` on
        both netlists
-     - wrapper test passes on both kits; netlists not run
+     - wrapper test passes on both kits; every run equal on both synthesized netlists (gatesim-1)
    * - R3
      - A reset of one domain reaches the other only through a synchronizer, so
        ``bin_ready`` stays high while the core is in reset, and a front-end
@@ -53,7 +53,7 @@ what has been run so far.
        return to 0 only while the other side ignores them.
      - bench runs ``reset_core``, ``reset_frontend``, ``reset_both`` at eight
        offsets, with the bench's port checks
-     - passes on RTL (3e13b4f); netlists not run
+     - passes on RTL and both synthesized netlists (3e13b4f); routed netlist not run
    * - R4
      - The clock insertion estimate was 0.3 to 0.45 ns low, giving 3.5 to
        3.75 ns against the 3.5 ns cap.
@@ -85,7 +85,7 @@ what has been run so far.
      - minor
      - Every run prints ``transfer_signature``.
      - comparison of every run's figures on RTL and both netlists
-     - printed in every run on RTL; netlists not run
+     - equal in every run on RTL and both synthesized netlists (gatesim-1); routed netlist not run
    * - R8
      - If the carrier index addressed the bin memory, a repeated index could
        make it read and write one address in one cycle.

@@ -60,3 +60,23 @@ global route of the placed cells.
      -
      - 518,915 and 9 clkbuf_16
      - *Clock trunk at placement*
+   * - cts-1
+     - b9630ca design and trunk, cts script after it
+     - clock tree, timing repair
+     - +0.754 (propagated clocks)
+     - 0
+     - +0.101
+     -
+     -
+     - 518,915 plus 136 clock and 373 hold buffers
+     - *First clock tree*
+   * - gatesim-1
+     - 3e13b4f
+     - bench on both synthesized netlists
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Bench on the synthesized netlists*

@@ -24,11 +24,11 @@ still to come. Every figure names the run and the commit that gave it; runs/inde
 | hold | uncertainty 0.05 ns at ss and ff | +0.104 ns at ss with ideal clocks; ff not run | place-2, 55274ca |
 | demapper time of a symbol | under 100 cycles | 92 | bench `workload`, 3e13b4f |
 | decoder time of a symbol | under 200 cycles | 131 | bench `workload`, 3e13b4f |
-| latency, last bin to last payload byte | equal on RTL and both netlists | 457 cycles on RTL; netlists not run | bench `workload`, 3e13b4f |
+| latency, last bin to last payload byte | equal on RTL and both netlists | 457 cycles on RTL and on both synthesized netlists, every run's signature equal | gatesim-1, 3e13b4f |
 | size | 37,000 planned, ceiling 74,000 | 37,928 logic cells (40,598 with buffers and ties) | `make synth`, 3e13b4f |
 | IHP reference size | ceiling 104,000 | 40,504 logic cells (42,953 with buffers and ties) | `make ihp-synth`, 3e13b4f |
 | outline | 3:2, 46% starting utilization | 2397.1 x 1599.4 um core, 45.95% at the floorplan, 49.43% placed | place-2, 55274ca |
-| clock insertion and skew | at most 3.5 ns and 0.6 ns | not built yet | |
+| clock insertion and skew | at most 3.5 ns and 0.6 ns | trunk taps at 1.57 to 2.16 ns; first tree 5.16 ns insertion, 4.28 ns skew (misses) | trunk-1, cts-1 |
 | static IR drop | at most 2% per rail, 5 mW per SRAM | not measured | |
 | routing, DRC, LVS | clean | not run | |
 | bench | every run passes, under 40 s | 12 of 12 on RTL, about 3 s | `signoff run --only bench`, 3e13b4f |
