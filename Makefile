@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all platform synth ihp-synth floorplan place check-floorplan early ci-flow ci model bench wrapper-test cts route eco FORCE
+.PHONY: all platform synth ihp-synth floorplan place check-floorplan early ci-flow ci model bench wrapper-test reset-x scan-test cts route eco FORCE
 
 # tools and settings
 THREADS ?= 8
@@ -173,6 +173,13 @@ bench:
 
 wrapper-test:
 	bash tests/wrapper/run.sh
+
+# four-state reset check and scan shift simulation
+reset-x: $(P)/synth.v
+	bash tests/reset_x/run.sh $(P)/synth.v
+
+scan-test: $(P)/place.odb
+	bash tests/scan/run.sh $(P)/place.odb $(P)/scan_chains.tcl
 
 # landing checks
 ci:

@@ -43,3 +43,10 @@ register sees one gate and two leaf levels; buffer the ``clk`` port into the
 trunk with a strong input stage; feed the SRAM clocks from the same leaf depth
 as their data registers; and balance the taps fed from repeater b against
 those fed from c with a delay at the nearer taps.
+
+A global route of this database (``flow/plrx/route.tcl``, run route-1) was
+stopped after more than 150 extra iterations without settling. Its log showed
+``Net scan_en has a large fanout of 7410 terminals``: under the functional
+case analysis ``scan_en`` is a constant, so placement repair had left it
+unbuffered. The placement script now lifts that case analysis while repair
+runs.

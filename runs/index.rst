@@ -80,3 +80,23 @@ global route of the placed cells.
      -
      -
      - *Bench on the synthesized netlists*
+   * - checks-1
+     - 2b23e2b
+     - scan shift on place-2, four-state reset on the synthesized netlist
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Scan shift and reset checks*
+   * - route-1
+     - 2b23e2b
+     - stopped in global routing on the cts-1 database
+     -
+     -
+     -
+     - not settled after 150 extra iterations
+     - not run
+     -
+     - *First clock tree*; ``scan_en`` had 7,410 loads on one net

@@ -49,6 +49,8 @@ step ihp_synth make --no-print-directory ihp-synth THREADS="$threads"
 step ihp_early verdict "$out/ihp_early.txt" run signoff/plrx_ihp.toml --early build/plrx_ihp/synth.v \
     --out build/signoff/ci-ihp-early
 step wrapper_only python3 scripts/check_builds.py
+step reset_x bash tests/reset_x/run.sh build/plrx/synth.v
+step scan_shift bash tests/scan/run.sh build/plrx-ci/global.odb build/plrx-ci/scan_chains.tcl
 
 echo "failed: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -47,8 +47,12 @@ if {$stage eq "global"} {
 }
 
 # repair and legalization
+# Under its case analysis scan_en is a constant, so repair left its 7,410 loads on one net, which global routing
+# then could not finish. The case analysis is lifted while repair runs.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 set_placement_padding -masters $TIE_CELL -left 1 -right 1
 detailed_placement
 optimize_mirroring

@@ -62,7 +62,7 @@ dict for {group iterms} $group_of {
 proc add_buffer {name x_um y_um from} {
     global block master core dbu
     set inst [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$inst findITerm A] connect $from
     [$inst findITerm X] connect $net
