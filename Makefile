@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all platform synth ihp-synth floorplan place check-floorplan early ci-flow ci model bench wrapper-test reset-x scan-test cts route eco FORCE
+.PHONY: all platform synth ihp-synth floorplan place check-floorplan early ci-flow ci model bench wrapper-test reset-x scan-test trunk cts route eco FORCE
 
 # tools and settings
 THREADS ?= 8
@@ -185,8 +185,27 @@ scan-test: $(P)/place.odb
 ci:
 	THREADS=$(THREADS) bash scripts/ci.sh
 
+# clock trunk, clock tree and routing
+$(ST)/trunk.hash: FORCE $(P)/place.odb
+	@$(call stamp,$@,$(P)/place.odb $(SKY)/platform.tcl $(LIB_TCL) flow/plrx/setup.tcl flow/plrx/trunk.tcl $(SDC),$(TOOLS) $(THREADS))
+$(P)/trunk.odb: $(ST)/trunk.hash $(P)/place.odb
+	@$(call logged,PLRX_KIT=sky130hd PLRX_OUT=$(P) $(OPENROAD) -no_init -exit flow/plrx/trunk.tcl,$(P)/logs/trunk.log)
+trunk: $(P)/trunk.odb
+
+$(ST)/cts.hash: FORCE $(P)/trunk.odb
+	@$(call stamp,$@,$(P)/trunk.odb $(SKY)/platform.tcl $(LIB_TCL) flow/plrx/setup.tcl flow/plrx/cts.tcl $(SDC),$(TOOLS) $(THREADS))
+$(P)/cts.odb: $(ST)/cts.hash $(P)/trunk.odb
+	@$(call logged,PLRX_KIT=sky130hd PLRX_OUT=$(P) $(OPENROAD) -no_init -exit flow/plrx/cts.tcl,$(P)/logs/cts.log)
+cts: $(P)/cts.odb
+
+$(ST)/route.hash: FORCE $(P)/cts.odb
+	@$(call stamp,$@,$(P)/cts.odb $(SKY)/platform.tcl $(LIB_TCL) flow/plrx/setup.tcl flow/plrx/route.tcl $(SDC),$(TOOLS) $(THREADS))
+$(P)/route.odb: $(ST)/route.hash $(P)/cts.odb
+	@$(call logged,PLRX_KIT=sky130hd PLRX_OUT=$(P) $(OPENROAD) -no_init -exit flow/plrx/route.tcl,$(P)/logs/route.log)
+route: $(P)/route.odb
+
 # later stages
-cts route eco:
-	@echo "make $@: not written yet (the flow ends at placement)"; exit 1
+eco:
+	@echo "make $@: not written yet (the flow ends at routing)"; exit 1
 
 FORCE:

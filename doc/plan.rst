@@ -443,8 +443,8 @@ none mixing the two clocks and none ending on a synchronizer's first stage.
 ``scan_mode`` is static and bypasses every reset synchronizer. ``scan_en``
 drives the test enable of every clock gate. In mode ``shift`` both clocks run at
 50 ns. Clock gates are explicit ``plrx_clock_gate`` instances on the ACS array,
-the traceback, the frame-control decoder, the demapper and the configuration
-registers. They map to sky130_fd_sc_hd__sdlclkp and to the IHP kit's
+the traceback, the frame-control decoder, the demapper, the combiner's
+datapath and the configuration registers (32 gates in all). They map to sky130_fd_sc_hd__sdlclkp and to the IHP kit's
 sg13g2_slgcp_1.
 
 Timing budget
@@ -513,6 +513,55 @@ Macros are never rotated by 90 degrees. Every macro is flush with a core edge
 or at least 40 um from it and from other macros, so no row beside a macro is
 shorter than the tap distance. Channels between macros get soft placement
 blockages.
+
+The macros as placed by ``flow/plrx/floorplan.tcl`` (lower-left corners in
+the core frame, for the core of 2397.1 x 1599.4 um that the first synthesis
+gave):
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - orientation
+     - position (um)
+     - pins facing
+   * - ``u_combiner/u_bank0``
+     - MY
+     - 560.3, 641.2
+     - port 0 to the group's centre, data down into the channel
+   * - ``u_combiner/u_bank1``
+     - R0
+     - 1120.1, 641.2
+     - as bank 0, mirrored
+   * - ``u_combiner/u_bank2``
+     - R180
+     - 560.3, 40.9
+     - port 0 up into the channel, port 1 south into the 40 um strip
+   * - ``u_combiner/u_bank3``
+     - MX
+     - 1120.1, 40.9
+     - as bank 2, mirrored
+   * - ``u_demapper/u_bin_memory``
+     - R0
+     - 40.0, 1158.7
+     - port 0 south and west, port 1 north
+   * - ``u_viterbi/u_survivor_low``
+     - R0
+     - 1337.2, 1158.7
+     - write port south towards the ACS array, read data north
+   * - ``u_viterbi/u_survivor_high``
+     - R0
+     - 1877.3, 1158.7
+     - as the low bank
+
+In the kit's LEF, port 0's clock, select and upper address pins sit on the
+macro's west edge near its south-west corner, and its data pins on the south
+edge. Port 1's read data and clock are on the north edge, so the survivor
+banks' read data registers sit in the 43 um strip above them. The bin memory
+and the east survivor bank keep 40 um from the core edges because they have
+pins on the facing edges. The gap between the bank columns is 80 um, the
+channel between the bank rows 202.8 um, and every SRAM's top edge sits 0.8 um
+above a multiple of 6.9 um, where sky130 SRAMs are known to route well.
 
 Signals route on met1 to met4. The grid uses met1 rails, met4 vertical straps
 and met5 horizontal straps, with met5 straps over the macros joined to their

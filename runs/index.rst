@@ -100,3 +100,13 @@ global route of the placed cells.
      - not run
      -
      - *First clock tree*; ``scan_en`` had 7,410 loads on one net
+   * - place-3
+     - 3e8db1c
+     - placement, global route
+     - +0.151 global route
+     - 0
+     - +0.104
+     - 0
+     - not run
+     - 526,953
+     - *Placement timing*; ``scan_en`` buffered by repair

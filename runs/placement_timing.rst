@@ -88,5 +88,19 @@ stitched. The floorplan check passes on this database, and ``signoff run
 --early`` gives SIGNOFF PARTIAL with lock, constrained, sdc, exceptions and
 placement (taps) passing.
 
-Not run: clock tree, detailed routing, the shift mode's timing, and any
-corner but ss. Hold was read with ideal clocks only.
+place-3
+-------
+
+The third run (commit 3e8db1c) lifts the case analysis on ``scan_en`` while
+repair runs, so that its 7,410 loads are buffered (route-1 had stalled on the
+unbuffered net). Cell area grew by 8,000 um2 and the worst slack at global
+route rose to +0.151 ns, with the ACS recurrence again the worst path.
+
+.. code-block:: none
+
+   report_worst_slack -max: worst slack max 0.151
+   0.151  u_viterbi.branch_gaps[1][1]_reg/Q   u_viterbi.g_acs[28].u_acs.metric[11]_reg/D   20  14
+   Total          1550744        268966           17.34%             0 /  0 /  0
+
+Not run: detailed routing, the shift mode's timing, and any corner but ss.
+Hold was read with ideal clocks only.

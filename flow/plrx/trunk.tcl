@@ -36,9 +36,15 @@ set root [[$block findBTerm clk] getNet]
 set sinks [$root getITerms]
 if {[llength $sinks] < 100} { flow::fail "the clk net has [llength $sinks] loads: the trunk goes in before any tree" }
 
-# Sink groups by instance name, and the centre of each
+# Clock gates go straight onto the trunk, so that a gated register pays for one gate and its own leaves only.
+# Other sinks form groups by instance name, each with a tap at its centre.
+set gate_sinks {}
 set group_of {}
 foreach iterm $sinks {
+    if {[[[$iterm getInst] getMaster] getName] eq $CLOCK_GATE_CELL} {
+        lappend gate_sinks $iterm
+        continue
+    }
     set name [[$iterm getInst] getName]
     set group ""
     foreach {candidate pattern} $CLOCK_GROUPS {
@@ -102,6 +108,22 @@ dict for {group iterms} $group_of {
     puts [format "tap %-8s %5d sinks at (%7.1f, %7.1f) um from %s, %.0f um" $group [llength $iterms] $x $y \
         [lindex $best 2] [lindex $best 1]]
 }
+
+# Each clock gate on its nearest repeater
+foreach iterm $gate_sinks {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {(([$box xMin] + [$box xMax]) / 2.0 - [$core xMin]) / $dbu}]
+    set y [expr {(([$box yMin] + [$box yMax]) / 2.0 - [$core yMin]) / $dbu}]
+    set best ""
+    foreach node [lrange $nodes 1 end] {
+        lassign $node name net nx ny
+        set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
+    }
+    $iterm disconnect
+    $iterm connect [lindex $best 0]
+}
+puts "[llength $gate_sinks] clock gates on the trunk"
 
 # Legal sites for the new buffers
 detailed_placement
