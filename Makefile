@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all platform synth ihp-synth floorplan place check-floorplan early ci-flow ci model bench wrapper-test reset-x scan-test trunk cts route eco FORCE
+.PHONY: all platform synth ihp-synth floorplan place check-floorplan early ci-flow ci model bench wrapper-test reset-x scan-test trunk cts route eco picture FORCE
 
 # tools and settings
 THREADS ?= 8
@@ -203,6 +203,10 @@ $(ST)/route.hash: FORCE $(P)/cts.odb
 $(P)/route.odb: $(ST)/route.hash $(P)/cts.odb
 	@$(call logged,PLRX_KIT=sky130hd PLRX_OUT=$(P) $(OPENROAD) -no_init -exit flow/plrx/route.tcl,$(P)/logs/route.log)
 route: $(P)/route.odb
+
+# the README's picture, generated from the placed design's picture with ImageMagick
+picture: $(P)/place.odb
+	convert $(P)/place.png -resize 900x -colors 32 doc/images/plrx_placed.png
 
 # later stages
 eco:

@@ -90,4 +90,4 @@ foreach net [$block getNets] {
         foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
     }
 }
-if {[catch {save_image -width 900 [file join $OUT place.png]} err]} { flow::fail "no picture: $err" }
+if {[catch {save_image -width 1400 [file join $OUT place.png]} err]} { flow::fail "no picture: $err" }

@@ -9,7 +9,7 @@ the same RTL. The design is flat and full size: every unit, all seven SRAMs and 
 
 ![plrx placed, 2397 x 1599 um core](doc/images/plrx_placed.png)
 
-The picture shows the placed design (run place-3): the bin memory in the north-west, the survivor banks in the
+The picture (made by `make picture` from the placement stage's own picture) shows the placed design (run place-3): the bin memory in the north-west, the survivor banks in the
 north-east, the four copy banks in the centre-south with the combiner in their channel, the FIFO and demapper in the
 west and the ACS array and traceback in the east.
 
