@@ -50,3 +50,24 @@ stopped after more than 150 extra iterations without settling. Its log showed
 case analysis ``scan_en`` is a constant, so placement repair had left it
 unbuffered. The placement script now lifts that case analysis while repair
 runs.
+
+Second tree (cts-2)
+-------------------
+
+The second tree was built on the place-3 database with the 32 clock gates
+taken straight onto their nearest trunk repeater, so that no tap and no tree
+level sits above a gate. The trunk then carries more load, and the taps fed
+from repeater c arrive at 2.44 ns instead of 2.15 ns.
+
+.. code-block:: none
+
+   clk    latency 0.81 to 4.53 ns, skew 3.72 ns
+          (u_demapper.bin_write_carrier[0]_reg/CLK to u_viterbi.g_acs[7].u_acs.metric[10]_reg/CLK)
+   fe_clk latency 0.54 to 1.75 ns, skew 1.21 ns
+   worst setup slack +0.645 ns, worst hold slack +0.099 ns (388 hold buffers)
+
+Insertion fell by 0.63 ns, but both clock targets are still missed by far. The
+four levels below the widest gates remain, and the tree builder gives each of
+the 16 small register gates three buffers of its own. The next tree needs the
+wide gates split (or cloned) so that each drives one leaf level, and the
+sinks near the entry delayed to the common arrival.

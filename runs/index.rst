@@ -110,3 +110,13 @@ global route of the placed cells.
      - not run
      - 526,953
      - *Placement timing*; ``scan_en`` buffered by repair
+   * - cts-2
+     - 7ce4512
+     - clock tree, timing repair
+     - +0.645 (propagated clocks)
+     - 0
+     - +0.099
+     -
+     -
+     - 526,953 plus clock and 388 hold buffers
+     - *First clock tree*, second tree

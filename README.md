@@ -28,7 +28,7 @@ still to come. Every figure names the run and the commit that gave it; runs/inde
 | size | 37,000 planned, ceiling 74,000 | 37,928 logic cells (40,598 with buffers and ties) | `make synth`, 3e13b4f |
 | IHP reference size | ceiling 104,000 | 40,504 logic cells (42,953 with buffers and ties) | `make ihp-synth`, 3e13b4f |
 | outline | 3:2, 46% starting utilization | 2397.1 x 1599.4 um core, 45.95% at the floorplan, 49.64% placed | place-3, 3e8db1c |
-| clock insertion and skew | at most 3.5 ns and 0.6 ns | trunk taps at 1.57 to 2.16 ns; first tree 5.16 ns insertion, 4.28 ns skew (misses) | trunk-1, cts-1 |
+| clock insertion and skew | at most 3.5 ns and 0.6 ns | trunk taps at 1.57 to 2.16 ns; best tree so far 4.53 ns insertion, 3.72 ns skew (misses) | trunk-1; cts-2, 7ce4512 |
 | static IR drop | at most 2% per rail, 5 mW per SRAM | not measured | |
 | routing, DRC, LVS | clean | not run | |
 | bench | every run passes, under 40 s | 12 of 12 on RTL, about 3 s | `signoff run --only bench`, 3e13b4f |
