@@ -186,3 +186,36 @@ The RTL itself asserts the internal rules of the back-pressure chain: no
 survivor write reaches a step that the traceback still needs, no bank write
 reaches a slot that has not been read, the Viterbi input queue never
 overflows, and no SRAM sees a read and a write of one address in one cycle.
+
+Checks beside the bench
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it holds
+   * - SRAM wrapper comparison (tests/wrapper)
+     - both kits' wrappers give the same ``read_data`` in every cycle under the
+       same traffic, with gaps, held cycles and masked writes
+   * - four-state reset check (tests/reset_x)
+     - in Icarus, no control output of the synthesized netlist is unknown once
+       both resets have been held for the minimum length
+   * - scan shift simulation (tests/scan)
+     - a pseudo-random stream shifted into each ``scan_in`` comes out of its
+       ``scan_out`` delayed by exactly the chain's recorded length
+   * - figure comparison (scripts/compare_figures.py)
+     - ``latency_cycles`` and ``transfer_signature`` of every run are equal on
+       the RTL and on every netlist's bench logs
+   * - build comparison (scripts/check_builds.py)
+     - the two builds' RTL file lists differ only in the wrapper folders
+   * - floorplan and scan targets (scripts/check_floorplan.tcl)
+     - utilization, macro places, orientations and keep-outs, pin sides and
+       layers, supply connections, routing layers, and complete chains of
+       balanced length that never mix clocks or end on a synchronizer's first
+       stage
+
+Each of these was seen to fail on a bad input: a wrapper whose data register
+loads every cycle, a run without the resets, a chain record with one flop left
+out, one signature changed by one, a file list with one shared file renamed,
+and a database with a macro turned by 90 degrees.

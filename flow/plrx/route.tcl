@@ -14,7 +14,7 @@ read_sdc $SDC_FUNC
 set block [flow::block]
 
 # Global route
-set_routing_layers -signal met1-met4 -clock met3-met4
+set_routing_layers -signal met1-met4 -clock met2-met4
 foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.2 met4 0.2} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
