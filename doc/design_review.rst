@@ -62,7 +62,7 @@ what has been run so far.
        about 3 mm of the entry, only ungated registers in the far north-east.
      - trunk latency at placement; insertion and skew script on the routed
        design at every corner
-     - trunk not built yet
+     - trunk placed, taps at 1.57 to 2.16 ns (trunk-1); best tree so far 4.53 ns insertion and 3.72 ns skew (cts-2), so the finding still stands
    * - R5
      - The 10.5 ns stage budget left out skew and clock-path derate, so a path
        at -0.6 ns with ideal clocks ends near -1.45 ns after the tree.
@@ -70,7 +70,7 @@ what has been run so far.
      - A 9.5 ns stage budget and 0.85 ns of flow-only uncertainty at placement.
      - placement timing report with that uncertainty; slow-corner setup after
        the tree
-     - placement +0.062 ns with the added uncertainty (place-2); tree not built
+     - placement +0.151 ns with the added uncertainty (place-3); after the first trees +0.645 ns with propagated clocks (cts-2), but their skew misses
    * - R6
      - With a row-column interleaver whose column count is a multiple of four,
        a DQPSK carrier's two values land in one bank, which doubles the
@@ -94,7 +94,7 @@ what has been run so far.
        out-of-sequence bins are dropped.
      - bench run ``errors``; wrapper assertion on a same-address read and
        write
-     - passes on RTL (3e13b4f)
+     - passes on RTL and both synthesized netlists (3e13b4f, gatesim-1)
    * - R9
      - A 12.5 ns bound on the read pointer equals its launch period, so two
        changes can be in flight.
@@ -122,7 +122,7 @@ what has been run so far.
      - minor
      - The core is sized with taps counted.
      - the utilization check on the placed floorplan
-     - 45.95% at the floorplan, 49.43% placed (place-2)
+     - 45.95% at the floorplan, 49.64% placed (place-3)
    * - R13
      - A reset that clears the FIFO's read side asynchronously changes the
        empty flag and read data inside the setup window of running core
@@ -135,7 +135,7 @@ what has been run so far.
        minimum reset length.
      - bench runs ``reset_frontend`` and ``reset_both`` at eight offsets;
        sign-off crossing check
-     - passes on RTL (3e13b4f); crossing check not run yet
+     - passes on RTL and both synthesized netlists (3e13b4f, gatesim-1); crossing check not run yet
    * - R14
      - After a front-end reset the demapper still expects carrier 50, drops
        the new frame's first bins with its start mark, and joins the old
@@ -146,7 +146,7 @@ what has been run so far.
        reset or a new start mark closes the open frame as aborted, and only a
        start mark opens a frame.
      - bench runs ``reset_frontend`` and ``errors``
-     - passes on RTL (3e13b4f)
+     - passes on RTL and both synthesized netlists (3e13b4f, gatesim-1)
    * - R15
      - With ``dec_ready`` low, three short frames can each produce a
        frame-control word while nothing waits for the frame-control decoder,
@@ -155,7 +155,7 @@ what has been run so far.
      - The demapper starts a frame only when the frame-control decoder is idle
        and holds no word.
      - bench run ``backpressure`` (short frames under a held ``dec_ready``)
-     - passes on RTL (3e13b4f)
+     - passes on RTL and both synthesized netlists (3e13b4f, gatesim-1)
    * - R16
      - A frame starting in the middle of a tone-map packet uses part of the old
        map and part of the new one.
@@ -163,4 +163,4 @@ what has been run so far.
      - A write packet's registers change together after its last word, and a
        frame takes its settings when its start bin is taken.
      - bench run ``config`` (a packet split across a frame start)
-     - passes on RTL (3e13b4f)
+     - passes on RTL and both synthesized netlists (3e13b4f, gatesim-1)
