@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all platform synth ihp-synth floorplan place check-floorplan early ci-flow ci model bench wrapper-test reset-x scan-test trunk cts route eco picture FORCE
+.PHONY: all platform synth ihp-synth floorplan place check-floorplan early ci-flow ci model bench wrapper-test reset-x scan-test trunk cts route final eco picture FORCE
 
 # tools and settings
 THREADS ?= 8
@@ -11,6 +11,7 @@ ABC_DELAY_PS ?= 7000
 OPENROAD ?= openroad
 YOSYS ?= yosys
 PYTHON ?= python3
+PYTHON_EXE ?= /opt/eda/bin/python3
 # Yosys's abc hangs when TMPDIR is a long path.
 export TMPDIR := /tmp
 export THREADS
@@ -203,6 +204,12 @@ $(ST)/route.hash: FORCE $(P)/cts.odb
 $(P)/route.odb: $(ST)/route.hash $(P)/cts.odb
 	@$(call logged,PLRX_KIT=sky130hd PLRX_OUT=$(P) $(OPENROAD) -no_init -exit flow/plrx/route.tcl,$(P)/logs/route.log)
 route: $(P)/route.odb
+
+# final database and GDS
+$(P)/final.gds: $(P)/route.odb flow/plrx/gds.py
+	cp $(P)/route.odb $(P)/final.odb
+	$(PYTHON_EXE) flow/plrx/gds.py $(P)/route.def $@
+final: $(P)/final.gds
 
 # the README's picture, generated from the placed design's picture with ImageMagick
 picture: $(P)/place.odb
