@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all platform synth ihp-synth floorplan place check-floorplan early ci-flow ci model bench wrapper-test reset-x scan-test trunk cts route final eco picture FORCE
+.PHONY: all platform synth ihp-synth floorplan place check-floorplan early ci-flow ci model bench wrapper-test reset-x scan-test trunk cts route final clock-check eco picture FORCE
 
 # tools and settings
 THREADS ?= 8
@@ -210,6 +210,15 @@ $(P)/final.gds: $(P)/route.odb flow/plrx/gds.py
 	cp $(P)/route.odb $(P)/final.odb
 	$(PYTHON_EXE) flow/plrx/gds.py $(P)/route.def $@
 final: $(P)/final.gds
+
+# core clock insertion and skew at every corner, from sign-off's parasitics where they exist
+clock-check: $(P)/final.gds
+	@for corner in ss tt ff; do \
+		spef=$$(ls build/signoff/plrx/parasitics/*$$corner*.spef 2>/dev/null | head -1); \
+		CHECK_ODB=$(P)/final.odb CHECK_CORNER=$$corner CHECK_SPEF=$${spef:-none} PLRX_KIT=sky130hd PLRX_OUT=$(P) \
+			$(OPENROAD) -no_init -exit scripts/check_clock.tcl 2>&1 | grep -v "^\[\|^OpenROAD\|^Features\|^This program\|^Components" \
+			|| status=1; \
+	done; exit $${status:-0}
 
 # the README's picture, generated from the placed design's picture with ImageMagick
 picture: $(P)/place.odb

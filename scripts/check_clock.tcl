@@ -1,0 +1,48 @@
+# Core clock insertion and skew at one corner: CHECK_ODB, CHECK_CORNER (ss, tt or ff), optional CHECK_SPEF
+source [file join [file dirname [info script]] .. flow lib flow.tcl]
+flow::start
+set odb [flow::env CHECK_ODB]
+set corner [flow::env CHECK_CORNER]
+set insertion_limit 3.5
+set skew_limit 0.6
+
+if {![file readable $odb]} { flow::fail "cannot check: no database $odb" }
+read_db $odb
+flow::read_libs $corner
+flow::set_rc
+set ::clock_tree_built 1
+read_sdc $SDC_FUNC
+set spef [flow::env CHECK_SPEF none]
+if {$spef ne "none"} {
+    if {![file readable $spef]} { flow::fail "cannot check: no parasitics $spef" }
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
+
+# Every register and SRAM clock pin of clk
+set pins [get_pins -quiet [all_registers -clock clk -clock_pins]]
+set macro_pins {}
+foreach inst [flow::macros] {
+    foreach pin {clk0 clk1} { lappend macro_pins [get_pins -quiet "[$inst getName]/$pin"] }
+}
+set pins [concat $pins {*}$macro_pins]
+if {[llength $pins] < 1000} { flow::fail "cannot check: only [llength $pins] clock pins found" }
+
+set latest ""
+set earliest ""
+foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} { flow::fail "cannot check: no arrival at [get_full_name $pin]" }
+    if {$latest eq "" || $arrival > [lindex $latest 0]} { set latest [list $arrival [get_full_name $pin]] }
+    if {$earliest eq "" || $arrival < [lindex $earliest 0]} { set earliest [list $arrival [get_full_name $pin]] }
+}
+set insertion [lindex $latest 0]
+set skew [expr {$insertion - [lindex $earliest 0]}]
+puts [format "%s: %d clock pins, insertion %.3f ns at %s, earliest %.3f ns at %s, skew %.3f ns" $corner [llength $pins] \
+    $insertion [lindex $latest 1] [lindex $earliest 0] [lindex $earliest 1] $skew]
+set failures 0
+if {$insertion > $insertion_limit} { puts "FAIL insertion $insertion ns over $insertion_limit ns"; incr failures }
+if {$skew > $skew_limit} { puts "FAIL skew $skew ns over $skew_limit ns"; incr failures }
+if {$failures} { exit 1 }
+puts "PASS clock insertion and skew at $corner"
