@@ -120,3 +120,13 @@ global route of the placed cells.
      -
      - 526,953 plus clock and 388 hold buffers
      - *First clock tree*, second tree
+   * - route-2
+     - 707e0be
+     - detailed routing, fill, GDS
+     - +0.142 (router's estimate)
+     - 0
+     - +0.059
+     - 0
+     - 0 router violations, 36 antenna nets
+     - cells and fill
+     - *First routing*
