@@ -118,7 +118,7 @@ an input port to an output port, and every ``ready`` is a register output.
      - out
      - 8
      - ``clk``, ``fe_clk``
-     - scan chain outputs, 0 in operation
+     - scan chain outputs, not for use in operation
 
 All three streams use the usual valid/ready rule. A word moves in a cycle
 whose rising clock edge sees both ``valid`` and ``ready`` high. A sender must
@@ -607,4 +607,6 @@ Test mode
 ``scan_mode`` and ``scan_en`` are 0 in operation. With ``scan_mode`` at 1 the
 reset synchronizers are bypassed, so ``rst_n`` and ``fe_rst_n`` reset the logic
 directly. ``scan_en`` shifts the scan chains and enables every clock gate. The
-chains are inserted in layout, so before insertion ``scan_out`` is 0.
+chains are inserted in layout. Before insertion ``scan_out`` is 0, and after
+it each bit shows the last register of its chain, in operation too, so its
+value there carries no meaning and may be unknown after a reset.

@@ -50,10 +50,10 @@ module reset_x_tb;
         // Control outputs in every cycle after the release
         for (cycle = 0; cycle < 200; cycle = cycle + 1) begin
             @(negedge clk);
-            if (cycle >= 8 && ^{bin_ready, cmd_ready, dec_valid, dec_tag, dec_last, scan_out} === 1'bx) begin
+            if (cycle >= 8 && ^{bin_ready, cmd_ready, dec_valid, dec_tag, dec_last} === 1'bx) begin
                 if (unknown < 5)
-                    $display("cycle %0d: bin_ready %b cmd_ready %b dec_valid %b dec_tag %b dec_last %b scan_out %b",
-                             cycle, bin_ready, cmd_ready, dec_valid, dec_tag, dec_last, scan_out);
+                    $display("cycle %0d: bin_ready %b cmd_ready %b dec_valid %b dec_tag %b dec_last %b",
+                             cycle, bin_ready, cmd_ready, dec_valid, dec_tag, dec_last);
                 unknown = unknown + 1;
             end
         end
