@@ -90,7 +90,11 @@ $(PI)/synth.v: $(ST)/ihp-synth.hash $(IHP)/platform.tcl
 	@$(call logged,PLRX_KIT=ihp-sg13g2 PLRX_OUT=$(PI) PLRX_NETLIST=$(PI)/synth.v PLRX_SDC_FILE=constraints/plrx_ihp.sdc \
 		$(OPENROAD) -no_init -exit flow/lib/netlist_timing.tcl,$(PI)/logs/netlist_timing.log)
 	@$(call sdc_clean,$(PI)/logs/netlist_timing.log)
-ihp-synth: $(PI)/synth.v
+ihp-synth: $(PI)/synth.v $(PI)/synth.odb
+
+# the reference netlist linked into an unplaced database, for its logic checks
+$(PI)/synth.odb: $(PI)/synth.v flow/lib/netlist_db.tcl
+	@$(call logged,PLRX_KIT=ihp-sg13g2 PLRX_OUT=$(PI) PLRX_NETLIST=$(PI)/synth.v PLRX_DB=$@ $(OPENROAD) -no_init -exit flow/lib/netlist_db.tcl,$(PI)/logs/netlist_db.log)
 
 # netlist cell counts
 define CELL_COUNT

@@ -57,20 +57,12 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports $core_inputs]
 set_output_delay {*}$core_outside -max 10.0 [get_ports $core_outputs]
 set_output_delay {*}$core_outside -min 0.0 [get_ports $core_outputs]
 
-# asynchronous inputs
-# The resets are asynchronous, but they still take the 10 ns port budget on their own clock.
-set_input_delay {*}$core_outside -max 10.0 [get_ports rst_n]
-set_input_delay {*}$core_outside -min 0.0 [get_ports rst_n]
-set_input_delay {*}$fe_outside -max 10.0 [get_ports fe_rst_n]
-set_input_delay {*}$fe_outside -min 0.0 [get_ports fe_rst_n]
-# With scan_mode at 1, rst_n resets the registers directly past u_core_reset, so it gets a bound only.
-set_max_delay 12.5 -ignore_clock_latency -from [get_ports rst_n]
-# No hold check on an asynchronous input.
-set_false_path -hold -from [get_ports rst_n]
-# With scan_mode at 1, fe_rst_n resets the write side directly, so it gets a bound only.
-set_max_delay 12.5 -ignore_clock_latency -from [get_ports fe_rst_n]
-# No hold check on an asynchronous input.
-set_false_path -hold -from [get_ports fe_rst_n]
+# resets
+# Both resets stay released while the chains shift. With scan_mode at 1 they would reach every register directly
+# past the synchronizers, and those paths belong to reset tests, not to shifting.
+set_case_analysis 1 [get_ports rst_n]
+# fe_rst_n is held released for the same reason.
+set_case_analysis 1 [get_ports fe_rst_n]
 
 # input FIFO crossings (*plrx design plan*, section Clocks, resets and test)
 # Flat names join the hierarchy with '.' and end a register's bit name with '_reg' (u_bin_fifo.write_gray[3]_reg).

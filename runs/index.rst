@@ -130,3 +130,13 @@ global route of the placed cells.
      - 0 router violations, 36 antenna nets
      - cells and fill
      - *First routing*
+   * - signoff-1
+     - b8cb4e9
+     - whole sign-off run on route-2
+     - func +0.129 at ss; shift -6.811
+     - see record
+     - +0.037 at ff
+     - 0
+     - 2 DRC markers, 0 router violations, LVS clean
+     - 553,806
+     - *First whole sign-off run*

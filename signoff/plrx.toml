@@ -43,12 +43,6 @@ reason = "FIFO words are loaded into head_data only below the synchronized write
 
 # resets
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "fe_rst_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers in test, so both resets reach the registers directly"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]

@@ -15,34 +15,39 @@ west and the ACS array and traceback in the east.
 
 ## Targets and results
 
-The design is **not signed off**. It is placed, but the clock tree, routing, GDS and the whole `signoff` run are
-still to come. Every figure names the run and the commit that gave it; runs/index.rst lists the runs.
+The design is **not signed off**. It has been taken through every stage to a routed layout and a GDS, and one whole
+`signoff` run has judged it (signoff-1 on route-2). Function, equivalence, routing, LVS, power grid and drop pass, and
+functional timing closes at every corner, but the clock tree misses insertion and skew, and antenna, slew and two DRC
+markers are open. Every figure names the run and the commit that gave it; runs/index.rst lists the runs.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock at ss 1.60 V 100 C, 5% OCV | 12.5 ns, setup uncertainty 0.4 ns | worst setup slack +0.151 ns, TNS 0, with 0.85 ns more uncertainty for ideal clocks (global route parasitics) | place-3, 3e8db1c |
-| hold | uncertainty 0.05 ns at ss and ff | +0.104 ns at ss with ideal clocks; ff not run | place-3, 3e8db1c |
-| demapper time of a symbol | under 100 cycles | 92 | bench `workload`, 3e13b4f |
-| decoder time of a symbol | under 200 cycles | 131 | bench `workload`, 3e13b4f |
-| latency, last bin to last payload byte | equal on RTL and both netlists | 457 cycles on RTL and on both synthesized netlists, every run's signature equal | gatesim-1, 3e13b4f |
-| size | 37,000 planned, ceiling 74,000 | 37,928 logic cells (40,598 with buffers and ties) | `make synth`, 3e13b4f |
+| setup, mode func | slack at least 0 at ss, tt, ff with 5% OCV | +0.129 ns at ss, +3.04 at tt, +4.02 at ff | signoff-1, b8cb4e9 |
+| hold, mode func | slack at least 0 at every corner | +0.172 ns at ss, +0.053 at tt, +0.037 at ff | signoff-1, b8cb4e9 |
+| setup, mode shift | slack at least 0 | -6.81 ns at ss, from the resets; constraints since corrected, not rerun | signoff-1, b8cb4e9 |
+| clock insertion | at most 3.5 ns at every corner | 4.82 ns at ss, 2.69 at tt, 1.77 at ff (misses at ss) | `scripts/check_clock.tcl` on route-2 |
+| clock skew | at most 0.6 ns | 2.28 ns at ss, 1.27 at tt, 0.83 at ff (misses) | `scripts/check_clock.tcl` on route-2 |
+| static IR drop | at most 2% per rail, 5 mW per SRAM | 0.26% (4.6 mV) | signoff-1, b8cb4e9 |
+| power, workload | | 83.2 mW (SRAMs 56.6, clock 10.5) | signoff-1, b8cb4e9 |
+| routing, DRC, LVS | clean | 0 router violations, 2 DRC markers (npc.2), LVS clean, 36 antenna nets | signoff-1, b8cb4e9 |
+| demapper time of a symbol | under 100 cycles | 92 | signoff-1 bench, b8cb4e9 |
+| decoder time of a symbol | under 200 cycles | 131 | signoff-1 bench, b8cb4e9 |
+| latency, last bin to last payload byte | equal on RTL and both netlists | 457 cycles on RTL, both synthesized netlists and the routed netlist | gatesim-1, signoff-1 |
+| size | 37,000 planned, ceiling 74,000 | 37,927 logic cells (40,598 with buffers and ties) | signoff-1, b8cb4e9 |
 | IHP reference size | ceiling 104,000 | 40,504 logic cells (42,953 with buffers and ties) | `make ihp-synth`, 3e13b4f |
-| outline | 3:2, 46% starting utilization | 2397.1 x 1599.4 um core, 45.95% at the floorplan, 49.64% placed | place-3, 3e8db1c |
-| clock insertion and skew | at most 3.5 ns and 0.6 ns | trunk taps at 1.57 to 2.16 ns; best tree so far 4.53 ns insertion, 3.72 ns skew (misses) | trunk-1; cts-2, 7ce4512 |
-| static IR drop | at most 2% per rail, 5 mW per SRAM | not measured | |
-| routing, DRC, LVS | clean | not run | |
-| bench | every run passes, under 40 s | 12 of 12 on RTL, about 3 s | `signoff run --only bench`, 3e13b4f |
-| coverage | 90% of lines and branches | passes | `signoff run --only coverage`, 3e13b4f |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 | `signoff run --only mutants`, 3e13b4f |
+| outline | 3:2, 46% starting utilization | 2397.1 x 1599.4 um core, 45.95% at the floorplan, 50.34% routed | signoff-1, b8cb4e9 |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; 100% and 99.4%; 27 of 30 and 17 of 20 | signoff-1, b8cb4e9 |
 
-Closed: the specification, the reference model and its cases, the RTL at full size, the testbench (all twelve runs
-pass on RTL and on both synthesized netlists, with equal figures), the constraints of both modes, synthesis for both
-kits, the floorplan, power grid, scan insertion and placement with the placement timing target met, the early
-sign-off run at both levels, the scan shift simulation through all eight chains and the four-state reset check.
+Closed: the specification, the reference model and its cases, the RTL at full size, the testbench (every run passes on
+RTL, on both synthesized netlists and on the routed netlist, with equal figures), the constraints of both modes,
+synthesis for both kits, floorplan, grid, scan insertion, placement, routing to a GDS, the early sign-off runs, the scan
+shift simulation through all eight chains on the routed netlist and the four-state reset check.
 
-Open: the clock tree (the designed trunk is placed, and the first tree below it misses insertion and skew), routing,
-GDS, the whole `signoff` run at both levels, IR drop, and `make signoff`. signoff/pending lists what is known to miss
-or not yet run.
+Open: the clock tree (insertion and skew), antenna repair at the SRAM address pins, a repair after routing for slew and
+the survivor banks' read-data nets, two DRC markers, a second whole run with the corrected shift constraints, and
+`make signoff`. signoff/pending lists each with its figure and cause. The design is flat, so no separate flat timing
+run applies. The IHP reference is synthesized only; its logic checks run on a linked but unplaced database.
+
 
 ## Tools
 
