@@ -62,7 +62,7 @@ what has been run so far.
        about 3 mm of the entry, only ungated registers in the far north-east.
      - trunk latency at placement; insertion and skew script on the routed
        design at every corner
-     - trunk placed, taps at 1.57 to 2.16 ns (trunk-1); best tree so far 4.53 ns insertion and 3.72 ns skew (cts-2), so the finding still stands
+     - trunk placed, taps at 1.57 to 2.16 ns (trunk-1); on the routed design 4.82 ns insertion and 2.28 ns skew at ss (route-2), so the finding still stands and is listed as a miss
    * - R5
      - The 10.5 ns stage budget left out skew and clock-path derate, so a path
        at -0.6 ns with ideal clocks ends near -1.45 ns after the tree.
@@ -70,7 +70,7 @@ what has been run so far.
      - A 9.5 ns stage budget and 0.85 ns of flow-only uncertainty at placement.
      - placement timing report with that uncertainty; slow-corner setup after
        the tree
-     - placement +0.151 ns with the added uncertainty (place-3); after the first trees +0.645 ns with propagated clocks (cts-2), but their skew misses
+     - placement +0.151 ns with the added uncertainty (place-3); routed and extracted, +0.129 ns at ss in mode func (signoff-2)
    * - R6
      - With a row-column interleaver whose column count is a multiple of four,
        a DQPSK carrier's two values land in one bank, which doubles the
@@ -103,14 +103,14 @@ what has been run so far.
        ``fe_clk``.
      - constraints read in sign-off; arrival spread of the pointer bits on the
        routed design
-     - early run passes (place-2); spread on the routed design not measured
+     - early run and the whole run read the bounds (signoff-2); spread on the routed design not measured
    * - R10
      - The lower copy banks sat flush with the south edge, where their unused
        port-1 pins cannot be reached for tie-offs.
      - minor
      - The bank group starts 40 um above the south edge.
      - global routing with no open on the tie nets
-     - global route of the placed design with no overflow (place-2); detailed routing not run
+     - routed with no open, short or router violation (signoff-2)
    * - R11
      - ``set_max_delay -datapath_only`` does not exist in OpenSTA.
      - minor
@@ -135,7 +135,7 @@ what has been run so far.
        minimum reset length.
      - bench runs ``reset_frontend`` and ``reset_both`` at eight offsets;
        sign-off crossing check
-     - passes on RTL and both synthesized netlists (3e13b4f, gatesim-1); crossing check not run yet
+     - passes on RTL and both synthesized netlists (3e13b4f, gatesim-1); crossing check passes on the routed netlist (signoff-2)
    * - R14
      - After a front-end reset the demapper still expects carrier 50, drops
        the new frame's first bins with its start mark, and joins the old

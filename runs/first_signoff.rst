@@ -66,3 +66,21 @@ What stayed open, and why:
 The project's own clock check on the same layout, with sign-off's
 parasitics, gave insertion 4.82, 2.69 and 1.77 ns and skew 2.28, 1.27 and
 0.83 ns at ss, tt and ff, against 3.5 and 0.6 ns.
+
+Second run (signoff-2)
+----------------------
+
+The whole run was repeated with ``--record`` on the same layout at commit
+3353322, with the resets held released in mode shift, the shift crossing
+entry removed and the pending list narrowed to the real misses:
+
+.. code-block:: none
+
+   SIGNOFF OPEN plrx (not signed off): 25 passed; open: antenna, drc, clocks, electrical;
+   not applicable: frozen, rebuilt, levels, faults, record
+
+Mode shift now has +6.57 ns of setup slack at ss and every slack item passes.
+The crossing check passes with the five listed crossings (2,067 paths). The
+figures went to runs/signoff.csv. The IHP reference, run with ``--only
+function,logic,project`` on its linked database, passed every check but its
+pending record row, which is gone.

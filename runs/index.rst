@@ -140,3 +140,13 @@ global route of the placed cells.
      - 2 DRC markers, 0 router violations, LVS clean
      - 553,806
      - *First whole sign-off run*
+   * - signoff-2
+     - 3353322
+     - whole sign-off run on route-2, recorded
+     - +0.129 at ss (func), +6.57 (shift)
+     - 0
+     - +0.037 at ff
+     - 0
+     - 2 DRC markers, LVS clean; SIGNOFF OPEN
+     - 553,806
+     - *First whole sign-off run*, second run

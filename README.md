@@ -15,28 +15,29 @@ west and the ACS array and traceback in the east.
 
 ## Targets and results
 
-The design is **not signed off**. It has been taken through every stage to a routed layout and a GDS, and one whole
-`signoff` run has judged it (signoff-1 on route-2). Function, equivalence, routing, LVS, power grid and drop pass, and
-functional timing closes at every corner, but the clock tree misses insertion and skew, and antenna, slew and two DRC
-markers are open. Every figure names the run and the commit that gave it; runs/index.rst lists the runs.
+The design is **not signed off**. It has been taken through every stage to a routed layout and a GDS, and the whole
+`signoff` run on it ends in SIGNOFF OPEN (signoff-2 on route-2): 25 checks pass, among them function, equivalence,
+crossings, timing in both modes at every corner, routing, LVS, the power grid and drop, and four stay open (antenna,
+DRC, clocks, electrical), each listed in signoff/pending. The clock tree also misses insertion and skew. The IHP
+reference passes every check that needs no layout. Every figure names the run and the commit that gave it; runs/index.rst lists the runs.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| setup, mode func | slack at least 0 at ss, tt, ff with 5% OCV | +0.129 ns at ss, +3.04 at tt, +4.02 at ff | signoff-1, b8cb4e9 |
-| hold, mode func | slack at least 0 at every corner | +0.172 ns at ss, +0.053 at tt, +0.037 at ff | signoff-1, b8cb4e9 |
-| setup, mode shift | slack at least 0 | -6.81 ns at ss, from the resets; constraints since corrected, not rerun | signoff-1, b8cb4e9 |
+| setup, mode func | slack at least 0 at ss, tt, ff with 5% OCV | +0.129 ns at ss, +3.04 at tt, +4.02 at ff | signoff-2, 3353322 |
+| hold, both modes | slack at least 0 at every corner | +0.172 ns at ss, +0.053 at tt, +0.037 at ff | signoff-2, 3353322 |
+| setup, mode shift | slack at least 0 | +6.57 ns at ss (every corner met) | signoff-2, 3353322 |
 | clock insertion | at most 3.5 ns at every corner | 4.82 ns at ss, 2.69 at tt, 1.77 at ff (misses at ss) | `scripts/check_clock.tcl` on route-2 |
 | clock skew | at most 0.6 ns | 2.28 ns at ss, 1.27 at tt, 0.83 at ff (misses) | `scripts/check_clock.tcl` on route-2 |
-| static IR drop | at most 2% per rail, 5 mW per SRAM | 0.26% (4.6 mV) | signoff-1, b8cb4e9 |
-| power, workload | | 83.2 mW (SRAMs 56.6, clock 10.5) | signoff-1, b8cb4e9 |
-| routing, DRC, LVS | clean | 0 router violations, 2 DRC markers (npc.2), LVS clean, 36 antenna nets | signoff-1, b8cb4e9 |
-| demapper time of a symbol | under 100 cycles | 92 | signoff-1 bench, b8cb4e9 |
-| decoder time of a symbol | under 200 cycles | 131 | signoff-1 bench, b8cb4e9 |
-| latency, last bin to last payload byte | equal on RTL and both netlists | 457 cycles on RTL, both synthesized netlists and the routed netlist | gatesim-1, signoff-1 |
-| size | 37,000 planned, ceiling 74,000 | 37,927 logic cells (40,598 with buffers and ties) | signoff-1, b8cb4e9 |
+| static IR drop | at most 2% per rail, 5 mW per SRAM | 0.26% (4.6 mV) | signoff-2, 3353322 |
+| power, workload | | 83.2 mW (SRAMs 56.6, clock 10.5) | signoff-2, 3353322 |
+| routing, DRC, LVS | clean | 0 router violations, 2 DRC markers (npc.2), LVS clean, 36 antenna nets | signoff-2, 3353322 |
+| demapper time of a symbol | under 100 cycles | 92 | signoff-2 bench, 3353322 |
+| decoder time of a symbol | under 200 cycles | 131 | signoff-2 bench, 3353322 |
+| latency, last bin to last payload byte | equal on RTL and both netlists | 457 cycles, and every run's signature equal, on RTL, both synthesized netlists and the routed netlist | gatesim-1, signoff-2 |
+| size | 37,000 planned, ceiling 74,000 | 37,927 logic cells (40,598 with buffers and ties) | signoff-2, 3353322 |
 | IHP reference size | ceiling 104,000 | 40,504 logic cells (42,953 with buffers and ties) | `make ihp-synth`, 3e13b4f |
-| outline | 3:2, 46% starting utilization | 2397.1 x 1599.4 um core, 45.95% at the floorplan, 50.34% routed | signoff-1, b8cb4e9 |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; 100% and 99.4%; 27 of 30 and 17 of 20 | signoff-1, b8cb4e9 |
+| outline | 3:2, 46% starting utilization | 2397.1 x 1599.4 um core, 45.95% at the floorplan, 50.34% routed | signoff-2, 3353322 |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; 100% and 99.4%; 27 of 30 and 17 of 20 | signoff-2, 3353322 |
 
 Closed: the specification, the reference model and its cases, the RTL at full size, the testbench (every run passes on
 RTL, on both synthesized netlists and on the routed netlist, with equal figures), the constraints of both modes,
@@ -44,8 +45,8 @@ synthesis for both kits, floorplan, grid, scan insertion, placement, routing to 
 shift simulation through all eight chains on the routed netlist and the four-state reset check.
 
 Open: the clock tree (insertion and skew), antenna repair at the SRAM address pins, a repair after routing for slew and
-the survivor banks' read-data nets, two DRC markers, a second whole run with the corrected shift constraints, and
-`make signoff`. signoff/pending lists each with its figure and cause. The design is flat, so no separate flat timing
+the survivor banks' read-data nets, two DRC markers, and a `make signoff` target that chains every stage (the stages
+run one by one with `make place trunk cts route final` today). signoff/pending lists each with its figure and cause. The design is flat, so no separate flat timing
 run applies. The IHP reference is synthesized only; its logic checks run on a linked but unplaced database.
 
 
