@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all platform synth ihp-synth floorplan place check-floorplan early ci-flow ci model bench wrapper-test reset-x scan-test trunk cts route final clock-check eco picture FORCE
+.PHONY: all platform synth ihp-synth floorplan place check-floorplan early ci-flow ci model bench wrapper-test reset-x scan-test trunk cts route final clock-check signoff eco picture FORCE
 
 # tools and settings
 THREADS ?= 8
@@ -223,6 +223,17 @@ clock-check: $(P)/final.gds
 			$(OPENROAD) -no_init -exit scripts/check_clock.tcl 2>&1 | grep -v "^\[\|^OpenROAD\|^Features\|^This program\|^Components" \
 			|| status=1; \
 	done; exit $${status:-0}
+
+# every level to GDS, the sign-off runs and the project's own checks
+signoff: all final
+	signoff run signoff/plrx.toml -j $(THREADS)
+	signoff run signoff/plrx_ihp.toml --only function,logic,project -j $(THREADS) --out build/signoff/plrx_ihp
+	bash tests/scan/run.sh $(P)/final.odb $(P)/scan_chains.tcl
+	bash tests/reset_x/run.sh $(P)/route.v
+	python3 scripts/compare_figures.py build/signoff/plrx/bench build/signoff/plrx/gatesim/synth \
+		build/signoff/plrx/gatesim/final build/signoff/plrx_ihp/gatesim/synth
+	python3 scripts/check_builds.py
+	$(MAKE) --no-print-directory clock-check
 
 # the README's picture, generated from the placed design's picture with ImageMagick
 picture: $(P)/place.odb

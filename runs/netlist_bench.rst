@@ -31,4 +31,12 @@ changed by one:
 
    FAIL bad/run.test=robo.seed1.log: {'transfer_signature': '475657834'} against {'transfer_signature': '475657833'}
 
-Not run: the routed netlists, which do not exist yet.
+
+After signoff-2 the comparison was repeated over sign-off's own logs: the
+bench on the RTL, gate simulation of the sky130 synthesized and routed
+netlists, and of the IHP synthesized netlist and its linked database, every
+start of every run:
+
+.. code-block:: none
+
+   PASS 12 runs compared over 5 folders, 0 differences

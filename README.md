@@ -45,8 +45,9 @@ synthesis for both kits, floorplan, grid, scan insertion, placement, routing to 
 shift simulation through all eight chains on the routed netlist and the four-state reset check.
 
 Open: the clock tree (insertion and skew), antenna repair at the SRAM address pins, a repair after routing for slew and
-the survivor banks' read-data nets, two DRC markers, and a `make signoff` target that chains every stage (the stages
-run one by one with `make place trunk cts route final` today). signoff/pending lists each with its figure and cause. The design is flat, so no separate flat timing
+the survivor banks' read-data nets, and two DRC markers. `make signoff` chains every stage, both sign-off runs and the
+project's own checks, but has not yet been run end to end from a clean checkout: the runs above were made stage by
+stage with `make place trunk cts route final` and the sign-off commands. signoff/pending lists each with its figure and cause. The design is flat, so no separate flat timing
 run applies. The IHP reference is synthesized only; its logic checks run on a linked but unplaced database.
 
 
@@ -71,6 +72,9 @@ only in the wrappers, and runs the four-state reset check and the scan shift sim
 | `make bench` | builds the bench with Verilator and runs all twelve runs on the RTL |
 | `make synth`, `make ihp-synth` | the sky130 netlist and the IHP reference netlist |
 | `make floorplan`, `make place` | the floorplan with the grid, and the placed design with its reports and picture |
+| `make trunk`, `make cts`, `make route`, `make final` | the clock trunk, the tree, routing, and the final database and GDS |
+| `make clock-check` | clock insertion and skew at every corner on the final database |
+| `make signoff` | every stage, both sign-off runs and the project's own checks |
 | `make check-floorplan` | the floorplan and scan targets on the placed design |
 | `make scan-test`, `make reset-x` | the scan shift simulation and the four-state reset check |
 | `make ci` | the landing checks |
