@@ -9,8 +9,8 @@ the same RTL. The design is flat and full size: every unit, all seven SRAMs and 
 
 ![plrx placed, 2397 x 1599 um core](doc/images/plrx_placed.png)
 
-The picture (made by `make picture` from the placement stage's own picture) shows the placed design (run place-3): the bin memory in the north-west, the survivor banks in the
-north-east, the four copy banks in the centre-south with the combiner in their channel, the FIFO and demapper in the
+The picture (made by `make picture` from the placement stage's own picture) shows the placed design (run place-3):
+the bin memory in the north-west, the survivor banks in the north-east, the four copy banks in the centre-south with the combiner in their channel, the FIFO and demapper in the
 west and the ACS array and traceback in the east.
 
 ## Targets and results
@@ -19,7 +19,8 @@ The design is **not signed off**. It has been taken through every stage to a rou
 `signoff` run on it ends in SIGNOFF OPEN (signoff-2 on route-2): 25 checks pass, among them function, equivalence,
 crossings, timing in both modes at every corner, routing, LVS, the power grid and drop, and four stay open (antenna,
 DRC, clocks, electrical), each listed in signoff/pending. The clock tree also misses insertion and skew. The IHP
-reference passes every check that needs no layout. Every figure names the run and the commit that gave it; runs/index.rst lists the runs.
+reference passes every check that needs no layout. Every figure names the run and the commit that gave it, and
+runs/index.rst lists the runs.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
@@ -47,14 +48,15 @@ shift simulation through all eight chains on the routed netlist and the four-sta
 Open: the clock tree (insertion and skew), antenna repair at the SRAM address pins, a repair after routing for slew and
 the survivor banks' read-data nets, and two DRC markers. `make signoff` chains every stage, both sign-off runs and the
 project's own checks, but has not yet been run end to end from a clean checkout: the runs above were made stage by
-stage with `make place trunk cts route final` and the sign-off commands. signoff/pending lists each with its figure and cause. The design is flat, so no separate flat timing
-run applies. The IHP reference is synthesized only; its logic checks run on a linked but unplaced database.
+stage with `make place trunk cts route final` and the sign-off commands. signoff/pending lists each miss with its
+figure and cause. The design is flat, so no separate flat timing run applies. The IHP reference is synthesized only; its logic checks run on a linked but unplaced database.
 
 
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off for both levels), OpenROAD, Yosys with read_slang,
-Verilator, Python 3 and the sky130A and ihp-sg13g2 kits under `$PDK_ROOT`. Nothing from the kits is copied into the
+Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`, for the GDS), Python 3, ImageMagick (only for
+`make picture`) and the sky130A and ihp-sg13g2 kits under `$PDK_ROOT`. Nothing from the kits is copied into the
 repository: the flow makes its run-time copies under build/.
 
 ## Use
