@@ -288,7 +288,7 @@ if {$stage in {floorplan pdn}} {
             set inst [$block findInst $name]
             if {$inst eq "NULL"} { say FAIL "scan netlist" "chain $i: $name is not in the block"; break }
             if {[source_net [[$inst findITerm SCD] getNet]] ne $net} { say FAIL "scan netlist" "chain $i: $name's SCD is not on the previous stage"; break }
-            if {[[$inst findITerm SCE] getNet] ne [[$block findBTerm $SCAN_ENABLE] getNet]} { say FAIL "scan netlist" "chain $i: $name's SCE is not on $SCAN_ENABLE"; break }
+            if {[source_net [[$inst findITerm SCE] getNet]] ne [[$block findBTerm $SCAN_ENABLE] getNet]} { say FAIL "scan netlist" "chain $i: $name's SCE is not on $SCAN_ENABLE"; break }
             set c [scan::clock_of $inst]
             if {$c ne $clock} { say FAIL "scan clocks" "chain $i ($clock) holds $name of clock '$c'"; break }
             if {[dict exists $seen $name]} { say FAIL "scan netlist" "$name is in two chains" }
