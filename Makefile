@@ -1,9 +1,9 @@
-# plrx physical flow up to placement
+# plrx flow: synthesis to GDS, hand-off views and sign-off
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all platform synth ihp-synth floorplan place check-floorplan early ci-flow ci model bench wrapper-test reset-x scan-test trunk cts route final clock-check signoff eco picture FORCE
+.PHONY: all platform synth ihp-synth floorplan place check-floorplan early ci-flow ci model bench wrapper-test reset-x scan-test trunk cts route eco final views clock-check signoff picture FORCE
 
 # tools and settings
 THREADS ?= 8
@@ -215,6 +215,55 @@ $(P)/final.gds: $(P)/route.odb flow/plrx/gds.py
 	$(PYTHON_EXE) flow/plrx/gds.py $(P)/route.def $@
 final: $(P)/final.gds
 
+# hand-off views from the final database
+V := $(P)/views
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
+VIEW_SPEFS := $(VIEW_CORNERS:%=$(V)/plrx_%.spef)
+VIEW_LIBS := $(VIEW_CORNERS:%=$(V)/plrx_%.lib)
+VIEW_SDCS := $(VIEW_MODES:%=$(V)/plrx_%.sdc)
+VIEWS := $(V)/plrx.gds $(V)/plrx.lef $(V)/plrx.v $(V)/plrx_pg.v $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS)
+RCX_RULES := $(foreach rules,max nom min,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rules).calibre)
+
+# one views.tcl session, $(call view_run,SETTINGS)
+view_run = PLRX_KIT=sky130hd PLRX_OUT=$(V) PLRX_IN=$(P)/final.odb $(1) $(OPENROAD) -no_init -exit flow/plrx/views.tcl
+
+# files that must exist and hold something
+define view_check
+for f in $(1); do [ -s "$$f" ] || { echo "FAILED: $$f is missing or empty"; exit 1; }; done
+endef
+
+# The SDC sources the sign-off's sdc.tcl, so a change there changes the written SDC and the models.
+$(ST)/views.hash: FORCE $(P)/final.gds
+	@$(call stamp,$@,$(P)/final.odb $(P)/final.gds $(SKY)/platform.tcl $(LIB_TCL) flow/plrx/setup.tcl flow/plrx/views.tcl \
+		$(SDC) /opt/signoff/sdc.tcl $(RCX_RULES),$(TOOLS))
+
+$(V)/plrx.gds: $(ST)/views.hash
+	@mkdir -p $(V)
+	cp $(P)/final.gds $@
+	@$(call view_check,$@)
+
+$(V)/plrx.lef $(V)/plrx.v $(V)/plrx_pg.v &: $(ST)/views.hash
+	@$(call logged,$(call view_run,PLRX_VIEW=abstract),$(V)/logs/abstract.log)
+	@$(call view_check,$(V)/plrx.lef $(V)/plrx.v $(V)/plrx_pg.v)
+
+$(VIEW_SPEFS): $(V)/plrx_%.spef: $(ST)/views.hash
+	@$(call logged,$(call view_run,PLRX_VIEW=spef PLRX_VIEW_CORNER=$*),$(V)/logs/spef_$*.log)
+	@$(call view_check,$@)
+
+$(VIEW_LIBS): $(V)/plrx_%.lib: $(ST)/views.hash $(V)/plrx_%.spef
+	@$(call logged,$(call view_run,PLRX_VIEW=lib PLRX_VIEW_CORNER=$*),$(V)/logs/lib_$*.log)
+	@$(call sdc_clean,$(V)/logs/lib_$*.log)
+	@$(call view_check,$@)
+
+$(VIEW_SDCS): $(V)/plrx_%.sdc: $(ST)/views.hash $(VIEW_SPEFS)
+	@$(call logged,$(call view_run,PLRX_VIEW=sdc PLRX_VIEW_MODE=$*),$(V)/logs/sdc_$*.log)
+	@$(call sdc_clean,$(V)/logs/sdc_$*.log)
+	@$(call view_check,$@)
+
+views: $(VIEWS)
+	@ls -l $(VIEWS)
+
 # core clock insertion and skew at every corner, from sign-off's parasitics where they exist
 clock-check: $(P)/final.gds
 	@for corner in ss tt ff; do \
@@ -225,7 +274,7 @@ clock-check: $(P)/final.gds
 	done; exit $${status:-0}
 
 # every level to GDS, the sign-off runs and the project's own checks
-signoff: all final
+signoff: all final views
 	signoff run signoff/plrx.toml -j $(THREADS)
 	signoff run signoff/plrx_ihp.toml --only function,logic,project -j $(THREADS) --out build/signoff/plrx_ihp
 	bash tests/scan/run.sh $(P)/final.odb $(P)/scan_chains.tcl

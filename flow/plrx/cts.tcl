@@ -1,4 +1,4 @@
-# plrx clock tree below the designed trunk, then timing repair with propagated clocks
+# plrx front-end clock tree, core clock latency balance, then timing repair with propagated clocks
 source [file join [file dirname [info script]] .. lib flow.tcl]
 source [file join [file dirname [info script]] .. lib checks.tcl]
 flow::start
@@ -13,30 +13,21 @@ flow::read_constraints
 set block [flow::block]
 set_placement_padding -masters $TIE_CELL -left 1 -right 1
 
-# Double width and spacing on the trunk
+# Double width and spacing on the trunk and branches
 if {[catch {create_ndr -name clock_trunk -spacing {met3 0.6 met4 0.6} -width {met3 0.6 met4 0.6}} err]} {
     flow::fail "create_ndr: $err"
 }
-set trunk_nets {}
 foreach net [$block getNets] {
-    if {[string match clock_trunk_* [$net getName]] || [string match clock_tap_* [$net getName]]} {
-        lappend trunk_nets [$net getName]
-    }
+    if {[regexp {^clock_(trunk|branch)_} [$net getName]]} { assign_ndr -ndr clock_trunk -net [$net getName] }
 }
-foreach name [lsearch -all -inline $trunk_nets clock_trunk_*] { assign_ndr -ndr clock_trunk -net $name }
 
-# Nets that get a tree: the taps, every gated clock and the front-end clock. The trunk itself is left out, or the
-# tree builder would buffer it again. The names go as one plain string, since a Tcl list doubles the backslashes
-# of escaped names and the tree builder then finds no such net.
-set tree_nets [lsearch -all -inline $trunk_nets clock_tap_*]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $CLOCK_GATE_CELL} { lappend tree_nets [[[$inst findITerm GCLK] getNet] getName] }
-}
-lappend tree_nets [[[$block findBTerm fe_clk] getNet] getName]
+# The core clock's tree is complete from trunk.tcl, down to its leaf buffers, so the tree builder builds only the
+# front-end clock's tree.
+set tree_nets [[[$block findBTerm fe_clk] getNet] getName]
 
-clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $CLKBUF_TRUNK \
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $CLKBUF_TRUNK \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 -balance_levels -dont_use_dummy_load
+    -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 100 -balance_levels -dont_use_dummy_load
 set_placement_padding -masters $TIE_CELL -left 1 -right 1
 detailed_placement
 
@@ -46,6 +37,94 @@ read_sdc $SDC_FUNC
 estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
+
+# Latency balance
+# Feeds near the entry see a shorter trunk than those in the east, so each feed whose registers arrive early
+# gets clock delay cells in front of it, up to the latest feed's mean arrival at ss.
+set CLOCK_DELAY_CELLS {sky130_fd_sc_hd__clkdlybuf4s50_1 0.78 sky130_fd_sc_hd__clkdlybuf4s25_1 0.44 sky130_fd_sc_hd__clkbuf_2 0.22}
+set CLOCK_BALANCE_TOLERANCE 0.12
+set feed_pattern "^(clock_tap_|.*_gate\.u_gate)"
+
+# mean clock arrival at the registers and SRAMs below each feed
+proc feed_arrivals {} {
+    global feed_pattern
+    set sums {}
+    set pins [get_pins [all_registers -clock clk -clock_pins]]
+    foreach inst [flow::macros] {
+        foreach pin {clk0 clk1} { lappend pins [get_pins "[$inst getName]/$pin"] }
+    }
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set feed ""
+        for {set hops 0} {$hops < 16} {incr hops} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            if {[regexp $feed_pattern [$inst getName]]} { set feed [$inst getName]; break }
+            set input [$inst findITerm A]
+            if {$input eq "NULL"} break
+            set net [$input getNet]
+        }
+        if {$feed eq ""} continue
+        dict incr counts $feed
+        dict set sums $feed [expr {[dict exists $sums $feed] ? [dict get $sums $feed] + $arrival : $arrival}]
+    }
+    set means {}
+    dict for {feed sum} $sums { dict set means $feed [expr {$sum / [dict get $counts $feed]}] }
+    return $means
+}
+
+# delay cells in front of a feed's clock input
+proc delay_feed {feed_name cells} {
+    set block [ord::get_db_block]
+    set feed [$block findInst $feed_name]
+    set input [expr {[$feed findITerm CLK] ne "NULL" ? [$feed findITerm CLK] : [$feed findITerm A]}]
+    set box [$feed getBBox]
+    foreach cell $cells {
+        set index [incr ::clock_delay_count]
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clock_delay_$index]
+        set net [odb::dbNet_create $block clock_delay_${index}_out]
+        $net setSigType CLOCK
+        [$inst findITerm A] connect [$input getNet]
+        [$inst findITerm X] connect $net
+        [$inst findITerm VPWR] connect [$block findNet VPWR]
+        [$inst findITerm VGND] connect [$block findNet VGND]
+        $input disconnect
+        $input connect $net
+        $inst setLocation [$box xMin] [$box yMin]
+        $inst setPlacementStatus PLACED
+    }
+}
+
+set ::clock_delay_count 0
+for {set round 0} {$round < 2} {incr round} {
+    set means [feed_arrivals]
+    # The target stays at the first round's latest feed, so that delay cells never raise it.
+    if {$round == 0} { set target [tcl::mathfunc::max {*}[dict values $means]] }
+    set inserted 0
+    dict for {feed mean} $means {
+        set deficit [expr {$target - $mean}]
+        if {$deficit < $CLOCK_BALANCE_TOLERANCE} continue
+        # In the first round we aim short of the target, since the cells' delays depend on their load.
+        if {$round == 0} { set deficit [expr {$deficit * 0.85}] }
+        set cells {}
+        foreach {cell delay} $CLOCK_DELAY_CELLS {
+            while {$deficit >= $delay - 0.05} {
+                lappend cells $cell
+                set deficit [expr {$deficit - $delay}]
+            }
+        }
+        if {[llength $cells]} {
+            delay_feed $feed $cells
+            incr inserted [llength $cells]
+        }
+    }
+    puts [format "latency balance round %d: latest feed mean %.3f ns, %d delay cells" $round $target $inserted]
+    set_placement_padding -masters $TIE_CELL -left 1 -right 1
+    detailed_placement
+    estimate_parasitics -placement
+}
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
 set_placement_padding -masters $TIE_CELL -left 1 -right 1

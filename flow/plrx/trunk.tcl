@@ -1,4 +1,5 @@
-# plrx clock trunk: clkbuf_16 repeaters from the south-west entry to a tap at each group of sinks
+# plrx clock tree of clk: clkbuf_16 repeaters from the south-west entry, branch buffers, a feed at each cluster of
+# sinks and leaf buffers below the feeds
 source [file join [file dirname [info script]] .. lib flow.tcl]
 flow::start
 set reports [file join $OUT reports]
@@ -10,12 +11,29 @@ flow::apply_dont_use
 flow::set_rc
 flow::read_constraints
 
-# Trunk repeaters about 1 mm apart, in core coordinates (um): south of the west logic, the centre of the
-# combiner channel, the west edge of the ACS array
+# Trunk repeaters in core coordinates (um), each with the repeater that drives it: one south of the west logic,
+# one in the combiner channel, and an express pair from the entry to the south-west corner of the ACS array,
+# which carries the longest path with no taps on the way
 set CLOCK_TRUNK_CELL sky130_fd_sc_hd__clkbuf_16
-set CLOCK_TRUNK {a 520 300 b 1080 540 c 1780 760}
+set CLOCK_TRUNK {a 300 150 entry b 950 480 a e 300 170 entry c 1750 700 e}
+set CLOCK_EXPRESS {e}
 
-# Sink groups, by the first pattern that matches the sink's instance name
+# Clusters of sinks below one feed. A clock gate with more registers than this is cloned, one copy a cluster,
+# because the tree builder put four levels below the 960-register ACS gate.
+set CLOCK_CLUSTER_SINKS 64
+# A cluster wider than this is split too.
+set CLOCK_CLUSTER_SPAN 300.0
+set CLOCK_GATE_FEED_CELL sky130_fd_sc_hd__sdlclkp_4
+# leaf buffers below each feed, each for a few registers close together
+set CLOCK_LEAF_CELL sky130_fd_sc_hd__clkbuf_8
+set CLOCK_LEAF_SINKS 16
+set CLOCK_LEAF_SPAN 80.0
+# feeds below one branch buffer
+set CLOCK_BRANCH_FEEDS 6
+set CLOCK_BRANCH_SPAN 350.0
+# distance of a branch buffer from its repeater, towards its feeds
+set CLOCK_BRANCH_OFFSET 30.0
+# Ungated sinks form clusters within their unit, by the first pattern that matches the instance name.
 set CLOCK_GROUPS {
     west      {^u_bin_fifo|^u_demapper|^u_core_reset}
     channel   {^u_combiner}
@@ -36,96 +54,257 @@ set root [[$block findBTerm clk] getNet]
 set sinks [$root getITerms]
 if {[llength $sinks] < 100} { flow::fail "the clk net has [llength $sinks] loads: the trunk goes in before any tree" }
 
-# Clock gates go straight onto the trunk, so that a gated register pays for one gate and its own leaves only.
-# Other sinks form groups by instance name, each with a tap at its centre.
-set gate_sinks {}
-set group_of {}
-foreach iterm $sinks {
-    if {[[[$iterm getInst] getMaster] getName] eq $CLOCK_GATE_CELL} {
-        lappend gate_sinks $iterm
-        continue
-    }
-    set name [[$iterm getInst] getName]
-    set group ""
-    foreach {candidate pattern} $CLOCK_GROUPS {
-        if {[regexp -- $pattern $name]} { set group $candidate; break }
-    }
-    if {$group eq ""} { flow::fail "clock sink $name is in no group of CLOCK_GROUPS" }
-    dict lappend group_of $group $iterm
-}
-set centres {}
-dict for {group iterms} $group_of {
-    set sx 0.0; set sy 0.0
-    foreach iterm $iterms {
-        set box [[$iterm getInst] getBBox]
-        set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
-        set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
-    }
-    dict set centres $group [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
+# centre of an instance in core um
+proc centre {inst} {
+    global core dbu
+    set box [$inst getBBox]
+    return [list [expr {(([$box xMin] + [$box xMax]) / 2.0 - [$core xMin]) / $dbu}] \
+                 [expr {(([$box yMin] + [$box yMax]) / 2.0 - [$core yMin]) / $dbu}]]
 }
 
-# One buffer on a new net, placed at a point in the core frame (um), driven by net FROM
+# k-means over {item x y} triples, seeded evenly along the longer side; returns a list of clusters of items
+proc clusters {points limit {span Inf}} {
+    set xs [lmap p $points { lindex $p 1 }]
+    set ys [lmap p $points { lindex $p 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set k [expr {max(1, int(ceil([llength $points] / double($limit))), int(ceil(max($width, $height) / $span)))}]
+    if {$k == 1} { return [list [lmap p $points { lindex $p 0 }]] }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $points]
+    set centres {}
+    for {set i 0} {$i < $k} {incr i} {
+        set p [lindex $sorted [expr {int(($i + 0.5) * [llength $sorted] / $k)}]]
+        lappend centres [lrange $p 1 2]
+    }
+    for {set round 0} {$round < 20} {incr round} {
+        set members [lrepeat $k {}]
+        foreach p $points {
+            lassign $p item x y
+            set best 0
+            set best_distance Inf
+            set i 0
+            foreach c $centres {
+                set distance [expr {abs($x - [lindex $c 0]) + abs($y - [lindex $c 1])}]
+                if {$distance < $best_distance} { set best $i; set best_distance $distance }
+                incr i
+            }
+            lset members $best [concat [lindex $members $best] [list $p]]
+        }
+        set moved 0
+        set centres_next {}
+        foreach m $members c $centres {
+            if {![llength $m]} { lappend centres_next $c; continue }
+            set cx [expr {[tcl::mathop::+ {*}[lmap p $m { lindex $p 1 }]] / double([llength $m])}]
+            set cy [expr {[tcl::mathop::+ {*}[lmap p $m { lindex $p 2 }]] / double([llength $m])}]
+            if {abs($cx - [lindex $c 0]) + abs($cy - [lindex $c 1]) > 1.0} { set moved 1 }
+            lappend centres_next [list $cx $cy]
+        }
+        set centres $centres_next
+        if {!$moved} break
+    }
+    set result {}
+    foreach m $members {
+        if {[llength $m]} { lappend result [lmap p $m { lindex $p 0 }] }
+    }
+    return $result
+}
+
+# mean position of iterms' instances
+proc mean_position {iterms} {
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $iterms {
+        lassign [centre [$iterm getInst]] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
+}
+
+# place an instance at a point in core um and tie its supplies
+proc place_at {inst x_um y_um} {
+    global block core dbu
+    [$inst findITerm VPWR] connect [$block findNet VPWR]
+    [$inst findITerm VGND] connect [$block findNet VGND]
+    $inst setLocation [expr {round([$core xMin] + $x_um * $dbu)}] [expr {round([$core yMin] + $y_um * $dbu)}]
+    $inst setPlacementStatus PLACED
+}
+
+# one buffer driving a new net, placed at a point, input on net FROM
 proc add_buffer {name x_um y_um from} {
-    global block master core dbu
+    global block master
     set inst [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$inst findITerm A] connect $from
     [$inst findITerm X] connect $net
-    [$inst findITerm VPWR] connect [$block findNet VPWR]
-    [$inst findITerm VGND] connect [$block findNet VGND]
-    $inst setLocation [expr {round([$core xMin] + $x_um * $dbu)}] [expr {round([$core yMin] + $y_um * $dbu)}]
-    $inst setPlacementStatus PLACED
+    place_at $inst $x_um $y_um
     return $net
 }
 
 # Trunk repeaters in order from the entry
-set nodes [list [list entry $root [expr {([[[$block findBTerm clk] getBBox] xMin] - [$core xMin]) / double($dbu)}] 0.0]]
-foreach {name x y} $CLOCK_TRUNK {
-    set parent [lindex $nodes end 1]
-    set net [add_buffer clock_trunk_$name $x $y $parent]
-    lappend nodes [list $name $net $x $y]
+set nodes {}
+set trunk_net [dict create entry $root]
+foreach {name x y parent} $CLOCK_TRUNK {
+    set net [add_buffer clock_trunk_$name $x $y [dict get $trunk_net $parent]]
+    dict set trunk_net $name $net
+    if {$name ni $CLOCK_EXPRESS} { lappend nodes [list $name $net $x $y] }
 }
 
-# Taps: each group's sinks move to a tap at their centre, fed from the nearest trunk node
-set tap_nets {}
-dict for {group iterms} $group_of {
-    lassign [dict get $centres $group] cx cy
-    set x [expr {($cx - [$core xMin]) / double($dbu)}]
-    set y [expr {($cy - [$core yMin]) / double($dbu)}]
-    set best ""
-    foreach node [lrange $nodes 1 end] {
-        lassign $node name net nx ny
-        set distance [expr {abs($nx - $x) + abs($ny - $y)}]
-        if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance $name] }
-    }
-    set net [add_buffer clock_tap_$group $x $y [lindex $best 0]]
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    lappend tap_nets [$net getName]
-    puts [format "tap %-8s %5d sinks at (%7.1f, %7.1f) um from %s, %.0f um" $group [llength $iterms] $x $y \
-        [lindex $best 2] [lindex $best 1]]
-}
-
-# Each clock gate on its nearest repeater
-foreach iterm $gate_sinks {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {(([$box xMin] + [$box xMax]) / 2.0 - [$core xMin]) / $dbu}]
-    set y [expr {(([$box yMin] + [$box yMax]) / 2.0 - [$core yMin]) / $dbu}]
-    set best ""
-    foreach node [lrange $nodes 1 end] {
-        lassign $node name net nx ny
-        set distance [expr {abs($nx - $x) + abs($ny - $y)}]
-        if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
+# Clock gates, cloned per cluster of their registers and each of them at the strongest drive, since a gate
+# drives its leaf buffers itself
+set gate_master [[ord::get_db] findMaster $CLOCK_GATE_FEED_CELL]
+set feeds {}
+set feed_nets {}
+set ungated {}
+set clones 0
+foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne $CLOCK_GATE_CELL} {
+        lappend ungated $iterm
+        continue
     }
     $iterm disconnect
-    $iterm connect [lindex $best 0]
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set points [lmap load [$gated_net getITerms] {
+        if {[$load isOutputSignal]} continue
+        concat [list $load] [centre [$load getInst]]
+    }]
+    set index 0
+    foreach members [clusters $points $CLOCK_CLUSTER_SINKS $CLOCK_CLUSTER_SPAN] {
+        if {$index == 0} {
+            set gate $inst
+            set net $gated_net
+        } else {
+            set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_clone$index"]
+            set net [odb::dbNet_create $block "[$gated_net getName]_clone$index"]
+            foreach pin {GATE SCE} { [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+            [$gate findITerm GCLK] connect $net
+            foreach load $members {
+                $load disconnect
+                $load connect $net
+            }
+            incr clones
+        }
+        $net setSigType CLOCK
+        $gate swapMaster $gate_master
+        lassign [mean_position $members] x y
+        place_at $gate $x $y
+        lappend feeds [list [$gate findITerm CLK] $x $y]
+        lappend feed_nets $net
+        incr index
+    }
 }
-puts "[llength $gate_sinks] clock gates on the trunk"
+puts "[llength $feeds] gated feeds, $clones of them clones"
 
-# Legal sites for the new buffers
+# Ungated sinks: a tap buffer for each cluster within a group
+set group_of {}
+foreach iterm $ungated {
+    set name [[$iterm getInst] getName]
+    # Each SRAM gets a tap of its own, since the tree builder gives SRAMs and registers on one net separate
+    # trees, one level apart.
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        dict lappend group_of sram_[regsub -all {\W} $name _] [concat [list $iterm] [centre [$iterm getInst]]]
+        continue
+    }
+    set group ""
+    foreach {candidate pattern} $CLOCK_GROUPS {
+        if {[regexp -- $pattern $name]} { set group $candidate; break }
+    }
+    if {$group eq ""} { flow::fail "clock sink $name is in no group of CLOCK_GROUPS" }
+    dict lappend group_of $group [concat [list $iterm] [centre [$iterm getInst]]]
+}
+set taps 0
+dict for {group points} $group_of {
+    set index 0
+    foreach members [clusters $points $CLOCK_CLUSTER_SINKS $CLOCK_CLUSTER_SPAN] {
+        lassign [mean_position $members] x y
+        set tap [odb::dbInst_create $block $master clock_tap_${group}_$index]
+        set net [odb::dbNet_create $block clock_tap_${group}_${index}_out]
+        $net setSigType CLOCK
+        [$tap findITerm X] connect $net
+        foreach load $members {
+            $load disconnect
+            $load connect $net
+        }
+        place_at $tap $x $y
+        lappend feeds [list [$tap findITerm A] $x $y]
+        lappend feed_nets $net
+        incr index
+        incr taps
+    }
+}
+puts "$taps ungated taps"
+
+# Leaf buffers: every feed drives a few, each at the centre of its registers, so that every register of clk sees
+# the same number of levels below the trunk
+set leaf_master [[ord::get_db] findMaster $CLOCK_LEAF_CELL]
+set leaves 0
+foreach feed_net $feed_nets {
+    set points [lmap load [$feed_net getITerms] {
+        if {[$load isOutputSignal]} continue
+        concat [list $load] [centre [$load getInst]]
+    }]
+    foreach members [clusters $points $CLOCK_LEAF_SINKS $CLOCK_LEAF_SPAN] {
+        lassign [mean_position $members] x y
+        set leaf [odb::dbInst_create $block $leaf_master clock_leaf_$leaves]
+        set net [odb::dbNet_create $block clock_leaf_${leaves}_out]
+        $net setSigType CLOCK
+        [$leaf findITerm X] connect $net
+        foreach load $members {
+            $load disconnect
+            $load connect $net
+        }
+        [$leaf findITerm A] connect $feed_net
+        place_at $leaf $x $y
+        incr leaves
+    }
+}
+puts "$leaves leaf buffers"
+
+# Each feed on its nearest repeater, in branches of a few feeds with a buffer at their centre
+set feeds_of {}
+foreach feed $feeds {
+    lassign $feed iterm x y
+    set best ""
+    foreach node $nodes {
+        lassign $node name net nx ny
+        set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} { set best [list $name $distance] }
+    }
+    dict lappend feeds_of [lindex $best 0] $feed
+}
+set branches 0
+foreach node $nodes {
+    lassign $node name net
+    if {![dict exists $feeds_of $name]} continue
+    set index 0
+    foreach members [clusters [dict get $feeds_of $name] $CLOCK_BRANCH_FEEDS $CLOCK_BRANCH_SPAN] {
+        set sx 0.0
+        set sy 0.0
+        foreach feed [dict get $feeds_of $name] {
+            if {[lindex $feed 0] in $members} {
+                set sx [expr {$sx + [lindex $feed 1]}]
+                set sy [expr {$sy + [lindex $feed 2]}]
+            }
+        }
+        # The branch buffer sits beside its repeater, so that the trunk carries only short stubs and the
+        # branch drives the long wires towards its feeds.
+        set toward_x [expr {$sx / [llength $members] - [lindex $node 2]}]
+        set toward_y [expr {$sy / [llength $members] - [lindex $node 3]}]
+        set length [expr {max(1.0, hypot($toward_x, $toward_y))}]
+        set branch [add_buffer clock_branch_${name}_$index \
+            [expr {[lindex $node 2] + $CLOCK_BRANCH_OFFSET * $toward_x / $length}] \
+            [expr {[lindex $node 3] + $CLOCK_BRANCH_OFFSET * $toward_y / $length}] $net]
+        foreach iterm $members { $iterm connect $branch }
+        puts [format "branch %-4s %d: %2d feeds" $name $index [llength $members]]
+        incr index
+        incr branches
+    }
+}
+
+# Legal sites for the new cells
 detailed_placement
 if {[catch {check_placement} err]} { flow::fail "check_placement: $err" }
 global_connect
@@ -136,17 +315,18 @@ estimate_parasitics -placement
 set fh [open [file join $reports trunk_latency.txt] w]
 puts $fh "arrival at ss (ns), placement parasitics, clock entry at 0"
 set figures {}
-foreach node [lrange $nodes 1 end] {
-    lassign $node name
-    set inst clock_trunk_$name
-    set arrival [get_property [get_pins $inst/A] arrival_max_rise]
-    puts $fh [format "%-24s input %6.3f" $inst $arrival]
+set latest 0.0
+foreach node $nodes {
+    set inst clock_trunk_[lindex $node 0]
+    puts $fh [format "%-28s input %6.3f" $inst [get_property [get_pins $inst/A] arrival_max_rise]]
 }
-dict for {group iterms} $group_of {
-    set arrival [get_property [get_pins clock_tap_$group/A] arrival_max_rise]
-    puts $fh [format "%-24s input %6.3f" clock_tap_$group $arrival]
-    lappend figures trunk_latency_${group}_ns [format %.3f $arrival]
+foreach feed $feeds {
+    set pin [get_pins [[[lindex $feed 0] getInst] getName]/[[[lindex $feed 0] getMTerm] getName]]
+    set arrival [get_property $pin arrival_max_rise]
+    puts $fh [format "%-60s %6.3f" [get_full_name $pin] $arrival]
+    set latest [expr {max($latest, $arrival)}]
 }
 close $fh
-flow::write_figures [file join $OUT trunk.figures] [concat $figures [list clock_taps [join $tap_nets ,]]]
+flow::write_figures [file join $OUT trunk.figures] [list clock_feeds [llength $feeds] clock_gate_clones $clones \
+    clock_branches $branches clock_leaves $leaves feed_latency_max_ns [format %.3f $latest]]
 flow::save trunk.odb
