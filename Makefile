@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all platform synth ihp-synth floorplan place check-floorplan early ci-flow ci model bench wrapper-test reset-x scan-test trunk cts route eco final views clock-check signoff picture FORCE
+.PHONY: all platform synth ihp-synth floorplan place check-floorplan early ci-flow ci model bench wrapper-test reset-x scan-test trunk cts route eco final views clock-check gray-check signoff picture FORCE
 
 # tools and settings
 THREADS ?= 8
@@ -212,6 +212,7 @@ route: $(P)/route.odb
 # final database and GDS
 $(P)/final.gds: $(P)/route.odb flow/plrx/gds.py
 	cp $(P)/route.odb $(P)/final.odb
+	cp $(P)/route.v $(P)/final.v
 	$(PYTHON_EXE) flow/plrx/gds.py $(P)/route.def $@
 final: $(P)/final.gds
 
@@ -273,16 +274,33 @@ clock-check: $(P)/final.gds
 			|| status=1; \
 	done; exit $${status:-0}
 
+# Gray pointer arrival spread at the synchronizers, at ss and ff with sign-off's parasitics
+gray-check: $(P)/final.gds
+	@for corner in ss ff; do \
+		spef=$$(ls build/signoff/plrx/parasitics/*$$corner*.spef 2>/dev/null | head -1); \
+		CHECK_ODB=$(P)/final.odb CHECK_CORNER=$$corner CHECK_SPEF=$${spef:-none} PLRX_KIT=sky130hd PLRX_OUT=$(P) \
+			$(OPENROAD) -no_init -exit scripts/check_gray_spread.tcl > $(P)/logs/gray_$$corner.log 2>&1 || status=1; \
+		grep "^PASS\|^FAIL\|FLOW FAIL" $(P)/logs/gray_$$corner.log || status=1; \
+	done; exit $${status:-0}
+
 # every level to GDS, the sign-off runs and the project's own checks
 signoff: all final views
-	signoff run signoff/plrx.toml -j $(THREADS)
-	signoff run signoff/plrx_ihp.toml --only function,logic,project -j $(THREADS) --out build/signoff/plrx_ihp
-	bash tests/scan/run.sh $(P)/final.odb $(P)/scan_chains.tcl
-	bash tests/reset_x/run.sh $(P)/route.v
+	@failed=""; \
+	signoff run signoff/plrx.toml -j $(THREADS) || failed="$$failed plrx"; \
+	signoff run signoff/plrx_ihp.toml --only function,logic,project -j $(THREADS) --out build/signoff/plrx_ihp \
+		|| failed="$$failed plrx_ihp"; \
+	bash tests/scan/run.sh $(P)/final.odb $(P)/scan_chains.tcl || failed="$$failed scan-shift"; \
+	bash tests/reset_x/run.sh $(P)/final.v || failed="$$failed reset-x"; \
 	python3 scripts/compare_figures.py build/signoff/plrx/bench build/signoff/plrx/gatesim/synth \
-		build/signoff/plrx/gatesim/final build/signoff/plrx_ihp/gatesim/synth
-	python3 scripts/check_builds.py
-	$(MAKE) --no-print-directory clock-check
+		build/signoff/plrx/gatesim/final build/signoff/plrx_ihp/gatesim/synth || failed="$$failed figures"; \
+	python3 scripts/check_builds.py || failed="$$failed builds"; \
+	$(MAKE) --no-print-directory clock-check || failed="$$failed clock"; \
+	$(MAKE) --no-print-directory gray-check || failed="$$failed gray"; \
+	PLRX_KIT=sky130hd CHECK_ODB=$(P)/final.odb CHECK_STAGE=final $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+		> $(P)/logs/check_final.log 2>&1 || failed="$$failed floorplan"; \
+	grep "^PASS\|^FAIL\|^CHECK" $(P)/logs/check_final.log; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every check passed"
 
 # the README's picture, generated from the placed design's picture with ImageMagick
 picture: $(P)/place.odb
