@@ -73,6 +73,17 @@ sequencer:
        one is taken (a long run of one bin without a file line for each)
      - count
      - ``bin_data``
+   * - 10
+     - read one register with a read packet of the bench's own, keep the
+       packet out of the tag-2 check and check that the value lies in the
+       given range
+     - register in bits 35:32
+     - bits 31:16 least value, bits 15:0 greatest value
+   * - 11
+     - count the bins taken from now until one finds ``bin_ready`` low, and
+       check that the count is the given number
+     - bins
+     -
 
 ``exp_tag0.hex`` to ``exp_tag3.hex`` hold the expected bytes of each tag, one a
 line as a 12-bit value: bit 8 is ``dec_last`` and bits 7:0 the byte. The line
@@ -109,8 +120,10 @@ Runs
      - DBPSK at rate 1/2 and 3/4, with masked carriers, and long frames at low
        SNR
    * - ``dqpsk``
-     - DQPSK at rate 1/2 with masked carriers, a change of ``SHIFT``, and long
-       frames at rate 1/2 and 3/4 at low SNR
+     - a frame of one DBPSK slot and a frame of one longer DQPSK slot, each
+       followed by checks of the timing registers, then DQPSK at rate 1/2
+       with masked carriers, a change of ``SHIFT``, and long frames at rate
+       1/2 and 3/4 at low SNR
    * - ``fc_noise``
      - noisy frame-control symbols that the iterations must correct
    * - ``config``
@@ -118,7 +131,8 @@ Runs
        range, a packet split across a frame start, readback while payload flows
    * - ``backpressure``
      - ``dec_ready`` low for four symbol periods mid-frame in DQPSK 3/4 and in
-       ROBO, short frames under a held ``dec_ready``, random ``dec_ready``
+       ROBO, short frames under a held ``dec_ready``, empty frames under a
+       held ``dec_ready`` until ``bin_ready`` falls, random ``dec_ready``
    * - ``reset_core``
      - ``rst_n`` alone at the minimum length in mid-traffic, at eight offsets
        across the 100 ns common period, and a command in the first cycle after
@@ -145,6 +159,48 @@ so in mid-run the model lets the packet leave before it sends more bins.
 At the end of the ``workload`` run the bench sends its own read of
 ``DEMAP_MAX`` and ``DECODE_MAX``, takes the readback packet itself and leaves it
 out of the tag-2 check.
+
+Elsewhere the bench checks the timing registers against bounds (event 10).
+A symbol spends at least 92 cycles in the demapper, because its 84 carriers
+are taken one a cycle and then pass 8 register stages. While symbols arrive at
+the full front-end rate, the demapper time stays under 100 cycles. A slot
+needs at least one cycle for each of its trellis steps, and without
+back-pressure it stays under 200 cycles. So ``DEMAP_MAX`` must read 92 to 99,
+and ``DECODE_MAX`` must read from the step count of the longest slot so far up
+to 199. The decoder times its slots on two timers in turn, so the ``dqpsk``
+run opens with a frame of one DBPSK 1/2 slot (42 steps) and then a frame of
+one DQPSK 1/2 slot (84 steps), each followed by a check. If either timer
+stops early, ``DECODE_MAX`` stays below the step count of its slot.
+
+An empty frame is a start bin alone, aborted by the next start bin. It has no
+frame-control word that could hold the demapper early, so under a held
+``dec_ready`` a stream of empty frames fills every buffer between the
+demapper and ``dec_`` before the input queue. Those buffers hold 21 closes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - closes
+   * - output and skid registers of the output stage
+     - 2
+   * - traceback, its output register and a job in its status phase
+     - 2
+   * - traceback job queue
+     - 4
+   * - Viterbi input queue
+     - 8
+   * - combiner descriptor queue
+     - 4
+   * - demapper, the close waiting for ``close_ready``
+     - 1
+
+The demapper has then started 21 frames, and the next start bin waits at the
+head of the queue. The queue takes 64 bins, so ``bin_ready`` falls when
+exactly 85 start bins have been taken. The ``backpressure`` run sends its
+start bins 40 ``fe_clk`` cycles apart, which lets the core take each bin
+before the next one arrives, and checks the count with event 11. A buffer
+that is one entry short or long moves the count.
 
 Frames at low SNR have small bins (amplitude 60 to 120) with their own gain
 and phase on each carrier, and ``SHIFT`` is set between 14 and 18. Their soft
@@ -177,10 +233,21 @@ Besides the byte streams, the bench checks at the ports:
   ``rst_n`` is low;
 * ``bin_ready`` rises within 16 ``fe_clk`` cycles and ``cmd_ready`` within 4
   ``clk`` cycles of the release, when nothing else holds them;
+* ``cmd_ready`` is high by the cycle in which the last byte of a readback
+  packet is offered at ``dec_``, unless a later read header has been taken.
+  It may stay low only while the packet cannot be handed on, and the byte
+  reaches ``dec_`` no earlier than it enters the output stage;
 * a frame's frame-control word leaves before its payload, and its status byte
   after both;
 * a watchdog ends the run with a failure when no port moves for 20,000 ``clk``
   cycles or the run's time limit passes.
+
+Each of the readback, timing-register and bin-count checks was seen to fail
+on a mutant of the RTL from the sign-off mutation run: ``cmd_ready`` rising
+one cycle late after a readback, bit 3 of the demapper's drain timer stuck at
+0 (``DEMAP_MAX`` reads 84), a decoder timer that stops one cycle after its
+slot starts (``DECODE_MAX`` reads 3), and a combiner descriptor queue that
+counts one entry too many (``bin_ready`` falls after 84 bins).
 
 The RTL itself asserts the internal rules of the back-pressure chain: no
 survivor write reaches a step that the traceback still needs, no bank write
@@ -219,3 +286,39 @@ Each of these was seen to fail on a bad input: a wrapper whose data register
 loads every cycle, a run without the resets, a chain record with one flop left
 out, one signature changed by one, a file list with one shared file renamed,
 and a database with a macro turned by 90 degrees.
+
+Mutants that survive
+--------------------
+
+The sign-off mutation run changes one spot of the RTL at a time and runs the
+bench on each change. The mutants below survive because no sequence at the
+ports can tell them from the design. Each register that they touch is loaded
+in every ``clk`` cycle, or written before it is read, so its state after a
+reset or between frames never reaches an output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why the ports cannot see it
+   * - 2
+     - ``u_demapper.previous_level`` is never reset
+     - The register loads ``queue_level`` in every cycle. The FIFO's read
+       side holds ``queue_level`` at 0 through the core reset, which lasts at
+       least 32 ``clk`` cycles with the clock running, and for some cycles
+       after it. So the register is 0 at the release either way.
+   * - 31
+     - ``u_fc_decoder.magnitude_valid`` stuck at 1
+     - The lines of the decision pass then also write their row messages
+       back. Each write lands after the last read of that row in the frame,
+       and the next frame's first row pass rewrites every row message before
+       its column pass reads one, so the word never changes.
+   * - 99
+     - ``u_config.command_data`` is never reset
+     - The register loads ``command_taken && !header_expected`` in every
+       cycle. ``cmd_ready`` is 0 during a core reset, so no command word is
+       taken and the register is 0 long before the release.
+
+The sign-off rules sometimes set mutant 2 aside and draw another in its
+place, so it is listed for the draws that keep it.

@@ -8,9 +8,10 @@ import random
 import sys
 
 from plrx_model import (
-    CARRIERS, COUNTER_LIMIT, DBPSK, DQPSK, DROPPED, FIRST_PAYLOAD_SYMBOL, FRAMES, LAST_CARRIER, MODE,
-    RATE_HALF, RATE_THREE_QUARTERS, ROBO, SHIFT, STREAM_END, TAGS, TONEMAP0, FrameSpec, Receiver,
-    control_sums, frame_control_code, frame_words, pack_bin, tonemap_words, transmit_frame, unpack_bin,
+    CARRIERS, COUNTER_LIMIT, DBPSK, DECODE_MAX, DEMAP_MAX, DQPSK, DROPPED, FIRST_PAYLOAD_SYMBOL, FRAMES,
+    LAST_CARRIER, MODE, RATE_HALF, RATE_THREE_QUARTERS, ROBO, SHIFT, STREAM_END, TAGS, TONEMAP0, FrameSpec,
+    Receiver, control_sums, frame_control_code, frame_words, pack_bin, steps_per_unit, tonemap_words,
+    transmit_frame, unpack_bin,
 )
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
@@ -32,6 +33,8 @@ EVENT_RANDOM = 6
 EVENT_DRAIN = 7
 EVENT_FIRST_COMMAND = 8
 EVENT_REPEAT = 9
+EVENT_REGISTER_RANGE = 10
+EVENT_STALL_COUNT = 11
 
 RESET_CORE = 1
 RESET_FRONTEND = 2
@@ -45,6 +48,16 @@ PACKET_BINS = 60
 QUIET_CYCLES = 500
 DRAIN_CYCLES = 20000
 DRAIN_ESTIMATE_CYCLES = 1000
+
+# timing registers
+DEMAP_LEAST_CYCLES = 92
+DEMAP_LIMIT_CYCLES = 99
+DECODE_LIMIT_CYCLES = 199
+
+# back-pressure, and the closes of empty frames that the core holds under a held dec_ready
+INPUT_QUEUE_BINS = 64
+HELD_EMPTY_FRAMES = 21
+EMPTY_FRAME_GAP = 40
 
 # amplitudes in LSB of the 12-bit bins
 AMPLITUDE_DBPSK = 560
@@ -112,6 +125,13 @@ class Run:
         self.command(write_header(first, len(values)), first_after_reset)
         for value in values:
             self.command(value)
+
+    def check_register(self, index, minimum, maximum):
+        self.add(EVENT_REGISTER_RANGE, index, (minimum << 16) | maximum)
+        self.now_ns += COMMAND_NS
+
+    def expect_stall(self, bins):
+        self.add(EVENT_STALL_COUNT, bins)
 
     def read(self, first, count, first_after_reset=False):
         if first + count > DROPPED and first <= FRAMES:
@@ -266,6 +286,9 @@ def check_event_rules(events):
             if last_word and bins_since_start is not None and bins_since_start < PACKET_BINS:
                 return "write packet completed within 60 bins of a frame start"
 
+        elif kind == EVENT_REGISTER_RANGE and packet_words:
+            return "register check inside a write packet"
+
     return None
 
 
@@ -338,7 +361,17 @@ def dbpsk_run():
 
 def dqpsk_run():
     run = Run("dqpsk")
+
+    # one slot on each decoder timer, the second one longer
+    run.send_frame(short_frame(407))
+    run.wait(QUIET_CYCLES)
+    run.check_register(DEMAP_MAX, DEMAP_LEAST_CYCLES, DEMAP_LIMIT_CYCLES)
+    run.check_register(DECODE_MAX, steps_per_unit(DBPSK, RATE_HALF), DECODE_LIMIT_CYCLES)
     run.write(MODE, [0x0001])
+    run.send_frame(short_frame(408, DQPSK))
+    run.wait(QUIET_CYCLES)
+    run.check_register(DECODE_MAX, steps_per_unit(DQPSK, RATE_HALF), DECODE_LIMIT_CYCLES)
+
     run.send_frame(FrameSpec(DQPSK, RATE_HALF, payload_symbols=2, control_word=0x3C3C,
                              amplitude=AMPLITUDE_DQPSK, noise=40, rotation=True, seed=400))
 
@@ -520,6 +553,16 @@ def backpressure_run():
     for index in range(3):
         run.send_frame(FrameSpec(DQPSK, RATE_THREE_QUARTERS, payload_symbols=1, control_word=0x7010 + index,
                                  amplitude=AMPLITUDE_DQPSK, noise=40, seed=710 + index))
+
+    # empty frames under one hold
+    # The start bins come far enough apart for the core to take each one before the next arrives, so the input
+    # queue only fills once the core has stopped and bin_ready falls after an exact number of bins.
+    run.wait(QUIET_CYCLES)
+    run.hold_ready(8000)
+    run.expect_stall(INPUT_QUEUE_BINS + HELD_EMPTY_FRAMES)
+    marks = random.Random(730)
+    for _ in range(INPUT_QUEUE_BINS + HELD_EMPTY_FRAMES + 4):
+        run.bin(garbage_bin(0, marks, mark=True), EMPTY_FRAME_GAP)
 
     # random dec_ready
     run.random_ready_start(40, 0x5EED)

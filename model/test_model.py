@@ -9,7 +9,7 @@ import traceback
 
 import make_cases
 from plrx_model import (
-    CARRIERS, CONTROL_USED_VALUES, CONTROL_VALUES, DBPSK, DQPSK, DROPPED, EPOCH_MARK,
+    CARRIERS, CONTROL_USED_VALUES, CONTROL_VALUES, DBPSK, DECODE_MAX, DQPSK, DROPPED, EPOCH_MARK,
     LAST_FLAG, MODE, RATE_HALF, RATE_THREE_QUARTERS, REGISTER_RESET, ROBO, SHIFT, STATUS_ABORTED,
     STATUS_DROPPED, STATUS_ROBO_PARTIAL, TAG_CONTROL, TAG_PAYLOAD, TAG_READBACK, TAG_STATUS, FrameSpec,
     Receiver, TimingDependent, ViterbiDecoder, check_bank_rule, control_sums, convolutional_encode,
@@ -405,6 +405,9 @@ def test_event_rules_catch_violations():
     assert make_cases.check_event_rules([header] + events + [data]) is not None
     assert make_cases.check_event_rules([header, data] + events) is None
 
+    check = (make_cases.EVENT_REGISTER_RANGE << 60) | (DECODE_MAX << 32)
+    assert make_cases.check_event_rules([header, check, data]) is not None
+
 
 def test_issue_cases_present():
     runs = {run.name: run for run in built_runs()}
@@ -418,6 +421,26 @@ def test_issue_cases_present():
 
     held = [record for record in runs["backpressure"].receiver.records[2:5]]
     assert all(record.status == 0 and record.control_word is not None for record in held)
+
+
+def test_timing_and_stall_checks_present():
+    runs = {run.name: run for run in built_runs()}
+
+    # the second slot runs on the other decoder timer and is longer than the first
+    events = [make_cases.decode_event(event) for event in runs["dqpsk"].events]
+    minimums = [low >> 16 for kind, index, low in events
+                if kind == make_cases.EVENT_REGISTER_RANGE and index == DECODE_MAX]
+    assert len(minimums) == 2 and minimums[0] < minimums[1]
+
+    # enough start bins follow the count for one of them to find bin_ready low
+    events = [make_cases.decode_event(event) for event in runs["backpressure"].events]
+    first = next(place for place, event in enumerate(events) if event[0] == make_cases.EVENT_STALL_COUNT)
+    starts = 0
+    for kind, _, word in events[first + 1:]:
+        if kind != make_cases.EVENT_BIN or word & 0xFF != 0x80:
+            break
+        starts += 1
+    assert starts > events[first][1]
 
 
 def test_transmitted_frames_decode_in_runs():

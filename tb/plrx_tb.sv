@@ -10,6 +10,10 @@ module plrx_tb;
   localparam int WATCHDOG_CYCLES = 20000;
   localparam int DRAIN_CYCLES = 256;
   localparam int PRINT_LIMIT = 8;
+  // 84 carriers at one a cycle through 8 register stages
+  localparam int DEMAP_LEAST_CYCLES = 92;
+  // trellis steps of a DQPSK 3/4 symbol
+  localparam int WORKLOAD_STEPS = 126;
   localparam realtime FRONTEND_HALF = 10.0;
   localparam realtime PRESET_FALL = 1.0;
   localparam realtime SETTLE_TIME = 200.0;
@@ -159,14 +163,14 @@ module plrx_tb;
         4'd0: event_count = index;
         4'd1: budget += 100.0 * (real'(word[59:32]) + 1.0);
         4'd9: budget += 100.0 * real'(word[59:32]);
-        4'd2, 4'd8: budget += 100.0 * period;
+        4'd2, 4'd8, 4'd10: budget += 100.0 * period;
         4'd3: begin
           budget += 0.5 * real'(word[31:16]) + real'(word[15:0]) + 100.0;
           if (word[32]) core_resets++;
         end
         4'd4, 4'd7: budget += 2.0 * period * real'(word[59:32]);
         4'd5: budget += 40.0 * real'(word[59:32]);
-        4'd6: ;
+        4'd6, 4'd11: ;
         default: begin
           flag($sformatf("%sevents.hex line %0d holds no known event (%016x)", folder, index + 1, word));
           conclude();
@@ -264,6 +268,8 @@ module plrx_tb;
   logic [15:0] mode_staged = 16'h0000;
   int          packet_register = 0;
   int          packet_words_left = 0;
+  bit          own_read = 1'b0;
+  bit          readback_own [$];
 
   function automatic void close_frame(bit aborted, longint cycle);
     frame_closed[frame_number] = 1'b1;
@@ -320,6 +326,7 @@ module plrx_tb;
         packet_words_left = int'(word[7:0]);
         mode_staged = mode_register;
       end
+      else if (word[15:12] == 4'd2) readback_own.push_back(own_read);
     end
     else begin
       if (packet_register == 0) mode_staged = word;
@@ -337,6 +344,7 @@ module plrx_tb;
     units_made = 0;
     mode_register = 16'h0000;
     packet_words_left = 0;
+    readback_own.delete();
   endfunction
 
   // Output stream state of the current epoch
@@ -349,7 +357,8 @@ module plrx_tb;
   bit     unit_open = 1'b0;
   int     status_done = 0;
   longint latency_max = -1;
-  bit     capture_readback = 1'b0;
+  bit     own_packet_done = 1'b0;
+  bit     readback_late = 1'b0;
   int     captured = 0;
   logic [7:0] capture [8];
 
@@ -413,15 +422,26 @@ module plrx_tb;
     int         index;
     logic [11:0] line;
     logic [11:0] seen = {3'b0, last, data};
+    bit          own;
 
     sign_transfer(clock_cycles, tag, last, data);
-    index = received[tag]++;
-    if (index >= epoch_length[tag][epoch] && capture_readback && tag == 2'd2) begin
-      if (captured < 8) capture[captured] = data;
-      captured++;
-      received[tag]--;
-      return;
+
+    // Packets of the bench's own reads stay out of the tag 2 stream
+    if (tag == 2'd2 && readback_own.size() != 0) begin
+      own = readback_own[0];
+      if (last) begin
+        void'(readback_own.pop_front());
+        readback_late = 1'b0;
+      end
+      if (own) begin
+        if (captured < 8) capture[captured] = data;
+        captured++;
+        if (last) own_packet_done = 1'b1;
+        return;
+      end
     end
+
+    index = received[tag]++;
     if (index < epoch_length[tag][epoch]) line = expected_line(int'(tag), epoch_first[tag][epoch] + index);
     else line = 12'hFFF;
     if (line != seen) begin
@@ -465,6 +485,8 @@ module plrx_tb;
   int idle_cycles = 0;
   bit idle_wait = 1'b0;
   int bins_held = 0;
+  int stall_bins_expected = -1;
+  int stall_bins = 0;
 
   always @(negedge fe_clk) begin
     bin_ready_seen = bin_ready;
@@ -496,6 +518,13 @@ module plrx_tb;
     if (streams_on && rst_n && byte_waiting && !(dec_valid && {dec_tag, dec_last, dec_data} == waiting_word))
       flag($sformatf("dec_ changed from %03x to valid %0d %03x before the byte was taken", waiting_word, dec_valid,
                      {dec_tag, dec_last, dec_data}));
+    // cmd_ready rises as the last byte of a readback packet enters the output stage, so it is high by the time
+    // that byte is offered, unless a newer read header has been taken since.
+    if (streams_on && rst_n && dec_valid && dec_tag == 2'd2 && dec_last && readback_own.size() == 1 && !cmd_ready
+        && !readback_late) begin
+      readback_late = 1'b1;
+      flag("cmd_ready still low while the last byte of the readback packet is offered");
+    end
     cmd_ready_seen = cmd_ready;
     dec_valid_seen = dec_valid;
     dec_word_seen = {dec_tag, dec_last, dec_data};
@@ -571,6 +600,14 @@ module plrx_tb;
     bin_data = data;
     bin_valid = 1'b1;
     @(posedge fe_clk);
+    if (stall_bins_expected >= 0) begin
+      if (bin_ready_seen) stall_bins++;
+      else begin
+        if (stall_bins != stall_bins_expected)
+          flag($sformatf("bin_ready fell after %0d bins, %0d expected", stall_bins, stall_bins_expected));
+        stall_bins_expected = -1;
+      end
+    end
     if (!bin_ready_seen) begin
       if (!bin_rise_pending) bins_held++;
       do @(posedge fe_clk); while (!bin_ready_seen);
@@ -666,19 +703,39 @@ module plrx_tb;
     if (waited != 0) drive_point = DRIVE_CORE;
   endtask
 
-  task automatic read_figures();
-    longint demap_cycles;
-    longint decode_cycles;
+  // Own reads, answered into capture[] and kept out of the tag 2 check
+  task automatic read_own(logic [3:0] first, logic [7:0] count, output int bytes);
     int waited = 0;
-    capture_readback = 1'b1;
+    own_packet_done = 1'b0;
     captured = 0;
-    send_command(16'h2802, 0);
-    while (captured < 6 && waited < WATCHDOG_CYCLES) begin
+    own_read = 1'b1;
+    send_command({4'd2, first, count}, 0);
+    own_read = 1'b0;
+    while (!own_packet_done && waited < WATCHDOG_CYCLES) begin
       @(negedge clk);
       waited++;
     end
-    if (captured != 6 || capture[0] != 8'd8 || capture[1] != 8'd2)
-      flag($sformatf("readback of DEMAP_MAX and DECODE_MAX gave %0d bytes", captured));
+    bytes = captured;
+  endtask
+
+  task automatic check_register(logic [3:0] index, int minimum, int maximum);
+    int bytes;
+    int value;
+    read_own(index, 8'd1, bytes);
+    value = int'({capture[3], capture[2]});
+    if (bytes != 4 || capture[0] != {4'd0, index} || capture[1] != 8'd1)
+      flag($sformatf("readback of register %0d gave %0d bytes", index, bytes));
+    else if (value < minimum || value > maximum)
+      flag($sformatf("register %0d reads %0d, outside %0d to %0d", index, value, minimum, maximum));
+  endtask
+
+  task automatic read_figures();
+    longint demap_cycles;
+    longint decode_cycles;
+    int bytes;
+    read_own(4'd8, 8'd2, bytes);
+    if (bytes != 6 || capture[0] != 8'd8 || capture[1] != 8'd2)
+      flag($sformatf("readback of DEMAP_MAX and DECODE_MAX gave %0d bytes", bytes));
     demap_cycles = longint'({capture[3], capture[2]});
     decode_cycles = longint'({capture[5], capture[4]});
     $display("FIGURE demap_cycles %0d", demap_cycles);
@@ -687,8 +744,10 @@ module plrx_tb;
     if (latency_max < 0) flag("no frame latency was measured");
 
     // Sustained DQPSK 3/4 at one symbol per 685 cycles
-    if (demap_cycles == 0 || demap_cycles >= 100) flag($sformatf("DEMAP_MAX is %0d, the workload needs 1 to 99", demap_cycles));
-    if (decode_cycles == 0 || decode_cycles >= 200) flag($sformatf("DECODE_MAX is %0d, the workload needs 1 to 199", decode_cycles));
+    if (demap_cycles < DEMAP_LEAST_CYCLES || demap_cycles >= 100)
+      flag($sformatf("DEMAP_MAX is %0d, the workload needs %0d to 99", demap_cycles, DEMAP_LEAST_CYCLES));
+    if (decode_cycles < WORKLOAD_STEPS || decode_cycles >= 200)
+      flag($sformatf("DECODE_MAX is %0d, the workload needs %0d to 199", decode_cycles, WORKLOAD_STEPS));
     if (bins_held != 0) flag($sformatf("%0d bins of the workload waited for bin_ready outside a reset", bins_held));
   endtask
 
@@ -758,11 +817,18 @@ module plrx_tb;
           if (drive_point != DRIVE_NOW) flag($sformatf("event %0d offers a command after a reset, but no reset precedes it", index + 1));
           send_command(word[15:0], 5);
         end
+        4'd10: check_register(word[35:32], int'(word[31:16]), int'(word[15:0]));
+        4'd11: begin
+          if (stall_bins_expected >= 0) flag($sformatf("event %0d: bin_ready did not fall since the last count", index + 1));
+          stall_bins_expected = int'(word[59:32]);
+          stall_bins = 0;
+        end
         default: ;
       endcase
     end
 
     // End of the run
+    if (stall_bins_expected >= 0) flag($sformatf("bin_ready did not fall within the last %0d bins", stall_bins));
     wait_for_streams(WATCHDOG_CYCLES, "end of the run");
     repeat (DRAIN_CYCLES) @(negedge clk);
     for (int tag = 0; tag < 4; tag++)
