@@ -284,9 +284,11 @@ gray-check: $(P)/final.gds
 	done; exit $${status:-0}
 
 # every level to GDS, the sign-off runs and the project's own checks
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the whole run, once its figures are accepted.
+SIGNOFF_ARGS ?=
 signoff: all final views
 	@failed=""; \
-	signoff run signoff/plrx.toml -j $(THREADS) || failed="$$failed plrx"; \
+	signoff run signoff/plrx.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed plrx"; \
 	signoff run signoff/plrx_ihp.toml --only function,logic,project -j $(THREADS) --out build/signoff/plrx_ihp \
 		|| failed="$$failed plrx_ihp"; \
 	bash tests/scan/run.sh $(P)/final.odb $(P)/scan_chains.tcl || failed="$$failed scan-shift"; \
@@ -302,9 +304,11 @@ signoff: all final views
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 
-# the README's picture, generated from the placed design's picture with ImageMagick
-picture: $(P)/place.odb
+# the pictures of the placed and the final layout, reduced with ImageMagick for doc/images
+picture: $(P)/place.odb $(P)/final.gds
+	@$(call logged,QT_QPA_PLATFORM=offscreen PLRX_KIT=sky130hd PLRX_OUT=$(P) $(OPENROAD) -no_init -exit flow/plrx/picture.tcl,$(P)/logs/picture.log)
 	convert $(P)/place.png -resize 900x -colors 32 doc/images/plrx_placed.png
+	convert $(P)/final.png -resize 900x -colors 64 doc/images/plrx_routed.png
 
 # later stages
 eco:

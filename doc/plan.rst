@@ -463,16 +463,41 @@ worse than -0.625 ns (5% of the period).
 
 Core clock insertion must stay at or under 3.5 ns and skew at or under 0.6 ns
 at every corner. The clock enters at the south-west corner and the farthest
-sinks are up to about 4 mm away along the rows. The tree is a designed trunk of
-clkbuf_16 repeaters about 1 mm apart on met3 and met4 with double width and
-spacing, to taps in free rows near the centre of each group of sinks, and the
-tree builder takes the leaves below the taps. A clkbuf_16 stage costs about
-0.53 ns per mm at that spacing, two leaf levels about 0.86 ns and a clock gate
-about 0.57 ns, all before the 5% derate. A gated register 3 mm from the entry
-then sees about 3.2 ns with derate, and an ungated one 4 mm away about 3.1 ns.
-So gated logic stays within about 3 mm of the clock entry, and the far
-north-east corner holds only ungated registers, such as the survivor banks'
-read data registers.
+registers, in the ACS array and the survivor banks' read side, are about
+3.5 mm away along the rows. A clkbuf_16 driving 1 mm of met3 takes about
+0.5 ns at ss, and a level of the tree builder about 0.45 ns, so the tree of
+``clk`` is built by script (``flow/plrx/trunk.tcl``) with the fewest levels
+that the distance allows. Every path has the same levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - placed
+   * - trunk
+     - clkbuf_16 ``clock_trunk_a`` and ``clock_trunk_b``, or the express pair
+       ``clock_trunk_e`` and ``clock_trunk_c``
+     - (300, 150), combiner channel (950, 480), entry (300, 170), south-west
+       corner of the ACS array (1750, 700)
+   * - branch
+     - clkbuf_16 ``clock_branch_*``, at most six feeds each within 350 um
+     - 30 um from its repeater, towards its feeds
+   * - feed
+     - a clock gate (sdlclkp_4) or a tap (clkbuf_16)
+     - at the centre of its cluster of at most 64 registers and 300 um
+   * - leaf
+     - clkbuf_8 ``clock_leaf_*``, at most 16 registers within 80 um
+     - at the centre of its registers
+
+The RTL has one ``plrx_clock_gate`` for each enable. A gate with more than 64
+registers is cloned in layout, one copy (``<gate>_clone<n>``) for each cluster,
+each copy on the same enable and test enable. Every SRAM has a tap of its own.
+Feeds near the entry would arrive up to 1 ns early, so after the tree is
+placed each feed whose registers arrive more than 0.12 ns before the latest
+feed's mean gets clock delay cells (clkdlybuf4s50, clkdlybuf4s25, clkbuf_2) in
+front of it (``flow/plrx/cts.tcl``). The tree builder builds only the tree of
+``fe_clk``, whose registers lie within 0.6 mm of its pin.
 
 Floorplan
 ---------

@@ -125,6 +125,10 @@ for {set round 0} {$round < 2} {incr round} {
     detailed_placement
     estimate_parasitics -placement
 }
+
+# Each clone of a clock gate loads its enable once more, so the enables need buffers before timing repair.
+repair_design
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
 set_placement_padding -masters $TIE_CELL -left 1 -right 1

@@ -26,10 +26,10 @@ set CLOCK_CLUSTER_SPAN 300.0
 set CLOCK_GATE_FEED_CELL sky130_fd_sc_hd__sdlclkp_4
 # leaf buffers below each feed, each for a few registers close together
 set CLOCK_LEAF_CELL sky130_fd_sc_hd__clkbuf_8
-set CLOCK_LEAF_SINKS 16
+set CLOCK_LEAF_SINKS 14
 set CLOCK_LEAF_SPAN 80.0
 # feeds below one branch buffer
-set CLOCK_BRANCH_FEEDS 6
+set CLOCK_BRANCH_FEEDS 8
 set CLOCK_BRANCH_SPAN 350.0
 # distance of a branch buffer from its repeater, towards its feeds
 set CLOCK_BRANCH_OFFSET 30.0
@@ -54,10 +54,10 @@ set root [[$block findBTerm clk] getNet]
 set sinks [$root getITerms]
 if {[llength $sinks] < 100} { flow::fail "the clk net has [llength $sinks] loads: the trunk goes in before any tree" }
 
-# centre of an instance in core um
-proc centre {inst} {
+# centre of a pin in core um, so that an SRAM's clock pins count where they are and not at the macro's centre
+proc centre {iterm} {
     global core dbu
-    set box [$inst getBBox]
+    set box [$iterm getBBox]
     return [list [expr {(([$box xMin] + [$box xMax]) / 2.0 - [$core xMin]) / $dbu}] \
                  [expr {(([$box yMin] + [$box yMax]) / 2.0 - [$core yMin]) / $dbu}]]
 }
@@ -103,19 +103,31 @@ proc clusters {points limit {span Inf}} {
         set centres $centres_next
         if {!$moved} break
     }
+    # k-means does not bound the sizes, so a cluster over the limit is split again, or halved along its longer
+    # side where k-means makes no progress.
     set result {}
     foreach m $members {
-        if {[llength $m]} { lappend result [lmap p $m { lindex $p 0 }] }
+        if {![llength $m]} continue
+        if {[llength $m] <= $limit} {
+            lappend result [lmap p $m { lindex $p 0 }]
+        } elseif {[llength $m] < [llength $points]} {
+            lappend result {*}[clusters $m $limit $span]
+        } else {
+            set half [expr {[llength $m] / 2}]
+            set sorted [lsort -real -index $axis $m]
+            lappend result {*}[clusters [lrange $sorted 0 [expr {$half - 1}]] $limit $span]
+            lappend result {*}[clusters [lrange $sorted $half end] $limit $span]
+        }
     }
     return $result
 }
 
-# mean position of iterms' instances
+# mean position of pins
 proc mean_position {iterms} {
     set sx 0.0
     set sy 0.0
     foreach iterm $iterms {
-        lassign [centre [$iterm getInst]] x y
+        lassign [centre $iterm] x y
         set sx [expr {$sx + $x}]
         set sy [expr {$sy + $y}]
     }
@@ -169,7 +181,7 @@ foreach iterm $sinks {
     set gated_net [[$inst findITerm GCLK] getNet]
     set points [lmap load [$gated_net getITerms] {
         if {[$load isOutputSignal]} continue
-        concat [list $load] [centre [$load getInst]]
+        concat [list $load] [centre $load]
     }]
     set index 0
     foreach members [clusters $points $CLOCK_CLUSTER_SINKS $CLOCK_CLUSTER_SPAN] {
@@ -202,10 +214,10 @@ puts "[llength $feeds] gated feeds, $clones of them clones"
 set group_of {}
 foreach iterm $ungated {
     set name [[$iterm getInst] getName]
-    # Each SRAM gets a tap of its own, since the tree builder gives SRAMs and registers on one net separate
-    # trees, one level apart.
+    # Each SRAM clock pin gets a tap of its own beside it, since an SRAM's two clock pins lie on opposite
+    # edges.
     if {[[[$iterm getInst] getMaster] isBlock]} {
-        dict lappend group_of sram_[regsub -all {\W} $name _] [concat [list $iterm] [centre [$iterm getInst]]]
+        dict lappend group_of sram_[regsub -all {\W} $name/[[$iterm getMTerm] getName] _] [concat [list $iterm] [centre $iterm]]
         continue
     }
     set group ""
@@ -213,7 +225,7 @@ foreach iterm $ungated {
         if {[regexp -- $pattern $name]} { set group $candidate; break }
     }
     if {$group eq ""} { flow::fail "clock sink $name is in no group of CLOCK_GROUPS" }
-    dict lappend group_of $group [concat [list $iterm] [centre [$iterm getInst]]]
+    dict lappend group_of $group [concat [list $iterm] [centre $iterm]]
 }
 set taps 0
 dict for {group points} $group_of {
@@ -244,7 +256,7 @@ set leaves 0
 foreach feed_net $feed_nets {
     set points [lmap load [$feed_net getITerms] {
         if {[$load isOutputSignal]} continue
-        concat [list $load] [centre [$load getInst]]
+        concat [list $load] [centre $load]
     }]
     foreach members [clusters $points $CLOCK_LEAF_SINKS $CLOCK_LEAF_SPAN] {
         lassign [mean_position $members] x y
