@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all platform synth ihp-synth floorplan place check-floorplan early ci-flow ci model bench wrapper-test reset-x scan-test trunk cts route eco final views clock-check gray-check signoff picture FORCE
+.PHONY: all platform synth ihp-synth floorplan place check-floorplan early ci-flow ci model bench wrapper-test reset-x scan-test trunk cts route final views clock-check gray-check signoff picture FORCE
 
 # tools and settings
 THREADS ?= 8
@@ -309,9 +309,5 @@ picture: $(P)/place.odb $(P)/final.gds
 	@$(call logged,QT_QPA_PLATFORM=offscreen PLRX_KIT=sky130hd PLRX_OUT=$(P) $(OPENROAD) -no_init -exit flow/plrx/picture.tcl,$(P)/logs/picture.log)
 	convert $(P)/place.png -resize 900x -colors 32 doc/images/plrx_placed.png
 	convert $(P)/final.png -resize 900x -colors 64 doc/images/plrx_routed.png
-
-# later stages
-eco:
-	@echo "make $@: not written yet (the flow ends at routing)"; exit 1
 
 FORCE:

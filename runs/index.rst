@@ -150,3 +150,33 @@ global route of the placed cells.
      - 2 DRC markers, LVS clean; SIGNOFF OPEN
      - 553,806
      - *First whole sign-off run*, second run
+   * - cts-3
+     - 895c800
+     - clock tree built by script (t12), timing repair
+     - +0.758 (propagated clocks)
+     - 0
+     - +0.100
+     -
+     -
+     - 446 leaf buffers, 49 gate clones, 141 delay cells
+     - *Clock tree built by script*
+   * - route-3
+     - 895c800
+     - detailed routing, fill, GDS, from a clean checkout
+     - +0.192 (router's estimate)
+     - 0
+     - +0.003
+     - 0
+     - 0 router violations, 32 antenna nets
+     - cells and fill
+     - *Clock tree built by script*
+   * - signoff-3
+     - 895c800
+     - ``make signoff`` from a clean checkout, whole sign-off run on route-3
+     - -0.685 at ss (func, a clock gate's enable); +6.55 (shift)
+     - -5.68
+     - +0.027 at ff
+     - 0
+     - 2 DRC markers, LVS clean; SIGNOFF FAIL
+     - 544,250
+     - *Clock tree built by script*, section "First routing of the new tree"

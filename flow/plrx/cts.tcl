@@ -126,8 +126,11 @@ for {set round 0} {$round < 2} {incr round} {
     estimate_parasitics -placement
 }
 
-# Each clone of a clock gate loads its enable once more, so the enables need buffers before timing repair.
+# Each clone of a clock gate loads its enable and scan_en once more, so both need buffers before timing repair.
+# Under its case analysis scan_en is a constant, which repair would skip.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1

@@ -1,4 +1,4 @@
-# plrx routing on met1 to met4: global route, antenna repair, detailed route, fill
+# plrx routing on met1 to met4: SRAM input buffers, global route, repair, antenna repair, detailed route, fill
 source [file join [file dirname [info script]] .. lib flow.tcl]
 source [file join [file dirname [info script]] .. lib checks.tcl]
 flow::start
@@ -12,22 +12,144 @@ flow::set_rc
 set ::clock_tree_built 1
 read_sdc $SDC_FUNC
 set block [flow::block]
-
-# Global route
 set_routing_layers -signal met1-met4 -clock met2-met4
 foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.2 met4 0.2} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set_placement_padding -masters $TIE_CELL -left 1 -right 1
-global_route -congestion_report_file [file join $reports route_congestion.rpt] -verbose
+
+# Buffers at SRAM inputs
+# The LEF copy gives each SRAM input 0.06 um2 of gate, so the rule allows about 14 um of met3 on it without a
+# diode and about 100 um with one (route-2 had nets of 3,900 against 2,956). A buffer beside each input whose
+# net spans more leaves the long wire on a cell's gate, where the usual repair serves.
+set SRAM_INPUT_REACH 100.0
+set sram_buffers 0
+foreach macro [flow::macros] {
+    foreach iterm [$macro getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT" || [string match clk* [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set xs {}
+        set ys {}
+        foreach other [concat [$net getITerms] [$net getBTerms]] {
+            set box [$other getBBox]
+            lappend xs [$box xCenter]
+            lappend ys [$box yCenter]
+        }
+        set span [flow::to_um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+        if {$span <= $SRAM_INPUT_REACH} continue
+        set box [$iterm getBBox]
+        insert_buffer -buffer_cell $BUF_CELL -load_pins [sta::find_pin [$iterm getName]] \
+            -buffer_name sram_input -net_name sram_input \
+            -location [list [flow::to_um [$box xCenter]] [flow::to_um [$box yCenter]]]
+        incr sram_buffers
+    }
+}
+puts "buffered $sram_buffers SRAM inputs on nets over $SRAM_INPUT_REACH um"
+
+# Abutments that break npc.2
+# These pairs of the kit's cells (left, right) put their npc shapes under 0.27 um apart when they abut.
+set NPC_PAIRS {
+    a2111oi_0 and2_0 a21boi_0 and2_0 a222oi_1 and2_0 a311oi_1 and2_0 a32oi_1 and2_0 buf_1 and2_0
+    clkbuf_1 and2_0 decap_12 and2_0 o21ai_0 and2_0 o21ai_1 and2_0 sdfrbp_1 and2_0
+    a21boi_0 conb_1 conb_1 a2111oi_0 conb_1 a21boi_2 conb_1 and3_1 conb_1 o21ai_0
+}
+set npc_bad {}
+foreach {left right} $NPC_PAIRS { dict set npc_bad sky130_fd_sc_hd__$left sky130_fd_sc_hd__$right 1 }
+# The right cell of each bad abutment moves one site right, or else the left cell one site left, into free space.
+proc npc_abutments {} {
+    global block npc_bad
+    set rows {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst [[$inst getMaster] getName]]
+    }
+    set found {}
+    dict for {y cells} $rows {
+        set cells [lsort -integer -index 0 $cells]
+        set count [llength $cells]
+        for {set i 0} {$i < $count - 1} {incr i} {
+            set left [lindex $cells $i]
+            set right [lindex $cells [expr {$i + 1}]]
+            if {[lindex $left 1] != [lindex $right 0] || ![dict exists $npc_bad [lindex $left 3] [lindex $right 3]]} continue
+            set after [expr {$i + 2 < $count ? [lindex $cells [expr {$i + 2}] 0] : Inf}]
+            set before [expr {$i > 0 ? [lindex $cells [expr {$i - 1}] 1] : -Inf}]
+            lappend found [list [lindex $left 2] [lindex $right 2] [expr {$after - [lindex $right 1]}] \
+                [expr {[lindex $left 0] - $before}]]
+        }
+    }
+    return $found
+}
+
+proc separate_npc {} {
+    set site 460
+    set moved 0
+    foreach pair [npc_abutments] {
+        lassign $pair left right room_after room_before
+        if {$room_after >= $site} {
+            set inst $right
+            set step $site
+        } elseif {$room_before >= $site} {
+            set inst $left
+            set step -$site
+        } else {
+            flow::fail "no free site beside [$left getName] and [$right getName] for npc.2"
+        }
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $step}] $y
+        incr moved
+    }
+    if {[llength [npc_abutments]]} { flow::fail "abutments still break npc.2 after the moves" }
+    return $moved
+}
+
+# legalisation with the tie cells padded, then the npc.2 moves
+proc legalise {} {
+    global TIE_CELL
+    set_placement_padding -masters $TIE_CELL -left 1 -right 1
+    detailed_placement
+    puts "[separate_npc] cells moved off an abutment that breaks npc.2"
+    if {[catch {check_placement} err]} { flow::fail "check_placement: $err" }
+}
+legalise
+global_connect
+
+# Global route, then repair on its parasitics
+# The placement estimate missed slews on long nets (1,293 pins over 0.5 ns at ss in route-2) and the survivor
+# banks' read data nets (82 fF on 27.6), so slew, capacitance and timing are repaired once the routes are known.
+global_route -congestion_report_file [file join $reports route_congestion_first.rpt]
+estimate_parasitics -global_routing
+global_route -start_incremental
+# Under its case analysis scan_en is a constant, which repair would skip, and the clock gates' clones load it too.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 25 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+legalise
+global_connect
+global_route -end_incremental -congestion_report_file [file join $reports route_congestion.rpt] -verbose
+estimate_parasitics -global_routing
+checks::timing_summary [file join $reports route_timing_global.txt] 10
 
 # Antennas, the SRAM inputs included through the LEF copy's gate area
 repair_antennas -iterations 5 -ratio_margin 30
-detailed_placement
+legalise
 global_connect
 
 # Detailed route
 detailed_route -output_drc [file join $reports route_drc.rpt] -droute_end_iter 64 -verbose 1
+
+# Antennas again on the routed wires
+# Detailed routing takes other paths than the global routes that the first repair judged (26 nets over in
+# the first run), so the repair runs again on the wires, and the router mends the nets that it changed.
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+    repair_antennas
+    detailed_route -output_drc [file join $reports route_drc.rpt] -droute_end_iter 64 -verbose 1
+    incr antenna_rounds
+}
 check_antennas -report_file [file join $reports route_antennas.rpt]
 
 # Fill
@@ -36,7 +158,7 @@ global_connect
 
 estimate_parasitics -global_routing
 checks::timing_summary [file join $reports route_timing.txt] 10
-flow::write_figures [file join $OUT route.figures] [checks::slack_figures]
+flow::write_figures [file join $OUT route.figures] [concat [checks::slack_figures] [list sram_input_buffers $sram_buffers]]
 flow::save route.odb
 write_def [file join $OUT route.def]
 write_verilog [file join $OUT route.v]
