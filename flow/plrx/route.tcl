@@ -38,10 +38,19 @@ foreach macro [flow::macros] {
         set span [flow::to_um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
             + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
         if {$span <= $SRAM_INPUT_REACH} continue
+        # The buffer goes 15 um out from the macro's edge, because a row of them right at the pins overflowed
+        # the global route there.
         set box [$iterm getBBox]
+        set outline [$macro getBBox]
+        set x [flow::to_um [$box xCenter]]
+        set y [flow::to_um [$box yCenter]]
+        set distances [list [expr {$y - [flow::to_um [$outline yMin]]}] [expr {[flow::to_um [$outline yMax]] - $y}] \
+            [expr {$x - [flow::to_um [$outline xMin]]}] [expr {[flow::to_um [$outline xMax]] - $x}]]
+        set side [lsearch $distances [tcl::mathfunc::min {*}$distances]]
+        set x [expr {$x + [lindex {0 0 -15 15} $side]}]
+        set y [expr {$y + [lindex {-15 15 0 0} $side]}]
         insert_buffer -buffer_cell $BUF_CELL -load_pins [sta::find_pin [$iterm getName]] \
-            -buffer_name sram_input -net_name sram_input \
-            -location [list [flow::to_um [$box xCenter]] [flow::to_um [$box yCenter]]]
+            -buffer_name sram_input -net_name sram_input -location [list $x $y]
         incr sram_buffers
     }
 }
@@ -118,7 +127,8 @@ global_connect
 # Global route, then repair on its parasitics
 # The placement estimate missed slews on long nets (1,293 pins over 0.5 ns at ss in route-2) and the survivor
 # banks' read data nets (82 fF on 27.6), so slew, capacitance and timing are repaired once the routes are known.
-global_route -congestion_report_file [file join $reports route_congestion_first.rpt]
+# This first route only gives the repair its parasitics, so a little overflow may stand here.
+global_route -congestion_report_file [file join $reports route_congestion_first.rpt] -allow_congestion
 estimate_parasitics -global_routing
 global_route -start_incremental
 # Under its case analysis scan_en is a constant, which repair would skip, and the clock gates' clones load it too.
