@@ -131,10 +131,9 @@ global_connect
 global_route -congestion_report_file [file join $reports route_congestion_first.rpt] -allow_congestion
 estimate_parasitics -global_routing
 global_route -start_incremental
-# Under its case analysis scan_en is a constant, which repair would skip, and the clock gates' clones load it too.
-unset_case_analysis [get_ports scan_en]
+# scan_en stays a constant here, since its tree was repaired with the clones in the clock tree stage. With it
+# free, this repair ran for over 20 minutes without finishing a step.
 repair_design -slew_margin 25 -cap_margin 20
-set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 legalise
