@@ -133,7 +133,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 # scan_en stays a constant here, since its tree was repaired with the clones in the clock tree stage. With it
 # free, this repair ran for over 20 minutes without finishing a step.
-repair_design -slew_margin 25 -cap_margin 20
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 legalise
