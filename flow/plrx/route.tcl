@@ -39,7 +39,8 @@ foreach macro [flow::macros] {
             + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
         if {$span <= $SRAM_INPUT_REACH} continue
         # The buffer goes 15 um out from the macro's edge, because a row of them right at the pins overflowed
-        # the global route there.
+        # the global route there. Buffers and nets take different names, since an extracted net named like an
+        # instance has its inner nodes read as that instance's pins.
         set box [$iterm getBBox]
         set outline [$macro getBBox]
         set x [flow::to_um [$box xCenter]]
@@ -50,7 +51,7 @@ foreach macro [flow::macros] {
         set x [expr {$x + [lindex {0 0 -15 15} $side]}]
         set y [expr {$y + [lindex {-15 15 0 0} $side]}]
         insert_buffer -buffer_cell $BUF_CELL -load_pins [sta::find_pin [$iterm getName]] \
-            -buffer_name sram_input -net_name sram_input -location [list $x $y]
+            -buffer_name sram_input_buffer -net_name sram_input_net -location [list $x $y]
         incr sram_buffers
     }
 }
