@@ -31,7 +31,7 @@ what has been run so far.
        frame tail keeps its own mode.
      - bench run ``backpressure`` on RTL and both netlists; RTL assertions on
        the survivor ring, the slots and the Viterbi input queue
-     - passes on RTL and both synthesized netlists (3e13b4f); routed netlist not run
+     - passes on RTL, both synthesized netlists and the final netlist (signoff-4)
    * - R2
      - The SRAM data register loads every cycle, so after a held read the
        sky130 build sees unknown data where the IHP build holds the word.
@@ -40,7 +40,7 @@ what has been run so far.
        holds until the next one, in both kits.
      - wrapper comparison test (tests/wrapper), bench run ``backpressure`` on
        both netlists
-     - wrapper test passes on both kits; every run equal on both synthesized netlists (gatesim-1)
+     - wrapper test passes on both kits; every run equal on RTL, both synthesized netlists and the final netlist (signoff-4)
    * - R3
      - A reset of one domain reaches the other only through a synchronizer, so
        ``bin_ready`` stays high while the core is in reset, and a front-end
@@ -53,16 +53,19 @@ what has been run so far.
        return to 0 only while the other side ignores them.
      - bench runs ``reset_core``, ``reset_frontend``, ``reset_both`` at eight
        offsets, with the bench's port checks
-     - passes on RTL and both synthesized netlists (3e13b4f); routed netlist not run
+     - passes on RTL, both synthesized netlists and the final netlist (signoff-4)
    * - R4
      - The clock insertion estimate was 0.3 to 0.45 ns low, giving 3.5 to
        3.75 ns against the 3.5 ns cap.
      - serious
-     - About 1 mm trunk stages, taps near each sink group, gated logic within
-       about 3 mm of the entry, only ungated registers in the far north-east.
+     - A tree of ``clk`` built by script with the same levels on every path:
+       trunk or express repeaters, branch buffers, a feed at each cluster of
+       at most 64 registers (wide clock gates cloned in layout), leaf buffers
+       of at most 14 registers, and clock delay cells in front of the early
+       feeds (*plrx design plan*, section "Timing budget").
      - trunk latency at placement; insertion and skew script on the routed
        design at every corner
-     - trunk placed, taps at 1.57 to 2.16 ns (trunk-1); on the routed design 4.82 ns insertion and 2.28 ns skew at ss (route-2), so the finding still stands and is listed as a miss
+     - met on the routed design with sign-off's parasitics: insertion 3.431 ns and skew 0.448 ns at ss, 1.928 and 0.271 at tt, 1.271 and 0.178 at ff (signoff-4); the trees of cts-1 and cts-2 missed by over 1 ns
    * - R5
      - The 10.5 ns stage budget left out skew and clock-path derate, so a path
        at -0.6 ns with ideal clocks ends near -1.45 ns after the tree.
@@ -70,7 +73,7 @@ what has been run so far.
      - A 9.5 ns stage budget and 0.85 ns of flow-only uncertainty at placement.
      - placement timing report with that uncertainty; slow-corner setup after
        the tree
-     - placement +0.151 ns with the added uncertainty (place-3); routed and extracted, +0.129 ns at ss in mode func (signoff-2)
+     - placement +0.151 ns with the added uncertainty (place-3); routed and extracted, +0.573 ns at ss in mode func (signoff-4)
    * - R6
      - With a row-column interleaver whose column count is a multiple of four,
        a DQPSK carrier's two values land in one bank, which doubles the
@@ -85,7 +88,7 @@ what has been run so far.
      - minor
      - Every run prints ``transfer_signature``.
      - comparison of every run's figures on RTL and both netlists
-     - equal in every run on RTL and both synthesized netlists (gatesim-1); routed netlist not run
+     - equal in every run on RTL, both synthesized netlists and the final netlist (signoff-4)
    * - R8
      - If the carrier index addressed the bin memory, a repeated index could
        make it read and write one address in one cycle.
@@ -94,7 +97,7 @@ what has been run so far.
        out-of-sequence bins are dropped.
      - bench run ``errors``; wrapper assertion on a same-address read and
        write
-     - passes on RTL and both synthesized netlists (3e13b4f, gatesim-1)
+     - passes on RTL, both synthesized netlists and the final netlist (signoff-4)
    * - R9
      - A 12.5 ns bound on the read pointer equals its launch period, so two
        changes can be in flight.
@@ -103,14 +106,14 @@ what has been run so far.
        ``fe_clk``.
      - constraints read in sign-off; arrival spread of the pointer bits on the
        routed design
-     - early run and the whole run read the bounds (signoff-2); spread on the routed design not measured
+     - the whole run reads the bounds (signoff-4); on the final layout the read pointer's bits arrive within 0.616 ns of each other at ss, the write pointer's within 0.180 ns (``make gray-check``)
    * - R10
      - The lower copy banks sat flush with the south edge, where their unused
        port-1 pins cannot be reached for tie-offs.
      - minor
      - The bank group starts 40 um above the south edge.
      - global routing with no open on the tie nets
-     - routed with no open, short or router violation (signoff-2)
+     - routed with no open, short or router violation (signoff-4)
    * - R11
      - ``set_max_delay -datapath_only`` does not exist in OpenSTA.
      - minor
@@ -122,7 +125,7 @@ what has been run so far.
      - minor
      - The core is sized with taps counted.
      - the utilization check on the placed floorplan
-     - 45.95% at the floorplan, 49.64% placed (place-3)
+     - 45.95% at the floorplan, 49.64% placed (place-3), 50.28% routed (signoff-4)
    * - R13
      - A reset that clears the FIFO's read side asynchronously changes the
        empty flag and read data inside the setup window of running core
@@ -135,7 +138,7 @@ what has been run so far.
        minimum reset length.
      - bench runs ``reset_frontend`` and ``reset_both`` at eight offsets;
        sign-off crossing check
-     - passes on RTL and both synthesized netlists (3e13b4f, gatesim-1); crossing check passes on the routed netlist (signoff-2)
+     - passes on RTL, both synthesized netlists and the final netlist; crossing check passes on the final netlist (signoff-4)
    * - R14
      - After a front-end reset the demapper still expects carrier 50, drops
        the new frame's first bins with its start mark, and joins the old
@@ -146,7 +149,7 @@ what has been run so far.
        reset or a new start mark closes the open frame as aborted, and only a
        start mark opens a frame.
      - bench runs ``reset_frontend`` and ``errors``
-     - passes on RTL and both synthesized netlists (3e13b4f, gatesim-1)
+     - passes on RTL, both synthesized netlists and the final netlist (signoff-4)
    * - R15
      - With ``dec_ready`` low, three short frames can each produce a
        frame-control word while nothing waits for the frame-control decoder,
@@ -155,7 +158,7 @@ what has been run so far.
      - The demapper starts a frame only when the frame-control decoder is idle
        and holds no word.
      - bench run ``backpressure`` (short frames under a held ``dec_ready``)
-     - passes on RTL and both synthesized netlists (3e13b4f, gatesim-1)
+     - passes on RTL, both synthesized netlists and the final netlist (signoff-4)
    * - R16
      - A frame starting in the middle of a tone-map packet uses part of the old
        map and part of the new one.
@@ -163,4 +166,4 @@ what has been run so far.
      - A write packet's registers change together after its last word, and a
        frame takes its settings when its start bin is taken.
      - bench run ``config`` (a packet split across a frame start)
-     - passes on RTL and both synthesized netlists (3e13b4f, gatesim-1)
+     - passes on RTL, both synthesized netlists and the final netlist (signoff-4)

@@ -180,3 +180,43 @@ global route of the placed cells.
      - 2 DRC markers, LVS clean; SIGNOFF FAIL
      - 544,250
      - *Clock tree built by script*, section "First routing of the new tree"
+   * - cts-4
+     - cc12c6a, 3fd999c
+     - clock tree with pin-side SRAM taps and bounded clusters, enables repaired
+     - +1.070 (propagated clocks)
+     - 0
+     - +0.100
+     -
+     -
+     - 598 leaf buffers, 63 gate clones
+     - *Clock tree built by script*
+   * - route-4
+     - 301cb4a
+     - routing with SRAM input buffers, repair on global-route parasitics and antenna repair after detailed routing
+     - +0.772 (router's estimate)
+     - 0
+     - -0.076 (estimate; +0.079 at sign-off)
+     - 0
+     - 0 router violations, 0 antenna nets, DRC clean
+     - cells and fill
+     - *Repairs in the routing stage*
+   * - route-5
+     - 13f05f0
+     - as route-4, SRAM input buffers and their nets named apart; ``make signoff`` from a clean checkout
+     - +0.772 (router's estimate)
+     - 0
+     - -0.076 (estimate)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - cells and fill
+     - *Repairs in the routing stage*
+   * - signoff-4
+     - 1d6db17
+     - ``make signoff`` from a clean checkout on route-5: whole sign-off run, IHP reference, own checks
+     - +0.573 at ss (func), +6.56 (shift)
+     - 0
+     - +0.079 at ff
+     - 0
+     - 0 DRC, 0 antenna nets, LVS clean; SIGNOFF OPEN (electrical)
+     - 551,725
+     - *make signoff from a clean checkout*

@@ -3,19 +3,19 @@ plrx,bench_decode_cycles,131
 plrx,bench_demap_cycles,92
 plrx,bench_latency_cycles,457
 plrx,bench_transfer_signature,2.98841e+09
-plrx,cell_area_um2,553806
+plrx,cell_area_um2,551725
 plrx,core_area_um2,3.83376e+06
 plrx,die_area_um2,3.91873e+06
 plrx,excepted_endpoints,202
 plrx,exceptions,30
-plrx,hold_slack_ns,0.037449
+plrx,hold_slack_ns,0.078746
 plrx,max_delays_ns,22.5
 plrx,period_ns,12.5
-plrx,power_mw,83.2021
-plrx,setup_slack_ns,0.128987
+plrx,power_mw,83.2724
+plrx,setup_slack_ns,0.572658
 plrx,synth_cells,40598
-plrx,timed_endpoints,32379
-plrx,wire_length_um,2.03923e+06
+plrx,timed_endpoints,32505
+plrx,wire_length_um,2.04417e+06
 plrx_ihp,bench_decode_cycles,131
 plrx_ihp,bench_demap_cycles,92
 plrx_ihp,bench_latency_cycles,457

@@ -7,50 +7,60 @@ frame-control words, readback packets and frame status to the MAC on an 80 MHz c
 sky130_fd_sc_hd implementation with seven sky130 1RW+1R 256x32 SRAMs, and an IHP SG13G2 reference synthesized from
 the same RTL. The design is flat and full size: every unit, all seven SRAMs and 64 ACS units.
 
-![plrx placed, 2397 x 1599 um core](doc/images/plrx_placed.png)
+![plrx routed, 2397 x 1599 um core](doc/images/plrx_routed.png)
 
-The picture (made by `make picture` from the placement stage's own picture) shows the placed design (run place-3):
-the bin memory in the north-west, the survivor banks in the north-east, the four copy banks in the centre-south with the combiner in their channel, the FIFO and demapper in the
-west and the ACS array and traceback in the east.
+The routed layout (run route-5, drawn by `make picture` without fill and grid): the bin memory in the north-west, the
+survivor banks in the north-east, the four copy banks in the centre-south with the combiner in their channel, the FIFO
+and demapper in the west and the ACS array and traceback in the east. The clock enters at the south-west corner.
 
 ## Targets and results
 
-The design is **not signed off**. It has been taken through every stage to a routed layout and a GDS, and the whole
-`signoff` run on it ends in SIGNOFF OPEN (signoff-2 on route-2): 25 checks pass, among them function, equivalence,
-crossings, timing in both modes at every corner, routing, LVS, the power grid and drop, and four stay open (antenna,
-DRC, clocks, electrical), each listed in signoff/pending. The clock tree also misses insertion and skew. The IHP
-reference passes every check that needs no layout. Every figure names the run and the commit that gave it, and
-runs/index.rst lists the runs.
+The design is **not signed off**: one check is open. `make signoff`, run from a clean checkout (signoff-4, commit
+13f05f0 with the pending list of 1d6db17), rebuilt the design to GDS and the hand-off views and ended in SIGNOFF OPEN
+at plrx: 27 checks pass, among them function on every netlist, equivalence, crossings, timing in both modes at every
+corner, clocks, antennas, routing, DRC, LVS, the power grid and the drop. The electrical check stays open (slew at ss
+and two SRAM read data pins, listed in signoff/pending). The IHP reference passes every check that needs no layout,
+and every own check passes. Every figure names its run and commit; runs/index.rst lists the runs. The design is flat,
+so no separate flat timing run applies.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| setup, mode func | slack at least 0 at ss, tt, ff with 5% OCV | +0.129 ns at ss, +3.04 at tt, +4.02 at ff | signoff-2, 3353322 |
-| hold, both modes | slack at least 0 at every corner | +0.172 ns at ss, +0.053 at tt, +0.037 at ff | signoff-2, 3353322 |
-| setup, mode shift | slack at least 0 | +6.57 ns at ss (every corner met) | signoff-2, 3353322 |
-| clock insertion | at most 3.5 ns at every corner | 4.82 ns at ss, 2.69 at tt, 1.77 at ff (misses at ss) | `scripts/check_clock.tcl` on route-2 |
-| clock skew | at most 0.6 ns | 2.28 ns at ss, 1.27 at tt, 0.83 at ff (misses) | `scripts/check_clock.tcl` on route-2 |
-| static IR drop | at most 2% per rail, 5 mW per SRAM | 0.26% (4.6 mV) | signoff-2, 3353322 |
-| power, workload | | 83.2 mW (SRAMs 56.6, clock 10.5) | signoff-2, 3353322 |
-| routing, DRC, LVS | clean | 0 router violations, 2 DRC markers (npc.2), LVS clean, 36 antenna nets | signoff-2, 3353322 |
-| demapper time of a symbol | under 100 cycles | 92 | signoff-2 bench, 3353322 |
-| decoder time of a symbol | under 200 cycles | 131 | signoff-2 bench, 3353322 |
-| latency, last bin to last payload byte | equal on RTL and both netlists | 457 cycles, and every run's signature equal, on RTL, both synthesized netlists and the routed netlist | gatesim-1, signoff-2 |
-| size | 37,000 planned, ceiling 74,000 | 37,927 logic cells (40,598 with buffers and ties) | signoff-2, 3353322 |
-| IHP reference size | ceiling 104,000 | 40,504 logic cells (42,953 with buffers and ties) | `make ihp-synth`, 3e13b4f |
-| outline | 3:2, 46% starting utilization | 2397.1 x 1599.4 um core, 45.95% at the floorplan, 50.34% routed | signoff-2, 3353322 |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; 100% and 99.4%; 27 of 30 and 17 of 20 | signoff-2, 3353322 |
+| setup, mode func | slack at least 0 at ss, tt, ff with 5% OCV | +0.573 ns at ss, +3.083 at tt, +4.073 at ff; TNS 0 | signoff-4, 13f05f0 |
+| hold, both modes | slack at least 0 at every corner | +0.383 ns at ss, +0.164 at tt, +0.079 at ff; TNS 0 | signoff-4, 13f05f0 |
+| setup, mode shift | slack at least 0 | +6.56 ns at ss, +9.16 at tt, +9.46 at ff; TNS 0 | signoff-4, 13f05f0 |
+| clock insertion | at most 3.5 ns at every corner | 3.431 ns at ss, 1.928 at tt, 1.271 at ff | `make clock-check` in signoff-4 |
+| clock skew | at most 0.6 ns | 0.448 ns at ss, 0.271 at tt, 0.178 at ff | `make clock-check` in signoff-4 |
+| port skew, clock-pin slew | 0.5 ns; 150 ps at tt | 0.175 ns; 138 ps | signoff-4, 13f05f0 |
+| slew, capacitance | 0.5 ns; Liberty limits | 723 pins over at ss, 2 at tt and ff; 2 SRAM read data pins over 27.6 fF (open) | signoff-4, 13f05f0 |
+| static IR drop | at most 2% per rail, 5 mW per SRAM | 0.26% (4.6 mV) | signoff-4, 13f05f0 |
+| power, workload | | 83.3 mW (SRAMs 56.6, clock 10.5); the SRAM figures are estimates | signoff-4, 13f05f0 |
+| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, 0 antenna nets, 0 router violations | signoff-4, 13f05f0 |
+| demapper time of a symbol | under 100 cycles | 92 | signoff-4 bench |
+| decoder time of a symbol | under 200 cycles | 131 | signoff-4 bench |
+| latency, last bin to last payload byte | equal on RTL and both netlists | 457 cycles, and every run's signature equal, on RTL, both synthesized netlists and the final netlist | signoff-4 |
+| size | 37,000 planned | 37,927 logic cells (40,598 with buffers and ties) | signoff-4 |
+| IHP reference size | | 40,504 logic cells (42,953 with buffers and ties) | signoff-4 (plrx_ihp) |
+| outline | 3:2, 46% starting utilization | 2397.1 x 1599.4 um core, 45.95% at the floorplan, 50.28% routed | signoff-4 |
+| bench, coverage, mutants | all runs pass; 90% lines and branches | 12 of 12; 100% and 99.6%; 29 of 30 and 19 of 20 | signoff-4 |
 
-Closed: the specification, the reference model and its cases, the RTL at full size, the testbench (every run passes on
-RTL, on both synthesized netlists and on the routed netlist, with equal figures), the constraints of both modes,
-synthesis for both kits, floorplan, grid, scan insertion, placement, routing to a GDS, the early sign-off runs, the scan
-shift simulation through all eight chains on the routed netlist and the four-state reset check.
+Closed: the specification, the reference model and its cases, the RTL at full size (frozen), the testbench, the
+constraints of both modes, synthesis for both kits, floorplan, grid, scan, placement, the clock tree of `clk` built by
+script (insertion and skew met at every corner on the routed design), routing with its repairs to a GDS free of DRC
+and antenna violations, the hand-off views, and the own checks: scan shift through all eight chains, the four-state
+reset check, the floorplan and scan targets on the final layout, the Gray pointer spread, the build and figure
+comparisons.
 
-Open: the clock tree (insertion and skew), antenna repair at the SRAM address pins, a repair after routing for slew and
-the survivor banks' read-data nets, and two DRC markers. `make signoff` chains every stage, both sign-off runs and the
-project's own checks, but has not yet been run end to end from a clean checkout: the runs above were made stage by
-stage with `make place trunk cts route final` and the sign-off commands. signoff/pending lists each miss with its
-figure and cause. The design is flat, so no separate flat timing run applies. The IHP reference is synthesized only; its logic checks run on a linked but unplaced database.
+Open: the electrical check. 723 pins exceed the 0.5 ns slew limit at ss (2 at tt and ff, both `scan_out` ports) and two
+SRAM read data nets exceed 27.6 fF, because detailed routing lengthened nets beyond the global-route estimate that the
+repair used. A repair after detailed routing, as a scripted stage on the routed database, is the next step; its first
+try stopped in the router (record *Repairs in the routing stage* in runs/). The SRAMs have a typical Liberty view only, so every timing and
+power figure that involves them is an estimate.
 
+## RTL freeze
+
+The RTL is frozen at commit bcb3ebb (rtl/ and the file lists in designs/), as the record *RTL freeze* in runs/ states. A later
+change to the RTL needs a reason from a report, a review finding or a failing test. The clock tree split the wide clock
+gates by cloning them in layout, so no RTL change was needed after the first routing.
 
 ## Tools
 
@@ -66,7 +76,7 @@ compares them with the committed ones, runs the bench, coverage and mutants thro
 comparison, takes the design through synthesis, floorplan and global placement with the constraint and floorplan
 checks, synthesizes the IHP reference, runs `signoff run --early` at both levels, checks that the two builds differ
 only in the wrappers, and runs the four-state reset check and the scan shift simulation. It ends with a line
-`N passed, M failed` and takes about 8 minutes with 8 threads.
+`N passed, M failed` and takes about 9 minutes with 8 threads.
 
 | command | result |
 | --- | --- |
@@ -74,14 +84,34 @@ only in the wrappers, and runs the four-state reset check and the scan shift sim
 | `make bench` | builds the bench with Verilator and runs all twelve runs on the RTL |
 | `make synth`, `make ihp-synth` | the sky130 netlist and the IHP reference netlist |
 | `make floorplan`, `make place` | the floorplan with the grid, and the placed design with its reports and picture |
-| `make trunk`, `make cts`, `make route`, `make final` | the clock trunk, the tree, routing, and the final database and GDS |
-| `make clock-check` | clock insertion and skew at every corner on the final database |
-| `make signoff` | every stage, both sign-off runs and the project's own checks |
+| `make trunk`, `make cts` | the clock tree of `clk` built by script, then the tree of `fe_clk`, the latency balance and timing repair |
+| `make route`, `make final` | routing with its repairs, and the final database and GDS |
+| `make views` | the hand-off views in build/plrx/views/ |
+| `make clock-check`, `make gray-check` | clock insertion and skew at every corner, and the Gray pointer spread, on the final layout |
+| `make signoff` | every stage from a clean checkout, both sign-off runs and the project's own checks; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make check-floorplan` | the floorplan and scan targets on the placed design |
 | `make scan-test`, `make reset-x` | the scan shift simulation and the four-state reset check |
+| `make picture` | the pictures of the placed and the routed layout in doc/images/ |
 | `make ci` | the landing checks |
 
 build/ holds every result; each stage reruns when the content of its inputs changes.
+
+## Hand-off
+
+`make views` writes the views for chip integration into build/plrx/views/:
+
+| file | view |
+| --- | --- |
+| plrx.gds | the layout, streamed from the final database |
+| plrx.lef | the abstract: every layer blocked over the block, pins and the met5 strap ends open |
+| plrx.v, plrx_pg.v | the netlist without fill and tap cells, and with every cell and its supply pins |
+| plrx_ss.spef, plrx_tt.spef, plrx_ff.spef | parasitics extracted with the kit's max, nominal and min rules |
+| plrx_ss.lib, plrx_tt.lib, plrx_ff.lib | timing models, each written in a session with its corner alone |
+| plrx_func.sdc, plrx_shift.sdc | the constraints of both modes as the timer reads them, with the port budgets' reference pins written out |
+
+The timing models carry no derate, and the SRAM arcs rest on its typical view at every corner, so the chip level must
+add its own margin. The IHP reference netlist is build/plrx_ihp/synth.v. *plrx design plan* maps the memories and clock
+cells.
 
 ## Layout
 
@@ -89,11 +119,11 @@ build/ holds every result; each stage reruns when the content of its inputs chan
 | --- | --- |
 | doc/ | the interface specification, the design plan, the verification plan and the design review |
 | rtl/ | the RTL, with the kit wrappers in rtl/sky130/ and rtl/ihp/ |
-| tb/ | the testbench and its list of known misses |
+| tb/ | the testbench |
 | model/ | the reference model and the case generator |
 | tests/cases/ | the generated bench cases; tests/wrapper/ the SRAM wrapper comparison |
 | constraints/ | the constraints of the func and shift modes and the flow's additions |
-| flow/ | the synthesis script, the flow library and the block's floorplan, grid and placement scripts |
-| signoff/ | the sign-off configurations and the locked limits |
+| flow/ | the synthesis script, the flow library and the block's floorplan, grid, placement, clock, routing and view scripts |
+| signoff/ | the sign-off configurations, the locked limits and the pending list |
 | scripts/ | the CI script and the project's own checks |
 | runs/ | the run table and the records of the runs that decided something |
