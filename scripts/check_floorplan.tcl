@@ -30,9 +30,9 @@ if {![file readable $platform]} { stop "no readable $platform" }
 if {![file readable $settings]} { stop "no readable settings $settings" }
 if {[catch {source $platform} err]} { stop "$platform: $err" }
 if {[catch {source $settings} err]} { stop "$settings: $err" }
-foreach var {UTILIZATION ASPECT MACRO_ROLES MACRO_ORIENT MACRO_CLEARANCE MACRO_HALO SRAM_TOP_PITCH SRAM_TOP_OFFSET
+foreach var {UTILIZATION ASPECT CORE_SIZE DIE_SIZE MACRO_ROLES MACRO_ORIENT MACRO_CLEARANCE MACRO_HALO SRAM_TOP_PITCH SRAM_TOP_OFFSET
              PIN_RULES SIGNAL_LAYERS TAP_CELL TAP_MAX_UM SCAN_CHAINS SCAN_CHAIN_CLOCKS SYNC_STAGE1 SCAN_IN SCAN_OUT
-             SCAN_ENABLE UTILIZATION_MAX MANUFACTURING_GRID SRAM_MASTERS} {
+             SCAN_ENABLE UTILIZATION_MAX UTILIZATION_TOLERANCE MANUFACTURING_GRID SRAM_MASTERS} {
     if {![info exists $var]} { stop "the settings give no $var" }
 }
 if {[catch {read_db $odb} err]} { stop "$odb: $err" }
@@ -63,6 +63,27 @@ foreach inst [$block getInsts] {
     set cells [expr {$cells + $a}]; incr ncells
 }
 set util [expr {($cells + $taps + $macros) / ($core_w * $core_h)}]
+
+# outline fixed at the RTL freeze
+lassign $CORE_SIZE fixed_w fixed_h
+lassign $DIE_SIZE fixed_die_w fixed_die_h
+set die_w [um [$die dx]]; set die_h [um [$die dy]]
+say [expr {abs($core_w - $fixed_w) < 0.005 && abs($core_h - $fixed_h) < 0.005 ? "PASS" : "FAIL"}] "core outline" \
+    [format "%.2f x %.2f um (fixed %.2f x %.2f)" $core_w $core_h $fixed_w $fixed_h]
+say [expr {abs($die_w - $fixed_die_w) < 0.005 && abs($die_h - $fixed_die_h) < 0.005 ? "PASS" : "FAIL"}] "die outline" \
+    [format "%.2f x %.2f um, %.0f um2 (fixed %.2f x %.2f)" $die_w $die_h [expr {$die_w * $die_h}] $fixed_die_w $fixed_die_h]
+# starting utilization, from the floorplan stage's figures beside the database
+if {$stage in {floorplan pdn}} {
+    set figures [file join [file dirname $odb] floorplan.figures]
+    if {![file readable $figures]} { stop "no readable $figures for the starting utilization" }
+    set text [read [set handle [open $figures]]]
+    close $handle
+    if {![regexp -line {^utilization_synth_pct = ([0-9.]+)$} $text -> start]} { stop "$figures gives no utilization_synth_pct" }
+    say [expr {abs($start / 100.0 - $UTILIZATION) <= $UTILIZATION_TOLERANCE ? "PASS" : "FAIL"}] "starting utilization" \
+        [format "%.2f%% of the fixed core (target %.0f%%, within %.0f points)" $start [expr {100 * $UTILIZATION}] \
+            [expr {100 * $UTILIZATION_TOLERANCE}]]
+}
+
 # Scan flops add up to about 4 points before placement, and repair can add more up to UTILIZATION_MAX.
 set ulo [expr {$UTILIZATION - 0.01}]
 set uhi [expr {$stage in {floorplan pdn} ? $UTILIZATION + 0.04 : $UTILIZATION_MAX}]

@@ -52,6 +52,17 @@ foreach round {1 2} {
         if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} { odb::dbInst_destroy $inst }
     }
 }
+# The synthesis only measures the starting utilization now, since the outline is fixed.
+set sized [list $core_w $core_h]
+lassign $CORE_SIZE core_w core_h
+set start_utilization [expr {($cell_area + $macro_area + $tap_share * $core_w * $core_h) / ($core_w * $core_h)}]
+puts "core sized from this synthesis [format "%.2f x %.2f" {*}$sized] um, fixed at $core_w x $core_h um,\
+    starting utilization [format %.2f [expr {100 * $start_utilization}]]%"
+if {abs($start_utilization - $UTILIZATION) > $UTILIZATION_TOLERANCE} {
+    flow::fail "starting utilization [format %.2f [expr {100 * $start_utilization}]]% is off the fixed outline's\
+        [expr {100 * $UTILIZATION}]% by more than [expr {100 * $UTILIZATION_TOLERANCE}] points"
+}
+
 # final core and tracks
 init_core $core_w $core_h
 foreach entry $TRACKS {

@@ -14,6 +14,13 @@ if {[info exists ::env(PLRX_SDC_FUNC)] && $::env(PLRX_SDC_FUNC) ne ""} { set SDC
 # floorplan
 # Lengths are in um from the core's south-west corner unless a name says die.
 set UTILIZATION 0.46
+# The outline is fixed at the RTL freeze (bcb3ebb). Its synthesis sized this core for 46% with taps counted
+# (*plrx design plan*, section Floorplan), and a later synthesis must not move the die edge, the pins or the
+# power feed points.
+set CORE_SIZE {2397.06 1599.36}
+set DIE_SIZE {2417.30 1621.12}
+# off the 46% target that the starting utilization may be
+set UTILIZATION_TOLERANCE 0.01
 # utilization limit after scan and repair
 set UTILIZATION_MAX 0.60
 set ASPECT 1.5
