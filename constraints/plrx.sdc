@@ -62,7 +62,7 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports {dec_valid dec_data[*] dec
 
 # scan ports, half a core period
 # Chains 0 and 1 hold the fe_clk registers (SCAN_CHAIN_CLOCKS in flow/plrx/setup.tcl), so their ends are timed
-# from fe_clk. scan_en is timed in the flow, where it is left free.
+# from fe_clk. scan_en is held at 0 in this mode, and its tree is timed at sign-off in mode shift, where it is free.
 set fe_chain_ports {scan_in[0] scan_in[1]}
 set fe_chain_outs {scan_out[0] scan_out[1]}
 set core_chain_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}

@@ -19,8 +19,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # mode
 # In mode shift the test mode is on, so the reset synchronizers are bypassed.
 set_case_analysis 1 [get_ports scan_mode]
-# In mode shift the scan muxes pass SCD and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free here, so that its tree is timed both ways: rising ahead of a shift and falling ahead of the
+# capture cycle, at 20 MHz with the 10 ns port budget below. Mode func holds it at 0.
 
 # electrical environment
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
@@ -45,7 +45,7 @@ set core_outside [at_mean_arrival clk]
 # Chains 0 and 1 hold the fe_clk registers (SCAN_CHAIN_CLOCKS in flow/plrx/setup.tcl).
 set fe_inputs {bin_valid bin_data[*] scan_in[0] scan_in[1]}
 set fe_outputs {bin_ready scan_out[0] scan_out[1]}
-set core_inputs {cmd_valid cmd_data[*] dec_ready scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}
+set core_inputs {cmd_valid cmd_data[*] dec_ready scan_en scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}
 set core_outputs {cmd_ready dec_valid dec_data[*] dec_tag[*] dec_last scan_out[2] scan_out[3] scan_out[4] scan_out[5]
     scan_out[6] scan_out[7]}
 set_input_delay {*}$fe_outside -max 10.0 [get_ports $fe_inputs]
