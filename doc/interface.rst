@@ -474,6 +474,22 @@ each low byte first. Registers 16 and above read as 0. The block takes no
 further command word until every byte of the readback packet has been handed to
 the output stage.
 
+Each register of a readback packet is read in one cycle, which gives both of
+its bytes, so a counter is never torn between its low and high byte. That cycle
+is the one in which the byte ahead of the register's low byte (the byte ``n``,
+or the high byte of the register before) is handed to the output stage, so the
+registers of one packet are read in different cycles. While ``dec_ready`` stays
+high from the cycle that takes the read header on, register ``a`` + ``i`` is
+read 4 + 2i cycles after that cycle. A register read in a cycle shows the
+updates of all earlier cycles, and an update in the same cycle appears only in
+a later readback. Only registers 8 to 12 can change during a packet, since no
+command word is taken until it has been handed on. ``FRAMES`` counts a start
+bin, and ``DROPPED`` a dropped bin, in the cycle after the one in which the bin
+is taken from the input queue. For example, a read header 0x2A03 taken in cycle
+``h`` reads ``FRAMES`` in cycle ``h`` + 8. A start bin taken from the queue in
+cycle ``h`` + 7 is counted in cycle ``h`` + 8 and is missing from the packet,
+while one taken in cycle ``h`` + 6 is counted in cycle ``h`` + 7 and included.
+
 A frame takes ``MODE``, ``TONEMAP`` and ``SHIFT`` from the registers as they are
 when its start bin is taken from the input queue. Writes that complete later
 apply from the next frame on, so a frame never sees part of a packet.

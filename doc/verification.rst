@@ -128,7 +128,9 @@ Runs
      - noisy frame-control symbols that the iterations must correct
    * - ``config``
      - every register written and read back, unknown opcodes, registers out of
-       range, a packet split across a frame start, readback while payload flows
+       range, a packet split across a frame start, readback while payload
+       flows, and ``FRAMES`` read in the cycle that counts a start bin and in
+       the cycle after it
    * - ``backpressure``
      - ``dec_ready`` low for four symbol periods mid-frame in DQPSK 3/4 and in
        ROBO, short frames under a held ``dec_ready``, empty frames under a
@@ -159,6 +161,30 @@ so in mid-run the model lets the packet leave before it sends more bins.
 At the end of the ``workload`` run the bench sends its own read of
 ``DEMAP_MAX`` and ``DECODE_MAX``, takes the readback packet itself and leaves it
 out of the tag-2 check.
+
+At its end the ``config`` run reads the counters twice on purpose while a bin
+is in flight, to check which count a readback shows when it reads a counter in
+the cycle that updates it. A lone start bin is followed 8 ``fe_clk`` cycles
+later by a read of ``DROPPED``, ``ABORTS`` and ``FRAMES``. The core takes the
+bin from the queue 7 cycles after the read header and counts it one cycle
+later, in the cycle that reads ``FRAMES``, so the packet must show the count
+from before the bin. A second lone start bin is followed 11 ``fe_clk`` cycles
+later by a read of ``FRAMES`` alone, which comes one cycle after the count and
+must show it. The model takes the first read ahead of its bin and the second
+behind it. Together the two reads pin the alignment, because a shift of one
+cycle either way fails one of them. The timing rests on the core's start
+threshold and readback phases, so a change there calls for the alignment to be
+confirmed again.
+
+The alignment was confirmed in the ``config`` run on the RTL, with a copy of
+the bench that also printed the cycle of each read header, of each start bin
+leaving the input queue, of each counter update and of each register read.
+With the first header taken at ``clk`` edge ``h``, the start bin left the queue
+at ``h`` + 7, and ``FRAMES`` was both counted and read at ``h`` + 8, where it
+read 3, the value before the count. With the second header at ``h'``, the count
+came at ``h'`` + 3 and the read at ``h'`` + 4, which read 5, the value after
+it. A gap of 7 ``fe_clk`` cycles in place of 8 moves the first read one cycle
+ahead of the count, and 9 moves it two cycles behind.
 
 Elsewhere the bench checks the timing registers against bounds (event 10).
 A symbol spends at least 92 cycles in the demapper, because its 84 carriers

@@ -49,6 +49,11 @@ QUIET_CYCLES = 500
 DRAIN_CYCLES = 20000
 DRAIN_ESTIMATE_CYCLES = 1000
 
+# fe_clk cycles from a lone start bin to a read that reads FRAMES in the cycle that counts the bin, and in the
+# cycle after it, as found on the RTL bench
+SAME_CYCLE_GAP = 8
+NEXT_CYCLE_GAP = 11
+
 # timing registers
 DEMAP_LEAST_CYCLES = 92
 DEMAP_LIMIT_CYCLES = 99
@@ -137,6 +142,20 @@ class Run:
         if first + count > DROPPED and first <= FRAMES:
             assert self.quiet(), f"{self.name}: counters read while bins may be in flight"
         self.command(read_header(first, count), first_after_reset)
+
+    def bin_then_read(self, word, gap, first, count, same_cycle):
+        header = read_header(first, count)
+        self.add(EVENT_BIN, 0, word)
+        self.add(EVENT_WAIT, gap)
+        self.add(EVENT_COMMAND, 0, header)
+        self.now_ns += (gap + 1) * FE_PERIOD_NS
+        self.last_bin_ns = self.now_ns
+        self.now_ns += COMMAND_NS
+        if same_cycle:
+            self.receiver.take_bin_meeting_read(word, header)
+        else:
+            self.receiver.take_bin(word)
+            self.receiver.take_command(header)
 
     def quiet(self):
         since = QUIET_CYCLES * FE_PERIOD_NS
@@ -514,6 +533,17 @@ def config_run():
             run.bin(word)
     run.checks.append((key, frame, True, True))
 
+    run.wait(QUIET_CYCLES)
+    run.read(DROPPED, 3)
+
+    # start bins counted in the cycle that reads FRAMES, and in the cycle before it
+    run.wait(QUIET_CYCLES)
+    run.bin_then_read(pack_bin(0, 300, -200, mark=True), SAME_CYCLE_GAP, DROPPED, 3, same_cycle=True)
+    run.wait(QUIET_CYCLES)
+    run.bin_then_read(pack_bin(0, -250, 280, mark=True), NEXT_CYCLE_GAP, FRAMES, 1, same_cycle=False)
+    run.wait(QUIET_CYCLES)
+    run.send_frame(FrameSpec(DBPSK, RATE_THREE_QUARTERS, payload_symbols=1, control_word=0x0604,
+                             amplitude=AMPLITUDE_DBPSK, noise=NOISE, masked=MASK_A, seed=604))
     run.wait(QUIET_CYCLES)
     run.read(DROPPED, 3)
     run.finish()

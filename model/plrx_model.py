@@ -691,6 +691,12 @@ class Receiver:
             raise TimingDependent("DECODE_MAX after a decoded slot")
         return {DROPPED: self.dropped, ABORTS: self.aborts, FRAMES: self.frames_started}.get(index, 0)
 
+    def take_bin_meeting_read(self, word, header):
+        # The bin is counted in the cycle in which the read samples that counter, and a readback never sees an
+        # update of its sampling cycle, so the read goes first.
+        self.take_command(header)
+        self.take_bin(word)
+
     def read_back(self, first, count):
         data = [first, count]
         for index in range(first, first + count):

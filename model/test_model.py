@@ -9,7 +9,7 @@ import traceback
 
 import make_cases
 from plrx_model import (
-    CARRIERS, CONTROL_USED_VALUES, CONTROL_VALUES, DBPSK, DECODE_MAX, DQPSK, DROPPED, EPOCH_MARK,
+    CARRIERS, CONTROL_USED_VALUES, CONTROL_VALUES, DBPSK, DECODE_MAX, DQPSK, DROPPED, EPOCH_MARK, FRAMES,
     LAST_FLAG, MODE, RATE_HALF, RATE_THREE_QUARTERS, REGISTER_RESET, ROBO, SHIFT, STATUS_ABORTED,
     STATUS_DROPPED, STATUS_ROBO_PARTIAL, TAG_CONTROL, TAG_PAYLOAD, TAG_READBACK, TAG_STATUS, FrameSpec,
     Receiver, TimingDependent, ViterbiDecoder, check_bank_rule, control_sums, convolutional_encode,
@@ -339,6 +339,18 @@ def test_timing_registers_only_before_traffic():
     except TimingDependent:
         return
     raise AssertionError("DEMAP_MAX read after traffic")
+
+
+def test_readback_misses_count_of_its_cycle():
+    receiver = Receiver()
+    receiver.take_bin_meeting_read(0x80, 0x2C01)
+    receiver.take_command(0x2C01)
+    assert data_bytes(receiver.streams[TAG_READBACK]) == [FRAMES, 1, 0, 0, FRAMES, 1, 1, 0]
+
+    run = next(run for run in built_runs() if run.name == "config")
+    frames = [words[-1] for first, words in readback_packets(run.receiver.streams[TAG_READBACK])
+              if first + len(words) == FRAMES + 1]
+    assert frames[-4:] == [frames[-4], frames[-4], frames[-4] + 2, frames[-4] + 3]
 
 
 def test_split_packet_applies_to_next_frame():
