@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all platform synth ihp-synth floorplan place check-floorplan early ci-flow ci model bench wrapper-test reset-x scan-test trunk cts route final views clock-check gray-check signoff picture FORCE
+.PHONY: all platform synth ihp-synth floorplan place check-floorplan early ci-flow ci model bench wrapper-test reset-x scan-test trunk cts route eco final views clock-check gray-check signoff picture map FORCE
 
 # tools and settings
 THREADS ?= 8
@@ -209,11 +209,24 @@ $(P)/route.odb: $(ST)/route.hash $(P)/cts.odb
 	@$(call logged,PLRX_KIT=sky130hd PLRX_OUT=$(P) $(OPENROAD) -no_init -exit flow/plrx/route.tcl,$(P)/logs/route.log)
 route: $(P)/route.odb
 
+# repair after detailed routing, on the extracted parasitics of every corner
+E := $(P)/eco
+ECO_SPEFS := $(E)/plrx_ss.spef $(E)/plrx_tt.spef $(E)/plrx_ff.spef
+$(ST)/eco.hash: FORCE $(P)/route.odb
+	@$(call stamp,$@,$(P)/route.odb $(SKY)/platform.tcl $(LIB_TCL) flow/plrx/setup.tcl flow/plrx/views.tcl flow/plrx/eco.tcl \
+		$(SDC) $(RCX_RULES),$(TOOLS) $(THREADS))
+$(ECO_SPEFS): $(E)/plrx_%.spef: $(ST)/eco.hash
+	@$(call logged,PLRX_KIT=sky130hd PLRX_OUT=$(E) PLRX_IN=$(P)/route.odb PLRX_VIEW=spef PLRX_VIEW_CORNER=$* \
+		$(OPENROAD) -no_init -exit flow/plrx/views.tcl,$(E)/logs/spef_$*.log)
+$(P)/eco.odb: $(ST)/eco.hash $(ECO_SPEFS)
+	@$(call logged,PLRX_KIT=sky130hd PLRX_OUT=$(P) PLRX_SPEF_DIR=$(E) $(OPENROAD) -no_init -exit flow/plrx/eco.tcl,$(P)/logs/eco.log)
+eco: $(P)/eco.odb
+
 # final database and GDS
-$(P)/final.gds: $(P)/route.odb flow/plrx/gds.py
-	cp $(P)/route.odb $(P)/final.odb
-	cp $(P)/route.v $(P)/final.v
-	$(PYTHON_EXE) flow/plrx/gds.py $(P)/route.def $@
+$(P)/final.gds: $(P)/eco.odb flow/plrx/gds.py
+	cp $(P)/eco.odb $(P)/final.odb
+	cp $(P)/eco.v $(P)/final.v
+	$(PYTHON_EXE) flow/plrx/gds.py $(P)/eco.def $@
 final: $(P)/final.gds
 
 # hand-off views from the final database
@@ -266,13 +279,16 @@ views: $(VIEWS)
 	@ls -l $(VIEWS)
 
 # core clock insertion and skew at every corner, from sign-off's parasitics where they exist
+define clock_check
+for corner in ss tt ff; do \
+	spef=$$(ls build/signoff/plrx/parasitics/*$$corner*.spef 2>/dev/null | head -1); \
+	CHECK_ODB=$(P)/final.odb CHECK_CORNER=$$corner CHECK_SPEF=$${spef:-none} PLRX_KIT=sky130hd PLRX_OUT=$(P) \
+		$(OPENROAD) -no_init -exit scripts/check_clock.tcl 2>&1 | grep -v "^\[\|^OpenROAD\|^Features\|^This program\|^Components" \
+		|| status=1; \
+done; exit $${status:-0}
+endef
 clock-check: $(P)/final.gds
-	@for corner in ss tt ff; do \
-		spef=$$(ls build/signoff/plrx/parasitics/*$$corner*.spef 2>/dev/null | head -1); \
-		CHECK_ODB=$(P)/final.odb CHECK_CORNER=$$corner CHECK_SPEF=$${spef:-none} PLRX_KIT=sky130hd PLRX_OUT=$(P) \
-			$(OPENROAD) -no_init -exit scripts/check_clock.tcl 2>&1 | grep -v "^\[\|^OpenROAD\|^Features\|^This program\|^Components" \
-			|| status=1; \
-	done; exit $${status:-0}
+	@$(clock_check)
 
 # Gray pointer arrival spread at the synchronizers, at ss and ff with sign-off's parasitics
 gray-check: $(P)/final.gds
@@ -296,6 +312,7 @@ signoff: all final views
 	python3 scripts/compare_figures.py build/signoff/plrx/bench build/signoff/plrx/gatesim/synth \
 		build/signoff/plrx/gatesim/final build/signoff/plrx_ihp/gatesim/synth || failed="$$failed figures"; \
 	python3 scripts/check_builds.py || failed="$$failed builds"; \
+	python3 scripts/check_feed_points.py signoff/plrx.toml $(P)/feed_points.toml || failed="$$failed feed-points"; \
 	$(MAKE) --no-print-directory clock-check || failed="$$failed clock"; \
 	$(MAKE) --no-print-directory gray-check || failed="$$failed gray"; \
 	PLRX_KIT=sky130hd CHECK_ODB=$(P)/final.odb CHECK_STAGE=final $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
@@ -309,5 +326,18 @@ picture: $(P)/place.odb $(P)/final.gds
 	@$(call logged,QT_QPA_PLATFORM=offscreen PLRX_KIT=sky130hd PLRX_OUT=$(P) $(OPENROAD) -no_init -exit flow/plrx/picture.tcl,$(P)/logs/picture.log)
 	convert $(P)/place.png -resize 900x -colors 32 doc/images/plrx_placed.png
 	convert $(P)/final.png -resize 900x -colors 64 doc/images/plrx_routed.png
+
+# memory and clock map: tables for doc/generated from the final database and the clock check, and the clock tree
+# picture. MAP_RUN names the run that made the database, as in runs/index.rst.
+# A failing clock check still gives a map, whose table shows the failure. A check that did not run leaves its
+# corner out of the output, and the map script stops on that.
+MAP_RUN ?=
+map: $(P)/final.gds
+	@[ -n "$(MAP_RUN)" ] || { echo "make map needs MAP_RUN, the run that made $(P)/final.odb (e.g. MAP_RUN=signoff-4)" >&2; exit 1; }
+	@( $(clock_check) ) > $(P)/clock_check.txt || true
+	@cat $(P)/clock_check.txt
+	@$(call logged,MAP_ODB=$(P)/final.odb MAP_RUN=$(MAP_RUN) MAP_CLOCK_CHECK=$(P)/clock_check.txt MAP_DOCS=doc/generated \
+		PLRX_KIT=sky130hd PLRX_OUT=$(P) $(OPENROAD) -no_init -exit scripts/memory_clock_map.tcl,$(P)/logs/map.log)
+	convert mvg:$(P)/clock_tree.mvg -depth 8 -colors 64 doc/images/plrx_clock_tree.png
 
 FORCE:

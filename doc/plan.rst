@@ -481,13 +481,13 @@ that the distance allows. Every path has the same levels:
      - (300, 150), combiner channel (950, 480), entry (300, 170), south-west
        corner of the ACS array (1750, 700)
    * - branch
-     - clkbuf_16 ``clock_branch_*``, at most six feeds each within 350 um
+     - clkbuf_16 ``clock_branch_*``, at most eight feeds each within 350 um
      - 30 um from its repeater, towards its feeds
    * - feed
      - a clock gate (sdlclkp_4) or a tap (clkbuf_16)
      - at the centre of its cluster of at most 64 registers and 300 um
    * - leaf
-     - clkbuf_8 ``clock_leaf_*``, at most 16 registers within 80 um
+     - clkbuf_8 ``clock_leaf_*``, at most 14 registers within 80 um
      - at the centre of its registers
 
 The RTL has one ``plrx_clock_gate`` for each enable. A gate with more than 64
@@ -503,10 +503,18 @@ Floorplan
 ---------
 
 The block is flat. Seven macros of 479.78 x 397.5 um take 1.335 mm2. The core
-is sized from the first synthesis for a starting utilization of 46% with cells,
-taps and macros counted, as a 3:2 rectangle (about 2430 x 1620 um for 0.43 mm2
-of cells). The cells then cover about a fifth of the free area, so placement
-density is set to keep logic beside the macros it serves.
+was sized from the synthesis of the RTL freeze for a starting utilization of
+46% with cells, taps and macros counted, as a 3:2 rectangle. That synthesis
+gave 0.385 mm2 of cells, and a trial tap insertion 0.041 mm2 of taps, so the
+core is 2397.06 x 1599.36 um (45.95%) and the die, with its margins for the
+pins, 2417.30 x 1621.12 um (3,918,733 um2). The outline is fixed at that size
+from then on (``CORE_SIZE`` and ``DIE_SIZE`` in ``flow/plrx/setup.tcl``), so a
+later synthesis moves neither the die edge, the pins nor the power feed
+points. The floorplan stage stops when a synthesis would start more than one
+point off 46% in it, and the floorplan check fails when the die, the core or
+the starting utilization differ from these figures. The cells then cover about
+a fifth of the free area, so placement density is set to keep logic beside the
+macros it serves.
 
 .. list-table::
    :header-rows: 1
@@ -540,8 +548,7 @@ shorter than the tap distance. Channels between macros get soft placement
 blockages.
 
 The macros as placed by ``flow/plrx/floorplan.tcl`` (lower-left corners in
-the core frame, for the core of 2397.1 x 1599.4 um that the first synthesis
-gave):
+the core frame of the fixed outline):
 
 .. list-table::
    :header-rows: 1
@@ -588,7 +595,20 @@ pins on the facing edges. The gap between the bank columns is 80 um, the
 channel between the bank rows 202.8 um, and every SRAM's top edge sits 0.8 um
 above a multiple of 6.9 um, where sky130 SRAMs are known to route well.
 
-Signals route on met1 to met4. The grid uses met1 rails, met4 vertical straps
+Read data comes out of the sky130 macro after the falling edge, so every
+``dout`` net has half a cycle and its pin a limit of 27.6 fF. The placement
+stage moves each read data load (the load-enable mux) 8 um straight out from
+its pin, and the register behind it 16 um out, right after global placement.
+Legalization then only shifts them to the nearest free sites, and the scan
+chains are stitched afterwards in the new order. At 8 um the muxes sit in the
+second row of global-route cells off the macro edge, since the first has
+little vertical room over the pins.
+
+Signals route on met1 to met4, and clock nets on met3 and met4 only, as the
+tree was built for. After detailed routing a repair stage
+(``flow/plrx/eco.tcl``) reads the extracted parasitics of every corner,
+repairs slew, capacitance, setup and hold on them, and routes the block again.
+It holds the clock network as the clock tree stage built it. The grid uses met1 rails, met4 vertical straps
 and met5 horizontal straps, with met5 straps over the macros joined to their
 met4 supply pins. It is fed at the met5 strap ends on the west and east edges,
 where the chip's grid joins the block. Static drop must stay at or under 2%

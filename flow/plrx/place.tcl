@@ -31,6 +31,55 @@ if {$stage eq "full"} { lappend gpl_args -timing_driven -routability_driven }
 global_placement {*}$gpl_args
 set gpl_s [expr {[clock seconds] - $t0}]
 
+# read data registers at the SRAM pins
+# sky130 read data comes after the falling edge and is registered at once, so every dout net must stay short (27.6 fF
+# on the pin). Global placement left capture muxes up to 270 um from their pins, and the router then took nets
+# of 10 um around the crowded read channels (route-5). Each dout load, and the register that it feeds, goes
+# straight out from its pin, and legalization then shifts them only to free sites.
+# They sit a global-route cell (6.9 um) off the macro edge, whose cells have little vertical room.
+set READ_CAPTURE_GAP 8.0
+set READ_REGISTER_GAP 16.0
+proc place_outward {inst pin_box outline gap} {
+    set x [$pin_box xCenter]
+    set y [$pin_box yCenter]
+    set distances [list [expr {$y - [$outline yMin]}] [expr {[$outline yMax] - $y}] \
+        [expr {$x - [$outline xMin]}] [expr {[$outline xMax] - $x}]]
+    set side [lsearch $distances [tcl::mathfunc::min {*}$distances]]
+    set step [flow::to_dbu $gap]
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    switch $side {
+        0 { set location [list [expr {$x - $width / 2}] [expr {[$outline yMin] - $step - $height}]] }
+        1 { set location [list [expr {$x - $width / 2}] [expr {[$outline yMax] + $step}]] }
+        2 { set location [list [expr {[$outline xMin] - $step - $width}] [expr {$y - $height / 2}]] }
+        3 { set location [list [expr {[$outline xMax] + $step}] [expr {$y - $height / 2}]] }
+    }
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+}
+set read_captures 0
+foreach macro [flow::macros] {
+    set outline [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        if {![string match dout* [[$iterm getMTerm] getName]] || [set net [$iterm getNet]] eq "NULL"} continue
+        foreach load [$net getITerms] {
+            if {$load eq $iterm} continue
+            set capture [$load getInst]
+            place_outward $capture [$iterm getBBox] $outline $READ_CAPTURE_GAP
+            incr read_captures
+            foreach output [$capture getITerms] {
+                if {![$output isOutputSignal] || [set next [$output getNet]] eq "NULL"} continue
+                foreach sink [$next getITerms] {
+                    if {$sink eq $output || ![[[$sink getInst] getMaster] isSequential]} continue
+                    place_outward [$sink getInst] [$iterm getBBox] $outline $READ_REGISTER_GAP
+                }
+            }
+        }
+    }
+}
+puts "placed $read_captures read data loads beside their SRAM pins"
+
 # scan stitching in placement order
 set lengths [scan::stitch $SCAN_CHAIN_CLOCKS $SCAN_ENABLE $SCAN_IN $SCAN_OUT $SYNC_STAGE1]
 global_connect

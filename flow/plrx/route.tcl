@@ -1,6 +1,7 @@
 # plrx routing on met1 to met4: SRAM input buffers, global route, repair, antenna repair, detailed route, fill
 source [file join [file dirname [info script]] .. lib flow.tcl]
 source [file join [file dirname [info script]] .. lib checks.tcl]
+source [file join [file dirname [info script]] .. lib legalise.tcl]
 flow::start
 set reports [file join $OUT reports]
 file mkdir $reports
@@ -12,7 +13,9 @@ flow::set_rc
 set ::clock_tree_built 1
 read_sdc $SDC_FUNC
 set block [flow::block]
-set_routing_layers -signal met1-met4 -clock met2-met4
+# Clock nets stay on met3 and met4, as the tree was built for. On met2 (5.7 times the resistance of met3) the
+# long vertical runs of the trunk and branches reached 0.66 ns of slew at ss (route-5).
+set_routing_layers -signal met1-met4 -clock met3-met4
 foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.2 met4 0.2} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -57,71 +60,6 @@ foreach macro [flow::macros] {
 }
 puts "buffered $sram_buffers SRAM inputs on nets over $SRAM_INPUT_REACH um"
 
-# Abutments that break npc.2
-# These pairs of the kit's cells (left, right) put their npc shapes under 0.27 um apart when they abut.
-set NPC_PAIRS {
-    a2111oi_0 and2_0 a21boi_0 and2_0 a222oi_1 and2_0 a311oi_1 and2_0 a32oi_1 and2_0 buf_1 and2_0
-    clkbuf_1 and2_0 decap_12 and2_0 o21ai_0 and2_0 o21ai_1 and2_0 sdfrbp_1 and2_0
-    a21boi_0 conb_1 conb_1 a2111oi_0 conb_1 a21boi_2 conb_1 and3_1 conb_1 o21ai_0
-}
-set npc_bad {}
-foreach {left right} $NPC_PAIRS { dict set npc_bad sky130_fd_sc_hd__$left sky130_fd_sc_hd__$right 1 }
-# The right cell of each bad abutment moves one site right, or else the left cell one site left, into free space.
-proc npc_abutments {} {
-    global block npc_bad
-    set rows {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst [[$inst getMaster] getName]]
-    }
-    set found {}
-    dict for {y cells} $rows {
-        set cells [lsort -integer -index 0 $cells]
-        set count [llength $cells]
-        for {set i 0} {$i < $count - 1} {incr i} {
-            set left [lindex $cells $i]
-            set right [lindex $cells [expr {$i + 1}]]
-            if {[lindex $left 1] != [lindex $right 0] || ![dict exists $npc_bad [lindex $left 3] [lindex $right 3]]} continue
-            set after [expr {$i + 2 < $count ? [lindex $cells [expr {$i + 2}] 0] : Inf}]
-            set before [expr {$i > 0 ? [lindex $cells [expr {$i - 1}] 1] : -Inf}]
-            lappend found [list [lindex $left 2] [lindex $right 2] [expr {$after - [lindex $right 1]}] \
-                [expr {[lindex $left 0] - $before}]]
-        }
-    }
-    return $found
-}
-
-proc separate_npc {} {
-    set site 460
-    set moved 0
-    foreach pair [npc_abutments] {
-        lassign $pair left right room_after room_before
-        if {$room_after >= $site} {
-            set inst $right
-            set step $site
-        } elseif {$room_before >= $site} {
-            set inst $left
-            set step -$site
-        } else {
-            flow::fail "no free site beside [$left getName] and [$right getName] for npc.2"
-        }
-        lassign [$inst getLocation] x y
-        $inst setLocation [expr {$x + $step}] $y
-        incr moved
-    }
-    if {[llength [npc_abutments]]} { flow::fail "abutments still break npc.2 after the moves" }
-    return $moved
-}
-
-# legalisation with the tie cells padded, then the npc.2 moves
-proc legalise {} {
-    global TIE_CELL
-    set_placement_padding -masters $TIE_CELL -left 1 -right 1
-    detailed_placement
-    puts "[separate_npc] cells moved off an abutment that breaks npc.2"
-    if {[catch {check_placement} err]} { flow::fail "check_placement: $err" }
-}
 legalise
 global_connect
 
@@ -131,7 +69,9 @@ global_connect
 # This first route only gives the repair its parasitics, so a little overflow may stand here.
 global_route -congestion_report_file [file join $reports route_congestion_first.rpt] -allow_congestion
 estimate_parasitics -global_routing
-global_route -start_incremental
+# Each global_route call sets its own congestion rule, and the repair's reroutes stopped on GRT-0232 at the SRAM read
+# edges without this one's.
+global_route -start_incremental -allow_congestion
 # scan_en stays a constant here, since its tree was repaired with the clones in the clock tree stage. With it
 # free, this repair ran for over 20 minutes without finishing a step.
 repair_design -slew_margin 10 -cap_margin 10

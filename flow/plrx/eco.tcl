@@ -1,0 +1,224 @@
+# plrx repair after detailed routing, on the extracted parasitics of every corner
+source [file join [file dirname [info script]] .. lib flow.tcl]
+source [file join [file dirname [info script]] .. lib checks.tcl]
+source [file join [file dirname [info script]] .. lib legalise.tcl]
+flow::start
+set reports [file join $OUT reports]
+file mkdir $reports
+
+read_db [flow::env PLRX_IN [file join $OUT route.odb]]
+flow::read_libs
+flow::apply_dont_use
+flow::set_rc
+set ::clock_tree_built 1
+read_sdc $SDC_FUNC
+set block [flow::block]
+set_routing_layers -signal met1-met4 -clock met3-met4
+foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.2 met4 0.2} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# extracted parasitics
+set spef_dir [flow::env PLRX_SPEF_DIR [file join $OUT eco]]
+foreach corner $FLOW_CORNERS {
+    set spef [file join $spef_dir plrx_$corner.spef]
+    if {![file readable $spef]} { flow::fail "no extracted parasitics $spef" }
+    read_spef -corner $corner $spef
+}
+
+# design rules and timing as routed
+proc violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set slew 0
+    set cap 0
+    set kind ""
+    foreach line [split $text \n] {
+        if {[string match "max slew*" $line]} { set kind slew }
+        if {[string match "max capacitance*" $line]} { set kind cap }
+        if {[regexp {^\S+\s+(-?[0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> limit]} {
+            # The SRAM address and mask pins keep their own 0.04 ns limit, which no cell meets.
+            if {$kind eq "slew" && $limit < 0.1} continue
+            if {$kind eq "slew"} { incr slew } elseif {$kind eq "cap"} { incr cap }
+        }
+    }
+    return [list $slew $cap]
+}
+lassign [violators] slew_before cap_before
+checks::timing_summary [file join $reports eco_timing_before.txt] 10
+set slack_before [checks::slack_figures]
+puts "as routed: $slew_before slew and $cap_before capacitance violators, [dict get $slack_before setup_wns_ns] ns setup,\
+    [dict get $slack_before hold_wns_ns] ns hold"
+
+# read data nets as routed
+proc read_data_nets {file} {
+    set fh [open $file w]
+    puts $fh "longest read data net of each SRAM: pin, net, loads, capacitance at ss (fF)"
+    foreach macro [flow::macros] {
+        set worst {}
+        foreach iterm [$macro getITerms] {
+            if {![string match dout* [[$iterm getMTerm] getName]] || [set net [$iterm getNet]] eq "NULL"} continue
+            sta::redirect_string_begin
+            report_net -corner ss -digits 5 [$net getName]
+            if {![regexp {Total capacitance: [0-9.]+-([0-9.]+)} [sta::redirect_string_end] -> cap]} {
+                flow::fail "no capacitance for [$net getName]"
+            }
+            set cap [expr {1000 * $cap}]
+            if {$worst eq "" || $cap > [lindex $worst 0]} {
+                set worst [list $cap [[$iterm getMTerm] getName] [$net getName] [expr {[llength [$net getITerms]] - 1}]]
+            }
+        }
+        puts $fh [format "%-36s %-10s %-44s %2d %6.1f" [$macro getName] [lindex $worst 1] [lindex $worst 2] \
+            [lindex $worst 3] [lindex $worst 0]]
+    }
+    close $fh
+}
+
+read_data_nets [file join $reports eco_read_data_before.txt]
+
+# clock network
+# The repair leaves the tree exactly as the clock tree stage built it. Every net from the clock ports to the register
+# and SRAM clock pins is marked dont_touch, and the cells on them are checked again at the end. The cells themselves
+# stay free, since a clock gate's enable is a data pin that the repair may need to buffer.
+set clock_cells {}
+set ::clock_nets {}
+set front {}
+foreach port {clk fe_clk} { lappend front [[$block findBTerm $port] getNet] }
+while {[llength $front]} {
+    set next {}
+    foreach net $front {
+        if {[dict exists $clock_nets $net]} continue
+        dict set clock_nets $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || ([$master isSequential] && ![string match *clkp* [$master getName]])} continue
+            dict set clock_cells $inst [list [$master getName] {*}[$inst getLocation]]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+            }
+        }
+    }
+    set front $next
+}
+foreach net [dict keys $clock_nets] { set_dont_touch [get_nets [$net getName]] }
+puts "[dict size $clock_cells] clock cells and [dict size $clock_nets] clock nets held"
+
+# placement before repair
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc changed_cells {before} {
+    set changed {}
+    foreach inst [[flow::block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne \
+                [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+            dict set changed $inst 1
+        }
+    }
+    return $changed
+}
+
+# Legalization moves only new and resized cells, so every other cell is locked while it runs.
+proc legalise_changed {changed} {
+    set locked {}
+    foreach inst [[flow::block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    legalise
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    global_connect
+}
+
+# Routing again
+# Routing only the nets on changed cells and their neighbours stopped on DRT-1231 (a pin without access point) at
+# another cell in each of four rounds (eco-2), while a whole route never did. So every wire is removed and the
+# block is routed again as in the routing stage, the clock nets with the rules and layers that it gave them. From
+# scratch the global route leaves a few global-route cells over at the SRAM read edges (eco-3), and the repair's
+# incremental reroutes clear them, as they do in the routing stage.
+remove_fillers
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+}
+foreach net [dict keys $clock_nets] { unset_dont_touch [get_nets [$net getName]] }
+global_route -allow_congestion -congestion_report_file [file join $reports eco_congestion_first.rpt]
+global_route -start_incremental -allow_congestion
+
+# repair on the extracted parasitics
+# With the wires removed and routed globally, the repair found 210 slew violations where it had found 512 on the
+# same database (eco-3), so the extracted parasitics are read again first.
+foreach corner $FLOW_CORNERS { read_spef -corner $corner [file join $spef_dir plrx_$corner.spef] }
+foreach net [dict keys $clock_nets] { set_dont_touch [get_nets [$net getName]] }
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+foreach net [dict keys $clock_nets] { unset_dont_touch [get_nets [$net getName]] }
+legalise_changed [changed_cells $before]
+puts "[dict size [changed_cells $before]] cells new, resized or moved; $rerouted nets routed again"
+global_route -end_incremental -allow_congestion -congestion_report_file [file join $reports eco_congestion.rpt] -verbose
+set overflow 0
+if {[file exists [file join $reports eco_congestion.rpt]]} {
+    set handle [open [file join $reports eco_congestion.rpt]]
+    set overflow [regexp -all {violation type} [read $handle]]
+    close $handle
+}
+puts "$overflow global-route cells over before detailed routing"
+
+# Antennas on the global routes
+# Diodes may join clock nets too, as in the routing stage.
+if {[catch {repair_antennas -iterations 5 -ratio_margin 30} err]} {
+    puts "antenna repair on the global routes stopped ($err), so it waits for the detailed routes"
+}
+legalise_changed [changed_cells $before]
+
+# Detailed route
+detailed_route -output_drc [file join $reports eco_drc.rpt] -droute_end_iter 64 -verbose 1
+
+# Antennas on the routed wires
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+    repair_antennas
+    detailed_route -output_drc [file join $reports eco_drc.rpt] -droute_end_iter 64 -verbose 1
+    incr antenna_rounds
+}
+check_antennas -report_file [file join $reports eco_antennas.rpt]
+
+# Fill
+filler_placement $FILL_CELLS
+global_connect
+
+# clock network unchanged
+set moved 0
+dict for {inst placed} $clock_cells {
+    if {[list [[$inst getMaster] getName] {*}[$inst getLocation]] ne $placed} { incr moved }
+}
+if {$moved} { flow::fail "$moved clock cells were resized or moved" }
+
+# figures on the new routes, extracted at ss
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 ss
+extract_parasitics -ext_model_file [file join [flow::env PDK_ROOT] sky130A libs.tech openlane rules.openrcx.sky130A.max.calibre]
+write_spef [file join $spef_dir plrx_ss_after.spef]
+read_spef -corner ss [file join $spef_dir plrx_ss_after.spef]
+lassign [violators] slew_after cap_after
+checks::timing_summary [file join $reports eco_timing.txt] 10
+read_data_nets [file join $reports eco_read_data.txt]
+flow::write_figures [file join $OUT eco.figures] [concat [checks::slack_figures] [list \
+    slew_violators_before $slew_before cap_violators_before $cap_before \
+    slew_violators_after_ss $slew_after cap_violators_after_ss $cap_after \
+    cells_changed [dict size [changed_cells $before]] nets_rerouted $rerouted global_route_overflow $overflow antenna_rounds $antenna_rounds]]
+flow::save eco.odb
+write_def [file join $OUT eco.def]
+write_verilog [file join $OUT eco.v]
