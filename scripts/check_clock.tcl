@@ -26,7 +26,10 @@ set macro_pins {}
 foreach inst [flow::macros] {
     foreach pin {clk0 clk1} { lappend macro_pins [get_pins -quiet "[$inst getName]/$pin"] }
 }
-set pins [concat $pins {*}$macro_pins]
+# The timer counts the SRAMs among the registers, so their clock pins are taken once.
+set unique {}
+foreach pin [concat $pins {*}$macro_pins] { dict set unique [get_full_name $pin] $pin }
+set pins [dict values $unique]
 if {[llength $pins] < 1000} { flow::fail "cannot check: only [llength $pins] clock pins found" }
 
 set latest ""

@@ -79,8 +79,7 @@ read_data_nets [file join $reports eco_read_data_before.txt]
 
 # clock network
 # The repair leaves the tree exactly as the clock tree stage built it. Every net from the clock ports to the register
-# and SRAM clock pins is marked dont_touch, and the cells on them are checked again at the end. The cells themselves
-# stay free, since a clock gate's enable is a data pin that the repair may need to buffer.
+# and SRAM clock pins is marked dont_touch, the cells on them are locked, and they are checked again at the end.
 set clock_cells {}
 set ::clock_nets {}
 set front {}
@@ -95,6 +94,7 @@ while {[llength $front]} {
             set inst [$iterm getInst]
             set master [$inst getMaster]
             if {[$master isBlock] || ([$master isSequential] && ![string match *clkp* [$master getName]])} continue
+            if {[string match *__diode_* [$master getName]]} continue
             dict set clock_cells $inst [list [$master getName] {*}[$inst getLocation]]
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
@@ -104,6 +104,15 @@ while {[llength $front]} {
     set front $next
 }
 foreach net [dict keys $clock_nets] { set_dont_touch [get_nets [$net getName]] }
+# Every legalization must leave the clock cells where they are, the antenna repair's own too (10 clock cells moved
+# in eco-4 without the lock), and the repair must not resize them. Clock gates stay free of dont_touch, since their enables are data pins that the
+# repair may buffer (RSZ-3006 otherwise).
+set clock_status {}
+foreach inst [dict keys $clock_cells] {
+    dict set clock_status $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+    if {![string match *clkp* [[$inst getMaster] getName]]} { set_dont_touch [get_cells [$inst getName]] }
+}
 puts "[dict size $clock_cells] clock cells and [dict size $clock_nets] clock nets held"
 
 # placement before repair
@@ -137,51 +146,36 @@ proc legalise_changed {changed} {
     global_connect
 }
 
-# Routing again
-# Routing only the nets on changed cells and their neighbours stopped on DRT-1231 (a pin without access point) at
-# another cell in each of four rounds (eco-2), while a whole route never did. So every wire is removed and the
-# block is routed again as in the routing stage, the clock nets with the rules and layers that it gave them. From
-# scratch the global route leaves a few global-route cells over at the SRAM read edges (eco-3), and the repair's
-# incremental reroutes clear them, as they do in the routing stage.
+# repair on the extracted parasitics
+# The global router starts from the detailed routes, so that only the nets that the repair changes are routed
+# again globally.
 remove_fillers
+global_route -start_incremental -allow_congestion
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+legalise_changed [changed_cells $before]
+puts "[dict size [changed_cells $before]] cells new, resized or moved"
+global_route -end_incremental -congestion_report_file [file join $reports eco_congestion.rpt] -verbose
+
+# Antennas on the global routes
+# Diodes may join clock nets too, as in the routing stage.
+foreach net [dict keys $clock_nets] { unset_dont_touch [get_nets [$net getName]] }
+repair_antennas -iterations 5 -ratio_margin 30
+legalise_changed [changed_cells $before]
+
+# Detailed route of the whole block
+# Routing only the changed nets stopped on DRT-1231 (a pin without access point) at another cell in each of four
+# rounds (eco-2), while a whole route never did. So every wire is removed and the block is routed again from the
+# global routes, the clock nets with the rules and layers that the routing stage gave them. A route from a new
+# global route instead ended with a few global-route cells over at the SRAM read edges, on which the antenna
+# repair and the router stopped (GRT-0232, DRT-0352 in eco-3).
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
     incr rerouted
 }
-foreach net [dict keys $clock_nets] { unset_dont_touch [get_nets [$net getName]] }
-global_route -allow_congestion -congestion_report_file [file join $reports eco_congestion_first.rpt]
-global_route -start_incremental -allow_congestion
-
-# repair on the extracted parasitics
-# With the wires removed and routed globally, the repair found 210 slew violations where it had found 512 on the
-# same database (eco-3), so the extracted parasitics are read again first.
-foreach corner $FLOW_CORNERS { read_spef -corner $corner [file join $spef_dir plrx_$corner.spef] }
-foreach net [dict keys $clock_nets] { set_dont_touch [get_nets [$net getName]] }
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05
-foreach net [dict keys $clock_nets] { unset_dont_touch [get_nets [$net getName]] }
-legalise_changed [changed_cells $before]
-puts "[dict size [changed_cells $before]] cells new, resized or moved; $rerouted nets routed again"
-global_route -end_incremental -allow_congestion -congestion_report_file [file join $reports eco_congestion.rpt] -verbose
-set overflow 0
-if {[file exists [file join $reports eco_congestion.rpt]]} {
-    set handle [open [file join $reports eco_congestion.rpt]]
-    set overflow [regexp -all {violation type} [read $handle]]
-    close $handle
-}
-puts "$overflow global-route cells over before detailed routing"
-
-# Antennas on the global routes
-# Diodes may join clock nets too, as in the routing stage.
-if {[catch {repair_antennas -iterations 5 -ratio_margin 30} err]} {
-    puts "antenna repair on the global routes stopped ($err), so it waits for the detailed routes"
-}
-legalise_changed [changed_cells $before]
-
-# Detailed route
 detailed_route -output_drc [file join $reports eco_drc.rpt] -droute_end_iter 64 -verbose 1
 
 # Antennas on the routed wires
@@ -198,11 +192,12 @@ filler_placement $FILL_CELLS
 global_connect
 
 # clock network unchanged
-set moved 0
+set moved {}
 dict for {inst placed} $clock_cells {
-    if {[list [[$inst getMaster] getName] {*}[$inst getLocation]] ne $placed} { incr moved }
+    if {[list [[$inst getMaster] getName] {*}[$inst getLocation]] ne $placed} { lappend moved [$inst getName] }
+    $inst setPlacementStatus [dict get $clock_status $inst]
 }
-if {$moved} { flow::fail "$moved clock cells were resized or moved" }
+if {[llength $moved]} { flow::fail "[llength $moved] clock cells were resized or moved: $moved" }
 
 # figures on the new routes, extracted at ss
 foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
@@ -218,7 +213,7 @@ read_data_nets [file join $reports eco_read_data.txt]
 flow::write_figures [file join $OUT eco.figures] [concat [checks::slack_figures] [list \
     slew_violators_before $slew_before cap_violators_before $cap_before \
     slew_violators_after_ss $slew_after cap_violators_after_ss $cap_after \
-    cells_changed [dict size [changed_cells $before]] nets_rerouted $rerouted global_route_overflow $overflow antenna_rounds $antenna_rounds]]
+    cells_changed [dict size [changed_cells $before]] nets_rerouted $rerouted antenna_rounds $antenna_rounds]]
 flow::save eco.odb
 write_def [file join $OUT eco.def]
 write_verilog [file join $OUT eco.v]
