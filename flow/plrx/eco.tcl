@@ -29,7 +29,7 @@ foreach corner $FLOW_CORNERS {
 # design rules and timing as routed
 proc violators {} {
     sta::redirect_string_begin
-    report_check_types -max_slew -max_capacitance -violators
+    report_check_types -max_slew -max_capacitance -violators -corner $::SLOW
     set text [sta::redirect_string_end]
     set slew 0
     set cap 0
@@ -151,8 +151,15 @@ proc legalise_changed {changed} {
 # again globally.
 remove_fillers
 global_route -start_incremental -allow_congestion
+# The timer has no parasitics for the nets that the repair makes, so it took them as bare pins and drove 400 um
+# nets from clkbuf_1 (2.0 ns of slew after routing in eco-4). Buffers below drive strength 8 are kept out of the
+# repair, so a new net always has a driver sized for a long wire.
+set small_buffers [get_lib_cells -quiet {*/sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__buf_2 */sky130_fd_sc_hd__buf_4
+    */sky130_fd_sc_hd__buf_6 */sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__clkbuf_2 */sky130_fd_sc_hd__clkbuf_4}]
+set_dont_use $small_buffers
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05
+unset_dont_use $small_buffers
 repair_timing -hold -hold_margin 0.05
 legalise_changed [changed_cells $before]
 puts "[dict size [changed_cells $before]] cells new, resized or moved"
