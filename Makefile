@@ -223,10 +223,13 @@ $(P)/eco.odb: $(ST)/eco.hash $(ECO_SPEFS)
 eco: $(P)/eco.odb
 
 # final database and GDS
-$(P)/final.gds: $(P)/eco.odb flow/plrx/gds.py
-	cp $(P)/eco.odb $(P)/final.odb
-	cp $(P)/eco.v $(P)/final.v
-	$(PYTHON_EXE) flow/plrx/gds.py $(P)/eco.def $@
+# The final database is the routing stage's. The repair after routing (make eco) lowers the slew misses but its new
+# route fails the router's checker on met3 minimum area (640 in eco-5), so it stays out of the final database until
+# it routes clean (runs/, record *Repair after detailed routing*).
+$(P)/final.gds: $(P)/route.odb flow/plrx/gds.py
+	cp $(P)/route.odb $(P)/final.odb
+	cp $(P)/route.v $(P)/final.v
+	$(PYTHON_EXE) flow/plrx/gds.py $(P)/route.def $@
 final: $(P)/final.gds
 
 # hand-off views from the final database
