@@ -31,7 +31,7 @@ what has been run so far.
        frame tail keeps its own mode.
      - bench run ``backpressure`` on RTL and both netlists; RTL assertions on
        the survivor ring, the slots and the Viterbi input queue
-     - passes on RTL, both synthesized netlists and the final netlist (signoff-4)
+     - passes on RTL, both synthesized netlists and the final netlist (signoff-6)
    * - R2
      - The SRAM data register loads every cycle, so after a held read the
        sky130 build sees unknown data where the IHP build holds the word.
@@ -40,7 +40,7 @@ what has been run so far.
        holds until the next one, in both kits.
      - wrapper comparison test (tests/wrapper), bench run ``backpressure`` on
        both netlists
-     - wrapper test passes on both kits; every run equal on RTL, both synthesized netlists and the final netlist (signoff-4)
+     - wrapper test passes on both kits; every run equal on RTL, both synthesized netlists and the final netlist (signoff-6)
    * - R3
      - A reset of one domain reaches the other only through a synchronizer, so
        ``bin_ready`` stays high while the core is in reset, and a front-end
@@ -53,7 +53,7 @@ what has been run so far.
        return to 0 only while the other side ignores them.
      - bench runs ``reset_core``, ``reset_frontend``, ``reset_both`` at eight
        offsets, with the bench's port checks
-     - passes on RTL, both synthesized netlists and the final netlist (signoff-4)
+     - passes on RTL, both synthesized netlists and the final netlist (signoff-6)
    * - R4
      - The clock insertion estimate was 0.3 to 0.45 ns low, giving 3.5 to
        3.75 ns against the 3.5 ns cap.
@@ -65,7 +65,7 @@ what has been run so far.
        feeds (*plrx design plan*, section "Timing budget").
      - trunk latency at placement; insertion and skew script on the routed
        design at every corner
-     - met on the routed design with sign-off's parasitics: insertion 3.431 ns and skew 0.448 ns at ss, 1.928 and 0.271 at tt, 1.271 and 0.178 at ff (signoff-4); the trees of cts-1 and cts-2 missed by over 1 ns
+     - met on the routed design with sign-off's parasitics: insertion 3.431 ns and skew 0.448 ns at ss, 1.928 and 0.271 at tt, 1.271 and 0.178 at ff (signoff-6); the trees of cts-1 and cts-2 missed by over 1 ns
    * - R5
      - The 10.5 ns stage budget left out skew and clock-path derate, so a path
        at -0.6 ns with ideal clocks ends near -1.45 ns after the tree.
@@ -73,7 +73,7 @@ what has been run so far.
      - A 9.5 ns stage budget and 0.85 ns of flow-only uncertainty at placement.
      - placement timing report with that uncertainty; slow-corner setup after
        the tree
-     - placement +0.151 ns with the added uncertainty (place-3); routed and extracted, +0.573 ns at ss in mode func (signoff-4)
+     - placement +0.151 ns with the added uncertainty (place-3); routed and extracted, +0.573 ns at ss in mode func (signoff-6)
    * - R6
      - With a row-column interleaver whose column count is a multiple of four,
        a DQPSK carrier's two values land in one bank, which doubles the
@@ -88,7 +88,7 @@ what has been run so far.
      - minor
      - Every run prints ``transfer_signature``.
      - comparison of every run's figures on RTL and both netlists
-     - equal in every run on RTL, both synthesized netlists and the final netlist (signoff-4)
+     - equal in every run on RTL, both synthesized netlists and the final netlist (signoff-6)
    * - R8
      - If the carrier index addressed the bin memory, a repeated index could
        make it read and write one address in one cycle.
@@ -97,7 +97,7 @@ what has been run so far.
        out-of-sequence bins are dropped.
      - bench run ``errors``; wrapper assertion on a same-address read and
        write
-     - passes on RTL, both synthesized netlists and the final netlist (signoff-4)
+     - passes on RTL, both synthesized netlists and the final netlist (signoff-6)
    * - R9
      - A 12.5 ns bound on the read pointer equals its launch period, so two
        changes can be in flight.
@@ -106,14 +106,14 @@ what has been run so far.
        ``fe_clk``.
      - constraints read in sign-off; arrival spread of the pointer bits on the
        routed design
-     - the whole run reads the bounds (signoff-4); on the final layout the read pointer's bits arrive within 0.616 ns of each other at ss, the write pointer's within 0.180 ns (``make gray-check``)
+     - the whole run reads the bounds (signoff-6); on the final layout the read pointer's bits arrive within 0.616 ns of each other at ss, the write pointer's within 0.180 ns (``make gray-check``)
    * - R10
      - The lower copy banks sat flush with the south edge, where their unused
        port-1 pins cannot be reached for tie-offs.
      - minor
      - The bank group starts 40 um above the south edge.
      - global routing with no open on the tie nets
-     - routed with no open, short or router violation (signoff-4)
+     - routed with no open, short or router violation (signoff-6)
    * - R11
      - ``set_max_delay -datapath_only`` does not exist in OpenSTA.
      - minor
@@ -125,7 +125,7 @@ what has been run so far.
      - minor
      - The core is sized with taps counted.
      - the utilization check on the placed floorplan
-     - 45.95% at the floorplan, 49.64% placed (place-3), 50.28% routed (signoff-4)
+     - 45.95% at the floorplan, 49.64% placed (place-3), 50.28% routed (signoff-6)
    * - R13
      - A reset that clears the FIFO's read side asynchronously changes the
        empty flag and read data inside the setup window of running core
@@ -138,7 +138,7 @@ what has been run so far.
        minimum reset length.
      - bench runs ``reset_frontend`` and ``reset_both`` at eight offsets;
        sign-off crossing check
-     - passes on RTL, both synthesized netlists and the final netlist; crossing check passes on the final netlist (signoff-4)
+     - passes on RTL, both synthesized netlists and the final netlist; crossing check passes on the final netlist (signoff-6)
    * - R14
      - After a front-end reset the demapper still expects carrier 50, drops
        the new frame's first bins with its start mark, and joins the old
@@ -149,7 +149,7 @@ what has been run so far.
        reset or a new start mark closes the open frame as aborted, and only a
        start mark opens a frame.
      - bench runs ``reset_frontend`` and ``errors``
-     - passes on RTL, both synthesized netlists and the final netlist (signoff-4)
+     - passes on RTL, both synthesized netlists and the final netlist (signoff-6)
    * - R15
      - With ``dec_ready`` low, three short frames can each produce a
        frame-control word while nothing waits for the frame-control decoder,
@@ -158,7 +158,7 @@ what has been run so far.
      - The demapper starts a frame only when the frame-control decoder is idle
        and holds no word.
      - bench run ``backpressure`` (short frames under a held ``dec_ready``)
-     - passes on RTL, both synthesized netlists and the final netlist (signoff-4)
+     - passes on RTL, both synthesized netlists and the final netlist (signoff-6)
    * - R16
      - A frame starting in the middle of a tone-map packet uses part of the old
        map and part of the new one.
@@ -166,4 +166,60 @@ what has been run so far.
      - A write packet's registers change together after its last word, and a
        frame takes its settings when its start bin is taken.
      - bench run ``config`` (a packet split across a frame start)
-     - passes on RTL, both synthesized netlists and the final netlist (signoff-4)
+     - passes on RTL, both synthesized netlists and the final netlist (signoff-6)
+   * - R17
+     - ``scan_en`` is held at 0 in mode func and was held at 1 in mode shift,
+       so its tree of 7,410 loads was timed in neither mode. A tree whose far
+       end arrives later than the shift period less the port budget would
+       pass every check here and fail on the tester when it switches from
+       shift to capture at 20 MHz.
+     - serious
+     - ``scan_en`` is left free in mode shift with the 10 ns port budget of
+       every port there, so both its edges are timed against both clocks at
+       50 ns, ahead of a shift and ahead of the capture cycle.
+     - sign-off timing in mode shift; the worst ``scan_en`` endpoints are
+       quoted in the record *Scan enable timed in mode shift*
+     - timed in mode shift at every corner: worst setup +14.88 ns at ss, worst hold +0.028 ns at ff, both met (signoff-6); the port now fails sign-off's port buffer item, since it has none (listed with electrical)
+   * - R18
+     - An SRAM read data net of 63.8 fF against the 27.6 fF limit of the
+       ``dout`` pin (survivor bank low, ``dout1[19]``), where read data has
+       half a cycle.
+     - serious
+     - Every read data load and the register behind it are placed straight
+       out from their pin before the scan chains are stitched.
+     - electrical check; the longest ``dout`` net of each macro before and
+       after, in the record *Read data nets at the SRAM pins*
+     - every read data net under 27.6 fF in the final database, longest 26.8 fF; the electrical check stays open on slew (signoff-6)
+   * - R19
+     - The repair in the routing stage works on global-route estimates, and
+       detailed routing made 147 nets slower than the estimate: 723 pins over
+       the 0.5 ns slew limit at ss.
+     - serious
+     - A repair stage after detailed routing on the extracted parasitics of
+       every corner, followed by a new route of the whole block (not yet in
+       the final database), and the clock nets kept on met3 and met4 as the
+       tree was built for.
+     - electrical check at every corner; record *Repair after detailed
+       routing*
+     - open: 736 pins over at ss, 59 at tt, 53 at ff in signoff-6; the repair after routing reached 317 at ss but its route failed DRC (signoff-5), so it is not in the final database
+   * - R20
+     - The 160 power feed points listed for sign-off are copied from the grid
+       stage. A change of grid or outline leaves them stale, and the drop
+       analysis then feeds points where no strap ends.
+     - minor
+     - ``make signoff`` compares the listed points with those that the grid
+       stage writes (``scripts/check_feed_points.py``) and fails on a
+       difference. The outline is fixed at the RTL freeze.
+     - ``make signoff``; the check was seen to fail on a list with one point
+       moved by 1 um
+     - passes in signoff-6; seen to fail on a moved point
+   * - R21
+     - The clock insertion of 3.431 ns at ss left 0.069 ns to the 3.5 ns cap,
+       so any change of placement near the ACS array could take it over.
+     - minor
+     - The repair after routing holds every clock cell and net, and checks
+       that no clock cell was resized or moved. The clock nets route on met3
+       and met4 only, as the tree builder assumed, which recovers margin. The
+       insertion margin is recorded with each run.
+     - ``make clock-check`` on the final layout at every corner
+     - insertion 3.307 ns at ss, 0.193 ns under the cap, skew 0.428 ns (signoff-6); no clock cell moved or resized in the repair after routing (eco-5)

@@ -605,10 +605,12 @@ second row of global-route cells off the macro edge, since the first has
 little vertical room over the pins.
 
 Signals route on met1 to met4, and clock nets on met3 and met4 only, as the
-tree was built for. After detailed routing a repair stage
-(``flow/plrx/eco.tcl``) reads the extracted parasitics of every corner,
-repairs slew, capacitance, setup and hold on them, and routes the block again.
-It holds the clock network as the clock tree stage built it. The grid uses met1 rails, met4 vertical straps
+tree was built for. A repair stage after detailed routing
+(``flow/plrx/eco.tcl``, ``make eco``) reads the extracted parasitics of every
+corner, repairs slew, capacitance, setup and hold on them while holding the
+clock network as the clock tree stage built it, and routes the block again.
+Its route does not pass the router's checker yet, so the final database is the
+routing stage's. The grid uses met1 rails, met4 vertical straps
 and met5 horizontal straps, with met5 straps over the macros joined to their
 met4 supply pins. It is fed at the met5 strap ends on the west and east edges,
 where the chip's grid joins the block. Static drop must stay at or under 2%

@@ -220,3 +220,93 @@ global route of the placed cells.
      - 0 DRC, 0 antenna nets, LVS clean; SIGNOFF OPEN (electrical)
      - 551,725
      - *make signoff from a clean checkout*
+   * - eco-1
+     - 13f05f0 (not committed)
+     - repair after routing on route-5, fill left in place, changed nets routed again
+     -
+     -
+     -
+     -
+     - stopped: DRT-1231, then 8,419 router violations
+     -
+     - *Repair after detailed routing*
+   * - route-6
+     - not committed (gaps of 4 and 10 um)
+     - read data loads at the SRAM pins, clock nets on met3 and met4
+     -
+     -
+     -
+     - 10 cells at the first global route
+     - stopped: GRT-0232 in the repair's reroutes
+     -
+     - *Read data nets at the SRAM pins*
+   * - eco-2
+     - not committed
+     - repair on route-5's extraction, nets on changed cells and their row neighbours routed again
+     - +0.573 (as routed)
+     - 0
+     - +0.070
+     -
+     - stopped: DRT-1231 in four rounds
+     -
+     - *Repair after detailed routing*
+   * - eco-3
+     - not committed
+     - as eco-2, every wire removed and a new global route
+     -
+     -
+     -
+     - 24 to 25 cells
+     - stopped: GRT-0232, DRT-0352
+     -
+     - *Repair after detailed routing*
+   * - route-7
+     - b80cade
+     - routing on the placement with read data loads 8 and 16 um out from their pins
+     - +0.648 (router's estimate)
+     - 0
+     - -0.046 (estimate)
+     - 10 at the first global route, 0 at the last
+     - 0 router violations
+     - 527,346 placed
+     - *Read data nets at the SRAM pins*
+   * - eco-4
+     - db1dbbe
+     - repair on route-7's extraction, antenna repair on the global routes, whole block routed again
+     - +0.510 (stage's estimate)
+     - 0
+     - +0.071
+     -
+     - 0 router violations; 736 slew pins at ss before, 389 after (extracted)
+     -
+     - *Repair after detailed routing*
+   * - eco-5
+     - 167112e
+     - as eco-4, clock cells locked, no buffer below drive strength 8 in the repair
+     - +0.500 (stage's estimate)
+     - 0
+     - +0.071
+     -
+     - 0 router violations; 736 slew pins at ss before, 317 after (extracted)
+     -
+     - *Repair after detailed routing*
+   * - signoff-5
+     - 167112e
+     - ``make signoff`` on eco-5, build begun empty at a635de4
+     - +0.500 at ss (func)
+     - 0
+     - +0.029 at ff (shift)
+     -
+     - 640 m3.6 and 4 m1.1 markers; SIGNOFF FAIL (routing, drc), electrical open
+     -
+     - *Release 1.0 runs*
+   * - signoff-6
+     - 86ae806
+     - ``make signoff`` on route-7, the release run
+     - +0.482 at ss (func), +6.545 (shift)
+     - 0
+     - +0.028 at ff (shift), +0.071 at ff (func)
+     - 0
+     - 0 DRC, 0 antenna nets, LVS clean; SIGNOFF OPEN (electrical)
+     - 551,635
+     - *Release 1.0 runs*

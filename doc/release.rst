@@ -1,0 +1,82 @@
+plrx release 1.0
+================
+
+Release 1.0 is the sky130_fd_sc_hd layout of plrx at commit 86ae806, built by
+``make signoff`` in a clone of that commit (run signoff-6) on a build folder
+that was begun empty at commit a635de4 and kept its stages up to routing by
+their content stamps, together with its hand-off views and the IHP SG13G2
+reference netlist from the same RTL (frozen at bcb3ebb). The block is **not signed off**: sign-off ended in SIGNOFF OPEN at plrx
+with 28 checks passing and the electrical check open, and the IHP reference
+passed all 13 checks that need no layout. Every own check of the project
+passed. The run and its figures are recorded in runs/ (*Release 1.0 runs*).
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - where
+   * - GDS, abstract LEF, netlists, SPEF and Liberty per corner, SDC per mode
+     - build/plrx/views/ after ``make views``
+   * - IHP reference netlist
+     - build/plrx_ihp/synth.v after ``make ihp-synth``
+   * - memory and clock map
+     - *plrx memory and clock map*
+   * - integration notes
+     - *plrx integration notes*
+   * - specification, plan, verification plan, review
+     - doc/
+
+Closed
+------
+
+* Function: the bench passes all twelve runs on the RTL, both synthesized
+  netlists and the final netlist, with equal latency (457 cycles in the
+  workload) and equal signatures in every run; 100% of lines and 99.6% of
+  branches covered, 29 of 30 and 19 of 20 mutants caught. The specification
+  now states when a readback samples a counter that traffic updates in the
+  same cycle, and the ``config`` run checks it.
+* Equivalence, crossings, structure, and timing in both modes at ss, tt and ff
+  with 5% OCV: setup +0.482 ns at ss in mode func, hold +0.028 ns at ff in mode
+  shift, with ``scan_en`` timed in mode shift.
+* Clocks: insertion 3.307, 1.834 and 1.225 ns and skew 0.428, 0.229 and
+  0.169 ns at ss, tt and ff, against 3.5 and 0.6 ns.
+* Layout: the outline fixed at 2417.3 x 1621.1 um, 0 DRC markers, LVS clean,
+  0 antenna nets, 0.26% static drop, the floorplan and scan targets, every
+  SRAM read data net under its 27.6 fF limit.
+
+Open
+----
+
+* Electrical: 736 pins over the 0.5 ns slew limit at ss, 59 at tt and 53 at
+  ff (worst 2.13 ns), among them ``scan_out[2]`` and ``scan_out[3]``; one
+  register output at 262 fF against 194 fF; and ``scan_en`` without a port
+  buffer. The routing stage repairs on global-route estimates, and detailed
+  routing takes a few long nets much longer. A repair after routing on the
+  extracted parasitics reduced the slew misses at ss to 317, but its route
+  broke the met3 minimum-area rule 640 times, so it is not in this release.
+  signoff/pending gives the figures and the three attempts.
+
+Known weaknesses
+----------------
+
+* Three mutants of the RTL survive the bench (2, 31 and 99). They change
+  registers whose state never reaches a port, as *plrx verification plan*,
+  section "Mutants that survive", explains for each.
+* The SRAM has a typical Liberty view only. Its arcs get a 10% derate at sign-off
+  and stand unchanged in the ss and ff timing models, so every timing and
+  power figure that involves an SRAM is an estimate.
+* The timing models written by ``make views`` carry no derate, since
+  ``write_timing_model`` leaves the SDC's derates out. The chip level must add
+  its own on-chip variation and the SRAM margin.
+* The scan chains are balanced within each clock only: 1,040 and 1,041 flops
+  on the two ``fe_clk`` chains, 882 and 883 on the six ``clk`` chains.
+* ``scan_en`` reaches its 7,410 loads through a long chain of repair buffers,
+  about 24 ns from the port to the farthest flop at ss. Shift and capture at
+  20 MHz are met with 14.9 ns to spare in mode shift, but a faster tester
+  clock would need a designed ``scan_en`` tree. Its hold margin at the core
+  reset synchronizer is 28 ps at ff, the smallest of the block.
+* No signal integrity, electromigration or dynamic drop analysis was run, and
+  no capture patterns were simulated: the scan check shifts the chains only.

@@ -9,52 +9,60 @@ the same RTL. The design is flat and full size: every unit, all seven SRAMs and 
 
 ![plrx routed, 2397 x 1599 um core](doc/images/plrx_routed.png)
 
-The routed layout (run route-5, drawn by `make picture` without fill and grid): the bin memory in the north-west, the
+The routed layout (run route-7, signoff-6, drawn by `make picture` without fill and grid): the bin memory in the north-west, the
 survivor banks in the north-east, the four copy banks in the centre-south with the combiner in their channel, the FIFO
 and demapper in the west and the ACS array and traceback in the east. The clock enters at the south-west corner.
 
 ## Targets and results
 
-The design is **not signed off**: one check is open. `make signoff`, run from a clean checkout (signoff-4, commit
-13f05f0 with the pending list of 1d6db17), rebuilt the design to GDS and the hand-off views and ended in SIGNOFF OPEN
-at plrx: 27 checks pass, among them function on every netlist, equivalence, crossings, timing in both modes at every
-corner, clocks, antennas, routing, DRC, LVS, the power grid and the drop. The electrical check stays open (slew at ss
-and two SRAM read data pins, listed in signoff/pending). The IHP reference passes every check that needs no layout,
-and every own check passes. Every figure names its run and commit; runs/index.rst lists the runs. The design is flat,
-so no separate flat timing run applies.
+Release 1.0 is **not signed off**: one check is open. `make signoff` in a clone of commit 86ae806 (signoff-6, whose
+build folder was begun empty at commit a635de4 and kept its stages up to routing by their content stamps, as the
+record *Release 1.0 runs* in runs/ states) rebuilt the design to GDS and the hand-off views and ended in SIGNOFF OPEN
+at plrx: 28 checks pass, among them function on every netlist, equivalence, crossings, timing in both modes at every
+corner, clocks, antennas, routing, DRC, LVS, the power grid and the drop. The electrical check stays open (slew at
+every corner and one register output's capacitance, listed in signoff/pending with the three attempts that missed
+it). The IHP reference passes every check that needs no layout, and every own check passes. `signoff run
+signoff/plrx.toml --release` on that build gave @@RELEASE@@. Every figure names its run and commit; runs/index.rst
+lists the runs. The design is flat, so no separate flat timing run applies.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| setup, mode func | slack at least 0 at ss, tt, ff with 5% OCV | +0.573 ns at ss, +3.083 at tt, +4.073 at ff; TNS 0 | signoff-4, 13f05f0 |
-| hold, both modes | slack at least 0 at every corner | +0.383 ns at ss, +0.164 at tt, +0.079 at ff; TNS 0 | signoff-4, 13f05f0 |
-| setup, mode shift | slack at least 0 | +6.56 ns at ss, +9.16 at tt, +9.46 at ff; TNS 0 | signoff-4, 13f05f0 |
-| clock insertion | at most 3.5 ns at every corner | 3.431 ns at ss, 1.928 at tt, 1.271 at ff | `make clock-check` in signoff-4 |
-| clock skew | at most 0.6 ns | 0.448 ns at ss, 0.271 at tt, 0.178 at ff | `make clock-check` in signoff-4 |
-| port skew, clock-pin slew | 0.5 ns; 150 ps at tt | 0.175 ns; 138 ps | signoff-4, 13f05f0 |
-| slew, capacitance | 0.5 ns; Liberty limits | 723 pins over at ss, 2 at tt and ff; 2 SRAM read data pins over 27.6 fF (open) | signoff-4, 13f05f0 |
-| static IR drop | at most 2% per rail, 5 mW per SRAM | 0.26% (4.6 mV) | signoff-4, 13f05f0 |
-| power, workload | | 83.3 mW (SRAMs 56.6, clock 10.5); the SRAM figures are estimates | signoff-4, 13f05f0 |
-| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, 0 antenna nets, 0 router violations | signoff-4, 13f05f0 |
-| demapper time of a symbol | under 100 cycles | 92 | signoff-4 bench |
-| decoder time of a symbol | under 200 cycles | 131 | signoff-4 bench |
-| latency, last bin to last payload byte | equal on RTL and both netlists | 457 cycles, and every run's signature equal, on RTL, both synthesized netlists and the final netlist | signoff-4 |
-| size | 37,000 planned | 37,927 logic cells (40,598 with buffers and ties) | signoff-4 |
-| IHP reference size | | 40,504 logic cells (42,953 with buffers and ties) | signoff-4 (plrx_ihp) |
-| outline | 3:2, 46% starting utilization | 2397.1 x 1599.4 um core, 45.95% at the floorplan, 50.28% routed | signoff-4 |
-| bench, coverage, mutants | all runs pass; 90% lines and branches | 12 of 12; 100% and 99.6%; 29 of 30 and 19 of 20 | signoff-4 |
+| setup, mode func | slack at least 0 at ss, tt, ff with 5% OCV | +0.482 ns at ss, +3.193 at tt, +4.134 at ff; TNS 0 | signoff-6, 86ae806 |
+| hold, both modes | slack at least 0 at every corner | +0.379 ns at ss, +0.130 at tt, +0.028 at ff (mode shift, `scan_en`); TNS 0 | signoff-6, 86ae806 |
+| setup, mode shift (with `scan_en` free) | slack at least 0 | +6.545 ns at ss, +9.150 at tt, +9.461 at ff; `scan_en` itself +14.88 at ss | signoff-6, 86ae806 |
+| clock insertion | at most 3.5 ns at every corner | 3.307 ns at ss, 1.834 at tt, 1.225 at ff | `make clock-check` in signoff-6 |
+| clock skew | at most 0.6 ns | 0.428 ns at ss, 0.229 at tt, 0.169 at ff | `make clock-check` in signoff-6 |
+| port skew, clock-pin slew | 0.5 ns; 150 ps at tt | 0.220 ns; 141 ps | signoff-6, 86ae806 |
+| slew, capacitance | 0.5 ns; Liberty limits | 736 pins over at ss, 59 at tt, 53 at ff (worst 2.13 ns); 1 register output at 262 fF on 194 (open); every SRAM read data net under 27.6 fF (longest 26.8) | signoff-6, 86ae806 |
+| static IR drop | at most 2% per rail, 5 mW per SRAM | 0.26% (4.6 mV) | signoff-6, 86ae806 |
+| power, workload |  | 83.3 mW (SRAMs 56.6, clock 10.6); the SRAM figures are estimates | signoff-6, 86ae806 |
+| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, 0 antenna nets, 0 router violations | signoff-6, 86ae806 |
+| demapper time of a symbol | under 100 cycles | 92 | signoff-6 bench |
+| decoder time of a symbol | under 200 cycles | 131 | signoff-6 bench |
+| latency, last bin to last payload byte | equal on RTL and both netlists | 457 cycles, and every run's signature equal, on RTL, both synthesized netlists and the final netlist | signoff-6 |
+| size | 37,000 planned | 37,927 logic cells (40,598 with buffers and ties) | signoff-6 |
+| IHP reference size |  | 40,504 logic cells (42,953 with buffers and ties) | signoff-6 (plrx_ihp) |
+| outline | 3:2, 46% starting utilization; die 3.88 to 3.93 mm2 | 2417.3 x 1621.1 um die (3.919 mm2), 2397.1 x 1599.4 um core, 45.95% at the floorplan, 50.28% routed | signoff-6 |
+| bench, coverage, mutants | all runs pass; 90% lines and branches | 12 of 12; 100% and 99.6%; 29 of 30 and 19 of 20 | signoff-6 |
 
-Closed: the specification, the reference model and its cases, the RTL at full size (frozen), the testbench, the
-constraints of both modes, synthesis for both kits, floorplan, grid, scan, placement, the clock tree of `clk` built by
-script (insertion and skew met at every corner on the routed design), routing with its repairs to a GDS free of DRC
-and antenna violations, the hand-off views, and the own checks: scan shift through all eight chains, the four-state
-reset check, the floorplan and scan targets on the final layout, the Gray pointer spread, the build and figure
-comparisons.
+Closed: the specification (now with the order of a readback against counter updates), the reference model and its
+cases, the RTL at full size (frozen), the testbench, the constraints of both modes (`scan_en` timed in mode shift),
+synthesis for both kits, the fixed outline, grid, scan, placement with the SRAM read data registers at their pins,
+the clock tree of `clk` built by script with its nets on met3 and met4 (insertion and skew met at every corner on the
+routed design), routing with its repairs to a GDS free of DRC and antenna violations, the hand-off views, the memory
+and clock map, the integration notes, and the own checks: scan shift through all eight chains, the four-state reset
+check, the floorplan and scan targets on the final layout, the Gray pointer spread, the feed points, the build and
+figure comparisons.
 
-Open: the electrical check. 723 pins exceed the 0.5 ns slew limit at ss (2 at tt and ff, both `scan_out` ports) and two
-SRAM read data nets exceed 27.6 fF, because detailed routing lengthened nets beyond the global-route estimate that the
-repair used. A repair after detailed routing, as a scripted stage on the routed database, is the next step; its first
-try stopped in the router (record *Repairs in the routing stage* in runs/). The SRAMs have a typical Liberty view only, so every timing and
-power figure that involves them is an estimate.
+Open: the electrical check. 736 pins exceed the 0.5 ns slew limit at ss (59 at tt, 53 at ff), among them the two
+`scan_out` ports of the chains that end in the ACS array, and one register output drives 262 fF against 194. The check's port buffer item also fails on `scan_en`, which
+now that mode shift leaves it free is seen to reach logic with no port buffer (the placement stage's `buffer_ports`
+skips an input under case analysis). The
+routing stage repairs on global-route estimates, and detailed routing makes a few long nets much longer (one 920 um
+net carries 338 fF of wire). A repair stage after routing on extracted parasitics (`make eco`) cut the slew misses at
+ss to 317, but its new route failed the router's checker on met3 minimum area, so it is not in the final database
+(record *Repair after detailed routing* in runs/). The SRAMs have a typical Liberty view only, so every timing and
+power figure that involves them is an estimate. *plrx release 1.0* lists the known weaknesses.
 
 ## RTL freeze
 
@@ -85,13 +93,14 @@ only in the wrappers, and runs the four-state reset check and the scan shift sim
 | `make synth`, `make ihp-synth` | the sky130 netlist and the IHP reference netlist |
 | `make floorplan`, `make place` | the floorplan with the grid, and the placed design with its reports and picture |
 | `make trunk`, `make cts` | the clock tree of `clk` built by script, then the tree of `fe_clk`, the latency balance and timing repair |
-| `make route`, `make final` | routing with its repairs, and the final database and GDS |
+| `make route`, `make eco`, `make final` | routing with its repairs, the repair after routing on extracted parasitics, and the final database and GDS |
 | `make views` | the hand-off views in build/plrx/views/ |
 | `make clock-check`, `make gray-check` | clock insertion and skew at every corner, and the Gray pointer spread, on the final layout |
 | `make signoff` | every stage from a clean checkout, both sign-off runs and the project's own checks; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make check-floorplan` | the floorplan and scan targets on the placed design |
 | `make scan-test`, `make reset-x` | the scan shift simulation and the four-state reset check |
 | `make picture` | the pictures of the placed and the routed layout in doc/images/ |
+| `make map MAP_RUN=<run>` | the generated tables of *plrx memory and clock map* and the clock tree picture, from the final database |
 | `make ci` | the landing checks |
 
 build/ holds every result; each stage reruns when the content of its inputs changes.
@@ -108,16 +117,23 @@ build/ holds every result; each stage reruns when the content of its inputs chan
 | plrx_ss.spef, plrx_tt.spef, plrx_ff.spef | parasitics extracted with the kit's max, nominal and min rules |
 | plrx_ss.lib, plrx_tt.lib, plrx_ff.lib | timing models, each written in a session with its corner alone |
 | plrx_func.sdc, plrx_shift.sdc | the constraints of both modes as the timer reads them, with the port budgets' reference pins written out |
+| build/plrx_ihp/synth.v (`make ihp-synth`) | the IHP SG13G2 reference netlist from the same RTL, synthesized only: no scan, no layout |
 
 The timing models carry no derate, and the SRAM arcs rest on its typical view at every corner, so the chip level must
-add its own margin. The IHP reference netlist is build/plrx_ihp/synth.v. *plrx design plan* maps the memories and clock
-cells.
+add its own margin. The SPEF and Liberty views of the release are those of signoff-6. *plrx memory and clock map* maps
+every SRAM and clock cell, *plrx integration notes* says what the chip team needs to place and connect the block, and
+*plrx release 1.0* lists what is closed and open.
+
+At plrx_ihp, sign-off runs the checks that need no layout (lock, design, bench on the RTL and gate simulation of the
+reference netlist, coverage, mutants, size, equivalence, RTL and structure checks, crossings, goals, record). Layout
+checks do not apply to a synthesized reference. In signoff-6 all 13 passed, with 40,504 logic cells, and every run's `latency_cycles` (457 in the workload)
+and `transfer_signature` equal to those of the RTL and the sky130 netlists.
 
 ## Layout
 
 | folder | contents |
 | --- | --- |
-| doc/ | the interface specification, the design plan, the verification plan and the design review |
+| doc/ | the interface specification, the design plan, the verification plan, the design review, the memory and clock map (with its generated tables in doc/generated/), the integration notes and the release note |
 | rtl/ | the RTL, with the kit wrappers in rtl/sky130/ and rtl/ihp/ |
 | tb/ | the testbench |
 | model/ | the reference model and the case generator |
