@@ -50,4 +50,9 @@ without comparing them, so it counts as not applicable, and ``lock`` passed.
 
 .. code-block:: none
 
-   @@RELEASE_VERDICT@@
+   FAIL  electrical   10 of 19 items passed, 84 s
+   SIGNOFF FAIL plrx (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt,
+   levels, faults
+
+The release bars take no pending row, so the open electrical check fails
+there, and the release is not signed off.

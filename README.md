@@ -22,7 +22,7 @@ at plrx: 28 checks pass, among them function on every netlist, equivalence, cros
 corner, clocks, antennas, routing, DRC, LVS, the power grid and the drop. The electrical check stays open (slew at
 every corner and one register output's capacitance, listed in signoff/pending with the three attempts that missed
 it). The IHP reference passes every check that needs no layout, and every own check passes. `signoff run
-signoff/plrx.toml --release` on that build gave @@RELEASE@@. Every figure names its run and commit; runs/index.rst
+signoff/plrx.toml --release` on that build gave SIGNOFF FAIL, since the release bars allow nothing open (29 passed, failed: electrical). Every figure names its run and commit; runs/index.rst
 lists the runs. The design is flat, so no separate flat timing run applies.
 
 | target | limit | measured | run, commit |
@@ -33,7 +33,7 @@ lists the runs. The design is flat, so no separate flat timing run applies.
 | clock insertion | at most 3.5 ns at every corner | 3.307 ns at ss, 1.834 at tt, 1.225 at ff | `make clock-check` in signoff-6 |
 | clock skew | at most 0.6 ns | 0.428 ns at ss, 0.229 at tt, 0.169 at ff | `make clock-check` in signoff-6 |
 | port skew, clock-pin slew | 0.5 ns; 150 ps at tt | 0.220 ns; 141 ps | signoff-6, 86ae806 |
-| slew, capacitance | 0.5 ns; Liberty limits | 736 pins over at ss, 59 at tt, 53 at ff (worst 2.13 ns); 1 register output at 262 fF on 194 (open); every SRAM read data net under 27.6 fF (longest 26.8) | signoff-6, 86ae806 |
+| slew, capacitance | 0.5 ns; Liberty limits | 736 pins over at ss, 59 at tt, 53 at ff (worst 2.13 ns); 1 register output at 262 fF on 194 (open); every SRAM read data net under 27.6 fF (longest 26.8 fF at ss in the extraction of route-7) | signoff-6, 86ae806 |
 | static IR drop | at most 2% per rail, 5 mW per SRAM | 0.26% (4.6 mV) | signoff-6, 86ae806 |
 | power, workload |  | 83.3 mW (SRAMs 56.6, clock 10.6); the SRAM figures are estimates | signoff-6, 86ae806 |
 | DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, 0 antenna nets, 0 router violations | signoff-6, 86ae806 |
@@ -84,7 +84,7 @@ compares them with the committed ones, runs the bench, coverage and mutants thro
 comparison, takes the design through synthesis, floorplan and global placement with the constraint and floorplan
 checks, synthesizes the IHP reference, runs `signoff run --early` at both levels, checks that the two builds differ
 only in the wrappers, and runs the four-state reset check and the scan shift simulation. It ends with a line
-`N passed, M failed` and takes about 9 minutes with 8 threads.
+`N passed, M failed` and takes about 10 minutes with 8 threads (10.4 in a clean clone on this machine).
 
 | command | result |
 | --- | --- |
