@@ -148,6 +148,12 @@ figures.
        minimum-area violations and 2 met1 notch violations in the new route,
        where route-7 passes
 
+A second detailed route on eco-5's database, to see whether the router would
+mend those markers, stopped at once on DRT-1010 (``Unsupported non-orthogonal
+wire``, for example on ``net20303`` from (2223.41, 1061.99) to (2230.77,
+1062.33) on met1), so the stage leaves wires with diagonal steps, a likely
+source of the markers. Where they come from was not found in this run.
+
 The first sign-off run from a clean checkout took eco-5 as its final database
 and failed its routing check on those 640 markers. Since a failing routing
 check is worse than an open slew limit, the final database is the routing
