@@ -207,6 +207,8 @@ $(ST)/route.hash: FORCE $(P)/cts.odb
 	@$(call stamp,$@,$(P)/cts.odb $(SKY)/platform.tcl $(LIB_TCL) flow/plrx/setup.tcl flow/plrx/route.tcl $(SDC),$(TOOLS) $(THREADS))
 $(P)/route.odb: $(ST)/route.hash $(P)/cts.odb
 	@$(call logged,PLRX_KIT=sky130hd PLRX_OUT=$(P) $(OPENROAD) -no_init -exit flow/plrx/route.tcl,$(P)/logs/route.log)
+	@$(call logged,DETOUR_ODB=$(P)/route.odb DETOUR_REPORT=$(P)/reports/route_detours.txt $(OPENROAD) -python -no_init -exit \
+		scripts/report_detours.py,$(P)/logs/route_detours.log)
 route: $(P)/route.odb
 
 # repair after detailed routing, on the extracted parasitics of every corner
@@ -220,16 +222,23 @@ $(ECO_SPEFS): $(E)/plrx_%.spef: $(ST)/eco.hash
 		$(OPENROAD) -no_init -exit flow/plrx/views.tcl,$(E)/logs/spef_$*.log)
 $(P)/eco.odb: $(ST)/eco.hash $(ECO_SPEFS)
 	@$(call logged,PLRX_KIT=sky130hd PLRX_OUT=$(P) PLRX_SPEF_DIR=$(E) $(OPENROAD) -no_init -exit flow/plrx/eco.tcl,$(P)/logs/eco.log)
+	@$(call logged,DETOUR_ODB=$(P)/eco.odb DETOUR_REPORT=$(P)/reports/eco_detours.txt $(OPENROAD) -python -no_init -exit \
+		scripts/report_detours.py,$(P)/logs/eco_detours.log)
 eco: $(P)/eco.odb
 
 # final database and GDS
-# The final database is the routing stage's. The repair after routing (make eco) lowers the slew misses but its new
-# route fails the router's checker on met3 minimum area (640 in eco-5), so it stays out of the final database until
-# it routes clean (runs/, record *Repair after detailed routing*).
-$(P)/final.gds: $(P)/route.odb flow/plrx/gds.py
-	cp $(P)/route.odb $(P)/final.odb
-	cp $(P)/route.v $(P)/final.v
-	$(PYTHON_EXE) flow/plrx/gds.py $(P)/route.def $@
+# The repair after routing gives the final database when its router check and antenna check are clean. Otherwise the
+# routing stage's database stays final, and the choice is printed.
+$(P)/final.gds: $(P)/route.odb $(P)/eco.odb flow/plrx/gds.py
+	@if grep -q "^router_violations = 0$$" $(P)/eco.figures && grep -q "^antenna_violations = 0$$" $(P)/eco.figures; then \
+		echo "final database: the repair after routing (eco.odb)"; source=eco; \
+	else \
+		echo "final database: the routing stage's (route.odb), since the repair after routing is not clean"; source=route; \
+	fi; \
+	cp $(P)/$$source.odb $(P)/final.odb; \
+	cp $(P)/$$source.v $(P)/final.v; \
+	echo "$$source" > $(P)/final.source; \
+	$(PYTHON_EXE) flow/plrx/gds.py $(P)/$$source.def $@
 final: $(P)/final.gds
 
 # hand-off views from the final database
@@ -305,11 +314,12 @@ gray-check: $(P)/final.gds
 # every level to GDS, the sign-off runs and the project's own checks
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the whole run, once its figures are accepted.
 SIGNOFF_ARGS ?=
+VERDICT := SIGNOFF \(PASS\|OPEN\|PARTIAL\|FAIL\|ERROR\)
 signoff: all final views
 	@failed=""; \
-	signoff run signoff/plrx.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed plrx"; \
+	signoff run signoff/plrx.toml -j $(THREADS) $(SIGNOFF_ARGS) | tee $(P)/logs/signoff_plrx.log || failed="$$failed plrx"; \
 	signoff run signoff/plrx_ihp.toml --only function,logic,project -j $(THREADS) --out build/signoff/plrx_ihp \
-		|| failed="$$failed plrx_ihp"; \
+		| tee $(P)/logs/signoff_plrx_ihp.log || failed="$$failed plrx_ihp"; \
 	bash tests/scan/run.sh $(P)/final.odb $(P)/scan_chains.tcl || failed="$$failed scan-shift"; \
 	bash tests/reset_x/run.sh $(P)/final.v || failed="$$failed reset-x"; \
 	python3 scripts/compare_figures.py build/signoff/plrx/bench build/signoff/plrx/gatesim/synth \
@@ -321,8 +331,13 @@ signoff: all final views
 	PLRX_KIT=sky130hd CHECK_ODB=$(P)/final.odb CHECK_STAGE=final $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
 		> $(P)/logs/check_final.log 2>&1 || failed="$$failed floorplan"; \
 	grep "^PASS\|^FAIL\|^CHECK" $(P)/logs/check_final.log; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every check passed"
+	plrx_verdict=$$(grep -h "$(VERDICT)" $(P)/logs/signoff_plrx.log | tail -1); \
+	ihp_verdict=$$(grep -h "$(VERDICT)" $(P)/logs/signoff_plrx_ihp.log | tail -1); \
+	echo "make signoff: plrx: $${plrx_verdict:-no verdict}"; \
+	echo "make signoff: plrx_ihp, checks without layout: $${ihp_verdict:-no verdict}"; \
+	case "$$plrx_verdict" in *"SIGNOFF PASS"*) ;; *) failed="$$failed plrx-not-signed-off" ;; esac; \
+	if [ -n "$$failed" ]; then echo "make signoff: own checks and levels failed or open:$$failed"; exit 1; fi; \
+	echo "make signoff: own checks passed"
 
 # the pictures of the placed and the final layout, reduced with ImageMagick for doc/images
 picture: $(P)/place.odb $(P)/final.gds

@@ -605,12 +605,64 @@ second row of global-route cells off the macro edge, since the first has
 little vertical room over the pins.
 
 Signals route on met1 to met4, and clock nets on met3 and met4 only, as the
-tree was built for. A repair stage after detailed routing
-(``flow/plrx/eco.tcl``, ``make eco``) reads the extracted parasitics of every
-corner, repairs slew, capacitance, setup and hold on them while holding the
-clock network as the clock tree stage built it, and routes the block again.
-Its route does not pass the router's checker yet, so the final database is the
-routing stage's. The grid uses met1 rails, met4 vertical straps
+tree was built for. Each repair of slew and capacitance cuts nets longer than
+450 um with buffers and works with a margin of 30%. The length comes from the
+slowest case that the repair must cover. A buf_4 at ss drives a met2 and met3
+wire (half of each) of 480 um within 0.4 ns of slew when the wire's resistance
+and capacitance are 1.35 times the global-route estimate, the largest ratio
+measured between extraction and estimate on the nets that failed. The figures
+come from ``scripts/wire_length_slew.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - wire (um)
+     - buf_4 slew at ss (ns), estimate x 1.35
+     - buf_4 slew at ss (ns), estimate
+     - buf_8 slew at ss (ns), estimate x 1.35
+   * - 300
+     - 0.263
+     - 0.204
+     - 0.159
+   * - 400
+     - 0.340
+     - 0.260
+     - 0.203
+   * - 500
+     - 0.418
+     - 0.317
+     - 0.249
+   * - 600
+     - 0.497
+     - 0.376
+     - 0.294
+
+The margin of 30% covers the 20 to 25% by which the global-route estimate of
+wire capacitance fell short of extraction on the failing nets (record *Repair
+after detailed routing*). Long nets are first cut in the placement stage, so
+that the routing stage's repair, whose every new buffer reroutes its nets in
+the incremental global route, has few left to cut. The routing stage then
+repairs on a first global route, routes every net again from scratch so that
+the nets it changed are not left with what the others did not take, repairs
+antennas, and repairs slew and capacitance once more with the diodes in
+place before detailed routing.
+
+A repair stage after detailed routing (``flow/plrx/eco.tcl``, ``make eco``)
+reads the extracted parasitics of every corner and removes the fill. It
+repairs slew, capacitance, setup and hold with the global router in
+incremental mode and the clock network held as the clock tree stage built it.
+Legalization moves only new and resized cells, since every other cell is
+locked while it runs. The wires of every net on a changed cell are removed and
+only those nets are routed again. When the router stops on a pin without an
+access point (DRT-1231), the nets at the cell that it names lose their wires
+too, and the route runs again, for at most eight rounds. The stage stops with
+an error when any wire segment is neither horizontal nor vertical, because the
+router cannot read such a wire and sign-off's router check then finds
+minimum-area markers. Its database becomes the final one only when its router
+check and antenna check are clean. Otherwise the routing stage's database stays
+final.
+
+The grid uses met1 rails, met4 vertical straps
 and met5 horizontal straps, with met5 straps over the macros joined to their
 met4 supply pins. It is fed at the met5 strap ends on the west and east edges,
 where the chip's grid joins the block. Static drop must stay at or under 2%

@@ -214,7 +214,7 @@ foreach bt [$block getBTerms] {
     set len [expr {$side in {W E} ? $core_h : $core_w}]
     set from [expr {$from eq "half" ? $len / 2 : $from eq "all" ? $len : $from}]
     set to [expr {$to eq "half" ? $len / 2 : $to eq "all" ? $len : $to}]
-    if {$side ne $want || $along < $from - 0.01 || $along > $to + 0.01} {
+    if {$side ni $want || $along < $from - 0.01 || $along > $to + 0.01} {
         say FAIL "pins" [format "%s on %s at %.2f um, the rule %s %s %s" $name $side $along $want $from $to]; incr pin_fail
     }
 }

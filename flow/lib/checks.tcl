@@ -102,3 +102,89 @@ proc checks::slack_figures {} {
         hold_wns_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] \
         hold_tns_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]]
 }
+
+# slew and capacitance violators at one corner, and the antenna diode pins among the slew violators
+# The SRAM address and mask pins keep their own 0.04 ns limit, which no cell meets, so limits under 0.1 ns are left out.
+proc checks::design_rule_counts {corner} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -corner $corner
+    set text [sta::redirect_string_end]
+    set counts {slew 0 cap 0 diode 0}
+    set kind ""
+    foreach line [split $text \n] {
+        if {[string match "max slew*" $line]} { set kind slew }
+        if {[string match "max capacitance*" $line]} { set kind cap }
+        if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin limit]} {
+            if {$kind eq "slew" && $limit < 0.1} continue
+            if {$kind eq ""} { flow::fail "violator line before its section: $line" }
+            dict incr counts $kind
+            if {$kind eq "slew" && [string match */DIODE $pin]} { dict incr counts diode }
+        }
+    }
+    return $counts
+}
+
+# wire segments that are neither horizontal nor vertical, as {net x0 y0 x1 y1} in um, at most limit of them
+proc checks::non_orthogonal_wires {{limit 20}} {
+    set found {}
+    set decoder [odb::dbWireDecoder]
+    foreach net [[flow::block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        $decoder begin $wire
+        set previous {}
+        while {1} {
+            set op [$decoder next]
+            if {$op == $odb::dbWireDecoder_END_DECODE} break
+            if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_VWIRE} {
+                set previous {}
+            } elseif {$op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+                # a branch starts at the junction's point
+                set previous [lrange [$decoder getPoint] 0 1]
+            } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+                set point [lrange [$decoder getPoint] 0 1]
+                if {[llength $previous] && [lindex $point 0] != [lindex $previous 0] && [lindex $point 1] != [lindex $previous 1]} {
+                    lappend found [list [$net getName] {*}[lmap v [concat $previous $point] {flow::to_um $v}]]
+                    if {[llength $found] >= $limit} { return $found }
+                }
+                set previous $point
+            }
+        }
+    }
+    return $found
+}
+
+# The router stops on a non-orthogonal wire (DRT-1010) and sign-off's router check then finds minimum-area markers,
+# so a stage fails as soon as one appears.
+proc checks::stop_on_non_orthogonal {where} {
+    set found [checks::non_orthogonal_wires 10]
+    if {[llength $found]} {
+        foreach segment $found { puts "non-orthogonal wire: $segment" }
+        flow::fail "non-orthogonal wire segments $where, for example [lindex $found 0]"
+    }
+    puts "no non-orthogonal wire $where"
+}
+
+# nets of the buffer tree below an input port, the port's own net included
+proc checks::port_tree_nets {port} {
+    set block [flow::block]
+    set found {}
+    set front [list [[$block findBTerm $port] getNet]]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            if {[dict exists $found $net]} continue
+            dict set found $net 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set master [[$iterm getInst] getMaster]
+                if {![regexp {__(clk)?buf_|__dlygate|__dlymetal} [$master getName]]} continue
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                }
+            }
+        }
+        set front $next
+    }
+    return [dict keys $found]
+}

@@ -24,6 +24,10 @@ SKY130_DONT_USE = [
     "sky130_fd_sc_hd__lpflow_*",
     "sky130_fd_sc_hd__edfxtp_*", "sky130_fd_sc_hd__edfxbp_*",
     "sky130_fd_sc_hd__sedfxtp_*", "sky130_fd_sc_hd__sedfxbp_*",
+    # No size of these drives even 5 fF within the repair's slew target at ss (0.35 ns, the 0.5 ns limit less 30%):
+    # a222oi_1 0.44 ns, a2111oi_4 0.38 ns, o41ai_4 0.354 ns. The repair then kept adding buffers behind one
+    # a222oi_1 and never finished.
+    "sky130_fd_sc_hd__a222oi_*", "sky130_fd_sc_hd__a2111oi_*", "sky130_fd_sc_hd__o41ai_*",
 ]
 # IHP cells the flow never uses
 IHP_DONT_USE = ["sg13g2_lgcp_1", "sg13g2_slgcp_1", "sg13g2_sighold", "sg13g2_dfrbp_2", "sg13g2_IOPad*"]

@@ -28,22 +28,8 @@ foreach corner $FLOW_CORNERS {
 
 # design rules and timing as routed
 proc violators {} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -max_capacitance -violators -corner $::SLOW
-    set text [sta::redirect_string_end]
-    set slew 0
-    set cap 0
-    set kind ""
-    foreach line [split $text \n] {
-        if {[string match "max slew*" $line]} { set kind slew }
-        if {[string match "max capacitance*" $line]} { set kind cap }
-        if {[regexp {^\S+\s+(-?[0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> limit]} {
-            # The SRAM address and mask pins keep their own 0.04 ns limit, which no cell meets.
-            if {$kind eq "slew" && $limit < 0.1} continue
-            if {$kind eq "slew"} { incr slew } elseif {$kind eq "cap"} { incr cap }
-        }
-    }
-    return [list $slew $cap]
+    set counts [checks::design_rule_counts $::SLOW]
+    return [list [dict get $counts slew] [dict get $counts cap]]
 }
 lassign [violators] slew_before cap_before
 checks::timing_summary [file join $reports eco_timing_before.txt] 10
@@ -156,47 +142,85 @@ global_route -start_incremental -allow_congestion
 # repair, so a new net always has a driver sized for a long wire.
 set small_buffers [get_lib_cells -quiet {*/sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__buf_2 */sky130_fd_sc_hd__buf_4
     */sky130_fd_sc_hd__buf_6 */sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__clkbuf_2 */sky130_fd_sc_hd__clkbuf_4}]
-set_dont_use $small_buffers
-repair_design -slew_margin 10 -cap_margin 10
+set delay_cells [get_lib_cells -quiet {*/sky130_fd_sc_hd__dly* */sky130_fd_sc_hd__clkdly*}]
+set_dont_use [concat $small_buffers $delay_cells]
+repair_design -max_wire_length $REPAIR_MAX_WIRE -slew_margin $REPAIR_MARGIN -cap_margin $REPAIR_MARGIN -verbose
 repair_timing -setup -setup_margin 0.05
-unset_dont_use $small_buffers
+unset_dont_use [concat $small_buffers $delay_cells]
 repair_timing -hold -hold_margin 0.05
 legalise_changed [changed_cells $before]
-puts "[dict size [changed_cells $before]] cells new, resized or moved"
+set changed [changed_cells $before]
+puts "[dict size $changed] cells new, resized or moved"
+checks::stop_on_non_orthogonal "after the repair's legalization"
+
+# wires of every net on a changed cell
+proc destroy_wires {insts} {
+    set count 0
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    return $count
+}
+set rerouted [destroy_wires [dict keys $changed]]
+puts "$rerouted nets on changed cells to route again"
 global_route -end_incremental -congestion_report_file [file join $reports eco_congestion.rpt] -verbose
 
-# Antennas on the global routes
-# Diodes may join clock nets too, as in the routing stage.
-foreach net [dict keys $clock_nets] { unset_dont_touch [get_nets [$net getName]] }
-repair_antennas -iterations 5 -ratio_margin 30
-legalise_changed [changed_cells $before]
-
-# Detailed route of the whole block
-# Routing only the changed nets stopped on DRT-1231 (a pin without access point) at another cell in each of four
-# rounds (eco-2), while a whole route never did. So every wire is removed and the block is routed again from the
-# global routes, the clock nets with the rules and layers that the routing stage gave them. A route from a new
-# global route instead ended with a few global-route cells over at the SRAM read edges, on which the antenna
-# repair and the router stopped (GRT-0232, DRT-0352 in eco-3).
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+# Detailed route of the changed nets
+# The router stops on DRT-1231 when a net that it routes again reaches a pin without an access point. The nets at
+# the cell that it names lose their wires too, and it runs again, for at most ECO_ROUTE_ROUNDS rounds.
+set ECO_ROUTE_ROUNDS 8
+set route_rounds 0
+while {1} {
+    incr route_rounds
+    if {![catch {detailed_route -output_drc [file join $reports eco_drc.rpt] -droute_end_iter 64 -verbose 1} err]} break
+    if {$route_rounds >= $ECO_ROUTE_ROUNDS || ![regexp {DRT-1231} $err]} {
+        flow::fail "detailed route, round $route_rounds: $err"
+    }
+    set named {}
+    foreach word [regexp -all -inline {[^\s/]+/[^\s/]+} $err] {
+        set name [lindex [split $word /] 0]
+        set inst [$block findInst $name]
+        # The database keeps bus brackets escaped, and the message does not.
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+        if {$inst ne "NULL"} { lappend named $inst }
+    }
+    if {![llength $named]} { flow::fail "DRT-1231 names no cell of the block: $err" }
+    set count [destroy_wires $named]
+    puts "route round $route_rounds: DRT-1231 at [lmap inst $named {$inst getName}], $count more nets to route"
+    global_route -start_incremental -allow_congestion
+    global_route -end_incremental -allow_congestion
 }
-detailed_route -output_drc [file join $reports eco_drc.rpt] -droute_end_iter 64 -verbose 1
+checks::stop_on_non_orthogonal "after the detailed route"
 
 # Antennas on the routed wires
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
+    # Every placed cell is locked while the diodes go in, so that no routed cell moves under its wires.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     repair_antennas
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    global_connect
     detailed_route -output_drc [file join $reports eco_drc.rpt] -droute_end_iter 64 -verbose 1
     incr antenna_rounds
 }
 check_antennas -report_file [file join $reports eco_antennas.rpt]
+checks::stop_on_non_orthogonal "after the antenna rounds"
 
 # Fill
 filler_placement $FILL_CELLS
 global_connect
+checks::stop_on_non_orthogonal "after the fill"
 
 # clock network unchanged
 set moved {}
@@ -217,10 +241,19 @@ read_spef -corner ss [file join $spef_dir plrx_ss_after.spef]
 lassign [violators] slew_after cap_after
 checks::timing_summary [file join $reports eco_timing.txt] 10
 read_data_nets [file join $reports eco_read_data.txt]
+# router check on the result
+set drc_report [file join $reports eco_drc.rpt]
+if {![file exists $drc_report]} { flow::fail "no router report $drc_report" }
+set fh [open $drc_report]
+set router_violations [regexp -all -line {^\s*violation type:} [read $fh]]
+close $fh
+set antenna_nets [check_antennas]
 flow::write_figures [file join $OUT eco.figures] [concat [checks::slack_figures] [list \
+    router_violations $router_violations antenna_violations $antenna_nets \
     slew_violators_before $slew_before cap_violators_before $cap_before \
     slew_violators_after_ss $slew_after cap_violators_after_ss $cap_after \
-    cells_changed [dict size [changed_cells $before]] nets_rerouted $rerouted antenna_rounds $antenna_rounds]]
+    cells_changed [dict size [changed_cells $before]] nets_rerouted $rerouted route_rounds $route_rounds \
+    antenna_rounds $antenna_rounds]]
 flow::save eco.odb
 write_def [file join $OUT eco.def]
 write_verilog [file join $OUT eco.v]

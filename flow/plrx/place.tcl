@@ -82,6 +82,15 @@ puts "placed $read_captures read data loads beside their SRAM pins"
 
 # scan stitching in placement order
 set lengths [scan::stitch $SCAN_CHAIN_CLOCKS $SCAN_ENABLE $SCAN_IN $SCAN_OUT $SYNC_STAGE1]
+foreach line [scan::place_ports $SCAN_IN $SCAN_OUT [llength $SCAN_CHAIN_CLOCKS]] { puts "scan port $line" }
+
+# scan_en port buffer
+# buffer_ports skips an input under case analysis, and scan_en is held in mode func, so its buffer goes in here.
+scan::buffer_input_port $SCAN_ENABLE scan_en_buffer scan_en_buffered
+set enable_box [[$block findBTerm $SCAN_ENABLE] getBBox]
+set enable_buffer [$block findInst scan_en_buffer]
+$enable_buffer setLocation [$enable_box xCenter] [expr {[[$block getCoreArea] yMin] + [flow::to_dbu 4.0]}]
+$enable_buffer setPlacementStatus PLACED
 global_connect
 
 # stage global ends here (make ci-flow)
@@ -97,11 +106,14 @@ if {$stage eq "global"} {
 
 # repair and legalization
 # Under its case analysis scan_en is a constant, so repair left its 7,410 loads on one net, which global routing
-# then could not finish. The case analysis is lifted while repair runs.
+# then could not finish. The case analysis is lifted while a first repair builds its tree.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
+# Long nets are cut in a second repair, with the wider margin and scan_en held again, so that its tree stays as the
+# first repair built it.
+repair_design -max_wire_length $REPAIR_MAX_WIRE -slew_margin $REPAIR_MARGIN -cap_margin $REPAIR_MARGIN -verbose
 set_placement_padding -masters $TIE_CELL -left 1 -right 1
 detailed_placement
 optimize_mirroring

@@ -66,27 +66,55 @@ global_connect
 # Global route, then repair on its parasitics
 # The placement estimate missed slews on long nets (1,293 pins over 0.5 ns at ss in route-2) and the survivor
 # banks' read data nets (82 fF on 27.6), so slew, capacitance and timing are repaired once the routes are known.
-# This first route only gives the repair its parasitics, so a little overflow may stand here.
+# Long nets are cut into pieces of at most REPAIR_MAX_WIRE, so that neither the slew limit nor the antenna rule
+# needs a diode on them, and the margin covers the 20 to 35% by which extraction exceeds the global-route estimate
+# on such nets (*plrx design plan*, section Routing).
 global_route -congestion_report_file [file join $reports route_congestion_first.rpt] -allow_congestion
 estimate_parasitics -global_routing
+set counts [checks::design_rule_counts $SLOW]
+puts "first global route: [dict get $counts slew] slew and [dict get $counts cap] capacitance violators at $SLOW"
+set figures [list violators_first_route [dict get $counts slew]]
 # Each global_route call sets its own congestion rule, and the repair's reroutes stopped on GRT-0232 at the SRAM read
 # edges without this one's.
 global_route -start_incremental -allow_congestion
 # scan_en stays a constant here, since its tree was repaired with the clones in the clock tree stage. With it
 # free, this repair ran for over 20 minutes without finishing a step.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -max_wire_length $REPAIR_MAX_WIRE -slew_margin $REPAIR_MARGIN -cap_margin $REPAIR_MARGIN -verbose
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 legalise
 global_connect
-global_route -end_incremental -congestion_report_file [file join $reports route_congestion.rpt] -verbose
+global_route -end_incremental -allow_congestion
+
+# Global route again from scratch
+# Nets that the repair changed were routed into what the others had left, and a dozen went round the copy banks
+# by the south edge, up to 1,750 um longer than their pins' span (route-7). A new route of every net spreads the
+# demand again.
+global_route -congestion_report_file [file join $reports route_congestion.rpt] -allow_congestion -verbose
 estimate_parasitics -global_routing
-checks::timing_summary [file join $reports route_timing_global.txt] 10
 
 # Antennas, the SRAM inputs included through the LEF copy's gate area
 repair_antennas -iterations 5 -ratio_margin 30
 legalise
 global_connect
+
+# Repair again with the diodes
+# The antenna repair adds diodes and jumpers after the first repair, so the design rules are repaired once more
+# on the global routes with every diode in place.
+global_route -start_incremental -allow_congestion
+estimate_parasitics -global_routing
+repair_design -max_wire_length $REPAIR_MAX_WIRE -slew_margin $REPAIR_MARGIN -cap_margin $REPAIR_MARGIN -verbose
+legalise
+global_connect
+global_route -end_incremental -congestion_report_file [file join $reports route_congestion_final.rpt] -verbose
+estimate_parasitics -global_routing
+set counts [checks::design_rule_counts $SLOW]
+puts "before detailed route: [dict get $counts slew] slew violators ([dict get $counts diode] diode pins) and\
+    [dict get $counts cap] capacitance violators at $SLOW"
+lappend figures violators_global_route [dict get $counts slew] diode_violators_global_route [dict get $counts diode] \
+    cap_violators_global_route [dict get $counts cap]
+checks::timing_summary [file join $reports route_timing_global.txt] 10
+flow::save route_global.odb
 
 # Detailed route
 detailed_route -output_drc [file join $reports route_drc.rpt] -droute_end_iter 64 -verbose 1
@@ -108,7 +136,7 @@ global_connect
 
 estimate_parasitics -global_routing
 checks::timing_summary [file join $reports route_timing.txt] 10
-flow::write_figures [file join $OUT route.figures] [concat [checks::slack_figures] [list sram_input_buffers $sram_buffers]]
+flow::write_figures [file join $OUT route.figures] [concat [checks::slack_figures] [list sram_input_buffers $sram_buffers] $figures]
 flow::save route.odb
 write_def [file join $OUT route.def]
 write_verilog [file join $OUT route.v]

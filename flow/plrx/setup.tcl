@@ -59,6 +59,7 @@ set MACRO_HALO 4.0
 set SOFT_CHANNEL_MAX 100.0
 
 # pin groups {side from to layer names}
+# The placement stage moves each chain's scan_in and scan_out from here to the edge point nearest the chain's ends.
 set PIN_GROUPS {
     W 450 750 met3 {bin_valid bin_data[0] bin_data[1] bin_data[2] bin_data[3] bin_data[4] bin_data[5] bin_data[6]
         bin_data[7] bin_data[8] bin_data[9] bin_data[10] bin_data[11] bin_data[12] bin_data[13] bin_data[14]
@@ -80,7 +81,7 @@ set PIN_RULES {
     {fe_clk W 0 all} {fe_rst_n W 0 all} {bin_* W 0 all}
     {clk S 0 60} {rst_n S 0 60}
     {cmd_* E 0 half} {dec_* E 0 half}
-    {scan_* S 0 all}
+    {scan_in* {S N W E} 0 all} {scan_out* {S N W E} 0 all} {scan_* S 0 all}
 }
 set PIN_SIZE_H {2.0 0.3}
 set PIN_SIZE_V {0.14 2.0}
@@ -117,3 +118,10 @@ set FLOW_SETUP_MARGIN 0.85
 set SCAN_CHAIN_CLOCKS {fe_clk fe_clk clk clk clk clk clk clk}
 # synchronizer first stages by flat name
 set SYNC_STAGE1 {\.stage1_reg\[\d+\]_reg$|\.stage1_reg_reg$}
+
+# repair of slew and capacitance
+# A buf_4 drives 480 um of met2 and met3 within 0.4 ns at ss with the wire's RC at 1.35 times the estimate, the
+# largest factor measured between extraction and the global route on failing nets (*plrx design plan*, section
+# Routing).
+set REPAIR_MAX_WIRE 450
+set REPAIR_MARGIN 30
