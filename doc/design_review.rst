@@ -223,3 +223,71 @@ what has been run so far.
        insertion margin is recorded with each run.
      - ``make clock-check`` on the final layout at every corner
      - insertion 3.307 ns at ss, 0.193 ns under the cap, skew 0.428 ns (signoff-6); no clock cell moved or resized in the repair after routing (eco-5)
+   * - R22
+     - The routing stage repaired slew before the antenna repair, so no repair
+       saw the diodes' load. In signoff-4, 295 of the 723 pins over the slew
+       limit at ss were antenna diodes on 33 long nets.
+     - serious
+     - Every repair of slew and capacitance cuts nets longer than 450 um with
+       buffers, so that long wires end on a buffer's gate and seldom need a
+       diode. After the antenna repair the routing stage repairs once more on
+       the global routes with every diode in place.
+     - the routing stage's own count of diode pins among the violators at its
+       last global route; electrical check at every corner
+     - @R22@
+   * - R23
+     - The routing stage repaired with a 10% margin on slew and capacitance,
+       while extraction exceeded the global-route estimate by 20 to 35% on the
+       nets that failed. A repair with a 25% margin had not finished.
+     - serious
+     - The margin is 30%. The repair had stalled on one net: behind an
+       a222oi_1 in the ACS array it kept adding buffers, because no size of
+       that cell drives even 5 fF within 0.35 ns at ss. The cells of which no
+       size meets that target (a222oi, a2111oi, o41ai) are left out of
+       synthesis and repair.
+     - the repair's own progress (``repair_design -verbose``) in the
+       placement and routing stages; electrical check at every corner
+     - @R23@
+   * - R24
+     - Long nets were routed far from the shortest path. ``net21446`` spans
+       920 um between its pins and carried 2,588 um of wire, and a dozen nets
+       went round the copy banks by the south edge, up to 1,747 um longer
+       than their pins' span. The detailed router followed its guides (routed
+       over guide length at most 1.34), so the detour came from the global
+       route: the nets that the repair changed were routed incrementally into
+       what the others had left.
+     - serious
+     - After the first repair every net is routed globally again from
+       scratch. ``scripts/report_detours.py`` reports routed over guide
+       length and guide length beyond the pins' span after routing and after
+       the repair stage.
+     - ``build/plrx/reports/route_detours.txt`` and ``eco_detours.txt``
+     - @R24@
+   * - R25
+     - Chains 2 and 3 ended in the ACS array, 1.8 mm from their ports on the
+       south edge, and the ports had no buffer of their own (1.14 and 1.33 ns
+       of slew at ss). ``scan_en`` reached 7,410 loads with no port buffer.
+     - serious
+     - Each chain's ``scan_in`` and ``scan_out`` go to the free edge point
+       nearest the register they reach, clear of the other pin groups and of
+       any macro between the register and the edge, and each gets a port
+       buffer beside it. ``scan_en`` gets its port buffer in the placement
+       stage, since ``buffer_ports`` skips an input under case analysis.
+     - sign-off's port buffer item; scan shift simulation through all eight
+       chains; floorplan check on the pins
+     - @R25@
+   * - R26
+     - The repair after routing removed every wire and routed the block again.
+       Its result held wire segments that were neither horizontal nor
+       vertical (over a thousand in eco-5), which the router refused
+       (DRT-1010) and which sign-off's router check read as 640 met3
+       minimum-area markers.
+     - minor
+     - The stage removes the wires of the nets on changed cells only, and
+       routes them with DRT-1231 handled in up to eight logged rounds. It
+       stops with an error when any wire segment is not orthogonal, after
+       legalization, routing, antenna repair and fill. Its database becomes
+       final only with clean router and antenna checks.
+     - ``make eco``; the check fails on eco-5's database and passes on
+       route-7's
+     - @R26@

@@ -604,6 +604,9 @@ chains are stitched afterwards in the new order. At 8 um the muxes sit in the
 second row of global-route cells off the macro edge, since the first has
 little vertical room over the pins.
 
+Routing
+-------
+
 Signals route on met1 to met4, and clock nets on met3 and met4 only, as the
 tree was built for. Each repair of slew and capacitance cuts nets longer than
 450 um with buffers and works with a margin of 30%. The length comes from the
@@ -661,6 +664,9 @@ router cannot read such a wire and sign-off's router check then finds
 minimum-area markers. Its database becomes the final one only when its router
 check and antenna check are clean. Otherwise the routing stage's database stays
 final.
+
+Power grid
+----------
 
 The grid uses met1 rails, met4 vertical straps
 and met5 horizontal straps, with met5 straps over the macros joined to their

@@ -101,8 +101,9 @@ global_connect
 # Repair again with the diodes
 # The antenna repair adds diodes and jumpers after the first repair, so the design rules are repaired once more
 # on the global routes with every diode in place.
-global_route -start_incremental -allow_congestion
+# The parasitics come from the routes before the incremental mode starts (EST-0104 the other way round).
 estimate_parasitics -global_routing
+global_route -start_incremental -allow_congestion
 repair_design -max_wire_length $REPAIR_MAX_WIRE -slew_margin $REPAIR_MARGIN -cap_margin $REPAIR_MARGIN -verbose
 legalise
 global_connect
