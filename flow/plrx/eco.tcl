@@ -230,6 +230,22 @@ dict for {inst placed} $clock_cells {
 }
 if {[llength $moved]} { flow::fail "[llength $moved] clock cells were resized or moved: $moved" }
 
+# router and antenna checks on the result
+set drc_report [file join $reports eco_drc.rpt]
+if {![file exists $drc_report]} { flow::fail "no router report $drc_report" }
+set fh [open $drc_report]
+set router_violations [regexp -all -line {^\s*violation type:} [read $fh]]
+close $fh
+set antenna_nets [check_antennas]
+
+# database
+# The extraction below rewrites the wires' encoding, which then decodes into non-orthogonal segments (over 3,000 in a
+# rerun of eco-5, none before it). The database is therefore written before the extraction.
+checks::stop_on_non_orthogonal "before the database is written"
+flow::save eco.odb
+write_def [file join $OUT eco.def]
+write_verilog [file join $OUT eco.v]
+
 # figures on the new routes, extracted at ss
 foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
@@ -241,19 +257,9 @@ read_spef -corner ss [file join $spef_dir plrx_ss_after.spef]
 lassign [violators] slew_after cap_after
 checks::timing_summary [file join $reports eco_timing.txt] 10
 read_data_nets [file join $reports eco_read_data.txt]
-# router check on the result
-set drc_report [file join $reports eco_drc.rpt]
-if {![file exists $drc_report]} { flow::fail "no router report $drc_report" }
-set fh [open $drc_report]
-set router_violations [regexp -all -line {^\s*violation type:} [read $fh]]
-close $fh
-set antenna_nets [check_antennas]
 flow::write_figures [file join $OUT eco.figures] [concat [checks::slack_figures] [list \
     router_violations $router_violations antenna_violations $antenna_nets \
     slew_violators_before $slew_before cap_violators_before $cap_before \
     slew_violators_after_ss $slew_after cap_violators_after_ss $cap_after \
     cells_changed [dict size [changed_cells $before]] nets_rerouted $rerouted route_rounds $route_rounds \
     antenna_rounds $antenna_rounds]]
-flow::save eco.odb
-write_def [file join $OUT eco.def]
-write_verilog [file join $OUT eco.v]
