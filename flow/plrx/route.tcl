@@ -99,15 +99,21 @@ legalise
 global_connect
 
 # Repair again with the diodes
-# The antenna repair adds diodes and jumpers after the first repair, so the design rules are repaired once more
-# on the global routes with every diode in place.
-# The parasitics come from the routes before the incremental mode starts (EST-0104 the other way round).
+# The antenna repair adds diodes after the first repair, so the design rules are repaired once more with every
+# diode in place. The repair needs routes made before its incremental mode starts, and on the antenna repair's own
+# routes it stopped on EST-0104, so the block is routed globally once more first, and the antennas are repaired
+# again on the routes that follow.
+global_route -allow_congestion
 estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion
 repair_design -max_wire_length $REPAIR_MAX_WIRE -slew_margin $REPAIR_MARGIN -cap_margin $REPAIR_MARGIN -verbose
 legalise
 global_connect
-global_route -end_incremental -congestion_report_file [file join $reports route_congestion_final.rpt] -verbose
+global_route -end_incremental -congestion_report_file [file join $reports route_congestion_final.rpt] -allow_congestion \
+    -verbose
+repair_antennas -iterations 5 -ratio_margin 30
+legalise
+global_connect
 estimate_parasitics -global_routing
 set counts [checks::design_rule_counts $SLOW]
 puts "before detailed route: [dict get $counts slew] slew violators ([dict get $counts diode] diode pins) and\
