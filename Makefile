@@ -206,7 +206,8 @@ cts: $(P)/cts.odb
 $(ST)/route.hash: FORCE $(P)/cts.odb
 	@$(call stamp,$@,$(P)/cts.odb $(SKY)/platform.tcl $(LIB_TCL) flow/plrx/setup.tcl flow/plrx/route.tcl $(SDC),$(TOOLS) $(THREADS))
 $(P)/route.odb: $(ST)/route.hash $(P)/cts.odb
-	@$(call logged,PLRX_KIT=sky130hd PLRX_OUT=$(P) $(OPENROAD) -no_init -exit flow/plrx/route.tcl,$(P)/logs/route.log)
+	@$(call logged,PLRX_KIT=sky130hd PLRX_OUT=$(P) PLRX_ROUTE_STEP=first $(OPENROAD) -no_init -exit flow/plrx/route.tcl,$(P)/logs/route_first.log)
+	@$(call logged,PLRX_KIT=sky130hd PLRX_OUT=$(P) PLRX_ROUTE_STEP=second $(OPENROAD) -no_init -exit flow/plrx/route.tcl,$(P)/logs/route.log)
 	@$(call logged,DETOUR_ODB=$(P)/route.odb DETOUR_REPORT=$(P)/reports/route_detours.txt $(OPENROAD) -python -no_init -exit \
 		scripts/report_detours.py,$(P)/logs/route_detours.log)
 route: $(P)/route.odb

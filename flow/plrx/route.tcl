@@ -6,7 +6,14 @@ flow::start
 set reports [file join $OUT reports]
 file mkdir $reports
 
-read_db [flow::env PLRX_IN [file join $OUT cts.odb]]
+# The stage runs in two sessions. In one session, a second repair in the global router's incremental mode stopped
+# on EST-0104 whatever routes it started from, so the repair with the diodes in place runs in a session of its own.
+set step [flow::env PLRX_ROUTE_STEP first]
+if {$step eq "first"} {
+    read_db [flow::env PLRX_IN [file join $OUT cts.odb]]
+} else {
+    read_db [file join $OUT route_first.odb]
+}
 flow::read_libs
 flow::apply_dont_use
 flow::set_rc
@@ -20,89 +27,99 @@ foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.2 met4 0.2} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Buffers at SRAM inputs
-# The LEF copy gives each SRAM input 0.06 um2 of gate, so the rule allows about 14 um of met3 on it without a
-# diode and about 100 um with one (route-2 had nets of 3,900 against 2,956). A buffer beside each input whose
-# net spans more leaves the long wire on a cell's gate, where the usual repair serves.
-set SRAM_INPUT_REACH 100.0
-set sram_buffers 0
-foreach macro [flow::macros] {
-    foreach iterm [$macro getITerms] {
-        if {[[$iterm getMTerm] getIoType] ne "INPUT" || [string match clk* [[$iterm getMTerm] getName]]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        set xs {}
-        set ys {}
-        foreach other [concat [$net getITerms] [$net getBTerms]] {
-            set box [$other getBBox]
-            lappend xs [$box xCenter]
-            lappend ys [$box yCenter]
+if {$step eq "first"} {
+    # Buffers at SRAM inputs
+    # The LEF copy gives each SRAM input 0.06 um2 of gate, so the rule allows about 14 um of met3 on it without a
+    # diode and about 100 um with one (route-2 had nets of 3,900 against 2,956). A buffer beside each input whose
+    # net spans more leaves the long wire on a cell's gate, where the usual repair serves.
+    set SRAM_INPUT_REACH 100.0
+    set sram_buffers 0
+    foreach macro [flow::macros] {
+        foreach iterm [$macro getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT" || [string match clk* [[$iterm getMTerm] getName]]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set xs {}
+            set ys {}
+            foreach other [concat [$net getITerms] [$net getBTerms]] {
+                set box [$other getBBox]
+                lappend xs [$box xCenter]
+                lappend ys [$box yCenter]
+            }
+            set span [flow::to_um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+            if {$span <= $SRAM_INPUT_REACH} continue
+            # The buffer goes 15 um out from the macro's edge, because a row of them right at the pins overflowed
+            # the global route there. Buffers and nets take different names, since an extracted net named like an
+            # instance has its inner nodes read as that instance's pins.
+            set box [$iterm getBBox]
+            set outline [$macro getBBox]
+            set x [flow::to_um [$box xCenter]]
+            set y [flow::to_um [$box yCenter]]
+            set distances [list [expr {$y - [flow::to_um [$outline yMin]]}] [expr {[flow::to_um [$outline yMax]] - $y}] \
+                [expr {$x - [flow::to_um [$outline xMin]]}] [expr {[flow::to_um [$outline xMax]] - $x}]]
+            set side [lsearch $distances [tcl::mathfunc::min {*}$distances]]
+            set x [expr {$x + [lindex {0 0 -15 15} $side]}]
+            set y [expr {$y + [lindex {-15 15 0 0} $side]}]
+            insert_buffer -buffer_cell $BUF_CELL -load_pins [sta::find_pin [$iterm getName]] \
+                -buffer_name sram_input_buffer -net_name sram_input_net -location [list $x $y]
+            incr sram_buffers
         }
-        set span [flow::to_um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-        if {$span <= $SRAM_INPUT_REACH} continue
-        # The buffer goes 15 um out from the macro's edge, because a row of them right at the pins overflowed
-        # the global route there. Buffers and nets take different names, since an extracted net named like an
-        # instance has its inner nodes read as that instance's pins.
-        set box [$iterm getBBox]
-        set outline [$macro getBBox]
-        set x [flow::to_um [$box xCenter]]
-        set y [flow::to_um [$box yCenter]]
-        set distances [list [expr {$y - [flow::to_um [$outline yMin]]}] [expr {[flow::to_um [$outline yMax]] - $y}] \
-            [expr {$x - [flow::to_um [$outline xMin]]}] [expr {[flow::to_um [$outline xMax]] - $x}]]
-        set side [lsearch $distances [tcl::mathfunc::min {*}$distances]]
-        set x [expr {$x + [lindex {0 0 -15 15} $side]}]
-        set y [expr {$y + [lindex {-15 15 0 0} $side]}]
-        insert_buffer -buffer_cell $BUF_CELL -load_pins [sta::find_pin [$iterm getName]] \
-            -buffer_name sram_input_buffer -net_name sram_input_net -location [list $x $y]
-        incr sram_buffers
     }
+    puts "buffered $sram_buffers SRAM inputs on nets over $SRAM_INPUT_REACH um"
+
+    legalise
+    global_connect
+
+    # Global route, then repair on its parasitics
+    # The placement estimate missed slews on long nets (1,293 pins over 0.5 ns at ss in route-2) and the survivor
+    # banks' read data nets (82 fF on 27.6), so slew, capacitance and timing are repaired once the routes are known.
+    # Long nets are cut into pieces of at most REPAIR_MAX_WIRE, so that neither the slew limit nor the antenna rule
+    # needs a diode on them, and the margin covers the 20 to 35% by which extraction exceeds the global-route estimate
+    # on such nets (*plrx design plan*, section Routing).
+    global_route -congestion_report_file [file join $reports route_congestion_first.rpt] -allow_congestion
+    estimate_parasitics -global_routing
+    set counts [checks::design_rule_counts $SLOW]
+    puts "first global route: [dict get $counts slew] slew and [dict get $counts cap] capacitance violators at $SLOW"
+    set figures [list violators_first_route [dict get $counts slew]]
+    # Each global_route call sets its own congestion rule, and the repair's reroutes stopped on GRT-0232 at the SRAM read
+    # edges without this one's.
+    global_route -start_incremental -allow_congestion
+    # scan_en stays a constant here, since its tree was repaired with the clones in the clock tree stage. With it
+    # free, this repair ran for over 20 minutes without finishing a step.
+    repair_design -max_wire_length $REPAIR_MAX_WIRE -slew_margin $REPAIR_MARGIN -cap_margin $REPAIR_MARGIN -verbose
+    repair_timing -setup -setup_margin 0.05
+    repair_timing -hold -hold_margin 0.05
+    legalise
+    global_connect
+    global_route -end_incremental -allow_congestion
+
+    # Global route again from scratch
+    # Nets that the repair changed were routed into what the others had left, and a dozen went round the copy banks
+    # by the south edge, up to 1,750 um longer than their pins' span (route-7). A new route of every net spreads the
+    # demand again.
+    global_route -congestion_report_file [file join $reports route_congestion.rpt] -allow_congestion -verbose
+    estimate_parasitics -global_routing
+
+    # Antennas, the SRAM inputs included through the LEF copy's gate area
+    repair_antennas -iterations 5 -ratio_margin 30
+    legalise
+    global_connect
+
+    flow::write_figures [file join $OUT route_first.figures] [concat [list sram_input_buffers $sram_buffers] $figures]
+    flow::save route_first.odb
+    exit 0
 }
-puts "buffered $sram_buffers SRAM inputs on nets over $SRAM_INPUT_REACH um"
-
-legalise
-global_connect
-
-# Global route, then repair on its parasitics
-# The placement estimate missed slews on long nets (1,293 pins over 0.5 ns at ss in route-2) and the survivor
-# banks' read data nets (82 fF on 27.6), so slew, capacitance and timing are repaired once the routes are known.
-# Long nets are cut into pieces of at most REPAIR_MAX_WIRE, so that neither the slew limit nor the antenna rule
-# needs a diode on them, and the margin covers the 20 to 35% by which extraction exceeds the global-route estimate
-# on such nets (*plrx design plan*, section Routing).
-global_route -congestion_report_file [file join $reports route_congestion_first.rpt] -allow_congestion
-estimate_parasitics -global_routing
-set counts [checks::design_rule_counts $SLOW]
-puts "first global route: [dict get $counts slew] slew and [dict get $counts cap] capacitance violators at $SLOW"
-set figures [list violators_first_route [dict get $counts slew]]
-# Each global_route call sets its own congestion rule, and the repair's reroutes stopped on GRT-0232 at the SRAM read
-# edges without this one's.
-global_route -start_incremental -allow_congestion
-# scan_en stays a constant here, since its tree was repaired with the clones in the clock tree stage. With it
-# free, this repair ran for over 20 minutes without finishing a step.
-repair_design -max_wire_length $REPAIR_MAX_WIRE -slew_margin $REPAIR_MARGIN -cap_margin $REPAIR_MARGIN -verbose
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05
-legalise
-global_connect
-global_route -end_incremental -allow_congestion
-
-# Global route again from scratch
-# Nets that the repair changed were routed into what the others had left, and a dozen went round the copy banks
-# by the south edge, up to 1,750 um longer than their pins' span (route-7). A new route of every net spreads the
-# demand again.
-global_route -congestion_report_file [file join $reports route_congestion.rpt] -allow_congestion -verbose
-estimate_parasitics -global_routing
-
-# Antennas, the SRAM inputs included through the LEF copy's gate area
-repair_antennas -iterations 5 -ratio_margin 30
-legalise
-global_connect
 
 # Repair again with the diodes
 # The antenna repair adds diodes after the first repair, so the design rules are repaired once more with every
-# diode in place. The repair needs routes made before its incremental mode starts, and on the antenna repair's own
-# routes it stopped on EST-0104, so the block is routed globally once more first, and the antennas are repaired
-# again on the routes that follow.
+# diode in place, on a new global route, and the antennas are repaired again on the routes that follow.
+set figures {}
+set fh [open [file join $OUT route_first.figures]]
+foreach line [split [read $fh] \n] {
+    if {[regexp {^(\S+) = (.*)$} $line -> key value]} { lappend figures $key $value }
+}
+close $fh
 global_route -allow_congestion
 estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion
@@ -143,7 +160,7 @@ global_connect
 
 estimate_parasitics -global_routing
 checks::timing_summary [file join $reports route_timing.txt] 10
-flow::write_figures [file join $OUT route.figures] [concat [checks::slack_figures] [list sram_input_buffers $sram_buffers] $figures]
+flow::write_figures [file join $OUT route.figures] [concat [checks::slack_figures] $figures]
 flow::save route.odb
 write_def [file join $OUT route.def]
 write_verilog [file join $OUT route.v]
