@@ -485,12 +485,12 @@ that the distance allows. Every path has the same levels:
      - 30 um from its repeater, towards its feeds
    * - feed
      - a clock gate (sdlclkp_4) or a tap (clkbuf_16)
-     - at the centre of its cluster of at most 64 registers and 300 um
+     - at the centre of its cluster of at most 40 registers and 180 um
    * - leaf
      - clkbuf_8 ``clock_leaf_*``, at most 14 registers within 80 um
      - at the centre of its registers
 
-The RTL has one ``plrx_clock_gate`` for each enable. A gate with more than 64
+The RTL has one ``plrx_clock_gate`` for each enable. A gate with more than 40
 registers is cloned in layout, one copy (``<gate>_clone<n>``) for each cluster,
 each copy on the same enable and test enable. Every SRAM has a tap of its own.
 Feeds near the entry would arrive up to 1 ns early, so after the tree is

@@ -19,10 +19,12 @@ set CLOCK_TRUNK {a 300 150 entry b 950 480 a e 300 170 entry c 1750 700 e}
 set CLOCK_EXPRESS {e}
 
 # Clusters of sinks below one feed. A clock gate with more registers than this is cloned, one copy a cluster,
-# because the tree builder put four levels below the 960-register ACS gate.
-set CLOCK_CLUSTER_SINKS 64
+# because the tree builder put four levels below the 960-register ACS gate. A gate drives its leaf buffers itself,
+# and at 64 registers over 300 um an sdlclkp_4 reached 0.57 ns of slew at ss on placement parasitics and 0.78 ns
+# on global routes (a demapper gate's clone driving eight leaves), so clusters are kept smaller.
+set CLOCK_CLUSTER_SINKS 40
 # A cluster wider than this is split too.
-set CLOCK_CLUSTER_SPAN 300.0
+set CLOCK_CLUSTER_SPAN 180.0
 set CLOCK_GATE_FEED_CELL sky130_fd_sc_hd__sdlclkp_4
 # leaf buffers below each feed, each for a few registers close together
 set CLOCK_LEAF_CELL sky130_fd_sc_hd__clkbuf_8
