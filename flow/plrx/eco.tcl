@@ -198,6 +198,9 @@ while {1} {
 checks::stop_on_non_orthogonal "after the detailed route"
 
 # Antennas on the routed wires
+# Diodes may join clock nets too, as in the routing stage (ODB-0373 on a dont_touch trunk net otherwise). The clock
+# cells stay locked.
+foreach net [dict keys $clock_nets] { unset_dont_touch [get_nets [$net getName]] }
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
     # Every placed cell is locked while the diodes go in, so that no routed cell moves under its wires.
