@@ -310,3 +310,64 @@ global route of the placed cells.
      - 0 DRC, 0 antenna nets, LVS clean; SIGNOFF OPEN (electrical)
      - 551,635
      - *Release 1.0 runs*
+   * - repair-stall
+     - f39240a (route-7's placement)
+     - ``repair_design`` at a 30% margin, with and without ``-max_wire_length``
+     -
+     -
+     -
+     -
+     - stopped at ``_65143_/Y`` (a222oi_1) after 4,000 drivers; with the
+       nets of a222oi, a2111oi and o41ai held it finished in 37 s
+     -
+     - *Electrical check at its causes*
+   * - eco-5-probe
+     - 167112e (eco-5's script on route-7)
+     - repair after routing with a count of non-orthogonal segments after each step
+     -
+     -
+     -
+     -
+     - 0 up to the fill, 3,530 after the stage's own extraction
+     -
+     - *Electrical check at its causes*
+   * - synth-3
+     - 22d5806
+     - synthesis without a222oi, a2111oi and o41ai
+     -
+     -
+     -
+     -
+     -
+     - 385,514 (38,087 logic cells, 40,751 in all)
+     - *Electrical check at its causes*
+   * - place-9
+     - 22d5806
+     - placement with long nets cut at 450 um and a 30% margin, scan ports at the chain ends
+     - -0.163 (global route, with the 0.85 ns flow margin)
+     - -0.407
+     - +0.123
+     - 0
+     -
+     - 536,343 (49.88%)
+     - *Electrical check at its causes*
+   * - route-8
+     - 0863935 (build begun empty at 22d5806)
+     - routing in two sessions, repair at 30% before and after the antenna repair, a new whole global route after the first repair; clock gates for 64 registers over 300 um
+     - +0.412 (router's estimate)
+     - 0
+     - +0.001 (estimate)
+     - 0
+     - 0 router violations; 103 slew pins at the first global route, 40 (15 diodes) at the last; largest guide beyond the pins' span 487 um (1,747 in route-7)
+     -
+     - *Electrical check at its causes*
+   * - route-9
+     - e4296dc (build of route-8 up to placement)
+     - as route-8, with clock gate clones and taps for at most 40 registers within 180 um
+     - +0.191 (router's estimate)
+     - 0
+     - -0.162 (estimate)
+     - 0
+     - 0 router violations; 111 slew pins at the first global route, 84 (61 diodes) at the last; largest guide beyond the pins' span 2,667 um
+     -
+     - *Electrical check at its causes*

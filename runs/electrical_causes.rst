@@ -1,0 +1,185 @@
+Electrical check at its causes
+==============================
+
+Release 1.0 (signoff-6, route-7) left the electrical check open: 736 pins
+over the 0.5 ns slew limit at ss, 59 at tt and 53 at ff, ``scan_out[2]`` and
+``scan_out[3]`` at 1.14 and 1.33 ns, one register output at 262 fF against
+194 fF, and no port buffer on ``scan_en``. This round went after the causes
+in the placement and routing stages, and kept the repair after routing for
+what was left.
+
+The repair that did not finish
+------------------------------
+
+A repair at a 25% margin had stopped making progress in an earlier run. We ran
+``repair_design -slew_margin 30 -cap_margin 30 -verbose`` on route-7's
+placement, with and without ``-max_wire_length``, and with OpenROAD's
+``set_debug_level RSZ repair_net 1``. Every variant stopped at the same net
+after 4,000 drivers:
+
+.. code-block:: none
+
+        4000 |     +0.1% |     182 |      58 |            48 |     46915
+   [DEBUG RSZ-repair_net] repair net _65157_/Y
+   [DEBUG RSZ-repair_net] repair net _65143_/Y
+
+``_65143_`` is an a222oi_1 in the ACS array that drives one buf_2 5 um away.
+Stack samples showed ``RepairDesign::makeRepeater`` and a new relevelization
+of the timing graph for each buffer, and the process grew by about 0.2 MB a
+second, so the repair kept adding buffers behind the cell. The target is
+0.35 ns (0.5 ns less 30%), and the a222oi_1 cannot meet it at any load. With
+an input slew of 0.2 ns and 5 fF of load the ss Liberty gives these output
+transitions for the best size of each cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - sizes in the kit
+     - best size at ss, 5 fF (ns)
+   * - a222oi
+     - 1
+     - 0.443
+   * - a2111oi
+     - 0, 1, 2, 4
+     - 0.379
+   * - o41ai
+     - 1, 2, 4
+     - 0.354
+   * - nor4, nor4b, nor4bb, o311ai, a311oi (next worst)
+     - 1, 2, 4
+     - 0.305 to 0.316
+
+At a 10% margin (0.45 ns) every cell had a size that met the target, which is
+why route-7's repair finished. With the output nets of the three cells above
+held as dont_touch, the same repair at 30% finished in 37 s (2,039 slew
+violations found, 1,769 cells resized, 329 buffers added). These three cells
+are now on the platform's dont-use list, so synthesis does not map to them and
+no repair picks them. The synthesis of this round gave 38,087 logic cells
+(40,751 in all) against 37,827 before.
+
+Where the long nets went
+------------------------
+
+``scripts/report_detours.py`` compares, for every routed signal net, the
+routed length with the length of its global-route guides and with the half
+perimeter of its pins. On route-7 the detailed router stayed on its guides
+(routed over guide length at most 1.34, largest excess 78.5 um), but the
+guides themselves went far round:
+
+.. list-table:: route-7, guide length beyond the pins' span
+   :header-rows: 1
+
+   * - net
+     - driver
+     - pins
+     - span (um)
+     - guide (um)
+     - routed (um)
+   * - ``net19733``
+     - buf_12
+     - 5
+     - 812.8
+     - 2,559.9
+     - 2,521.9
+   * - ``net21446``
+     - buf_12
+     - 13
+     - 920.3
+     - 2,601.3
+     - 2,587.5
+   * - ``_06697_``
+     - mux4_4
+     - 3
+     - 337.9
+     - 1,938.9
+     - 1,910.2
+   * - ``u_combiner.bank_word[1][1]``
+     - sdfxtp_2
+     - 4
+     - 292.3
+     - 1,883.7
+     - 1,868.4
+   * - ``net19993``
+     - buf_12
+     - 13
+     - 820.9
+     - 2,380.5
+     - 2,361.9
+
+Their guides leave the channel between the bank rows, run down the west side
+of bank 2, along the south edge on met1 (y 0 to 48 um) and back up east of
+bank 3. On route-7's placement global route (before any repair in the routing
+stage) the largest excess was 586 um, so the long detours were made in the
+routing stage, where the nets that the repair had changed were rerouted
+incrementally into what the others had left. The congestion reports written
+every five rip-up iterations of a first global route showed the crowded cells
+at the crossing of the bank column gap and the row channel (x 1021 to 1132 um,
+y 497 to 607 um, 1 over a capacity of 10 to 14 tracks), one clock branch whose
+non-default rule overran a cell at bank 2's north-east corner, and the SRAM
+top edges (y 1566.3 um), where a cell has no vertical capacity. The routing
+stage now routes every net again from scratch after the first repair.
+
+The 262 fF register output
+--------------------------
+
+``u_combiner.bank_word[1][1]_reg`` (sdfxtp_2) drives a scan input 10 um away
+and a buf_4 at 292 um of span. Its net was among the detoured ones (1,884 um
+of guide). The routing stage's repair judged it on the first global route,
+where the net was short, and the incremental reroute after the repair took it
+round the bank group. The same fix as above covers it, and the second repair
+judges the final global routes.
+
+Antenna diodes
+--------------
+
+In signoff-4, 295 of the 723 violating pins were diodes on 33 long nets, and
+route-7's antenna repair inserted 1,026 diodes in its first round. The
+repairs now cut nets longer than 450 um (``REPAIR_MAX_WIRE``, derived in
+*plrx design plan*, section Routing), so that a long wire ends on a
+buffer's gate, and the routing stage repairs once more after the antenna
+repair, with the diodes counted.
+
+Chain ends and scan ports
+-------------------------
+
+The chains stay balanced (882 or 883 flops on ``clk``, 1,040 or 1,041 on
+``fe_clk``), since their ends lie inside the logic wherever they are cut.
+After stitching, each chain's ``scan_in`` and ``scan_out`` move to the edge
+point nearest the register that they reach. The point is kept clear of the
+``bin_``, ``cmd_`` and ``dec_`` groups and of any stretch of edge behind a
+macro, and each port gets a buf_4 beside it. Synthesis left a buffer from a
+tie cell on each ``scan_out``, and that buffer becomes the port buffer; route-7
+still had those eight buffers, unloaded. ``scan_en`` gets its port buffer in
+the placement stage.
+
+Repair after detailed routing
+-----------------------------
+
+``checks::non_orthogonal_wires`` decodes every wire and lists segments that
+are neither horizontal nor vertical. On eco-5's database it stops the stage:
+
+.. code-block:: none
+
+   non-orthogonal wire: net20171 769.81 499.29 738.53 515.95
+   FLOW FAIL: non-orthogonal wire segments on .../eco.odb, for example _00282_ 2188.45 947.07 2188.91 948.77
+
+On route-7's database it reports none. To find the step that made them, eco-5
+was run again on route-7 (its script and library of commit 167112e, 6
+threads) with a count after each step:
+
+.. code-block:: none
+
+   ORTH after legalise_changed (antenna): 0 non-orthogonal segments
+   ORTH after detailed_route: 0 non-orthogonal segments
+   ORTH after repair_antennas (routed), round 0: 0 non-orthogonal segments
+   ORTH after detailed_route, antenna round 0: 0 non-orthogonal segments
+   ORTH after filler_placement: 0 non-orthogonal segments
+   ORTH after extraction: 3530 non-orthogonal segments
+
+The route was clean; the stage's own extraction at the end (OpenRCX's
+``extract_parasitics``, for its figures at ss) rewrote the wires' encoding,
+and the database was written after it. The stage now writes its database,
+DEF and netlist before that extraction, and the check runs after the
+legalization, the detailed route, the antenna rounds, the fill and once more
+before the database is written.
