@@ -218,7 +218,11 @@ ECO_SPEFS := $(E)/plrx_ss.spef $(E)/plrx_tt.spef $(E)/plrx_ff.spef
 $(ST)/eco.hash: FORCE $(P)/route.odb
 	@$(call stamp,$@,$(P)/route.odb $(SKY)/platform.tcl $(LIB_TCL) flow/plrx/setup.tcl flow/plrx/views.tcl flow/plrx/eco.tcl \
 		$(SDC) $(RCX_RULES),$(TOOLS) $(THREADS))
-$(ECO_SPEFS): $(E)/plrx_%.spef: $(ST)/eco.hash
+# The extraction does not depend on the repair's script, so a change there does not extract again.
+$(ST)/eco_spef.hash: FORCE $(P)/route.odb
+	@$(call stamp,$@,$(P)/route.odb $(SKY)/platform.tcl $(LIB_TCL) flow/plrx/setup.tcl flow/plrx/views.tcl $(SDC) \
+		$(RCX_RULES),$(TOOLS) $(THREADS))
+$(ECO_SPEFS): $(E)/plrx_%.spef: $(ST)/eco_spef.hash
 	@$(call logged,PLRX_KIT=sky130hd PLRX_OUT=$(E) PLRX_IN=$(P)/route.odb PLRX_VIEW=spef PLRX_VIEW_CORNER=$* \
 		$(OPENROAD) -no_init -exit flow/plrx/views.tcl,$(E)/logs/spef_$*.log)
 $(P)/eco.odb: $(ST)/eco.hash $(ECO_SPEFS)

@@ -144,7 +144,11 @@ set small_buffers [get_lib_cells -quiet {*/sky130_fd_sc_hd__buf_1 */sky130_fd_sc
     */sky130_fd_sc_hd__buf_6 */sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__clkbuf_2 */sky130_fd_sc_hd__clkbuf_4}]
 set delay_cells [get_lib_cells -quiet {*/sky130_fd_sc_hd__dly* */sky130_fd_sc_hd__clkdly*}]
 set_dont_use [concat $small_buffers $delay_cells]
+# scan_en is a constant in mode func, and the repair skips a constant net, so its tree reached 0.6 ns of slew at ss
+# (route-8). The case analysis is lifted while the repair runs.
+unset_case_analysis [get_ports scan_en]
 repair_design -max_wire_length $REPAIR_MAX_WIRE -slew_margin $REPAIR_MARGIN -cap_margin $REPAIR_MARGIN -verbose
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.05
 unset_dont_use [concat $small_buffers $delay_cells]
 repair_timing -hold -hold_margin 0.05
@@ -175,21 +179,27 @@ global_route -end_incremental -congestion_report_file [file join $reports eco_co
 # the cell that it names lose their wires too, and it runs again, for at most ECO_ROUTE_ROUNDS rounds.
 set ECO_ROUTE_ROUNDS 8
 set route_rounds 0
+# The error that the router raises holds only its code, so each round's messages go to a log of their own.
+set round_log [file join $reports eco_route_round.log]
 while {1} {
     incr route_rounds
-    if {![catch {detailed_route -output_drc [file join $reports eco_drc.rpt] -droute_end_iter 64 -verbose 1} err]} break
+    log_begin $round_log
+    set failed [catch {detailed_route -output_drc [file join $reports eco_drc.rpt] -droute_end_iter 64 -verbose 1} err]
+    log_end
+    if {!$failed} break
     if {$route_rounds >= $ECO_ROUTE_ROUNDS || ![regexp {DRT-1231} $err]} {
         flow::fail "detailed route, round $route_rounds: $err"
     }
+    set fh [open $round_log]
+    set text [read $fh]
+    close $fh
     set named {}
-    foreach word [regexp -all -inline {[^\s/]+/[^\s/]+} $err] {
-        set name [lindex [split $word /] 0]
+    foreach {match name} [regexp -all -inline {DRT-1231\] Pin (\S+)/\S+ does not have access point} $text] {
         set inst [$block findInst $name]
-        # The database keeps bus brackets escaped, and the message does not.
         if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
         if {$inst ne "NULL"} { lappend named $inst }
     }
-    if {![llength $named]} { flow::fail "DRT-1231 names no cell of the block: $err" }
+    if {![llength $named]} { flow::fail "DRT-1231 names no cell of the block in $round_log" }
     set count [destroy_wires $named]
     puts "route round $route_rounds: DRT-1231 at [lmap inst $named {$inst getName}], $count more nets to route"
     global_route -start_incremental -allow_congestion
