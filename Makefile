@@ -232,18 +232,13 @@ $(P)/eco.odb: $(ST)/eco.hash $(ECO_SPEFS)
 eco: $(P)/eco.odb
 
 # final database and GDS
-# The repair after routing gives the final database when its router check and antenna check are clean. Otherwise the
-# routing stage's database stays final, and the choice is printed.
-$(P)/final.gds: $(P)/route.odb $(P)/eco.odb flow/plrx/gds.py
-	@if grep -q "^router_violations = 0$$" $(P)/eco.figures && grep -q "^antenna_violations = 0$$" $(P)/eco.figures; then \
-		echo "final database: the repair after routing (eco.odb)"; source=eco; \
-	else \
-		echo "final database: the routing stage's (route.odb), since the repair after routing is not clean"; source=route; \
-	fi; \
-	cp $(P)/$$source.odb $(P)/final.odb; \
-	cp $(P)/$$source.v $(P)/final.v; \
-	echo "$$source" > $(P)/final.source; \
-	$(PYTHON_EXE) flow/plrx/gds.py $(P)/$$source.def $@
+# The final database is the routing stage's. The repair after routing (make eco) routes only the nets that it
+# changed, but the router then also reworked clock trunk and branch nets and left 18 of them open (route-8), so it
+# stays a stage of its own until its route keeps the clock network whole (record *Electrical check at its causes*).
+$(P)/final.gds: $(P)/route.odb flow/plrx/gds.py
+	cp $(P)/route.odb $(P)/final.odb
+	cp $(P)/route.v $(P)/final.v
+	$(PYTHON_EXE) flow/plrx/gds.py $(P)/route.def $@
 final: $(P)/final.gds
 
 # hand-off views from the final database

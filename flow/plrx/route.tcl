@@ -124,10 +124,15 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion
 repair_design -max_wire_length $REPAIR_MAX_WIRE -slew_margin $REPAIR_MARGIN -cap_margin $REPAIR_MARGIN -verbose
+# Without a timing repair here the block came out of routing at -0.060 ns setup and -0.137 ns hold (route-9).
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
 legalise
 global_connect
-global_route -end_incremental -congestion_report_file [file join $reports route_congestion_final.rpt] -allow_congestion \
-    -verbose
+global_route -end_incremental -allow_congestion
+# A new whole route again, since the incremental one after this repair took a net round the copy banks with 2,667 um
+# more guide than its pins' span (route-9).
+global_route -congestion_report_file [file join $reports route_congestion_final.rpt] -allow_congestion -verbose
 repair_antennas -iterations 5 -ratio_margin 30
 legalise
 global_connect
