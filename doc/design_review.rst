@@ -234,7 +234,7 @@ what has been run so far.
        the global routes with every diode in place.
      - the routing stage's own count of diode pins among the violators at its
        last global route; electrical check at every corner
-     - @R22@
+     - diode pins among the violators at the last global route: 15 of 40 in route-8, against 295 of 723 in signoff-4; @R22X@
    * - R23
      - The routing stage repaired with a 10% margin on slew and capacitance,
        while extraction exceeded the global-route estimate by 20 to 35% on the
@@ -247,7 +247,7 @@ what has been run so far.
        synthesis and repair.
      - the repair's own progress (``repair_design -verbose``) in the
        placement and routing stages; electrical check at every corner
-     - @R23@
+     - repairs at 30% finish in the placement and routing stages (route-8, route-9); @R23X@
    * - R24
      - Long nets were routed far from the shortest path. ``net21446`` spans
        920 um between its pins and carried 2,588 um of wire, and a dozen nets
@@ -262,7 +262,7 @@ what has been run so far.
        length and guide length beyond the pins' span after routing and after
        the repair stage.
      - ``build/plrx/reports/route_detours.txt`` and ``eco_detours.txt``
-     - @R24@
+     - largest guide beyond the pins' span 487 um in route-8 against 1,747 um in route-7; route-9 went to 2,667 um after its second incremental route, so route-10 routes every net again after that repair too; @R24X@
    * - R25
      - Chains 2 and 3 ended in the ACS array, 1.8 mm from their ports on the
        south edge, and the ports had no buffer of their own (1.14 and 1.33 ns
@@ -275,7 +275,7 @@ what has been run so far.
        stage, since ``buffer_ports`` skips an input under case analysis.
      - sign-off's port buffer item; scan shift simulation through all eight
        chains; floorplan check on the pins
-     - @R25@
+     - scan shift through all eight chains passes on the placed design; @R25X@
    * - R26
      - The repair after routing removed every wire and routed the block again.
        Its result held wire segments that were neither horizontal nor
@@ -290,4 +290,4 @@ what has been run so far.
        final only with clean router and antenna checks.
      - ``make eco``; the check fails on eco-5's database and passes on
        route-7's
-     - @R26@
+     - open: eco-6 routed clean by the router's checker with no non-orthogonal segment, but sign-off found 18 clock trunk and branch nets open in it (signoff-7), so the final database stays the routing stage's; the check fails on eco-5's database and passes on route-7's

@@ -41,11 +41,10 @@ pins and feed points below will not shift with a new synthesis.
      - 551,635 um2, plus seven SRAMs of 479.78 x 397.5 um
 
 The pins sit on the die edge and are 2 um deep. A met3 pin is 0.3 um wide and
-a met2 pin is 0.14 um wide. The north edge has no pins. Coordinates below are
-pin centres in the die frame, with the origin at the die's south-west corner,
-as plrx.lef gives them.
+a met2 pin is 0.14 um wide. Coordinates below are pin centres in the die
+frame, with the origin at the die's south-west corner, as plrx.lef gives them.
 
-.. list-table:: Pins (plrx.lef of signoff-6)
+.. list-table:: Pins (route-10)
    :header-rows: 1
 
    * - edge
@@ -57,21 +56,39 @@ as plrx.lef gives them.
      - y 460.70 to 760.58
      - ``bin_valid``, ``bin_data[0]`` to ``[15]``, ``fe_clk``, ``fe_rst_n``,
        ``bin_data[16]`` to ``[31]``, ``bin_ready``
+   * - west
+     - met3
+     - y 770.78 to 930.58
+     - ``scan_out[0]``, ``scan_in[1]``, ``scan_out[1]``
    * - south
      - met2
-     - x 30.13 and 49.91
-     - ``clk``, ``rst_n``
+     - x 30.13 to 114.77
+     - ``clk``, ``rst_n``, ``scan_in[2]``, ``scan_mode``, ``scan_en``
    * - south
      - met2
-     - x 89.93 to 509.91
-     - ``scan_mode``, ``scan_en``, then ``scan_in[n]`` and ``scan_out[n]``
-       for n from 0 to 7
+     - x 476.79 to 1682.45
+     - ``scan_in[0]``, ``scan_in[4]``, ``scan_out[3]``, ``scan_in[5]``,
+       ``scan_out[4]``, ``scan_in[3]``, ``scan_out[2]``
    * - east
      - met3
      - y 160.82 to 660.62
      - ``cmd_valid``, ``cmd_data[0]`` to ``[15]``, ``cmd_ready``,
        ``dec_ready``, ``dec_valid``, ``dec_last``, ``dec_tag[0]``,
        ``dec_tag[1]``, ``dec_data[0]`` to ``[7]``
+   * - east
+     - met3
+     - y 869.38 and 874.14
+     - ``scan_in[6]``, ``scan_out[5]``
+   * - north
+     - met2
+     - x 550.85 to 2222.03
+     - ``scan_out[6]``, ``scan_in[7]``, ``scan_out[7]``
+
+Each chain's ``scan_in`` and ``scan_out`` are placed in layout at the free
+edge point nearest the register that they reach, clear of the other pin groups
+and of any stretch of edge behind a macro, so their positions follow the
+placement and can move with a new layout. Every scan port has a buf_4 port
+buffer beside it.
 
 Every port is registered inside the block, and no path runs from an input
 port to an output port. Sign-off assumed a sky130_fd_sc_hd__buf_4 driving each
@@ -378,12 +395,6 @@ worst hold was +0.028 ns at ff, at ``u_core_reset.stage1_reg_reg/SCE``, which
 is also the worst hold of the run. The buffer chain fits the 50 ns shift
 period easily, but a faster tester clock would need a designed ``scan_en``
 tree.
-
-``scan_out[2]`` and ``scan_out[3]`` are driven from chain ends far across the
-die. With 20 fF on the pin their slew was 1.14 and 1.33 ns at ss and 0.82 and
-0.96 ns at tt (signoff-6), against 0.5 ns. The release layout has no repair
-after detailed routing, so the chip should keep the load on these pins small,
-for example with a buffer next to the pin.
 
 Hand-off views
 --------------

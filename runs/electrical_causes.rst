@@ -183,3 +183,56 @@ and the database was written after it. The stage now writes its database,
 DEF and netlist before that extraction, and the check runs after the
 legalization, the detailed route, the antenna rounds, the fill and once more
 before the database is written.
+
+Runs of this round
+------------------
+
+The first clean build began empty at commit 22d5806 and went on through the
+fixes below, each committed before the stage that it changed ran again.
+
+* The second repair stopped on EST-0104 (``inconsistent parasitics state``),
+  first when the parasitics were estimated inside the incremental mode, then
+  after a new global route too. A second incremental session in one OpenROAD
+  session fails that way, so the routing stage now runs in two sessions, the
+  second starting from ``route_first.odb``.
+* route-8 (clock gates for up to 64 registers over 300 um) routed with 0 router
+  violations. At its last global route 40 pins were over the slew limit at ss
+  (15 of them diodes) and 1 capacitance pin, against 103 and 3 at its first.
+  The largest guide beyond the pins' span fell from 1,747 um (route-7) to
+  487 um. Its extraction gave 105 slew pins at ss, where route-7 had 736.
+* The clock was then the largest group left. One clone of the demapper's gate
+  drove eight leaves over 300 um at 0.78 ns at ss on the global routes (0.84 ns
+  extracted), so clock gate clones and taps now take at most 40 registers
+  within 180 um. That is route-9, from the same placement: 233 feeds (159
+  before), setup +0.887 ns after the tree with no design-rule violator on
+  placement parasitics.
+* route-9 left routing at -0.060 ns setup and -0.137 ns hold (extracted), since
+  the second session repaired no timing, and its incremental route after the
+  second repair took one net round the copy banks (2,667 um of guide beyond the
+  pins' span). The second session now repairs setup and hold too and routes
+  every net again before the antenna repair. That is route-10, built from
+  route-9's first session.
+
+The repair after routing (eco-6, on route-8) routed only the 3,349 nets on its
+1,386 changed cells, in one round without DRT-1231, with 0 router violations,
+0 antenna nets after two antenna rounds and no non-orthogonal segment. Its own
+extraction gave 77 slew pins at ss (105 before). Sign-off on it (signoff-7,
+stopped after the routing check) found what the router's checker had not:
+
+.. code-block:: none
+
+   FAIL  routing      fail opens: 18 of 50459 signal nets open: clock_trunk_c_out (clock_branch_c_5/A on li1
+         at 1756.983 678.955 um does not reach clock_branch_c_12/A), clock_trunk_a_out (...)
+         fail rules/Min_Area/met3: 26 ..., fail rules/Min_Area/met4: 8 ... (all on those clock nets)
+   FAIL  slack        setup/func/ss_100C_1v60: -0.33137 ns; hold/func/ff_n40C_1v95: -0.003089 ns
+   FAIL  clocks       slew/func/tt_025C_1v80: 152.55 ps (at most 150), 27 of 7377 pins over
+   OPEN  electrical   slew/func/ss_100C_1v60: 77 pins over; slew/func/tt_025C_1v80: 10 pins over
+
+The router reworked trunk and branch nets that no repair had touched, as it
+reroutes the neighbours of what it changes, and left 18 of them open; the
+antenna rounds then found violations on them (ODB-0373 when a diode met a
+trunk net still marked dont_touch). The final database is therefore the
+routing stage's again, and ``make eco`` stays a stage of its own. On route-9
+the repair's router stopped on DRT-1231 (``u_demapper.frame_tonemap[23]_reg/RESET_B``),
+whose raised error holds only its code, so each round's messages now go to a
+log from which the stage reads the cell.
