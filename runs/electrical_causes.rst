@@ -236,3 +236,66 @@ routing stage's again, and ``make eco`` stays a stage of its own. On route-9
 the repair's router stopped on DRT-1231 (``u_demapper.frame_tonemap[23]_reg/RESET_B``),
 whose raised error holds only its code, so each round's messages now go to a
 log from which the stage reads the cell.
+
+Results
+-------
+
+signoff-8 is ``make signoff THREADS=8`` on route-10, in a clone whose build
+folder began empty at commit 22d5806 and went on at each commit of this round
+as the stages' inputs changed. Its flow files equal those of fd01593 and of
+the head.
+
+.. list-table:: Electrical check and timing at sign-off
+   :header-rows: 1
+
+   * - run
+     - slew pins, ss
+     - slew pins, tt
+     - slew pins, ff
+     - worst slew (ns)
+     - capacitance
+     - setup at ss (ns)
+     - verdict
+   * - signoff-6 (route-7, release 1.0)
+     - 736
+     - 59
+     - 53
+     - 2.13
+     - 1 register output, 262 fF on 194
+     - +0.482
+     - OPEN (electrical)
+   * - signoff-7 (eco-6, stopped)
+     - 77
+     - 10
+     -
+     - 0.84
+     - 0
+     - -0.331
+     - routing, slack and clocks failed
+   * - signoff-8 (route-10)
+     - 227
+     - 32
+     - 19
+     - 2.76
+     - 1 read data pin, 28.33 fF on 27.56
+     - -0.027
+     - FAIL (slack, electrical)
+
+``scan_out[2]`` and ``scan_out[3]`` and the 262 fF register output are gone
+from the list, and ``scan_en`` has its port buffer (the port buffer item
+passes). Clock insertion, skew and clock-pin slew pass, and @DRC8TEXT@.
+
+What is left has two causes. The global router still sends a few nets round
+the copy banks: ``net21656`` (buf_6 into buf_8, 366 um between its pins) got
+3,195 um of guide in route-10 and 2.76 ns of slew at ss, and a new whole route
+after each repair did not stop it there (487 um of excess in route-8, 2,828 um
+in route-10). Its ends lie at the edge of bank 0 and the row channel, beside
+the read data registers that the placement puts 8 and 16 um out from the
+pins. And the antenna repair after the last repair adds diodes (219 in
+route-10's second session), 49 of the 107 violators at its last global route.
+The setup miss of 27 ps is on the ACS recurrence, where the routing stage's
+estimate read +0.167 ns; a margin of 0.25 ns in the second session's timing
+repair overfilled the global route (route-11). Not tried in this round: a
+capacity fix where the bank column gap meets the row channel, repair after the
+last antenna round, and a repair after routing that keeps the clock nets'
+wires (for example held as special nets while the changed nets route).

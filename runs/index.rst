@@ -371,3 +371,63 @@ global route of the placed cells.
      - 0 router violations; 111 slew pins at the first global route, 84 (61 diodes) at the last; largest guide beyond the pins' span 2,667 um
      -
      - *Electrical check at its causes*
+   * - eco-6
+     - 7f8cc8b (on route-8)
+     - repair after routing on route-8's extraction, only the nets of changed cells routed again
+     - -0.331 (stage's extraction)
+     - -0.921
+     - +0.065
+     -
+     - 0 router violations, 0 antenna nets, no non-orthogonal segment; 105 slew pins at ss before, 77 after
+     -
+     - *Electrical check at its causes*
+   * - signoff-7
+     - 7f8cc8b (eco-6)
+     - sign-off on eco-6, stopped after the routing check
+     - -0.331 at ss (func)
+     - -0.921
+     - -0.003 at ff
+     -
+     - 18 clock nets open, 26 met3 and 8 met4 minimum-area markers on them; 77 slew pins at ss, 10 at tt
+     -
+     - *Electrical check at its causes*
+   * - eco-7
+     - 6ec335b (on route-9)
+     - repair after routing on route-9
+     -
+     -
+     -
+     -
+     - stopped on DRT-1231 (``u_demapper.frame_tonemap[23]_reg/RESET_B``), whose error holds only its code
+     -
+     - *Electrical check at its causes*
+   * - route-10
+     - fd01593 (route-9's first session)
+     - second session with timing repair and a new whole global route after the repair
+     - +0.167 (router's estimate)
+     - 0
+     - -0.010 (estimate)
+     - 0
+     - 0 router violations; 107 slew pins (49 diodes) at the last global route; largest guide beyond the pins' span 2,828 um
+     -
+     - *Electrical check at its causes*
+   * - route-11
+     - 1c2c702
+     - as route-10 with 0.25 ns of setup margin in the second session
+     -
+     -
+     -
+     -
+     - stopped: GRT-0232 in the antenna repair after the new global route
+     -
+     - *Electrical check at its causes*
+   * - signoff-8
+     - fd01593 (route-10)
+     - ``make signoff``, build begun empty at 22d5806
+     - -0.027 at ss (func, one endpoint)
+     - -0.027
+     - @HOLD8@
+     - 0
+     - @DRC8@; 227 slew pins at ss, 32 at tt, 19 at ff; 1 read data pin at 28.33 fF; SIGNOFF FAIL (slack, electrical)
+     - @AREA8@
+     - *Electrical check at its causes*

@@ -9,19 +9,52 @@ the same RTL. The design is flat and full size: every unit, all seven SRAMs and 
 
 ![plrx routed, 2397 x 1599 um core](doc/images/plrx_routed.png)
 
-The routed layout (run @RUN@, drawn by `make picture` without fill and grid): the bin memory in the north-west, the
+The routed layout (run route-10, signoff-8, drawn by `make picture` without fill and grid): the bin memory in the north-west, the
 survivor banks in the north-east, the four copy banks in the centre-south with the combiner in their channel, the FIFO
 and demapper in the west and the ACS array and traceback in the east. The clock enters at the south-west corner.
 
 ## Targets and results
 
-@STATUS@
+The block is **not signed off**. The last release, 1.0 (commit 86ae806, signoff-6), ended in SIGNOFF OPEN with the
+electrical check open. This round fixed that check at its causes in the placement and routing stages (record
+*Electrical check at its causes* in runs/), and `make signoff` on its flow (signoff-8, commit fd01593, whose flow
+files equal the head's) ended in **SIGNOFF FAIL** at plrx: one setup endpoint misses by 27 ps at ss, and the
+electrical check stays open with 227 pins over the slew limit at ss (736 in signoff-6), 32 at tt (59) and 19 at ff
+(53). @SIGNOFF_COUNTS@ The build folder of signoff-8 was begun empty at commit 22d5806 and went on through the
+commits of this round, each stage rerun when its inputs' content changed, as the record says. The IHP reference
+passes every check that needs no layout@IHP@. Every figure names its run and commit; runs/index.rst lists the runs.
+The design is flat, so no separate flat timing run applies.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
 @TABLE@
 
-@CLOSED_OPEN@
+Closed: the specification, the reference model and its cases, the RTL at full size (frozen), the testbench, the
+constraints of both modes, synthesis for both kits, the fixed outline, grid, scan with a port buffer on every scan
+port, placement with the SRAM read data registers at their pins, the clock tree of `clk` built by script (insertion
+and skew met at every corner on the routed design, clock-pin slew met), routing to a GDS free of DRC, open and antenna
+violations, the hand-off views, the memory and clock map, the integration notes, and the own checks (scan shift
+through all eight chains, the four-state reset check, the floorplan and scan targets on the final layout, the Gray
+pointer spread, the feed points, the build and figure comparisons). This round closed four causes of the electrical
+misses: the repair now cuts long nets at 450 um with a 30% margin and runs again with the antenna diodes in place
+(diode pins among the violators at the last global route: 49 of 107, against 295 of 723 in signoff-4); the cells
+that no size lets meet that margin (a222oi, a2111oi, o41ai) are left out, which was why a repair at 25% never
+finished; the scan ports sit at their chains' ends with port buffers, `scan_en` included; and the repair after
+routing routes only what it changed, handles DRT-1231 in logged rounds and stops on a non-orthogonal wire, whose
+source was its own extraction before the database was written.
+
+Open: setup at ss misses by 27 ps on one ACS path (`u_viterbi.branch_gaps[0][1]_reg` to
+`u_viterbi.g_acs[4].u_acs.metric[10]_reg`), where the routing stage's estimate gave +0.167 ns; a wider repair margin
+in the routing stage's second session (0.25 ns) overfilled the global route and stopped the antenna repair
+(GRT-0232, route-11). The electrical check stays open: 227 pins over the slew limit at ss, 32 at tt and 19 at ff, and
+one survivor bank read data pin at 28.33 fF against 27.56. The worst nets are still detoured by the global router
+round the copy banks (`net21656`, 366 um between its pins and 3,195 um of guide, 2.76 ns at ss): a new whole global
+route after each repair cut the longest such detour from 1,747 to 487 um in route-8 but not in route-10 (2,828 um).
+The repair after routing (`make eco`) routes clean by the router's checker, but sign-off found 18 clock trunk and
+branch nets that its router had reworked left open (signoff-7), so the final database is the routing stage's.
+signoff/pending lists the electrical row with these figures. The SRAMs have a typical Liberty view only, so every
+timing and power figure that involves them is an estimate. *plrx release 1.0* lists the known weaknesses of the last
+release.
 
 ## RTL freeze
 
