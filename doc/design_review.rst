@@ -189,7 +189,7 @@ what has been run so far.
        out from their pin before the scan chains are stitched.
      - electrical check; the longest ``dout`` net of each macro before and
        after, in the record *Read data nets at the SRAM pins*
-     - every read data net under 27.6 fF in the final database, longest 26.8 fF; the electrical check stays open on slew (signoff-6)
+     - every read data net under 27.6 fF in signoff-6 (longest 26.8 fF); in signoff-8 one survivor bank pin is over, ``dout1[17]`` at 28.33 fF: open
    * - R19
      - The repair in the routing stage works on global-route estimates, and
        detailed routing made 147 nets slower than the estimate: 723 pins over
@@ -201,7 +201,7 @@ what has been run so far.
        tree was built for.
      - electrical check at every corner; record *Repair after detailed
        routing*
-     - open: 736 pins over at ss, 59 at tt, 53 at ff in signoff-6; the repair after routing reached 317 at ss but its route failed DRC (signoff-5), so it is not in the final database
+     - open: 736 pins over at ss, 59 at tt, 53 at ff in signoff-6, 227, 32 and 19 in signoff-8 after the fixes of R22 to R25; the repair after routing (eco-6) left 18 clock nets open (signoff-7), so it is not in the final database
    * - R20
      - The 160 power feed points listed for sign-off are copied from the grid
        stage. A change of grid or outline leaves them stale, and the drop
@@ -234,7 +234,7 @@ what has been run so far.
        the global routes with every diode in place.
      - the routing stage's own count of diode pins among the violators at its
        last global route; electrical check at every corner
-     - diode pins among the violators at the last global route: 15 of 40 in route-8, against 295 of 723 in signoff-4; @R22X@
+     - diode pins among the violators at the last global route: 15 of 40 in route-8, against 295 of 723 in signoff-4; in route-10, 49 of 107, since the antenna repair after the last repair still adds diodes (219 there). Electrical stays open in signoff-8 (227 pins at ss, 736 in signoff-6)
    * - R23
      - The routing stage repaired with a 10% margin on slew and capacitance,
        while extraction exceeded the global-route estimate by 20 to 35% on the
@@ -247,7 +247,7 @@ what has been run so far.
        synthesis and repair.
      - the repair's own progress (``repair_design -verbose``) in the
        placement and routing stages; electrical check at every corner
-     - repairs at 30% finish in the placement and routing stages (route-8, route-9); @R23X@
+     - repairs at 30% finish in the placement and routing stages (route-8, route-9); the slew and capacitance repair of the routing stage reached 107 violators at its last global route (route-10)
    * - R24
      - Long nets were routed far from the shortest path. ``net21446`` spans
        920 um between its pins and carried 2,588 um of wire, and a dozen nets
@@ -262,7 +262,7 @@ what has been run so far.
        length and guide length beyond the pins' span after routing and after
        the repair stage.
      - ``build/plrx/reports/route_detours.txt`` and ``eco_detours.txt``
-     - largest guide beyond the pins' span 487 um in route-8 against 1,747 um in route-7; route-9 went to 2,667 um after its second incremental route, so route-10 routes every net again after that repair too; @R24X@
+     - largest guide beyond the pins' span 487 um in route-8 against 1,747 um in route-7; route-9 went to 2,667 um after its second incremental route, so route-10 routes every net again after that repair too; ``net21656`` still took 3,195 um of guide for 366 um of span in route-10 (2.76 ns at ss in signoff-8): open
    * - R25
      - Chains 2 and 3 ended in the ACS array, 1.8 mm from their ports on the
        south edge, and the ports had no buffer of their own (1.14 and 1.33 ns
@@ -275,7 +275,7 @@ what has been run so far.
        stage, since ``buffer_ports`` skips an input under case analysis.
      - sign-off's port buffer item; scan shift simulation through all eight
        chains; floorplan check on the pins
-     - scan shift through all eight chains passes on the placed design; @R25X@
+     - scan shift through all eight chains passes on the placed design, and on the final netlist of signoff-8; sign-off's port buffer item passes and ``scan_out[2]`` and ``scan_out[3]`` are off the slew list
    * - R26
      - The repair after routing removed every wire and routed the block again.
        Its result held wire segments that were neither horizontal nor

@@ -283,7 +283,20 @@ the head.
 
 ``scan_out[2]`` and ``scan_out[3]`` and the 262 fF register output are gone
 from the list, and ``scan_en`` has its port buffer (the port buffer item
-passes). Clock insertion, skew and clock-pin slew pass, and @DRC8TEXT@.
+passes). Sign-off's clock checks pass (clock-pin slew 148 ps at tt), and DRC, LVS, antennas, routing and the drop are clean.
+The project's clock check fails at ss, though:
+
+.. code-block:: none
+
+   ss: 5310 clock pins, insertion 3.595 ns at u_fc_decoder.message_line[0].column_storage[4]_reg/CLK,
+       earliest 2.824 ns at u_combiner.u_bank2.u_macro/clk1, skew 0.771 ns
+   FAIL insertion 3.595435 ns over 3.5 ns
+   FAIL skew 0.7710920000000003 ns over 0.6 ns
+
+The smaller gate clusters took the feeds from 159 to 233 and the branch
+buffers from 28 to 45, and the latest registers now arrive 0.29 ns later than
+in signoff-6. The latency balance of the tree stage, which delays early feeds
+to the latest feed's mean, was not retuned for them.
 
 What is left has two causes. The global router still sends a few nets round
 the copy banks: ``net21656`` (buf_6 into buf_8, 366 um between its pins) got

@@ -426,8 +426,8 @@ global route of the placed cells.
      - ``make signoff``, build begun empty at 22d5806
      - -0.027 at ss (func, one endpoint)
      - -0.027
-     - @HOLD8@
+     - +0.035 at ff
      - 0
-     - @DRC8@; 227 slew pins at ss, 32 at tt, 19 at ff; 1 read data pin at 28.33 fF; SIGNOFF FAIL (slack, electrical)
-     - @AREA8@
+     - 0 DRC, LVS clean, 0 antenna nets; 227 slew pins at ss, 32 at tt, 19 at ff; 1 read data pin at 28.33 fF; SIGNOFF FAIL (slack, electrical); clock check: insertion 3.595 ns and skew 0.771 ns at ss, over
+     - 577,383 (50.95%)
      - *Electrical check at its causes*

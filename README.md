@@ -20,22 +20,39 @@ electrical check open. This round fixed that check at its causes in the placemen
 *Electrical check at its causes* in runs/), and `make signoff` on its flow (signoff-8, commit fd01593, whose flow
 files equal the head's) ended in **SIGNOFF FAIL** at plrx: one setup endpoint misses by 27 ps at ss, and the
 electrical check stays open with 227 pins over the slew limit at ss (736 in signoff-6), 32 at tt (59) and 19 at ff
-(53). @SIGNOFF_COUNTS@ The build folder of signoff-8 was begun empty at commit 22d5806 and went on through the
+(53). Sign-off passed 27 checks, among them function on every netlist, equivalence, crossings, hold in both modes at every corner, clocks, antennas, routing, DRC, LVS, the power grid and the drop; its record check failed too, since runs/signoff.csv still held signoff-6's figures. Of the project's own checks, all pass except the clock check at ss: insertion 3.595 ns against 3.5 and skew 0.771 ns against 0.6, since the smaller clock gate clusters of this round (for the clock gates' slew) added feeds and branches. The build folder of signoff-8 was begun empty at commit 22d5806 and went on through the
 commits of this round, each stage rerun when its inputs' content changed, as the record says. The IHP reference
-passes every check that needs no layout@IHP@. Every figure names its run and commit; runs/index.rst lists the runs.
+passes every check that needs no layout (13 of 13). Every figure names its run and commit; runs/index.rst lists the runs.
 The design is flat, so no separate flat timing run applies.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-@TABLE@
+| setup, mode func | slack at least 0 at ss, tt, ff with 5% OCV | -0.027 ns at ss (one endpoint, open), +3.512 at tt, +4.215 at ff | signoff-8, fd01593 |
+| hold, both modes | slack at least 0 at every corner | +0.235 ns at ss, +0.090 at tt, +0.035 at ff; TNS 0 | signoff-8, fd01593 |
+| setup, mode shift (with `scan_en` free) | slack at least 0 | +6.284 ns at ss, +9.160 at tt, +9.472 at ff | signoff-8, fd01593 |
+| clock insertion | at most 3.5 ns at every corner | 3.595 ns at ss (over, open), 1.978 at tt, 1.307 at ff | `make clock-check` in signoff-8 |
+| clock skew | at most 0.6 ns | 0.771 ns at ss (over, open), 0.374 at tt, 0.238 at ff | `make clock-check` in signoff-8 |
+| port skew, clock-pin slew | 0.5 ns; 150 ps at tt | 0.465 ns; 148 ps | signoff-8, fd01593 |
+| slew | 0.5 ns | 227 pins over at ss, 32 at tt, 19 at ff (worst 2.76 ns at ss; open) | signoff-8, fd01593 |
+| capacitance | Liberty limits; 27.56 fF on SRAM read data | 1 pin over at ss, `u_viterbi.u_survivor_low.u_macro/dout1[17]` at 28.33 fF (open) | signoff-8, fd01593 |
+| static IR drop | at most 2% per rail, 5 mW per SRAM | 0.26% (4.66 mV) | signoff-8, fd01593 |
+| power, workload |  | 84.9 mW (SRAMs 56.6, clock 12.0); the SRAM figures are estimates | signoff-8, fd01593 |
+| DRC, LVS, antennas, opens | clean | 0 DRC markers, LVS clean, 0 antenna nets, 0 open nets, 0 router violations | signoff-8, fd01593 |
+| demapper time of a symbol | under 100 cycles | 92 | signoff-8 bench |
+| decoder time of a symbol | under 200 cycles | 131 | signoff-8 bench |
+| latency, last bin to last payload byte | equal on RTL and both netlists | 457 cycles, and every run's signature equal, on RTL, both synthesized netlists and the final netlist | signoff-8 |
+| size | 37,000 planned | 38,087 logic cells (40,751 with buffers and ties) | signoff-8 |
+| IHP reference size |  | 40,504 logic cells (42,953 with buffers and ties) | signoff-8 (plrx_ihp) |
+| outline | 3:2, 46% starting utilization; die 3.88 to 3.93 mm2 | 2417.3 x 1621.1 um die (3.919 mm2), 2397.1 x 1599.4 um core, 45.95% at the floorplan, 50.95% routed | signoff-8 |
+| bench, coverage, mutants | all runs pass; 90% lines and branches | 12 of 12; 100% and 99.6%; 29 of 30 and 19 of 20 | signoff-8 |
 
 Closed: the specification, the reference model and its cases, the RTL at full size (frozen), the testbench, the
 constraints of both modes, synthesis for both kits, the fixed outline, grid, scan with a port buffer on every scan
-port, placement with the SRAM read data registers at their pins, the clock tree of `clk` built by script (insertion
-and skew met at every corner on the routed design, clock-pin slew met), routing to a GDS free of DRC, open and antenna
+port, placement with the SRAM read data registers at their pins, the clock tree of `clk` built by script (clock-pin
+slew and sign-off's clock checks met), routing to a GDS free of DRC, open and antenna
 violations, the hand-off views, the memory and clock map, the integration notes, and the own checks (scan shift
 through all eight chains, the four-state reset check, the floorplan and scan targets on the final layout, the Gray
-pointer spread, the feed points, the build and figure comparisons). This round closed four causes of the electrical
+pointer spread, the feed points, the build and figure comparisons) except the clock check. This round closed four causes of the electrical
 misses: the repair now cuts long nets at 450 um with a 30% margin and runs again with the antenna diodes in place
 (diode pins among the violators at the last global route: 49 of 107, against 295 of 723 in signoff-4); the cells
 that no size lets meet that margin (a222oi, a2111oi, o41ai) are left out, which was why a repair at 25% never
@@ -52,7 +69,9 @@ round the copy banks (`net21656`, 366 um between its pins and 3,195 um of guide,
 route after each repair cut the longest such detour from 1,747 to 487 um in route-8 but not in route-10 (2,828 um).
 The repair after routing (`make eco`) routes clean by the router's checker, but sign-off found 18 clock trunk and
 branch nets that its router had reworked left open (signoff-7), so the final database is the routing stage's.
-signoff/pending lists the electrical row with these figures. The SRAMs have a typical Liberty view only, so every
+The clock tree misses its insertion cap and skew at ss (3.595 and 0.771 ns) after its gate clusters were cut to 40
+registers within 180 um; at 64 registers within 300 um (route-7, signoff-6) it met them with 3.307 and 0.428 ns but
+its gate clones broke the slew limit. signoff/pending lists the electrical, slack and clock rows with these figures. The SRAMs have a typical Liberty view only, so every
 timing and power figure that involves them is an estimate. *plrx release 1.0* lists the known weaknesses of the last
 release.
 
