@@ -298,7 +298,11 @@ buffers from 28 to 45, and the latest registers now arrive 0.29 ns later than
 in signoff-6. The latency balance of the tree stage, which delays early feeds
 to the latest feed's mean, was not retuned for them.
 
-What is left has two causes. The global router still sends a few nets round
+Of the 227 pins at ss, 67 are antenna diodes, 35 are the inputs of buffers
+from the placement and routing repairs, 7 are clock delay cells on one branch
+net (``clock_branch_b_1_out`` into the latency-balance cells 350 to 430 um
+away) and the rest are logic and register pins; no scan port is among them.
+What is left has two main causes. The global router still sends a few nets round
 the copy banks: ``net21656`` (buf_6 into buf_8, 366 um between its pins) got
 3,195 um of guide in route-10 and 2.76 ns of slew at ss, and a new whole route
 after each repair did not stop it there (487 um of excess in route-8, 2,828 um

@@ -95,7 +95,7 @@ compares them with the committed ones, runs the bench, coverage and mutants thro
 comparison, takes the design through synthesis, floorplan and global placement with the constraint and floorplan
 checks, synthesizes the IHP reference, runs `signoff run --early` at both levels, checks that the two builds differ
 only in the wrappers, and runs the four-state reset check and the scan shift simulation. It ends with a line
-`N passed, M failed` and takes about 10 minutes with 8 threads (10.4 in a clean clone on this machine).
+`N passed, M failed` and takes about 11 minutes with 8 threads (10.7 in a clean clone on this machine at 31206ef).
 
 | command | result |
 | --- | --- |
@@ -104,10 +104,10 @@ only in the wrappers, and runs the four-state reset check and the scan shift sim
 | `make synth`, `make ihp-synth` | the sky130 netlist and the IHP reference netlist |
 | `make floorplan`, `make place` | the floorplan with the grid, and the placed design with its reports and picture |
 | `make trunk`, `make cts` | the clock tree of `clk` built by script, then the tree of `fe_clk`, the latency balance and timing repair |
-| `make route`, `make eco`, `make final` | routing with its repairs, the repair after routing on extracted parasitics, and the final database and GDS |
+| `make route`, `make eco`, `make final` | routing with its repairs (two OpenROAD sessions), the repair after routing on extracted parasitics (a stage of its own, not in the final database), and the final database and GDS from the routing stage |
 | `make views` | the hand-off views in build/plrx/views/ |
 | `make clock-check`, `make gray-check` | clock insertion and skew at every corner, and the Gray pointer spread, on the final layout |
-| `make signoff` | every stage from a clean checkout, both sign-off runs and the project's own checks; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make signoff` | every stage from a clean checkout, both sign-off runs and the project's own checks; it ends with each level's verdict line and the own checks' result; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make check-floorplan` | the floorplan and scan targets on the placed design |
 | `make scan-test`, `make reset-x` | the scan shift simulation and the four-state reset check |
 | `make picture` | the pictures of the placed and the routed layout in doc/images/ |
@@ -131,13 +131,14 @@ build/ holds every result; each stage reruns when the content of its inputs chan
 | build/plrx_ihp/synth.v (`make ihp-synth`) | the IHP SG13G2 reference netlist from the same RTL, synthesized only: no scan, no layout |
 
 The timing models carry no derate, and the SRAM arcs rest on its typical view at every corner, so the chip level must
-add its own margin. The SPEF and Liberty views of the release are those of signoff-6. *plrx memory and clock map* maps
+add its own margin. The views of release 1.0 are those of signoff-6; `make views` at the head writes those of route-10
+(signoff-8), which is not signed off. *plrx memory and clock map* maps
 every SRAM and clock cell, *plrx integration notes* says what the chip team needs to place and connect the block, and
 *plrx release 1.0* lists what is closed and open.
 
 At plrx_ihp, sign-off runs the checks that need no layout (lock, design, bench on the RTL and gate simulation of the
 reference netlist, coverage, mutants, size, equivalence, RTL and structure checks, crossings, goals, record). Layout
-checks do not apply to a synthesized reference. In signoff-6 all 13 passed, with 40,504 logic cells, and every run's `latency_cycles` (457 in the workload)
+checks do not apply to a synthesized reference. In signoff-8 all 13 passed, with 40,504 logic cells, and every run's `latency_cycles` (457 in the workload)
 and `transfer_signature` equal to those of the RTL and the sky130 netlists.
 
 ## Layout
