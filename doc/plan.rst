@@ -440,6 +440,10 @@ Each synchronizer is a ``plrx_sync`` instance whose two stages are
 
 Scan is full scan with eight chains of balanced length, stitched by placement,
 none mixing the two clocks and none ending on a synchronizer's first stage.
+After stitching, each chain's ``scan_in`` and ``scan_out`` move to the edge
+point nearest the register that they reach, clear of the ``bin_``, ``cmd_``
+and ``dec_`` pin groups and of any stretch of edge behind a macro, and every
+scan port, ``scan_en`` included, gets a port buffer beside it.
 ``scan_mode`` is static and bypasses every reset synchronizer. ``scan_en``
 drives the test enable of every clock gate. In mode ``shift`` both clocks run at
 50 ns. Clock gates are explicit ``plrx_clock_gate`` instances on the ACS array,
