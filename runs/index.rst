@@ -431,3 +431,13 @@ global route of the placed cells.
      - 0 DRC, LVS clean, 0 antenna nets; 227 slew pins at ss, 32 at tt, 19 at ff; 1 read data pin at 28.33 fF; SIGNOFF FAIL (slack, electrical); clock check: insertion 3.595 ns and skew 0.771 ns at ss, over
      - 577,383 (50.95%)
      - *Electrical check at its causes*
+   * - signoff-9
+     - 29d8346 (route-10, signoff-8's build)
+     - ``signoff run signoff/plrx.toml --record`` with the slack miss listed as pending
+     - -0.027 at ss (func, one endpoint)
+     - -0.027
+     - +0.035 at ff
+     - 0
+     - as signoff-8; SIGNOFF OPEN (slack, electrical); runs/signoff.csv renewed from it
+     - 577,383 (50.95%)
+     - *Electrical check at its causes*

@@ -3,19 +3,19 @@ plrx,bench_decode_cycles,131
 plrx,bench_demap_cycles,92
 plrx,bench_latency_cycles,457
 plrx,bench_transfer_signature,2.98841e+09
-plrx,cell_area_um2,551635
+plrx,cell_area_um2,577383
 plrx,core_area_um2,3.83376e+06
 plrx,die_area_um2,3.91873e+06
 plrx,excepted_endpoints,202
 plrx,exceptions,29
-plrx,hold_slack_ns,0.028289
+plrx,hold_slack_ns,0.034763
 plrx,max_delays_ns,22.5
 plrx,period_ns,12.5
-plrx,power_mw,83.2762
-plrx,setup_slack_ns,0.481621
-plrx,synth_cells,40598
-plrx,timed_endpoints,39980
-plrx,wire_length_um,2.06359e+06
+plrx,power_mw,84.944
+plrx,setup_slack_ns,-0.026645
+plrx,synth_cells,40751
+plrx,timed_endpoints,40115
+plrx,wire_length_um,2.09888e+06
 plrx_ihp,bench_decode_cycles,131
 plrx_ihp,bench_demap_cycles,92
 plrx_ihp,bench_latency_cycles,457

@@ -20,7 +20,8 @@ electrical check open. This round fixed that check at its causes in the placemen
 *Electrical check at its causes* in runs/), and `make signoff` on its flow (signoff-8, commit fd01593, whose flow
 files equal the head's) ended in **SIGNOFF FAIL** at plrx: one setup endpoint misses by 27 ps at ss, and the
 electrical check stays open with 227 pins over the slew limit at ss (736 in signoff-6), 32 at tt (59) and 19 at ff
-(53). Sign-off passed 27 checks, among them function on every netlist, equivalence, crossings, hold in both modes at every corner, clocks, antennas, routing, DRC, LVS, the power grid and the drop; its record check failed too, since runs/signoff.csv still held signoff-6's figures. Of the project's own checks, all pass except the clock check at ss: insertion 3.595 ns against 3.5 and skew 0.771 ns against 0.6, since the smaller clock gate clusters of this round (for the clock gates' slew) added feeds and branches. The build folder of signoff-8 was begun empty at commit 22d5806 and went on through the
+(53). Sign-off passed 27 checks, among them function on every netlist, equivalence, crossings, hold in both modes at every corner, clocks, antennas, routing, DRC, LVS, the power grid and the drop; its record check failed too, since runs/signoff.csv still held signoff-6's figures, and the slack miss was not yet listed as pending. Of the project's own checks, all pass except the clock check at ss: insertion 3.595 ns against 3.5 and skew 0.771 ns against 0.6, since the smaller clock gate clusters of this round (for the clock gates' slew) added feeds and branches. With the slack miss listed in signoff/pending beside electrical, `signoff run signoff/plrx.toml --record` on the same
+build (signoff-9) ended in SIGNOFF OPEN (27 passed; open: slack, electrical) and renewed runs/signoff.csv from it. The build folder of signoff-8 was begun empty at commit 22d5806 and went on through the
 commits of this round, each stage rerun when its inputs' content changed, as the record says. The IHP reference
 passes every check that needs no layout (13 of 13). Every figure names its run and commit; runs/index.rst lists the runs.
 The design is flat, so no separate flat timing run applies.
