@@ -53,13 +53,13 @@ port, placement with the SRAM read data registers at their pins, the clock tree 
 slew and sign-off's clock checks met), routing to a GDS free of DRC, open and antenna
 violations, the hand-off views, the memory and clock map, the integration notes, and the own checks (scan shift
 through all eight chains, the four-state reset check, the floorplan and scan targets on the final layout, the Gray
-pointer spread, the feed points, the build and figure comparisons) except the clock check. This round closed four causes of the electrical
-misses: the repair now cuts long nets at 450 um with a 30% margin and runs again with the antenna diodes in place
+pointer spread, the feed points, the build and figure comparisons) except the clock check. This round removed three causes of the electrical
+misses at their source: the repair now cuts long nets at 450 um with a 30% margin and runs again with the antenna diodes in place
 (diode pins among the violators at the last global route: 49 of 107, against 295 of 723 in signoff-4); the cells
 that no size lets meet that margin (a222oi, a2111oi, o41ai) are left out, which was why a repair at 25% never
-finished; the scan ports sit at their chains' ends with port buffers, `scan_en` included; and the repair after
-routing routes only what it changed, handles DRT-1231 in logged rounds and stops on a non-orthogonal wire, whose
-source was its own extraction before the database was written.
+finished; and the scan ports sit at their chains' ends with port buffers, `scan_en` included. The repair after
+routing now routes only what it changed, handles DRT-1231 in logged rounds and stops on a non-orthogonal wire, whose
+source was its own extraction before the database was written, but its result is not yet usable (below).
 
 Open: setup at ss misses by 27 ps on one ACS path (`u_viterbi.branch_gaps[0][1]_reg` to
 `u_viterbi.g_acs[4].u_acs.metric[10]_reg`), where the routing stage's estimate gave +0.167 ns; a wider repair margin
