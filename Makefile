@@ -201,13 +201,32 @@ $(ST)/cts.hash: FORCE $(P)/trunk.odb
 	@$(call stamp,$@,$(P)/trunk.odb $(SKY)/platform.tcl $(LIB_TCL) flow/plrx/setup.tcl flow/plrx/cts.tcl $(SDC),$(TOOLS) $(THREADS))
 $(P)/cts.odb: $(ST)/cts.hash $(P)/trunk.odb
 	@$(call logged,PLRX_KIT=sky130hd PLRX_OUT=$(P) $(OPENROAD) -no_init -exit flow/plrx/cts.tcl,$(P)/logs/cts.log)
+	@$(call clock_estimate,$(P)/cts.odb) | tee $(P)/reports/cts_clock_estimate.txt
 cts: $(P)/cts.odb
+
+# core clock insertion and skew at every corner on placement parasitics, against the limits less the margins
+CLOCK_ESTIMATE_MARGINS := CHECK_INSERTION_MARGIN=$(shell sed -n 's/^set CLOCK_ESTIMATE_INSERTION_MARGIN //p' flow/plrx/setup.tcl) \
+	CHECK_SKEW_MARGIN=$(shell sed -n 's/^set CLOCK_ESTIMATE_SKEW_MARGIN //p' flow/plrx/setup.tcl)
+define clock_estimate
+for corner in ss tt ff; do \
+	CHECK_ODB=$(1) CHECK_CORNER=$$corner $(CLOCK_ESTIMATE_MARGINS) PLRX_KIT=sky130hd PLRX_OUT=$(P) \
+		$(OPENROAD) -no_init -exit scripts/check_clock.tcl 2>&1 | grep -v "^\[\|^OpenROAD\|^Features\|^This program\|^Components" \
+		|| status=1; \
+done; exit $${status:-0}
+endef
 
 $(ST)/route.hash: FORCE $(P)/cts.odb
 	@$(call stamp,$@,$(P)/cts.odb $(SKY)/platform.tcl $(LIB_TCL) flow/plrx/setup.tcl flow/plrx/route.tcl $(SDC),$(TOOLS) $(THREADS))
 $(P)/route.odb: $(ST)/route.hash $(P)/cts.odb
+	@rm -f $(P)/route.odb $(P)/route_round*.odb
 	@$(call logged,PLRX_KIT=sky130hd PLRX_OUT=$(P) PLRX_ROUTE_STEP=first $(OPENROAD) -no_init -exit flow/plrx/route.tcl,$(P)/logs/route_first.log)
-	@$(call logged,PLRX_KIT=sky130hd PLRX_OUT=$(P) PLRX_ROUTE_STEP=second $(OPENROAD) -no_init -exit flow/plrx/route.tcl,$(P)/logs/route.log)
+	@$(call logged,PLRX_KIT=sky130hd PLRX_OUT=$(P) PLRX_ROUTE_STEP=second $(OPENROAD) -no_init -exit flow/plrx/route.tcl,$(P)/logs/route_second.log)
+	@for round in 1 2 3; do \
+		$(call logged,PLRX_KIT=sky130hd PLRX_OUT=$(P) PLRX_ROUTE_STEP=round PLRX_ROUTE_ROUND=$$round $(OPENROAD) -no_init -exit \
+			flow/plrx/route.tcl,$(P)/logs/route_round$$round.log); \
+		grep -h "^repair round" $(P)/logs/route_round$$round.log; \
+		[ -f $(P)/route.odb ] && break; \
+	done; [ -f $(P)/route.odb ] || { echo "FAILED: no routed database after the repair rounds"; exit 1; }
 	@$(call logged,DETOUR_ODB=$(P)/route.odb DETOUR_REPORT=$(P)/reports/route_detours.txt $(OPENROAD) -python -no_init -exit \
 		scripts/report_detours.py,$(P)/logs/route_detours.log)
 route: $(P)/route.odb

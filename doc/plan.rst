@@ -613,8 +613,11 @@ Routing
 
 Signals route on met1 to met4, and clock nets on met3 and met4 only, as the
 tree was built for. Each repair of slew and capacitance cuts nets longer than
-450 um with buffers and works with a margin of 30%. The length comes from the
-slowest case that the repair must cover. A buf_4 at ss drives a met2 and met3
+215 um with buffers and works with a margin of 30%. The length is the shorter
+of two limits, one from slew and one from the antenna rule.
+
+For slew, the length comes from the slowest case that the repair must cover,
+and it is 450 um. A buf_4 at ss drives a met2 and met3
 wire (half of each) of 480 um within 0.4 ns of slew when the wire's resistance
 and capacitance are 1.35 times the global-route estimate, the largest ratio
 measured between extraction and estimate on the nets that failed. The figures
@@ -643,6 +646,38 @@ come from ``scripts/wire_length_slew.tcl``:
      - 0.497
      - 0.376
      - 0.294
+
+For antennas, the kit's rule limits the side area of each metal layer
+against the gate area that it reaches (``ANTENNADIFFSIDEAREARATIO`` in the
+technology LEF). With no diffusion joined the ratio is 400, and with a
+driver's diffusion joined through the layers below it rises along the rule's
+table, from 2,609 at 0.0225 um2 to 11,600 at 22.5 um2. A wire of length ``L``
+on a layer of thickness ``t`` has a side area of about 2Lt. The smallest gate
+that a repaired net can end on is 0.126 um2 (the data input of dfxtp_1 and
+mux2_1, among 180 pins of the library), and the weakest driver that the
+repair leaves on a long net is a buf_1 or clkbuf_1, whose output diffusion of
+0.3406 um2 gives a ratio of 2,736:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - thickness (um)
+     - length at ratio 2,736 (driver joined)
+     - length at ratio 400 (no driver)
+   * - met2
+     - 0.35
+     - 2,736 x 0.126 / 0.70 = 492 um
+     - 72 um
+   * - met3
+     - 0.8
+     - 2,736 x 0.126 / 1.60 = 215 um
+     - 32 um
+
+met3 gives the shorter length, so no net longer than 215 um is left for the
+antenna repair, and the 450 um of slew does not bind. A piece of wire that
+reaches a gate only through a higher layer (the second column) is what the
+antenna repair's jumpers and diodes are for.
 
 The margin of 30% covers the 20 to 25% by which the global-route estimate of
 wire capacitance fell short of extraction on the failing nets (record *Repair

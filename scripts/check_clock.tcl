@@ -3,8 +3,10 @@ source [file join [file dirname [info script]] .. flow lib flow.tcl]
 flow::start
 set odb [flow::env CHECK_ODB]
 set corner [flow::env CHECK_CORNER]
-set insertion_limit 3.5
-set skew_limit 0.6
+# The tree stage checks its placement estimate against the limits less the margins that the final extraction has
+# added in earlier runs (*plrx design plan*, section Clocking).
+set insertion_limit [expr {3.5 - [flow::env CHECK_INSERTION_MARGIN 0.0]}]
+set skew_limit [expr {0.6 - [flow::env CHECK_SKEW_MARGIN 0.0]}]
 
 if {![file readable $odb]} { flow::fail "cannot check: no database $odb" }
 read_db $odb

@@ -9,6 +9,9 @@ from openroad import Tech
 odb_path = os.environ.get("DETOUR_ODB", "")
 report_path = os.environ.get("DETOUR_REPORT", "")
 top = int(os.environ.get("DETOUR_TOP", "10"))
+# A guide longer than 1.5 times its pins' span plus 100 um counts as a detour. With DETOUR_FAIL=1 any such net
+# fails the run.
+fail_on_detour = os.environ.get("DETOUR_FAIL", "0") == "1"
 if not odb_path or not os.path.isfile(odb_path):
     print(f"FAIL: no database {odb_path!r}")
     sys.exit(1)
@@ -73,13 +76,22 @@ for title, chosen in (("largest detour (routed minus guide, um)", by_excess),
     for excess, routed, guide, hpwl, pins, driver, name in chosen:
         ratio = routed / guide if guide > 0 else float("inf")
         lines.append(f"{name[:44]:44} {driver[:14]:14} {pins:4d} {hpwl:7.1f} {guide:7.1f} {routed:7.1f} {ratio:6.2f}")
+over_limit = sorted([r for r in rows if r[2] > 1.5 * r[3] + 100.0], key=lambda r: r[2] - r[3], reverse=True)
+lines.append(f"nets whose guide exceeds 1.5 times the pins' half perimeter plus 100 um: {len(over_limit)}")
+for excess, routed, guide, hpwl, pins, driver, name in over_limit[:top]:
+    ratio = routed / guide if guide > 0 else float("inf")
+    lines.append(f"{name[:44]:44} {driver[:14]:14} {pins:4d} {hpwl:7.1f} {guide:7.1f} {routed:7.1f} {ratio:6.2f}")
 worst = by_ratio[0] if by_ratio else by_excess[0]
 lines.append("")
 lines.append(f"FIGURE longest_detour_ratio {worst[1] / worst[2]:.2f}")
 lines.append(f"FIGURE largest_detour_um {by_excess[0][0]:.1f}")
 lines.append(f"FIGURE largest_guide_over_span_um {by_span[0][2] - by_span[0][3]:.1f}")
+lines.append(f"FIGURE detour_nets {len(over_limit)}")
 text = "\n".join(lines)
 print(text)
 if report_path:
     with open(report_path, "w") as handle:
         handle.write(text + "\n")
+if fail_on_detour and over_limit:
+    print(f"FAIL: {len(over_limit)} nets have guides longer than 1.5 times their pins' span plus 100 um")
+    sys.exit(1)

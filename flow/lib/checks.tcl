@@ -188,3 +188,64 @@ proc checks::port_tree_nets {port} {
     }
     return [dict keys $found]
 }
+
+# Global route from scratch, stopping on any overflow left after the router's own iterations
+# The command's final congestion table is read from its log, and a missing table fails too.
+proc checks::global_route {log args} {
+    log_begin $log
+    set failed [catch {global_route {*}$args} err]
+    log_end
+    if {$failed} { flow::fail "global_route: $err (see $log)" }
+    set fh [open $log]
+    set text [read $fh]
+    close $fh
+    set total ""
+    set in_table 0
+    foreach line [split $text \n] {
+        if {[string match "*GRT-0096*Final congestion report*" $line]} { set in_table 1 }
+        if {$in_table && [regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> h v all]} {
+            set total [list $h $v $all]
+            set in_table 0
+        }
+    }
+    if {$total eq ""} { flow::fail "no final congestion table in $log" }
+    lassign $total h v all
+    if {$all > 0} { flow::fail "global route left an overflow of $all (max $h horizontal, $v vertical), see $log" }
+    puts "global route without overflow ($log)"
+}
+
+# Nets whose guides run longer than factor times their pins' half perimeter plus slack um, worst first, as
+# {net guide_um span_um}. A guide box spans whole global-route cells, so its length is |dx - dy|.
+proc checks::detour_nets {{factor 1.5} {slack 100.0}} {
+    set found {}
+    foreach net [[flow::block] getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set guides [$net getGuides]
+        if {![llength $guides]} continue
+        set guide 0
+        foreach g $guides {
+            set box [$g getBox]
+            incr guide [expr {abs([$box dx] - [$box dy])}]
+        }
+        set xs {}
+        set ys {}
+        foreach term [concat [$net getITerms] [$net getBTerms]] {
+            set box [$term getBBox]
+            lappend xs [$box xCenter]
+            lappend ys [$box yCenter]
+        }
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$guide > $factor * $span + [flow::to_dbu $slack]} {
+            lappend found [list [$net getName] [flow::to_um $guide] [flow::to_um $span]]
+        }
+    }
+    return [lsort -real -decreasing -index 1 $found]
+}
+
+# detour count after a global route, with the worst nets in the log
+proc checks::report_detours {where} {
+    set found [checks::detour_nets]
+    puts "detours after $where: [llength $found] nets with a guide over 1.5 times their span plus 100 um"
+    foreach row [lrange $found 0 9] { puts [format "  %-44s guide %8.1f um, span %7.1f um" {*}$row] }
+    return [llength $found]
+}

@@ -164,6 +164,17 @@ foreach a $boxes {
 }
 puts "soft blockages over $soft channels between macros"
 
+# crossing of the bank column gap and the channel
+if {$CROSSING_BLOCKAGE} {
+    set upper_left [[dict get $roles COPY0] getBBox]
+    set upper_right [[dict get $roles COPY1] getBBox]
+    set lower_left [[dict get $roles COPY2] getBBox]
+    set s [odb::dbBlockage_create $block [$upper_left xMax] [$lower_left yMax] [$upper_right xMin] [$upper_left yMin]]
+    $s setSoft
+    puts [format "soft blockage over the crossing (%.2f, %.2f)-(%.2f, %.2f)" [flow::to_um [$upper_left xMax]] \
+        [flow::to_um [$lower_left yMax]] [flow::to_um [$upper_right xMin]] [flow::to_um [$upper_left yMin]]]
+}
+
 # pins on tracks at the die edge
 proc track_on {layer dir um} {
     foreach entry $::TRACKS {

@@ -6,13 +6,16 @@ flow::start
 set reports [file join $OUT reports]
 file mkdir $reports
 
-# The stage runs in two sessions. In one session, a second repair in the global router's incremental mode stopped
-# on EST-0104 whatever routes it started from, so the repair with the diodes in place runs in a session of its own.
+# The stage runs in sessions, each from the database of the one before: first, second, then repair rounds, the last
+# of which routes in detail. In one session, a second repair in the global router's incremental mode stopped on
+# EST-0104 whatever routes it started from, so every repair in that mode has a session of its own.
 set step [flow::env PLRX_ROUTE_STEP first]
-if {$step eq "first"} {
-    read_db [flow::env PLRX_IN [file join $OUT cts.odb]]
-} else {
-    read_db [file join $OUT route_first.odb]
+set round [flow::env PLRX_ROUTE_ROUND 0]
+switch $step {
+    first { read_db [flow::env PLRX_IN [file join $OUT cts.odb]] }
+    second { read_db [file join $OUT route_first.odb] }
+    round { read_db [file join $OUT [expr {$round == 1 ? "route_second.odb" : "route_round[expr {$round - 1}].odb"}]] }
+    default { flow::fail "unknown routing step $step" }
 }
 flow::read_libs
 flow::apply_dont_use
@@ -77,7 +80,7 @@ if {$step eq "first"} {
     # Long nets are cut into pieces of at most REPAIR_MAX_WIRE, so that neither the slew limit nor the antenna rule
     # needs a diode on them, and the margin covers the 20 to 35% by which extraction exceeds the global-route estimate
     # on such nets (*plrx design plan*, section Routing).
-    global_route -congestion_report_file [file join $reports route_congestion_first.rpt] -allow_congestion
+    checks::global_route [file join $reports route_grt_start.log] -congestion_report_file [file join $reports route_congestion_start.rpt]
     estimate_parasitics -global_routing
     set counts [checks::design_rule_counts $SLOW]
     puts "first global route: [dict get $counts slew] slew and [dict get $counts cap] capacitance violators at $SLOW"
@@ -88,7 +91,7 @@ if {$step eq "first"} {
     # scan_en stays a constant here, since its tree was repaired with the clones in the clock tree stage. With it
     # free, this repair ran for over 20 minutes without finishing a step.
     repair_design -max_wire_length $REPAIR_MAX_WIRE -slew_margin $REPAIR_MARGIN -cap_margin $REPAIR_MARGIN -verbose
-    repair_timing -setup -setup_margin 0.05
+    repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN
     repair_timing -hold -hold_margin 0.05
     legalise
     global_connect
@@ -98,7 +101,8 @@ if {$step eq "first"} {
     # Nets that the repair changed were routed into what the others had left, and a dozen went round the copy banks
     # by the south edge, up to 1,750 um longer than their pins' span (route-7). A new route of every net spreads the
     # demand again.
-    global_route -congestion_report_file [file join $reports route_congestion.rpt] -allow_congestion -verbose
+    checks::global_route [file join $reports route_grt_first.log] -congestion_report_file [file join $reports route_congestion_first.rpt] -verbose
+    lappend figures detour_nets_first [checks::report_detours "the first session's global route"]
     estimate_parasitics -global_routing
 
     # Antennas, the SRAM inputs included through the LEF copy's gate area
@@ -111,37 +115,75 @@ if {$step eq "first"} {
     exit 0
 }
 
-# Repair again with the diodes
-# The antenna repair adds diodes after the first repair, so the design rules are repaired once more with every
-# diode in place, on a new global route, and the antennas are repaired again on the routes that follow.
-set figures {}
-set fh [open [file join $OUT route_first.figures]]
-foreach line [split [read $fh] \n] {
-    if {[regexp {^(\S+) = (.*)$} $line -> key value]} { lappend figures $key $value }
+# figures of the sessions before
+proc read_figures {file} {
+    set figures {}
+    set fh [open $file]
+    foreach line [split [read $fh] \n] {
+        if {[regexp {^(\S+) = (.*)$} $line -> key value]} { lappend figures $key $value }
+    }
+    close $fh
+    return $figures
 }
-close $fh
-global_route -allow_congestion
-estimate_parasitics -global_routing
-global_route -start_incremental -allow_congestion
-repair_design -max_wire_length $REPAIR_MAX_WIRE -slew_margin $REPAIR_MARGIN -cap_margin $REPAIR_MARGIN -verbose
-# Without a timing repair here the block came out of routing at -0.060 ns setup and -0.137 ns hold (route-9).
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05
-legalise
-global_connect
-global_route -end_incremental -allow_congestion
-# A new whole route again, since the incremental one after this repair took a net round the copy banks with 2,667 um
-# more guide than its pins' span (route-9).
-global_route -congestion_report_file [file join $reports route_congestion_final.rpt] -allow_congestion -verbose
+
+# Repair again with the diodes
+# The antenna repair adds diodes after the first repair, so the design rules and timing are repaired once more with
+# every diode in place, on a new global route.
+if {$step eq "second"} {
+    set figures [read_figures [file join $OUT route_first.figures]]
+    checks::global_route [file join $reports route_grt_second.log]
+    lappend figures detour_nets_second [checks::report_detours "the second session's global route"]
+    estimate_parasitics -global_routing
+    global_route -start_incremental -allow_congestion
+    repair_design -max_wire_length $REPAIR_MAX_WIRE -slew_margin $REPAIR_MARGIN -cap_margin $REPAIR_MARGIN -verbose
+    # Without a timing repair here the block came out of routing at -0.060 ns setup and -0.137 ns hold (route-9).
+    repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN
+    repair_timing -hold -hold_margin 0.05
+    legalise
+    global_connect
+    global_route -end_incremental -allow_congestion
+    flow::write_figures [file join $OUT route_second.figures] $figures
+    flow::save route_second.odb
+    exit 0
+}
+
+# Repair rounds after the antenna repair
+# Each round routes every net again, repairs the antennas of those routes and counts the violators with the diodes
+# in place. The antenna repair after the last design-rule repair added 219 diodes in route-10, and 67 of the 227
+# slew violators at sign-off were diode pins. A round with violators left repairs them and ends, and the next
+# round routes and checks again. A clean round, or the last one, goes on to the detailed route, since the antenna
+# repair's jumpers live only in the session's global routes.
+set ROUTE_REPAIR_ROUNDS 3
+set figures [read_figures [file join $OUT [expr {$round == 1 ? "route_second.figures" : "route_round[expr {$round - 1}].figures"}]]]
+set diodes_before [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] *__diode_*]]
+checks::global_route [file join $reports route_grt_round$round.log] -congestion_report_file [file join $reports route_congestion_round$round.rpt] -verbose
+lappend figures detour_nets_round$round [checks::report_detours "round $round's global route"]
+log_begin [file join $reports route_antennas_round$round.log]
 repair_antennas -iterations 5 -ratio_margin 30
+log_end
 legalise
 global_connect
+set diodes [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] *__diode_*]]
 estimate_parasitics -global_routing
 set counts [checks::design_rule_counts $SLOW]
-puts "before detailed route: [dict get $counts slew] slew violators ([dict get $counts diode] diode pins) and\
-    [dict get $counts cap] capacitance violators at $SLOW"
-lappend figures violators_global_route [dict get $counts slew] diode_violators_global_route [dict get $counts diode] \
-    cap_violators_global_route [dict get $counts cap]
+puts "repair round $round: [expr {$diodes - $diodes_before}] diodes added, [dict get $counts slew] slew violators\
+    ([dict get $counts diode] diode pins) and [dict get $counts cap] capacitance violators at $SLOW"
+lappend figures diodes_added_round$round [expr {$diodes - $diodes_before}] violators_round$round [dict get $counts slew] \
+    diode_violators_round$round [dict get $counts diode] cap_violators_round$round [dict get $counts cap]
+if {[dict get $counts slew] + [dict get $counts cap] > 0 && $round < $ROUTE_REPAIR_ROUNDS} {
+    global_route -start_incremental -allow_congestion
+    repair_design -max_wire_length $REPAIR_MAX_WIRE -slew_margin $REPAIR_MARGIN -cap_margin $REPAIR_MARGIN -verbose
+    repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN
+    repair_timing -hold -hold_margin 0.05
+    legalise
+    global_connect
+    global_route -end_incremental -allow_congestion
+    flow::write_figures [file join $OUT route_round$round.figures] $figures
+    flow::save route_round$round.odb
+    exit 0
+}
+lappend figures repair_rounds $round violators_global_route [dict get $counts slew] \
+    diode_violators_global_route [dict get $counts diode] cap_violators_global_route [dict get $counts cap]
 checks::timing_summary [file join $reports route_timing_global.txt] 10
 flow::save route_global.odb
 

@@ -50,13 +50,20 @@ set BANK_CHANNEL 200.0
 set MACRO_CLEARANCE 40.0
 # The survivor banks get a wider gap because both facing edges carry pins.
 set SURVIVOR_GAP 60.0
-# SRAM top edges 0.8 um above a multiple of 6.9 um (die frame) route cleanly on sky130.
+# SRAM edges against the global-route grid of 6.9 um (die frame)
+# The macros' signal pins are met4 stubs 1.06 um deep at their edges. With the top edge 0.8 um above a grid line,
+# the stubs reached into the grid row inside the macro, which has no vertical capacity, and 24 to 34 cells along
+# each top edge overflowed (route-10, place-10). At 2.0 um above a line, both edges' stubs stay in one row
+# (the bottom edge then lies 4.7 um above a line).
 set SRAM_TOP_PITCH 6.9
-set SRAM_TOP_OFFSET 0.8
+set SRAM_TOP_OFFSET 2.0
 # macro halo for cells and taps
 set MACRO_HALO 4.0
 # Channels up to this width get a soft blockage, which leaves the 200 um combiner channel open.
 set SOFT_CHANNEL_MAX 100.0
+# The crossing of the column gap and the channel gets a soft blockage too. With cells there, the through-routes
+# between the west and east logic overflowed in 8 to 14 of its cells (place-10, route-10).
+set CROSSING_BLOCKAGE 1
 
 # pin groups {side from to layer names}
 # The placement stage moves each chain's scan_in and scan_out from here to the edge point nearest the chain's ends.
@@ -119,9 +126,18 @@ set SCAN_CHAIN_CLOCKS {fe_clk fe_clk clk clk clk clk clk clk}
 # synchronizer first stages by flat name
 set SYNC_STAGE1 {\.stage1_reg\[\d+\]_reg$|\.stage1_reg_reg$}
 
+# clock tree estimate
+# The tree stage's insertion and skew on placement parasitics must stay this far under the specification's limits,
+# which is what extraction of the routed layout added in release 1.0 (signoff-6), rounded up (*plrx design plan*,
+# section Clocking).
+set CLOCK_ESTIMATE_INSERTION_MARGIN 0.10
+set CLOCK_ESTIMATE_SKEW_MARGIN 0.15
+
 # repair of slew and capacitance
-# A buf_4 drives 480 um of met2 and met3 within 0.4 ns at ss with the wire's RC at 1.35 times the estimate, the
-# largest factor measured between extraction and the global route on failing nets (*plrx design plan*, section
-# Routing).
-set REPAIR_MAX_WIRE 450
+# Nets are cut at the shorter of two lengths (*plrx design plan*, section Routing). A buf_4 drives 480 um of met2
+# and met3 within 0.4 ns at ss with the wire's RC at 1.35 times the estimate, and the antenna rule lets 215 um of
+# met3 reach the smallest gate (0.126 um2) from the weakest repair buffer without a diode.
+set REPAIR_MAX_WIRE 215
 set REPAIR_MARGIN 30
+# setup margin of the timing repairs in the routing stage
+set ROUTE_SETUP_MARGIN 0.05

@@ -13,23 +13,29 @@ flow::read_constraints
 
 # Trunk repeaters in core coordinates (um), each with the repeater that drives it: one south of the west logic,
 # one in the combiner channel, and an express pair from the entry to the south-west corner of the ACS array,
-# which carries the longest path with no taps on the way
+# which carries the longest path with no taps on the way. Two more sit beside sinks that were far from a
+# repeater: the channel east of the bank column gap (g) and the frame-control region north of the bank group (f,
+# fed up the column gap). Without them, branch nets from b ran 400 to 700 um through the crossing of the column
+# gap and the channel, and one reached 0.32 pF extracted against 0.11 pF estimated (route-10). A repeater between
+# the ACS array and the survivor banks made their feeds 0.13 ns later than a branch from c (place-10).
 set CLOCK_TRUNK_CELL sky130_fd_sc_hd__clkbuf_16
-set CLOCK_TRUNK {a 300 150 entry b 950 480 a e 300 170 entry c 1750 700 e}
+set CLOCK_TRUNK {a 300 150 entry b 950 480 a e 300 170 entry c 1750 700 e g 1350 520 b f 1000 1200 b}
 set CLOCK_EXPRESS {e}
 
 # Clusters of sinks below one feed. A clock gate with more registers than this is cloned, one copy a cluster,
-# because the tree builder put four levels below the 960-register ACS gate. A gate drives its leaf buffers itself,
-# and at 64 registers over 300 um an sdlclkp_4 reached 0.57 ns of slew at ss on placement parasitics and 0.78 ns
-# on global routes (a demapper gate's clone driving eight leaves), so clusters are kept smaller.
-set CLOCK_CLUSTER_SINKS 40
+# because the tree builder put four levels below the 960-register ACS gate.
+set CLOCK_CLUSTER_SINKS 64
 # A cluster wider than this is split too.
-set CLOCK_CLUSTER_SPAN 180.0
+set CLOCK_CLUSTER_SPAN 300.0
 set CLOCK_GATE_FEED_CELL sky130_fd_sc_hd__sdlclkp_4
 # leaf buffers below each feed, each for a few registers close together
 set CLOCK_LEAF_CELL sky130_fd_sc_hd__clkbuf_8
 set CLOCK_LEAF_SINKS 14
 set CLOCK_LEAF_SPAN 80.0
+# A gate drives its leaf buffers itself. With leaves at the centres of their registers, a demapper gate's clone
+# drove eight leaves over 300 um at 0.78 ns of slew at ss (route-8), so the leaves below a gate are drawn in to
+# within this distance of it, and the clkbuf_8 of each leaf drives the longer wire to its registers.
+set CLOCK_GATE_LEAF_REACH 50.0
 # feeds below one branch buffer
 set CLOCK_BRANCH_FEEDS 8
 set CLOCK_BRANCH_SPAN 350.0
@@ -255,13 +261,20 @@ puts "$taps ungated taps"
 # the same number of levels below the trunk
 set leaf_master [[ord::get_db] findMaster $CLOCK_LEAF_CELL]
 set leaves 0
-foreach feed_net $feed_nets {
+foreach feed_net $feed_nets feed $feeds {
     set points [lmap load [$feed_net getITerms] {
         if {[$load isOutputSignal]} continue
         concat [list $load] [centre $load]
     }]
+    lassign $feed feed_pin feed_x feed_y
+    set gated [expr {[[$feed_pin getInst] getMaster] eq $gate_master}]
     foreach members [clusters $points $CLOCK_LEAF_SINKS $CLOCK_LEAF_SPAN] {
         lassign [mean_position $members] x y
+        set reach [expr {abs($x - $feed_x) + abs($y - $feed_y)}]
+        if {$gated && $reach > $CLOCK_GATE_LEAF_REACH} {
+            set x [expr {$feed_x + ($x - $feed_x) * $CLOCK_GATE_LEAF_REACH / $reach}]
+            set y [expr {$feed_y + ($y - $feed_y) * $CLOCK_GATE_LEAF_REACH / $reach}]
+        }
         set leaf [odb::dbInst_create $block $leaf_master clock_leaf_$leaves]
         set net [odb::dbNet_create $block clock_leaf_${leaves}_out]
         $net setSigType CLOCK
