@@ -25,6 +25,8 @@ P := $(B)/plrx
 PI := $(B)/plrx_ihp
 CI := $(B)/plrx-ci
 SKY := $(B)/platform/sky130hd
+# the platform set-up that every layout stage reads, wire RC included
+SKY_SETUP := $(SKY)/platform.tcl $(SKY)/rc_ss.tcl $(SKY)/rc_tt.tcl $(SKY)/rc_ff.tcl
 IHP := $(B)/platform/ihp-sg13g2
 
 # inputs
@@ -122,14 +124,14 @@ if grep -E "\[(WARNING|ERROR) STA-[0-9]+\].*(not found|matches nothing|no valid|
 endef
 
 # floorplan and power grid
-FLOORPLAN_IN = $(P)/synth.v $(SKY)/platform.tcl $(LIB_TCL) flow/plrx/setup.tcl flow/plrx/floorplan.tcl
+FLOORPLAN_IN = $(P)/synth.v $(SKY_SETUP) $(LIB_TCL) flow/plrx/setup.tcl flow/plrx/floorplan.tcl
 $(ST)/floorplan.hash: FORCE $(P)/synth.v
 	@$(call stamp,$@,$(FLOORPLAN_IN),$(TOOLS) $(THREADS))
 $(P)/floorplan.odb: $(ST)/floorplan.hash $(P)/synth.v
 	@$(call logged,PLRX_KIT=sky130hd PLRX_OUT=$(P) PLRX_NETLIST=$(P)/synth.v $(OPENROAD) -no_init -exit flow/plrx/floorplan.tcl,$(P)/logs/floorplan.log)
 
 $(ST)/pdn.hash: FORCE $(P)/floorplan.odb
-	@$(call stamp,$@,$(P)/floorplan.odb $(SKY)/platform.tcl $(LIB_TCL) flow/plrx/setup.tcl flow/plrx/pdn.tcl,$(TOOLS) $(THREADS))
+	@$(call stamp,$@,$(P)/floorplan.odb $(SKY_SETUP) $(LIB_TCL) flow/plrx/setup.tcl flow/plrx/pdn.tcl,$(TOOLS) $(THREADS))
 $(P)/pdn.odb: $(ST)/pdn.hash $(P)/floorplan.odb
 	@$(call logged,PLRX_KIT=sky130hd PLRX_OUT=$(P) $(OPENROAD) -no_init -exit flow/plrx/pdn.tcl,$(P)/logs/pdn.log)
 	@$(call logged,PLRX_KIT=sky130hd CHECK_ODB=$(P)/pdn.odb CHECK_STAGE=pdn $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl,$(P)/logs/check_pdn.log)
@@ -137,7 +139,7 @@ floorplan: $(P)/pdn.odb
 
 # placement
 $(ST)/place.hash: FORCE $(P)/pdn.odb
-	@$(call stamp,$@,$(P)/pdn.odb $(SKY)/platform.tcl $(LIB_TCL) flow/plrx/setup.tcl flow/plrx/place.tcl $(SDC),$(TOOLS) $(THREADS))
+	@$(call stamp,$@,$(P)/pdn.odb $(SKY_SETUP) $(LIB_TCL) flow/plrx/setup.tcl flow/plrx/place.tcl $(SDC),$(TOOLS) $(THREADS))
 $(P)/place.odb: $(ST)/place.hash $(P)/pdn.odb
 	@$(call logged,QT_QPA_PLATFORM=offscreen PLRX_KIT=sky130hd PLRX_OUT=$(P) PLRX_PLACE_STAGE=full $(OPENROAD) -no_init -exit flow/plrx/place.tcl,$(P)/logs/place.log)
 	@$(call sdc_clean,$(P)/logs/place.log)
@@ -192,13 +194,13 @@ ci:
 
 # clock trunk, clock tree and routing
 $(ST)/trunk.hash: FORCE $(P)/place.odb
-	@$(call stamp,$@,$(P)/place.odb $(SKY)/platform.tcl $(LIB_TCL) flow/plrx/setup.tcl flow/plrx/trunk.tcl $(SDC),$(TOOLS) $(THREADS))
+	@$(call stamp,$@,$(P)/place.odb $(SKY_SETUP) $(LIB_TCL) flow/plrx/setup.tcl flow/plrx/trunk.tcl $(SDC),$(TOOLS) $(THREADS))
 $(P)/trunk.odb: $(ST)/trunk.hash $(P)/place.odb
 	@$(call logged,PLRX_KIT=sky130hd PLRX_OUT=$(P) $(OPENROAD) -no_init -exit flow/plrx/trunk.tcl,$(P)/logs/trunk.log)
 trunk: $(P)/trunk.odb
 
 $(ST)/cts.hash: FORCE $(P)/trunk.odb
-	@$(call stamp,$@,$(P)/trunk.odb $(SKY)/platform.tcl $(LIB_TCL) flow/plrx/setup.tcl flow/plrx/cts.tcl $(SDC),$(TOOLS) $(THREADS))
+	@$(call stamp,$@,$(P)/trunk.odb $(SKY_SETUP) $(LIB_TCL) flow/plrx/setup.tcl flow/plrx/cts.tcl $(SDC),$(TOOLS) $(THREADS))
 $(P)/cts.odb: $(ST)/cts.hash $(P)/trunk.odb
 	@$(call logged,PLRX_KIT=sky130hd PLRX_OUT=$(P) $(OPENROAD) -no_init -exit flow/plrx/cts.tcl,$(P)/logs/cts.log)
 	@$(call clock_estimate,$(P)/cts.odb) | tee $(P)/reports/cts_clock_estimate.txt
@@ -216,7 +218,7 @@ done; exit $${status:-0}
 endef
 
 $(ST)/route.hash: FORCE $(P)/cts.odb
-	@$(call stamp,$@,$(P)/cts.odb $(SKY)/platform.tcl $(LIB_TCL) flow/plrx/setup.tcl flow/plrx/route.tcl $(SDC),$(TOOLS) $(THREADS))
+	@$(call stamp,$@,$(P)/cts.odb $(SKY_SETUP) $(LIB_TCL) flow/plrx/setup.tcl flow/plrx/route.tcl $(SDC),$(TOOLS) $(THREADS))
 $(P)/route.odb: $(ST)/route.hash $(P)/cts.odb
 	@rm -f $(P)/route.odb $(P)/route_round*.odb
 	@$(call logged,PLRX_KIT=sky130hd PLRX_OUT=$(P) PLRX_ROUTE_STEP=first $(OPENROAD) -no_init -exit flow/plrx/route.tcl,$(P)/logs/route_first.log)
@@ -235,11 +237,11 @@ route: $(P)/route.odb
 E := $(P)/eco
 ECO_SPEFS := $(E)/plrx_ss.spef $(E)/plrx_tt.spef $(E)/plrx_ff.spef
 $(ST)/eco.hash: FORCE $(P)/route.odb
-	@$(call stamp,$@,$(P)/route.odb $(SKY)/platform.tcl $(LIB_TCL) flow/plrx/setup.tcl flow/plrx/views.tcl flow/plrx/eco.tcl \
+	@$(call stamp,$@,$(P)/route.odb $(SKY_SETUP) $(LIB_TCL) flow/plrx/setup.tcl flow/plrx/views.tcl flow/plrx/eco.tcl \
 		$(SDC) $(RCX_RULES),$(TOOLS) $(THREADS))
 # The extraction does not depend on the repair's script, so a change there does not extract again.
 $(ST)/eco_spef.hash: FORCE $(P)/route.odb
-	@$(call stamp,$@,$(P)/route.odb $(SKY)/platform.tcl $(LIB_TCL) flow/plrx/setup.tcl flow/plrx/views.tcl $(SDC) \
+	@$(call stamp,$@,$(P)/route.odb $(SKY_SETUP) $(LIB_TCL) flow/plrx/setup.tcl flow/plrx/views.tcl $(SDC) \
 		$(RCX_RULES),$(TOOLS) $(THREADS))
 $(ECO_SPEFS): $(E)/plrx_%.spef: $(ST)/eco_spef.hash
 	@$(call logged,PLRX_KIT=sky130hd PLRX_OUT=$(E) PLRX_IN=$(P)/route.odb PLRX_VIEW=spef PLRX_VIEW_CORNER=$* \
@@ -280,7 +282,7 @@ endef
 
 # The SDC sources the sign-off's sdc.tcl, so a change there changes the written SDC and the models.
 $(ST)/views.hash: FORCE $(P)/final.gds
-	@$(call stamp,$@,$(P)/final.odb $(P)/final.gds $(SKY)/platform.tcl $(LIB_TCL) flow/plrx/setup.tcl flow/plrx/views.tcl \
+	@$(call stamp,$@,$(P)/final.odb $(P)/final.gds $(SKY_SETUP) $(LIB_TCL) flow/plrx/setup.tcl flow/plrx/views.tcl \
 		$(SDC) /opt/signoff/sdc.tcl $(RCX_RULES),$(TOOLS))
 
 $(V)/plrx.gds: $(ST)/views.hash

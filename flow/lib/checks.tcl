@@ -105,11 +105,13 @@ proc checks::slack_figures {} {
 
 # slew and capacitance violators at one corner, and the antenna diode pins among the slew violators
 # The SRAM address and mask pins keep their own 0.04 ns limit, which no cell meets, so limits under 0.1 ns are left out.
+# Pins on clock nets are counted apart: no repair here changes the tree, and the corrected wire RC overstates the
+# clock nets, whose double spacing extracts lighter.
 proc checks::design_rule_counts {corner} {
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators -corner $corner
     set text [sta::redirect_string_end]
-    set counts {slew 0 cap 0 diode 0}
+    set counts {slew 0 cap 0 diode 0 clock 0}
     set kind ""
     foreach line [split $text \n] {
         if {[string match "max slew*" $line]} { set kind slew }
@@ -117,6 +119,11 @@ proc checks::design_rule_counts {corner} {
         if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin limit]} {
             if {$kind eq "slew" && $limit < 0.1} continue
             if {$kind eq ""} { flow::fail "violator line before its section: $line" }
+            set sta_pin [get_pins -quiet $pin]
+            if {$sta_pin ne "" && [[sta::sta_to_db_net [get_nets -of_objects $sta_pin]] getSigType] eq "CLOCK"} {
+                dict incr counts clock
+                continue
+            }
             dict incr counts $kind
             if {$kind eq "slew" && [string match */DIODE $pin]} { dict incr counts diode }
         }

@@ -49,14 +49,15 @@ proc flow::read_libs {{corners {}}} {
 }
 
 # wire RC per corner
-# Clock wires are estimated on met3 and met4 because the clock trunk runs there.
+# Clock wires are estimated with the uncorrected mean of met3 and met4, where the clock trunk runs.
 proc flow::set_rc {} {
     foreach corner $::FLOW_CORNERS {
         if {![info exists ::RC_TCL($corner)]} continue
         set ::corner $corner
         uplevel #0 [list source $::RC_TCL($corner)]
         set_wire_rc -corner $corner -signal -layers {met2 met3}
-        set_wire_rc -corner $corner -clock -layers {met3 met4}
+        lassign $::CLOCK_WIRE_RC resistance capacitance
+        set_wire_rc -corner $corner -clock -resistance $resistance -capacitance $capacitance
     }
 }
 

@@ -66,6 +66,18 @@ def lef_layers(tlef):
     return layers, order
 
 
+# Correction of the wire estimate, (capacitance, resistance) factors per layer and corner
+# Fitted by least squares over the 50,581 signal nets of route-10, so that these factors times the base values
+# times the lengths of the stored global route give sign-off's extraction (scripts/rc_fit/, record *Parasitic
+# estimate against extraction*). The resistance factors mostly carry the rules' own per-corner resistance, which
+# the base values leave out, and the via factor takes back the via that the estimate adds at each pin.
+RC_FIT = {
+    "ss": {"met1": (0.941, 1.748), "met2": (1.249, 1.875), "met3": (1.324, 1.593), "met4": (1.375, 1.672), "via": 0.572},
+    "tt": {"met1": (1.007, 1.318), "met2": (1.288, 1.389), "met3": (1.436, 1.162), "met4": (1.489, 1.251), "via": 0.612},
+    "ff": {"met1": (0.986, 1.015), "met2": (1.285, 1.046), "met3": (1.440, 0.854), "met4": (1.504, 0.950), "via": 0.641},
+}
+
+
 def rcx_capacitance(rules, index, spacing):
     """Capacitance in pF/um of a wire with a neighbour on each side, taken as fringe plus twice the coupling.
 
@@ -155,22 +167,34 @@ def sky130hd(out):
         tracks.append(f"{n} {ox} {px} {oy} {py}")
 
     # RC per corner
-    # The OpenRCX rules number the conductors from li1 (Metal 1) up to met5 (Metal 6).
+    # The OpenRCX rules number the conductors from li1 (Metal 1) up to met5 (Metal 6). The base values are corrected
+    # by RC_FIT for signal nets. Clock nets keep the base values of met3 and met4, since their double spacing
+    # extracts lighter and the tree stage's estimate on them came within 0.05 ns of extraction (signoff-6).
     rc = {}
     for corner, which in rc_of.items():
         rules = PDK_ROOT / f"sky130A/libs.tech/openlane/rules.openrcx.sky130A.{which}.calibre"
         lines = [f"# {corner}: C from {rules.name} (between the layers below and above, neighbours one free track away), "
-                 "R from the kit's RPERSQ over the minimum width (kohm/um, pF/um)"]
+                 "R from the kit's RPERSQ over the minimum width (kohm/um, pF/um), both times RC_FIT of "
+                 "flow/platform/make_platform.py"]
+        fit = RC_FIT[corner]
+        clock = []
         for i, n in enumerate(routing, start=1):
             info = layers[n]
             pitch = info["pitch"][0] if info["direction"] == "VERTICAL" else info["pitch"][1]
             spacing = 2 * pitch - info["width"]
             cap = rcx_capacitance(rules, i, spacing)
             res = info["rpersq"] / info["width"] / 1000.0
-            lines.append(f"set_layer_rc -corner $corner -layer {n} -resistance {res:.6e} -capacitance {cap:.6e}")
+            if n in ("met3", "met4"):
+                clock.append((res, cap))
+            cap_factor, res_factor = fit.get(n, (1.0, 1.0))
+            lines.append(f"set_layer_rc -corner $corner -layer {n} -resistance {res * res_factor:.6e} "
+                         f"-capacitance {cap * cap_factor:.6e}")
         for n in kit_order:
             if kit_layers[n]["type"] == "CUT" and "cut_ohms" in kit_layers[n] and n in layers:
-                lines.append(f"set_layer_rc -corner $corner -via {n} -resistance {kit_layers[n]['cut_ohms'] / 1000.0:.6e}")
+                factor = fit["via"] if n in ("mcon", "via", "via2", "via3") else 1.0
+                lines.append(f"set_layer_rc -corner $corner -via {n} -resistance "
+                             f"{kit_layers[n]['cut_ohms'] / 1000.0 * factor:.6e}")
+        lines.append(f"set CLOCK_WIRE_RC [list {sum(r for r, c in clock) / 2:.6e} {sum(c for r, c in clock) / 2:.6e}]")
         rc[corner] = "\n".join(lines)
     for corner, text in rc.items():
         write(out / f"rc_{corner}.tcl", text + "\n")

@@ -167,7 +167,8 @@ set diodes [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst get
 estimate_parasitics -global_routing
 set counts [checks::design_rule_counts $SLOW]
 puts "repair round $round: [expr {$diodes - $diodes_before}] diodes added, [dict get $counts slew] slew violators\
-    ([dict get $counts diode] diode pins) and [dict get $counts cap] capacitance violators at $SLOW"
+    ([dict get $counts diode] diode pins) and [dict get $counts cap] capacitance violators at $SLOW,\
+    [dict get $counts clock] clock pins over"
 lappend figures diodes_added_round$round [expr {$diodes - $diodes_before}] violators_round$round [dict get $counts slew] \
     diode_violators_round$round [dict get $counts diode] cap_violators_round$round [dict get $counts cap]
 if {[dict get $counts slew] + [dict get $counts cap] > 0 && $round < $ROUTE_REPAIR_ROUNDS} {

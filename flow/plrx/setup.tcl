@@ -140,4 +140,7 @@ set CLOCK_ESTIMATE_SKEW_MARGIN 0.15
 set REPAIR_MAX_WIRE 215
 set REPAIR_MARGIN 30
 # setup margin of the timing repairs in the routing stage
-set ROUTE_SETUP_MARGIN 0.05
+# With the corrected wire RC the ACS path's estimate came within 0.012 ns of sign-off on its data path and 0.011 ns
+# on its clocks (record *Parasitic estimate against extraction*), and the detailed route changes what the global
+# route estimated, so the repairs aim 0.1 ns above zero.
+set ROUTE_SETUP_MARGIN 0.10
