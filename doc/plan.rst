@@ -480,21 +480,24 @@ that the distance allows. Every path has the same levels:
      - cells
      - placed
    * - trunk
-     - clkbuf_16 ``clock_trunk_a`` and ``clock_trunk_b``, or the express pair
-       ``clock_trunk_e`` and ``clock_trunk_c``
-     - (300, 150), combiner channel (950, 480), entry (300, 170), south-west
-       corner of the ACS array (1750, 700)
+     - clkbuf_16 ``clock_trunk_a`` and ``clock_trunk_b``, then ``clock_trunk_g``
+       or ``clock_trunk_f`` behind b, or the express pair ``clock_trunk_e``
+       and ``clock_trunk_c``
+     - (300, 150), combiner channel (950, 480), channel east of the column
+       gap (1350, 520), frame-control region north of the bank group (1000,
+       1200), entry (300, 170), south-west corner of the ACS array (1750, 700)
    * - branch
      - clkbuf_16 ``clock_branch_*``, at most eight feeds each within 350 um
      - 30 um from its repeater, towards its feeds
    * - feed
      - a clock gate (sdlclkp_4) or a tap (clkbuf_16)
-     - at the centre of its cluster of at most 40 registers and 180 um
+     - at the centre of its cluster of at most 64 registers and 300 um
    * - leaf
      - clkbuf_8 ``clock_leaf_*``, at most 14 registers within 80 um
-     - at the centre of its registers
+     - at the centre of its registers, or below a gate on the way to that
+       centre, at most 50 um from the gate
 
-The RTL has one ``plrx_clock_gate`` for each enable. A gate with more than 40
+The RTL has one ``plrx_clock_gate`` for each enable. A gate with more than 64
 registers is cloned in layout, one copy (``<gate>_clone<n>``) for each cluster,
 each copy on the same enable and test enable. Every SRAM has a tap of its own.
 Feeds near the entry would arrive up to 1 ns early, so after the tree is
@@ -502,6 +505,29 @@ placed each feed whose registers arrive more than 0.12 ns before the latest
 feed's mean gets clock delay cells (clkdlybuf4s50, clkdlybuf4s25, clkbuf_2) in
 front of it (``flow/plrx/cts.tcl``). The tree builder builds only the tree of
 ``fe_clk``, whose registers lie within 0.6 mm of its pin.
+
+A gate drives its leaf buffers itself. With its leaves at the centres of their
+registers, one clone of the demapper's gate drove eight leaves over 300 um at
+0.78 ns of slew at ss (route-8). Smaller clusters (40 registers within 180 um)
+fixed that but took the feeds from 159 to 233 and the branches from 28 to 45,
+and the clock missed its limits at ss in signoff-8. So the clusters are back
+at 64 registers, and the leaves below a gate are drawn in to within 50 um of
+it, which keeps the gate's own net short while each leaf's clkbuf_8 drives the
+longer wire to its registers. The repeaters g and f keep branch nets out of
+the crossing of the column gap and the channel. In route-10 a branch from b ran
+through the crossing to feeds 350 to 430 um east and extracted at 0.32 pF
+against 0.11 pF estimated, which made its registers 0.3 ns later than the
+tree stage had reckoned.
+
+The tree stage builds and balances the tree on placement parasitics, and then
+checks insertion and skew at every corner on them (``make cts`` runs
+``scripts/check_clock.tcl`` on ``cts.odb``) against the limits less a margin.
+In release 1.0 the extraction of the routed layout added 0.045 ns of insertion
+and 0.100 ns of skew at ss to the tree stage's figures (3.262 to 3.307 ns and
+0.328 to 0.428 ns), so the margins are 0.10 ns and 0.15 ns, and the tree stage
+stops above 3.40 ns of insertion or 0.45 ns of skew. In route-10 the
+extraction added 0.32 ns and 0.45 ns, nearly all of it on the one branch net
+through the crossing, which the repeaters above now avoid.
 
 Floorplan
 ---------
@@ -549,7 +575,11 @@ macros it serves.
 Macros are never rotated by 90 degrees. Every macro is flush with a core edge
 or at least 40 um from it and from other macros, so no row beside a macro is
 shorter than the tap distance. Channels between macros get soft placement
-blockages.
+blockages, and so does the crossing of the bank column gap and the channel
+(80 by 203 um). The crossing is the only way between the west and east logic
+south of the bank group's top, and with the combiner's cells in it the global
+route overflowed there in 8 to 14 cells (route-10, place-10). With the
+blockage it had none (place-13).
 
 The macros as placed by ``flow/plrx/floorplan.tcl`` (lower-left corners in
 the core frame of the fixed outline):
@@ -563,31 +593,31 @@ the core frame of the fixed outline):
      - pins facing
    * - ``u_combiner/u_bank0``
      - MY
-     - 560.3, 641.2
+     - 560.3, 642.4
      - port 0 to the group's centre, data down into the channel
    * - ``u_combiner/u_bank1``
      - R0
-     - 1120.1, 641.2
+     - 1120.1, 642.4
      - as bank 0, mirrored
    * - ``u_combiner/u_bank2``
      - R180
-     - 560.3, 40.9
+     - 560.3, 42.1
      - port 0 up into the channel, port 1 south into the 40 um strip
    * - ``u_combiner/u_bank3``
      - MX
-     - 1120.1, 40.9
+     - 1120.1, 42.1
      - as bank 2, mirrored
    * - ``u_demapper/u_bin_memory``
      - R0
-     - 40.0, 1158.7
+     - 40.0, 1159.9
      - port 0 south and west, port 1 north
    * - ``u_viterbi/u_survivor_low``
      - R0
-     - 1337.2, 1158.7
+     - 1337.2, 1159.9
      - write port south towards the ACS array, read data north
    * - ``u_viterbi/u_survivor_high``
      - R0
-     - 1877.3, 1158.7
+     - 1877.3, 1159.9
      - as the low bank
 
 In the kit's LEF, port 0's clock, select and upper address pins sit on the
@@ -595,9 +625,20 @@ macro's west edge near its south-west corner, and its data pins on the south
 edge. Port 1's read data and clock are on the north edge, so the survivor
 banks' read data registers sit in the 43 um strip above them. The bin memory
 and the east survivor bank keep 40 um from the core edges because they have
-pins on the facing edges. The gap between the bank columns is 80 um, the
-channel between the bank rows 202.8 um, and every SRAM's top edge sits 0.8 um
-above a multiple of 6.9 um, where sky130 SRAMs are known to route well.
+pins on the facing edges. The gap between the bank columns is 80 um and the
+channel between the bank rows 202.8 um.
+
+Every SRAM's top edge sits 2.0 um above a line of the global-route grid
+(6.9 um from the die's corner), so the bottom edge lies 4.7 um above one. The
+macros' signal pins are met4 stubs 1.06 um deep at the edge. With the top edge
+0.8 um above a line, as before, the stubs on it reached into the grid row
+inside the macro, which has no vertical capacity, and the global route
+overflowed in 24 to 34 cells along each top edge that carries pins (the lower
+banks' data edge, the bin memory's and survivor banks' read edge). Those
+overflows were resolved by detours: with the yardstick of
+*Routing capacity at the bank crossing*, 17 nets of the placed design went
+round (place-10). At 2.0 um the first five rip-up iterations left 21
+overflowed cells instead of 81, and 3 nets went round (place-14).
 
 Read data comes out of the sky130 macro after the falling edge, so every
 ``dout`` net has half a cycle and its pin a limit of 27.6 fF. The placement
@@ -613,7 +654,7 @@ Routing
 
 Signals route on met1 to met4, and clock nets on met3 and met4 only, as the
 tree was built for. Each repair of slew and capacitance cuts nets longer than
-215 um with buffers and works with a margin of 30%. The length is the shorter
+385 um with buffers and works with a margin of 30%. The length is the shorter
 of two limits, one from slew and one from the antenna rule.
 
 For slew, the length comes from the slowest case that the repair must cover,
@@ -651,33 +692,44 @@ For antennas, the kit's rule limits the side area of each metal layer
 against the gate area that it reaches (``ANTENNADIFFSIDEAREARATIO`` in the
 technology LEF). With no diffusion joined the ratio is 400, and with a
 driver's diffusion joined through the layers below it rises along the rule's
-table, from 2,609 at 0.0225 um2 to 11,600 at 22.5 um2. A wire of length ``L``
-on a layer of thickness ``t`` has a side area of about 2Lt. The smallest gate
-that a repaired net can end on is 0.126 um2 (the data input of dfxtp_1 and
-mux2_1, among 180 pins of the library), and the weakest driver that the
-repair leaves on a long net is a buf_1 or clkbuf_1, whose output diffusion of
-0.3406 um2 gives a ratio of 2,736:
+table, from 2,609 at 0.0225 um2 to 11,600 at 22.5 um2 (400 per um2 between).
+A wire of length ``L`` on a layer of thickness ``t`` has a side area of about
+2Lt. The long wires that a repair leaves run from one of its buffers to the
+next. The layout stages use no buffer smaller than clkbuf_4 and buf_4
+(``REPAIR_DONT_USE``), so the weakest case is a clkbuf_4 driving a clkbuf_4:
+an output diffusion of 0.7952 um2 gives a ratio of 2,918, and the input has
+0.213 um2 of gate.
 
 .. list-table::
    :header-rows: 1
 
    * - layer
      - thickness (um)
-     - length at ratio 2,736 (driver joined)
-     - length at ratio 400 (no driver)
+     - clkbuf_4 into clkbuf_4 (ratio 2,918)
+     - buf_4 into buf_4 (ratio 2,956)
+     - buf_1 into a 0.126 um2 input (ratio 2,736)
    * - met2
      - 0.35
-     - 2,736 x 0.126 / 0.70 = 492 um
-     - 72 um
+     - 2,918 x 0.213 / 0.70 = 888 um
+     - 1,045 um
+     - 492 um
    * - met3
      - 0.8
-     - 2,736 x 0.126 / 1.60 = 215 um
-     - 32 um
+     - 2,918 x 0.213 / 1.60 = 388 um
+     - 457 um
+     - 215 um
 
-met3 gives the shorter length, so no net longer than 215 um is left for the
-antenna repair, and the 450 um of slew does not bind. A piece of wire that
-reaches a gate only through a higher layer (the second column) is what the
-antenna repair's jumpers and diodes are for.
+met3 gives the shorter length, 388 um, so nets are cut at 385 um, and the
+450 um of slew does not bind. The last column is why the small buffers are
+left out: with buf_1 and buf_2 allowed the length would be 215 um. A
+placement with nets cut that short (place-16, with the corrected wire RC of
+*Parasitic estimate against extraction*) read -2.36 ns of setup, on a
+demapper path of 30 buffers and 8 logic cells. The wire from the last buffer to a logic input of
+0.126 um2 (the data input of dfxtp_1 or mux2_1) may still need a diode beyond
+215 um of met3, and a piece of wire that reaches a gate only through a higher
+layer has the ratio of 400. Those are what the antenna repair's jumpers and
+diodes are for, and the routing stage repairs slew once more after every
+antenna repair (see below).
 
 The margin of 30% covers the 20 to 25% by which the global-route estimate of
 wire capacitance fell short of extraction on the failing nets (record *Repair

@@ -4,7 +4,7 @@ flow::start
 set odb [flow::env CHECK_ODB]
 set corner [flow::env CHECK_CORNER]
 # The tree stage checks its placement estimate against the limits less the margins that the final extraction has
-# added in earlier runs (*plrx design plan*, section Clocking).
+# added in earlier runs (*plrx design plan*, section Timing budget).
 set insertion_limit [expr {3.5 - [flow::env CHECK_INSERTION_MARGIN 0.0]}]
 set skew_limit [expr {0.6 - [flow::env CHECK_SKEW_MARGIN 0.0]}]
 

@@ -63,7 +63,9 @@ proc flow::set_rc {} {
 
 # dont-use cells
 proc flow::apply_dont_use {} {
-    foreach pattern $::DONT_USE {
+    set patterns $::DONT_USE
+    if {[info exists ::REPAIR_DONT_USE]} { lappend patterns {*}$::REPAIR_DONT_USE }
+    foreach pattern $patterns {
         set cells [get_lib_cells -quiet */$pattern]
         if {[llength $cells]} { ::set_dont_use $cells }
     }

@@ -129,15 +129,18 @@ set SYNC_STAGE1 {\.stage1_reg\[\d+\]_reg$|\.stage1_reg_reg$}
 # clock tree estimate
 # The tree stage's insertion and skew on placement parasitics must stay this far under the specification's limits,
 # which is what extraction of the routed layout added in release 1.0 (signoff-6), rounded up (*plrx design plan*,
-# section Clocking).
+# section Timing budget).
 set CLOCK_ESTIMATE_INSERTION_MARGIN 0.10
 set CLOCK_ESTIMATE_SKEW_MARGIN 0.15
 
 # repair of slew and capacitance
 # Nets are cut at the shorter of two lengths (*plrx design plan*, section Routing). A buf_4 drives 480 um of met2
-# and met3 within 0.4 ns at ss with the wire's RC at 1.35 times the estimate, and the antenna rule lets 215 um of
-# met3 reach the smallest gate (0.126 um2) from the weakest repair buffer without a diode.
-set REPAIR_MAX_WIRE 215
+# and met3 within 0.4 ns at ss with the wire's RC at 1.35 times the estimate, and the antenna rule lets 388 um of
+# met3 run from the weakest repair buffer to the smallest input of one without a diode (clkbuf_4 to clkbuf_4).
+set REPAIR_MAX_WIRE 385
+# The layout stages use no buffer with a smaller input than clkbuf_4's. With buf_2 allowed, the antenna length
+# would be 215 um, and a placement with nets cut that short read -2.36 ns on a path of 30 buffers (place-16).
+set REPAIR_DONT_USE {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
 set REPAIR_MARGIN 30
 # setup margin of the timing repairs in the routing stage
 # With the corrected wire RC the ACS path's estimate came within 0.012 ns of sign-off on its data path and 0.011 ns
