@@ -695,8 +695,9 @@ driver's diffusion joined through the layers below it rises along the rule's
 table, from 2,609 at 0.0225 um2 to 11,600 at 22.5 um2 (400 per um2 between).
 A wire of length ``L`` on a layer of thickness ``t`` has a side area of about
 2Lt. The long wires that a repair leaves run from one of its buffers to the
-next. The layout stages use no buffer smaller than clkbuf_4 and buf_4
-(``REPAIR_DONT_USE``), so the weakest case is a clkbuf_4 driving a clkbuf_4:
+next. The layout stages use no buffer smaller than clkbuf_4 and buf_4, and no
+clock delay cell as a repeater (``REPAIR_DONT_USE``), so the weakest case is a
+clkbuf_4 driving a clkbuf_4:
 an output diffusion of 0.7952 um2 gives a ratio of 2,918, and the input has
 0.213 um2 of gate.
 

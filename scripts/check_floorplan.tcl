@@ -279,7 +279,7 @@ proc source_net {net} {
         }
         if {$driver eq "NULL"} { return $net }
         set inst [$driver getInst]
-        if {![regexp {__(buf|clkbuf|dlygate)} [[$inst getMaster] getName]]} { return $net }
+        if {![regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]} { return $net }
         set net [[$inst findITerm A] getNet]
     }
     return $net

@@ -140,7 +140,10 @@ set CLOCK_ESTIMATE_SKEW_MARGIN 0.15
 set REPAIR_MAX_WIRE 385
 # The layout stages use no buffer with a smaller input than clkbuf_4's. With buf_2 allowed, the antenna length
 # would be 215 um, and a placement with nets cut that short read -2.36 ns on a path of 30 buffers (place-16).
-set REPAIR_DONT_USE {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
+# Without the small buffers the repair took clock delay cells as repeaters (clkdlybuf4s18_2, place-17), so those
+# are left out too. The tree stage places its own delay cells by name.
+set REPAIR_DONT_USE {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkdlybuf4s*}
 set REPAIR_MARGIN 30
 # setup margin of the timing repairs in the routing stage
 # With the corrected wire RC the ACS path's estimate came within 0.012 ns of sign-off on its data path and 0.011 ns
