@@ -721,7 +721,8 @@ an output diffusion of 0.7952 um2 gives a ratio of 2,918, and the input has
      - 215 um
 
 met3 gives the shorter length, 388 um, so nets are cut at 385 um, and the
-450 um of slew does not bind. The last column is why the small buffers are
+450 um of slew does not bind. The hold repair's delay cells (dlygate4sd and
+dlymetal6s, 0.126 um2 of gate) stay allowed, since they go on short nets. The last column is why the small buffers are
 left out: with buf_1 and buf_2 allowed the length would be 215 um. A
 placement with nets cut that short (place-16, with the corrected wire RC of
 *Parasitic estimate against extraction*) read -2.36 ns of setup, on a
