@@ -441,3 +441,83 @@ global route of the placed cells.
      - as signoff-8; SIGNOFF OPEN (slack, electrical); runs/signoff.csv renewed from it
      - 577,383 (50.95%)
      - *Electrical check at its causes*
+   * - place-10
+     - 0381e91 (route-10's netlist, 3 threads)
+     - placement, tree and a global route; the tree of this round, floorplan as route-10
+     - +0.793 after the tree
+     -
+     - +0.100
+     - 81 cells at the 5th iteration, 0 at the end
+     - 72 detours (17 round the tree); clock estimate 3.488 ns insertion at ss, 0.282 ns skew
+     -
+     - *Routing capacity at the bank crossing*
+   * - place-11
+     - 0381e91 (3 threads)
+     - as place-10, banks turned with their port-0 corners outwards
+     - +0.993 after the tree
+     -
+     - +0.100
+     - 53 at the 5th iteration, 0 at the end
+     - 84 detours (27)
+     -
+     - *Routing capacity at the bank crossing*
+   * - place-12
+     - 0381e91 (3 threads)
+     - as place-11, soft blockage over the crossing
+     - +1.018 after the tree
+     -
+     - +0.101
+     - 44 at the 5th iteration, 0 at the end
+     - 70 detours (22)
+     -
+     - *Routing capacity at the bank crossing*
+   * - place-13
+     - 0381e91 (3 threads)
+     - as place-10, soft blockage over the crossing
+     - +0.882 after the tree
+     -
+     - +0.101
+     - 44 at the 5th iteration (none at the crossing), 0 at the end
+     - 68 detours (20)
+     -
+     - *Routing capacity at the bank crossing*
+   * - place-14
+     - 0381e91 (3 threads)
+     - as place-10, SRAM top edges 2.0 um above a grid line
+     - +1.198 after the tree
+     -
+     - +0.101
+     - 21 at the 5th iteration, 0 at the end
+     - 77 detours (3)
+     -
+     - *Routing capacity at the bank crossing*
+   * - place-15
+     - 0381e91 (3 threads)
+     - place-13 and place-14 together, without trunk repeater d
+     - +0.508 after the tree
+     -
+     -
+     - 20 at the 5th iteration, 0 at the end
+     - 52 detours (2); clock estimate 3.343 ns insertion at ss, 0.302 ns skew
+     -
+     - *Routing capacity at the bank crossing*
+   * - place-16
+     - 8b5f772
+     - placement with the corrected wire RC and nets cut at 215 um
+     - -2.362 at the placement's global route (0.85 ns flow margin)
+     - -36.5
+     - +0.097
+     -
+     - a demapper path of 30 buffers and 8 logic cells; stopped
+     -
+     - *Parasitic estimate against extraction*
+   * - place-17
+     - 67250d5
+     - as place-16 with nets cut at 385 um and no buffer under clkbuf_4
+     - -0.866 at the placement's global route (0.85 ns flow margin)
+     - -6.5
+     - +0.095
+     -
+     - floorplan check failed: the repair took clkdlybuf4s18_2 as repeaters on two scan chains
+     - 591,247 (51.31%)
+     - *Parasitic estimate against extraction*

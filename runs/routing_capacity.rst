@@ -96,10 +96,10 @@ then one global route with the routing stage's layers and adjustments.
      - 77 / 3
    * - place-15
      - place-13 and place-14 together
-     - pending
-     - pending
-     - pending
-     - pending
+     - 20 / 3
+     - 0
+     - 14
+     - 52 / 2
 
 Turning the banks took the address and control pins out of the crossing, but
 the address nets then ran round the banks from the registers that stayed near
@@ -107,7 +107,10 @@ the group's centre (``net21741``: 491 um between its pins, 1,081 um of guide
 round bank 0), so it lost on detours. A soft blockage over the crossing
 cleared its overflow with the banks as planned. The grid offset of the SRAM
 edges removed nearly all of the rest: 21 cells at the fifth iteration instead
-of 81, and 3 detours round the tree instead of 17. Both of these went into
+of 81, and 3 detours round the tree instead of 17. Together (place-15) they left 20 overflowed cells at the fifth iteration, none
+at the crossing, 14 iterations and 2 detours round the tree: ``net20057``
+(101 um of span, 449 um of guide) and the bin memory's read data net
+``macro_data[21]`` (11 um, 255 um). Both of these went into
 the floorplan (``CROSSING_BLOCKAGE`` and ``SRAM_TOP_OFFSET`` in
 ``flow/plrx/setup.tcl``, described in *plrx design plan*, section Floorplan).
 The macros moved up by 1.2 um, which changes no power feed point.

@@ -197,12 +197,23 @@ proc checks::port_tree_nets {port} {
 }
 
 # Global route from scratch, stopping on any overflow left after the router's own iterations
-# The command's final congestion table is read from its log, and a missing table fails too.
+# The command's final congestion table is read from its log, and a missing table fails too. The router sometimes
+# stops on an edge usage of 65535 or 65534 (GRT-0228, GRT-0229), an unsigned count gone below zero, and the same
+# input passes on another try, so those two errors are retried up to three times.
 proc checks::global_route {log args} {
-    log_begin $log
-    set failed [catch {global_route {*}$args} err]
-    log_end
-    if {$failed} { flow::fail "global_route: $err (see $log)" }
+    set overflow_ok [expr {"-allow_congestion" in $args}]
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeFileBegin $log
+        set failed [catch {::global_route {*}$args} err]
+        utl::teeFileEnd
+        if {!$failed} break
+        if {$attempt < 3 && [regexp {GRT-022[89]} $err]} {
+            puts "global route stopped on $err, attempt $attempt: routing again"
+            file copy -force $log $log.attempt$attempt
+            continue
+        }
+        flow::fail "global_route: $err (see $log)"
+    }
     set fh [open $log]
     set text [read $fh]
     close $fh
@@ -217,8 +228,9 @@ proc checks::global_route {log args} {
     }
     if {$total eq ""} { flow::fail "no final congestion table in $log" }
     lassign $total h v all
-    if {$all > 0} { flow::fail "global route left an overflow of $all (max $h horizontal, $v vertical), see $log" }
-    puts "global route without overflow ($log)"
+    if {$all > 0 && !$overflow_ok} { flow::fail "global route left an overflow of $all (max $h horizontal, $v vertical), see $log" }
+    puts "global route with an overflow of $all ($log)"
+    return $all
 }
 
 # Nets whose guides run longer than factor times their pins' half perimeter plus slack um, worst first, as

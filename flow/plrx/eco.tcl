@@ -183,9 +183,9 @@ set route_rounds 0
 set round_log [file join $reports eco_route_round.log]
 while {1} {
     incr route_rounds
-    log_begin $round_log
+    utl::teeFileBegin $round_log
     set failed [catch {detailed_route -output_drc [file join $reports eco_drc.rpt] -droute_end_iter 64 -verbose 1} err]
-    log_end
+    utl::teeFileEnd
     if {!$failed} break
     if {$route_rounds >= $ECO_ROUTE_ROUNDS || ![regexp {DRT-1231} $err]} {
         flow::fail "detailed route, round $route_rounds: $err"

@@ -129,7 +129,8 @@ checks::timing_summary [file join $reports place_timing.txt] 10
 set_routing_layers -signal met1-met4 -clock met3-met4
 foreach {layer adj} {met1 0.45 met2 0.35 met3 0.2 met4 0.2} { set_global_routing_layer_adjustment $layer $adj }
 set t0 [clock seconds]
-global_route -allow_congestion -congestion_report_file [file join $reports congestion.rpt] -verbose
+set overflow [checks::global_route [file join $reports place_grt.log] -allow_congestion \
+    -congestion_report_file [file join $reports congestion.rpt] -verbose]
 set grt_s [expr {[clock seconds] - $t0}]
 estimate_parasitics -global_routing
 checks::timing_summary [file join $reports place_timing_grt.txt] 10
@@ -138,7 +139,7 @@ checks::timing_summary [file join $reports place_timing_grt.txt] 10
 set cells 0
 foreach inst [$block getInsts] { if {![[$inst getMaster] isBlock]} { incr cells } }
 flow::write_figures [file join $OUT place.figures] [list \
-    global_placement_s $gpl_s global_route_s $grt_s placed_instances $cells \
+    global_placement_s $gpl_s global_route_s $grt_s global_route_overflow $overflow placed_instances $cells \
     cell_area_um2 [format %.1f [flow::cell_area]] tap_area_um2 [format %.1f [flow::cell_area CORE_WELLTAP]] \
     utilization_pct [format %.2f [expr {100 * ([flow::cell_area] + [flow::cell_area CORE_WELLTAP] + [flow::macro_area]) / [flow::core_area]}]] \
     scan_chain_lengths [join $lengths ,] {*}[checks::slack_figures]]

@@ -158,9 +158,9 @@ set figures [read_figures [file join $OUT [expr {$round == 1 ? "route_second.fig
 set diodes_before [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] *__diode_*]]
 checks::global_route [file join $reports route_grt_round$round.log] -congestion_report_file [file join $reports route_congestion_round$round.rpt] -verbose
 lappend figures detour_nets_round$round [checks::report_detours "round $round's global route"]
-log_begin [file join $reports route_antennas_round$round.log]
+utl::teeFileBegin [file join $reports route_antennas_round$round.log]
 repair_antennas -iterations 5 -ratio_margin 30
-log_end
+utl::teeFileEnd
 legalise
 global_connect
 set diodes [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] *__diode_*]]
