@@ -9,6 +9,8 @@ file mkdir $reports
 # The stage runs in sessions, each from the database of the one before: first, second, then repair rounds, the last
 # of which routes in detail. In one session, a second repair in the global router's incremental mode stopped on
 # EST-0104 whatever routes it started from, so every repair in that mode has a session of its own.
+# Every whole global route runs with -verbose, because only then does the router print the congestion table that
+# checks::global_route reads.
 set step [flow::env PLRX_ROUTE_STEP first]
 set round [flow::env PLRX_ROUTE_ROUND 0]
 switch $step {
@@ -80,7 +82,7 @@ if {$step eq "first"} {
     # Long nets are cut into pieces of at most REPAIR_MAX_WIRE, so that neither the slew limit nor the antenna rule
     # needs a diode on them, and the margin covers the 20 to 35% by which extraction exceeds the global-route estimate
     # on such nets (*plrx design plan*, section Routing).
-    checks::global_route [file join $reports route_grt_start.log] -congestion_report_file [file join $reports route_congestion_start.rpt]
+    checks::global_route [file join $reports route_grt_start.log] -congestion_report_file [file join $reports route_congestion_start.rpt] -verbose
     estimate_parasitics -global_routing
     set counts [checks::design_rule_counts $SLOW]
     puts "first global route: [dict get $counts slew] slew and [dict get $counts cap] capacitance violators at $SLOW"
@@ -131,7 +133,7 @@ proc read_figures {file} {
 # every diode in place, on a new global route.
 if {$step eq "second"} {
     set figures [read_figures [file join $OUT route_first.figures]]
-    checks::global_route [file join $reports route_grt_second.log]
+    checks::global_route [file join $reports route_grt_second.log] -verbose
     lappend figures detour_nets_second [checks::report_detours "the second session's global route"]
     estimate_parasitics -global_routing
     global_route -start_incremental -allow_congestion
