@@ -197,9 +197,10 @@ proc checks::port_tree_nets {port} {
 }
 
 # Global route from scratch, stopping on any overflow left after the router's own iterations
-# The command's final congestion table is read from its log, and a missing table fails too. The router sometimes
-# stops on an edge usage of 65535 or 65534 (GRT-0228, GRT-0229), an unsigned count gone below zero, and the same
-# input passes on another try, so those two errors are retried up to three times.
+# The command's final congestion table is read from its log, and a missing table fails too. The router can stop on
+# an edge usage of 65535 or 65534 (GRT-0228, GRT-0229), a count gone below zero. It did so three times in a row on
+# one placement (place-18), so each retry lowers every layer adjustment by 0.02 more, which changes the order of
+# its rip-ups, and the adjustments are restored afterwards.
 proc checks::global_route {log args} {
     set overflow_ok [expr {"-allow_congestion" in $args}]
     for {set attempt 1} {1} {incr attempt} {
@@ -207,13 +208,18 @@ proc checks::global_route {log args} {
         set failed [catch {::global_route {*}$args} err]
         utl::teeFileEnd
         if {!$failed} break
-        if {$attempt < 3 && [regexp {GRT-022[89]} $err]} {
-            puts "global route stopped on $err, attempt $attempt: routing again"
+        if {$attempt < 4 && [regexp {GRT-022[89]} $err]} {
             file copy -force $log $log.attempt$attempt
+            foreach {layer adjustment} $::GRT_ADJUSTMENTS {
+                set_global_routing_layer_adjustment $layer [expr {$adjustment - 0.02 * $attempt}]
+            }
+            puts "global route stopped on $err, attempt $attempt: routing again with adjustments lowered by\
+                [format %.2f [expr {0.02 * $attempt}]]"
             continue
         }
         flow::fail "global_route: $err (see $log)"
     }
+    foreach {layer adjustment} $::GRT_ADJUSTMENTS { set_global_routing_layer_adjustment $layer $adjustment }
     set fh [open $log]
     set text [read $fh]
     close $fh

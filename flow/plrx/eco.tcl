@@ -14,7 +14,7 @@ set ::clock_tree_built 1
 read_sdc $SDC_FUNC
 set block [flow::block]
 set_routing_layers -signal met1-met4 -clock met3-met4
-foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.2 met4 0.2} {
+foreach {layer adjustment} $GRT_ADJUSTMENTS {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 

@@ -126,8 +126,10 @@ checks::constraints [file join $reports place_check_setup.txt]
 checks::timing_summary [file join $reports place_timing.txt] 10
 
 # congestion from a global route
+# The legal placement is kept apart, so that a global route that stops leaves something to look into.
+flow::save place_legal.odb
 set_routing_layers -signal met1-met4 -clock met3-met4
-foreach {layer adj} {met1 0.45 met2 0.35 met3 0.2 met4 0.2} { set_global_routing_layer_adjustment $layer $adj }
+foreach {layer adjustment} $GRT_ADJUSTMENTS { set_global_routing_layer_adjustment $layer $adjustment }
 set t0 [clock seconds]
 set overflow [checks::global_route [file join $reports place_grt.log] -allow_congestion \
     -congestion_report_file [file join $reports congestion.rpt] -verbose]

@@ -28,7 +28,7 @@ set block [flow::block]
 # Clock nets stay on met3 and met4, as the tree was built for. On met2 (5.7 times the resistance of met3) the
 # long vertical runs of the trunk and branches reached 0.66 ns of slew at ss (route-5).
 set_routing_layers -signal met1-met4 -clock met3-met4
-foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.2 met4 0.2} {
+foreach {layer adjustment} $GRT_ADJUSTMENTS {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 

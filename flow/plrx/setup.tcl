@@ -145,6 +145,9 @@ set REPAIR_MAX_WIRE 385
 set REPAIR_DONT_USE {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
     sky130_fd_sc_hd__clkdlybuf4s*}
 set REPAIR_MARGIN 30
+# global-route capacity left to the detailed router, per layer
+set GRT_ADJUSTMENTS {met1 0.45 met2 0.35 met3 0.2 met4 0.2}
+
 # setup margin of the timing repairs in the routing stage
 # With the corrected wire RC the ACS path's estimate came within 0.012 ns of sign-off on its data path and 0.011 ns
 # on its clocks (record *Parasitic estimate against extraction*), and the detailed route changes what the global
