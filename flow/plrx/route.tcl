@@ -9,6 +9,17 @@ file mkdir $reports
 # The stage runs in sessions, each from the database of the one before: first, second, then repair rounds, the last
 # of which routes in detail. In one session, a second repair in the global router's incremental mode stopped on
 # EST-0104 whatever routes it started from, so every repair in that mode has a session of its own.
+# Design-rule repair with scan_en free
+# Under its case analysis scan_en is a constant, which the repair skips, while its slews still count. With the
+# corrected wire RC, 55 of the 65 slew violators at a last global route were scan-enable pins, and a repair with scan_en
+# free took 26 s and left 3 (route test on place-15). This was held before because a repair with it free ran for
+# over 20 minutes without finishing a step, when the tree stage had not yet buffered the clones' enables.
+proc repair_rules {} {
+    unset_case_analysis [get_ports $::SCAN_ENABLE]
+    repair_design -max_wire_length $::REPAIR_MAX_WIRE -slew_margin $::REPAIR_MARGIN -cap_margin $::REPAIR_MARGIN -verbose
+    set_case_analysis 0 [get_ports $::SCAN_ENABLE]
+}
+
 # Every whole global route runs with -verbose, because only then does the router print the congestion table that
 # checks::global_route reads.
 set step [flow::env PLRX_ROUTE_STEP first]
@@ -90,9 +101,7 @@ if {$step eq "first"} {
     # Each global_route call sets its own congestion rule, and the repair's reroutes stopped on GRT-0232 at the SRAM read
     # edges without this one's.
     global_route -start_incremental -allow_congestion
-    # scan_en stays a constant here, since its tree was repaired with the clones in the clock tree stage. With it
-    # free, this repair ran for over 20 minutes without finishing a step.
-    repair_design -max_wire_length $REPAIR_MAX_WIRE -slew_margin $REPAIR_MARGIN -cap_margin $REPAIR_MARGIN -verbose
+    repair_rules
     repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN
     repair_timing -hold -hold_margin 0.05
     legalise
@@ -137,7 +146,7 @@ if {$step eq "second"} {
     lappend figures detour_nets_second [checks::report_detours "the second session's global route"]
     estimate_parasitics -global_routing
     global_route -start_incremental -allow_congestion
-    repair_design -max_wire_length $REPAIR_MAX_WIRE -slew_margin $REPAIR_MARGIN -cap_margin $REPAIR_MARGIN -verbose
+    repair_rules
     # Without a timing repair here the block came out of routing at -0.060 ns setup and -0.137 ns hold (route-9).
     repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN
     repair_timing -hold -hold_margin 0.05
@@ -175,7 +184,7 @@ lappend figures diodes_added_round$round [expr {$diodes - $diodes_before}] viola
     diode_violators_round$round [dict get $counts diode] cap_violators_round$round [dict get $counts cap]
 if {[dict get $counts slew] + [dict get $counts cap] > 0 && $round < $ROUTE_REPAIR_ROUNDS} {
     global_route -start_incremental -allow_congestion
-    repair_design -max_wire_length $REPAIR_MAX_WIRE -slew_margin $REPAIR_MARGIN -cap_margin $REPAIR_MARGIN -verbose
+    repair_rules
     repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN
     repair_timing -hold -hold_margin 0.05
     legalise
