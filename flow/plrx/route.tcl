@@ -12,8 +12,8 @@ file mkdir $reports
 # Design-rule repair with scan_en free
 # Under its case analysis scan_en is a constant, which the repair skips, while its slews still count. With the
 # corrected wire RC, 55 of the 65 slew violators at a last global route were scan-enable pins, and a repair with scan_en
-# free took 26 s and left 3 (route test on place-15). This was held before because a repair with it free ran for
-# over 20 minutes without finishing a step, when the tree stage had not yet buffered the clones' enables.
+# free took 26 s and left 3 (route test on place-15). It was held before because a repair with it free had run for
+# over 20 minutes without finishing a step in an earlier routing run (commit e143639).
 proc repair_rules {} {
     unset_case_analysis [get_ports $::SCAN_ENABLE]
     repair_design -max_wire_length $::REPAIR_MAX_WIRE -slew_margin $::REPAIR_MARGIN -cap_margin $::REPAIR_MARGIN -verbose
