@@ -130,8 +130,10 @@ checks::timing_summary [file join $reports place_timing.txt] 10
 flow::save place_legal.odb
 set_routing_layers -signal met1-met4 -clock met3-met4
 foreach {layer adjustment} $GRT_ADJUSTMENTS { set_global_routing_layer_adjustment $layer $adjustment }
+# The ideal clock nets (about 2,000 pins each) are left out. The tree replaces them, and on met3 and met4 alone
+# they made the router stop on an edge usage of 65535 (GRT-0228) in every try on one placement (place-18).
 set t0 [clock seconds]
-set overflow [checks::global_route [file join $reports place_grt.log] -allow_congestion \
+set overflow [checks::global_route [file join $reports place_grt.log] -allow_congestion -skip_large_fanout_nets 1000 \
     -congestion_report_file [file join $reports congestion.rpt] -verbose]
 set grt_s [expr {[clock seconds] - $t0}]
 estimate_parasitics -global_routing
