@@ -291,3 +291,78 @@ what has been run so far.
      - ``make eco``; the check fails on eco-5's database and passes on
        route-7's
      - open: eco-6 routed clean by the router's checker with no non-orthogonal segment, but sign-off found 18 clock trunk and branch nets open in it (signoff-7), so the final database stays the routing stage's; the check fails on eco-5's database and passes on route-7's
+   * - R27
+     - The global route overflowed where the bank column gap meets the row
+       channel (11 to 14 cells at its fifth rip-up iteration in route-10) and
+       along every SRAM top edge that carries pins (24 to 34 cells each). The
+       router cleared the overflow by detours: ``net21656`` spans 366 um
+       between its pins and got 3,195 um of guide (2.76 ns of slew at ss in
+       signoff-8).
+     - serious
+     - A soft blockage over the crossing, and every SRAM top edge 2.0 um above
+       a line of the 6.9 um global-route grid instead of 0.8 um, so that the
+       pins' met4 stubs stay out of the grid row inside the macro. The
+       routing stage stops on any overflow left by a whole global route, and
+       ``scripts/report_detours.py`` counts detours against the pins' half
+       perimeter and against a spanning tree round the macros.
+     - the candidates place-10 to place-15 side by side; every whole global
+       route of the routing stage (overflow, detours); record *Routing
+       capacity at the bank crossing*
+     - STATUS_R27
+   * - R28
+     - Clock gate clusters cut to 40 registers within 180 um fixed the slew of
+       the gate clones but took the feeds from 159 to 233 and the branches
+       from 28 to 45. Insertion reached 3.595 ns and skew 0.771 ns at ss
+       (signoff-8), and one branch through the crossing extracted at 0.32 pF
+       against 0.11 pF estimated.
+     - serious
+     - Clusters of 64 registers within 300 um again, with the leaves below a
+       gate drawn in to 50 um of it, and two trunk repeaters (g east of the
+       crossing, f north of the bank group) so that no branch runs through the
+       crossing. The tree stage checks insertion and skew at every corner on
+       placement parasitics against 3.40 ns and 0.45 ns, the limits less the
+       margins that extraction added in release 1.0.
+     - ``make cts`` (the estimate at every corner); ``make clock-check`` on the
+       final layout at every corner; sign-off's clock checks
+     - STATUS_R28
+   * - R29
+     - The routing stage's estimate saw 107 slew violators at ss where
+       extraction found 227, and read the ACS path at +0.362 ns where
+       sign-off read -0.027 ns. The flow's wire resistance was the same at
+       every corner (1.87 times low on met1 and met2 at ss), and its
+       capacitance 1.21 to 1.40 times low.
+     - serious
+     - Each layer's C and R per corner is corrected by a least-squares fit to
+       route-10's extraction (``RC_FIT`` in ``flow/platform/make_platform.py``,
+       ``scripts/rc_fit/``). Clock wires keep the base values, and the routing
+       stage counts clock pins apart. The margins stay (30% on slew and
+       capacitance), and the timing repair in the routing stage aims at
+       +0.1 ns.
+     - record *Parasitic estimate against extraction*; the routing stage's
+       counts against sign-off's
+     - STATUS_R29
+   * - R30
+     - The antenna repair after the last design-rule repair added 219 diodes
+       in route-10, and 67 of the 227 slew violators at sign-off were diode
+       pins. The 450 um cut length came from slew alone.
+     - serious
+     - Nets are cut at 385 um, the met3 length that the antenna rule allows
+       from a clkbuf_4 to a clkbuf_4, with smaller buffers and clock delay
+       cells kept out of the layout stages (*plrx design plan*, section
+       Routing). The routing stage repairs in up to three rounds after
+       antenna repairs, each a session of its own that routes every net
+       again, repairs antennas and counts the violators with the diodes in
+       place; the last goes on to the detailed route. The repairs there free
+       ``scan_en``, whose pins were 55 of 65 violators left at a last global
+       route.
+     - the routing stage's round log (diodes added, violators, diode pins);
+       electrical check at every corner
+     - STATUS_R30
+   * - R31
+     - Setup at ss missed by 27 ps on the ACS recurrence in signoff-8, where
+       the routing stage's estimate had read the path 0.39 ns too well.
+     - serious
+     - The corrected estimate of R29, and a setup margin of 0.1 ns in the
+       routing stage's timing repairs.
+     - sign-off's setup and hold at every corner in both modes
+     - STATUS_R31
