@@ -41,6 +41,10 @@ set CLOCK_BRANCH_FEEDS 8
 set CLOCK_BRANCH_SPAN 350.0
 # distance of a branch buffer from its repeater, towards its feeds
 set CLOCK_BRANCH_OFFSET 30.0
+# A branch buffer whose feeds lie farther than this from it moves out towards them. Beside its repeater f, one
+# branch drove 1,888 um of wire to the demapper's gates, and with the 12 antenna diodes that the routing stage put
+# on it its loads were at 0.514 ns of slew at ss (signoff-10).
+set CLOCK_BRANCH_REACH 200.0
 # Ungated sinks form clusters within their unit, by the first pattern that matches the instance name.
 set CLOCK_GROUPS {
     west      {^u_bin_fifo|^u_demapper|^u_core_reset}
@@ -317,13 +321,14 @@ foreach node $nodes {
             }
         }
         # The branch buffer sits beside its repeater, so that the trunk carries only short stubs and the
-        # branch drives the long wires towards its feeds.
+        # branch drives the wires towards its feeds, unless the feeds are farther than the reach.
         set toward_x [expr {$sx / [llength $members] - [lindex $node 2]}]
         set toward_y [expr {$sy / [llength $members] - [lindex $node 3]}]
         set length [expr {max(1.0, hypot($toward_x, $toward_y))}]
+        set offset [expr {max($CLOCK_BRANCH_OFFSET, $length - $CLOCK_BRANCH_REACH)}]
         set branch [add_buffer clock_branch_${name}_$index \
-            [expr {[lindex $node 2] + $CLOCK_BRANCH_OFFSET * $toward_x / $length}] \
-            [expr {[lindex $node 3] + $CLOCK_BRANCH_OFFSET * $toward_y / $length}] $net]
+            [expr {[lindex $node 2] + $offset * $toward_x / $length}] \
+            [expr {[lindex $node 3] + $offset * $toward_y / $length}] $net]
         foreach iterm $members { $iterm connect $branch }
         puts [format "branch %-4s %d: %2d feeds" $name $index [llength $members]]
         incr index
