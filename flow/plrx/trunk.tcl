@@ -13,13 +13,17 @@ flow::read_constraints
 
 # Trunk repeaters in core coordinates (um), each with the repeater that drives it: one south of the west logic,
 # one in the combiner channel, and an express pair from the entry to the south-west corner of the ACS array,
-# which carries the longest path with no taps on the way. Two more sit beside sinks that were far from a
-# repeater: the channel east of the bank column gap (g) and the frame-control region north of the bank group (f,
-# fed up the column gap). Without them, branch nets from b ran 400 to 700 um through the crossing of the column
-# gap and the channel, and one reached 0.32 pF extracted against 0.11 pF estimated (route-10). A repeater between
-# the ACS array and the survivor banks made their feeds 0.13 ns later than a branch from c (place-10).
+# which carries the longest path with no taps on the way. Three more sit beside sinks that were far from a
+# repeater: the channel east of the bank column gap (g), the frame-control region north of the bank group (f, fed
+# up the column gap) and the demapper's gates below the bin memory (h, fed up the west side). Without g and f,
+# branch nets from b ran 400 to 700 um through the crossing of the column gap and the channel, and one reached
+# 0.32 pF extracted against 0.11 pF estimated (route-10). Without h, a branch from f drove 1,888 um of wire to
+# the demapper's gates, and with the 12 antenna diodes that the routing stage put on it its loads reached 0.514 ns
+# of slew at ss (13 pins, signoff-10). Moving that branch buffer out towards its feeds made them 0.3 ns later
+# instead. A repeater between the ACS array and the survivor banks made their feeds 0.13 ns later than a branch
+# from c (place-10).
 set CLOCK_TRUNK_CELL sky130_fd_sc_hd__clkbuf_16
-set CLOCK_TRUNK {a 300 150 entry b 950 480 a e 300 170 entry c 1750 700 e g 1350 520 b f 1000 1200 b}
+set CLOCK_TRUNK {a 300 150 entry b 950 480 a e 300 170 entry c 1750 700 e g 1350 520 b f 1000 1200 b h 350 1050 a}
 set CLOCK_EXPRESS {e}
 
 # Clusters of sinks below one feed. A clock gate with more registers than this is cloned, one copy a cluster,
@@ -41,10 +45,6 @@ set CLOCK_BRANCH_FEEDS 8
 set CLOCK_BRANCH_SPAN 350.0
 # distance of a branch buffer from its repeater, towards its feeds
 set CLOCK_BRANCH_OFFSET 30.0
-# A branch buffer whose feeds lie farther than this from it moves out towards them. Beside its repeater f, one
-# branch drove 1,888 um of wire to the demapper's gates, and with the 12 antenna diodes that the routing stage put
-# on it its loads were at 0.514 ns of slew at ss (signoff-10).
-set CLOCK_BRANCH_REACH 200.0
 # Ungated sinks form clusters within their unit, by the first pattern that matches the instance name.
 set CLOCK_GROUPS {
     west      {^u_bin_fifo|^u_demapper|^u_core_reset}
@@ -321,14 +321,13 @@ foreach node $nodes {
             }
         }
         # The branch buffer sits beside its repeater, so that the trunk carries only short stubs and the
-        # branch drives the wires towards its feeds, unless the feeds are farther than the reach.
+        # branch drives the long wires towards its feeds.
         set toward_x [expr {$sx / [llength $members] - [lindex $node 2]}]
         set toward_y [expr {$sy / [llength $members] - [lindex $node 3]}]
         set length [expr {max(1.0, hypot($toward_x, $toward_y))}]
-        set offset [expr {max($CLOCK_BRANCH_OFFSET, $length - $CLOCK_BRANCH_REACH)}]
         set branch [add_buffer clock_branch_${name}_$index \
-            [expr {[lindex $node 2] + $offset * $toward_x / $length}] \
-            [expr {[lindex $node 3] + $offset * $toward_y / $length}] $net]
+            [expr {[lindex $node 2] + $CLOCK_BRANCH_OFFSET * $toward_x / $length}] \
+            [expr {[lindex $node 3] + $CLOCK_BRANCH_OFFSET * $toward_y / $length}] $net]
         foreach iterm $members { $iterm connect $branch }
         puts [format "branch %-4s %d: %2d feeds" $name $index [llength $members]]
         incr index
