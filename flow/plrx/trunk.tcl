@@ -38,8 +38,11 @@ set CLOCK_LEAF_SINKS 14
 set CLOCK_LEAF_SPAN 80.0
 # A gate drives its leaf buffers itself. With leaves at the centres of their registers, a demapper gate's clone
 # drove eight leaves over 300 um at 0.78 ns of slew at ss (route-8), so the leaves below a gate are drawn in to
-# within this distance of it, and the clkbuf_8 of each leaf drives the longer wire to its registers.
+# within this distance of it, and each leaf drives the longer wire to its registers. Such a leaf is a clkbuf_16,
+# since clkbuf_8 leaves there reached 154 ps of slew at the ACS registers' clock pins at tt (14 pins over 150 ps,
+# signoff-10).
 set CLOCK_GATE_LEAF_REACH 50.0
+set CLOCK_GATE_LEAF_CELL sky130_fd_sc_hd__clkbuf_16
 # feeds below one branch buffer
 set CLOCK_BRANCH_FEEDS 8
 set CLOCK_BRANCH_SPAN 350.0
@@ -264,6 +267,7 @@ puts "$taps ungated taps"
 # Leaf buffers: every feed drives a few, each at the centre of its registers, so that every register of clk sees
 # the same number of levels below the trunk
 set leaf_master [[ord::get_db] findMaster $CLOCK_LEAF_CELL]
+set gate_leaf_master [[ord::get_db] findMaster $CLOCK_GATE_LEAF_CELL]
 set leaves 0
 foreach feed_net $feed_nets feed $feeds {
     set points [lmap load [$feed_net getITerms] {
@@ -279,7 +283,7 @@ foreach feed_net $feed_nets feed $feeds {
             set x [expr {$feed_x + ($x - $feed_x) * $CLOCK_GATE_LEAF_REACH / $reach}]
             set y [expr {$feed_y + ($y - $feed_y) * $CLOCK_GATE_LEAF_REACH / $reach}]
         }
-        set leaf [odb::dbInst_create $block $leaf_master clock_leaf_$leaves]
+        set leaf [odb::dbInst_create $block [expr {$gated ? $gate_leaf_master : $leaf_master}] clock_leaf_$leaves]
         set net [odb::dbNet_create $block clock_leaf_${leaves}_out]
         $net setSigType CLOCK
         [$leaf findITerm X] connect $net
