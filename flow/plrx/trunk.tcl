@@ -13,17 +13,15 @@ flow::read_constraints
 
 # Trunk repeaters in core coordinates (um), each with the repeater that drives it: one south of the west logic,
 # one in the combiner channel, and an express pair from the entry to the south-west corner of the ACS array,
-# which carries the longest path with no taps on the way. Three more sit beside sinks that were far from a
-# repeater: the channel east of the bank column gap (g), the frame-control region north of the bank group (f, fed
-# up the column gap) and the demapper's gates below the bin memory (h, fed up the west side). Without g and f,
-# branch nets from b ran 400 to 700 um through the crossing of the column gap and the channel, and one reached
-# 0.32 pF extracted against 0.11 pF estimated (route-10). Without h, a branch from f drove 1,888 um of wire to
-# the demapper's gates, and with the 12 antenna diodes that the routing stage put on it its loads reached 0.514 ns
-# of slew at ss (13 pins, signoff-10). Moving that branch buffer out towards its feeds made them 0.3 ns later
-# instead. A repeater between the ACS array and the survivor banks made their feeds 0.13 ns later than a branch
-# from c (place-10).
+# which carries the longest path with no taps on the way. Two more sit beside sinks that were far from a
+# repeater: the channel east of the bank column gap (g) and the frame-control region north of the bank group (f,
+# fed up the column gap). Without them, branch nets from b ran 400 to 700 um through the crossing of the column
+# gap and the channel, and one reached 0.32 pF extracted against 0.11 pF estimated (route-10). A repeater between
+# the ACS array and the survivor banks made their feeds 0.13 ns later than a branch from c (place-10), and one
+# below the bin memory fed from a made every feed behind b 0.06 ns later (insertion 3.437 ns at ss on placement
+# parasitics).
 set CLOCK_TRUNK_CELL sky130_fd_sc_hd__clkbuf_16
-set CLOCK_TRUNK {a 300 150 entry b 950 480 a e 300 170 entry c 1750 700 e g 1350 520 b f 1000 1200 b h 350 1050 a}
+set CLOCK_TRUNK {a 300 150 entry b 950 480 a e 300 170 entry c 1750 700 e g 1350 520 b f 1000 1200 b}
 set CLOCK_EXPRESS {e}
 
 # Clusters of sinks below one feed. A clock gate with more registers than this is cloned, one copy a cluster,
@@ -46,6 +44,11 @@ set CLOCK_GATE_LEAF_CELL sky130_fd_sc_hd__clkbuf_16
 # feeds below one branch buffer
 set CLOCK_BRANCH_FEEDS 8
 set CLOCK_BRANCH_SPAN 350.0
+# Feeds farther than this from their repeater take at most half as many to a branch. One branch from f drove
+# 1,888 um of wire to eight of the demapper's gates, and with the 12 antenna diodes that the routing stage put on
+# it its loads reached 0.514 ns of slew at ss (13 pins, signoff-10). Moving that branch buffer out towards its
+# feeds made them 0.3 ns later instead.
+set CLOCK_BRANCH_FAR 400.0
 # distance of a branch buffer from its repeater, towards its feeds
 set CLOCK_BRANCH_OFFSET 30.0
 # Ungated sinks form clusters within their unit, by the first pattern that matches the instance name.
@@ -315,7 +318,20 @@ foreach node $nodes {
     lassign $node name net
     if {![dict exists $feeds_of $name]} continue
     set index 0
-    foreach members [clusters [dict get $feeds_of $name] $CLOCK_BRANCH_FEEDS $CLOCK_BRANCH_SPAN] {
+    set near {}
+    set far {}
+    foreach feed [dict get $feeds_of $name] {
+        lassign $feed iterm x y
+        if {abs($x - [lindex $node 2]) + abs($y - [lindex $node 3]) > $CLOCK_BRANCH_FAR} {
+            lappend far $feed
+        } else {
+            lappend near $feed
+        }
+    }
+    set groups {}
+    if {[llength $near]} { lappend groups {*}[clusters $near $CLOCK_BRANCH_FEEDS $CLOCK_BRANCH_SPAN] }
+    if {[llength $far]} { lappend groups {*}[clusters $far [expr {$CLOCK_BRANCH_FEEDS / 2}] $CLOCK_BRANCH_SPAN] }
+    foreach members $groups {
         set sx 0.0
         set sy 0.0
         foreach feed [dict get $feeds_of $name] {
