@@ -36,11 +36,11 @@ set CLOCK_LEAF_SINKS 14
 set CLOCK_LEAF_SPAN 80.0
 # A gate drives its leaf buffers itself. With leaves at the centres of their registers, a demapper gate's clone
 # drove eight leaves over 300 um at 0.78 ns of slew at ss (route-8), so the leaves below a gate are drawn in to
-# within this distance of it, and each leaf drives the longer wire to its registers. Such a leaf is a clkbuf_16,
-# since clkbuf_8 leaves there reached 154 ps of slew at the ACS registers' clock pins at tt (14 pins over 150 ps,
-# signoff-10).
-set CLOCK_GATE_LEAF_REACH 50.0
-set CLOCK_GATE_LEAF_CELL sky130_fd_sc_hd__clkbuf_16
+# within this distance of it, and each leaf drives the longer wire to its registers. At 50 um the leaves reached
+# 154 ps of slew at the ACS registers' clock pins at tt (14 pins over 150 ps, signoff-10), and clkbuf_16 leaves
+# there made the tree stage's insertion estimate 3.429 ns at ss, over its 3.40 ns check.
+set CLOCK_GATE_LEAF_REACH 80.0
+set CLOCK_GATE_LEAF_CELL sky130_fd_sc_hd__clkbuf_8
 # feeds below one branch buffer
 set CLOCK_BRANCH_FEEDS 8
 set CLOCK_BRANCH_SPAN 350.0
