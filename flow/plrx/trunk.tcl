@@ -31,8 +31,10 @@ set CLOCK_CLUSTER_SINKS 64
 set CLOCK_CLUSTER_SPAN 300.0
 set CLOCK_GATE_FEED_CELL sky130_fd_sc_hd__sdlclkp_4
 # leaf buffers below each feed, each for a few registers close together
+# With 14 registers a leaf, the ACS registers' clock pins reached 148 ps of slew at tt on placement parasitics
+# and 154 ps extracted, over sign-off's 150 ps (signoff-10).
 set CLOCK_LEAF_CELL sky130_fd_sc_hd__clkbuf_8
-set CLOCK_LEAF_SINKS 14
+set CLOCK_LEAF_SINKS 12
 set CLOCK_LEAF_SPAN 80.0
 # A gate drives its leaf buffers itself. With leaves at the centres of their registers, a demapper gate's clone
 # drove eight leaves over 300 um at 0.78 ns of slew at ss (route-8), so the leaves below a gate are drawn in to
