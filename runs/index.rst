@@ -521,3 +521,73 @@ global route of the placed cells.
      - floorplan check failed: the repair took clkdlybuf4s18_2 as repeaters on two scan chains
      - 591,247 (51.31%)
      - *Parasitic estimate against extraction*
+   * - place-18
+     - f087a72 to fbfb05b
+     - placement as place-17 with the repair's delay cells left out
+     - -0.866 at the placement's global route (0.85 ns flow margin)
+     -
+     -
+     -
+     - the placement stage's global route stopped on GRT-0228 (edge usage 65535 at the north macros' top row) in every try, three as they were and four with the adjustments lowered; with the ideal clock nets on all layers, or left out, it passed
+     -
+     - *Routing capacity at the bank crossing*
+   * - route-12
+     - fbfb05b (route stage on place-15's tree database, 4 threads)
+     - routing stage with the repair rounds, scan_en still held
+     - +0.243 at ss (extracted with the flow's OpenRCX rules)
+     - 0
+     - +0.068 at ff (extracted)
+     - 0 at every whole global route
+     - 0 router violations; 63 slew violators after the third round, 55 of them scan-enable pins; 60 slew pins at ss and 0 at ff extracted
+     -
+     - *Repair rounds after the antenna repair*
+   * - route-13
+     - 6f744b1 (build begun empty)
+     - placement to routing with the corrected RC, nets cut at 385 um, scan_en free in the routing repairs
+     - +0.008 at the last global route
+     - 0
+     - +0.038 at the last global route
+     - 0 at every whole global route
+     - 0 router violations, 0 antenna nets; 6 slew violators at the last global route; detours 17 (6 round the tree) against 102 (55) in route-10
+     - 586,135 (51.18%)
+     - *Repair rounds after the antenna repair*
+   * - signoff-10
+     - 6f744b1 (route-13)
+     - ``make signoff``
+     - setup and hold met at every corner in both modes
+     -
+     -
+     - 0
+     - 0 DRC, LVS clean; 13 slew pins at ss, all on one branch net of 1,888 um and its 12 antenna diodes (worst 0.514 ns), 0 at tt and ff; clock-pin slew 154.45 ps at tt (14 pins over 150 ps); FAIL (slack row pending with nothing failing, clocks), OPEN (electrical)
+     - 586,135 (51.18%)
+     - *Clock tree with gate clusters of 64*
+   * - cts-5
+     - 288c0b5 (route-13's placement)
+     - tree with repeater h below the bin memory, fed from a
+     -
+     -
+     -
+     -
+     - tree stage's check failed: insertion 3.437 ns at ss on placement parasitics (limit 3.40)
+     -
+     - *Clock tree with gate clusters of 64*
+   * - cts-6
+     - a4715c8 (route-13's placement)
+     - far feeds four to a branch, clkbuf_16 leaves below gates
+     -
+     -
+     -
+     -
+     - tree stage's check failed: insertion 3.429 ns at ss
+     -
+     - *Clock tree with gate clusters of 64*
+   * - cts-7
+     - 4d4c552 (route-13's placement)
+     - clkbuf_8 leaves drawn in to 80 um of their gate
+     -
+     -
+     -
+     -
+     - passed: 3.387 ns and 0.366 ns at ss; clock-pin slew at tt 148 ps on placement parasitics, as cts of route-13, so stopped
+     -
+     - *Clock tree with gate clusters of 64*

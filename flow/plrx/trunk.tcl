@@ -31,10 +31,12 @@ set CLOCK_CLUSTER_SINKS 64
 set CLOCK_CLUSTER_SPAN 300.0
 set CLOCK_GATE_FEED_CELL sky130_fd_sc_hd__sdlclkp_4
 # leaf buffers below each feed, each for a few registers close together
-# With 14 registers a leaf, the ACS registers' clock pins reached 148 ps of slew at tt on placement parasitics
-# and 154 ps extracted, over sign-off's 150 ps (signoff-10).
+# Below a gate a leaf takes 12 registers. With 14, the ACS registers' clock pins reached 148 ps of slew at tt on
+# placement parasitics and 154 ps extracted, over sign-off's 150 ps (signoff-10), and 12 below every feed made the
+# tree stage's insertion estimate 3.427 ns at ss, over its 3.40 ns check (cts-8).
 set CLOCK_LEAF_CELL sky130_fd_sc_hd__clkbuf_8
-set CLOCK_LEAF_SINKS 12
+set CLOCK_LEAF_SINKS 14
+set CLOCK_GATE_LEAF_SINKS 12
 set CLOCK_LEAF_SPAN 80.0
 # A gate drives its leaf buffers itself. With leaves at the centres of their registers, a demapper gate's clone
 # drove eight leaves over 300 um at 0.78 ns of slew at ss (route-8), so the leaves below a gate are drawn in to
@@ -281,7 +283,7 @@ foreach feed_net $feed_nets feed $feeds {
     }]
     lassign $feed feed_pin feed_x feed_y
     set gated [expr {[[$feed_pin getInst] getMaster] eq $gate_master}]
-    foreach members [clusters $points $CLOCK_LEAF_SINKS $CLOCK_LEAF_SPAN] {
+    foreach members [clusters $points [expr {$gated ? $CLOCK_GATE_LEAF_SINKS : $CLOCK_LEAF_SINKS}] $CLOCK_LEAF_SPAN] {
         lassign [mean_position $members] x y
         set reach [expr {abs($x - $feed_x) + abs($y - $feed_y)}]
         if {$gated && $reach > $CLOCK_GATE_LEAF_REACH} {
