@@ -226,7 +226,7 @@ $(P)/route.odb: $(ST)/route.hash $(P)/cts.odb
 	@for round in 1 2 3; do \
 		$(call logged,PLRX_KIT=sky130hd PLRX_OUT=$(P) PLRX_ROUTE_STEP=round PLRX_ROUTE_ROUND=$$round $(OPENROAD) -no_init -exit \
 			flow/plrx/route.tcl,$(P)/logs/route_round$$round.log); \
-		grep -h "^repair round\|^after the last repair" $(P)/logs/route_round$$round.log; \
+		grep -h "^repair round" $(P)/logs/route_round$$round.log; \
 		[ -f $(P)/route.odb ] && break; \
 	done; [ -f $(P)/route.odb ] || { echo "FAILED: no routed database after the repair rounds"; exit 1; }
 	@$(call logged,DETOUR_ODB=$(P)/route.odb DETOUR_REPORT=$(P)/reports/route_detours.txt $(OPENROAD) -python -no_init -exit \

@@ -13,13 +13,11 @@ file mkdir $reports
 # Under its case analysis scan_en is a constant, which the repair skips, while its slews still count. With the
 # corrected wire RC, 55 of the 65 slew violators at a last global route were scan-enable pins, and a repair with scan_en
 # free took 26 s and left 3 (route test on place-15). It was held before because a repair with it free had run for
-# over 20 minutes without finishing a step in an earlier routing run (commit e143639). scan_mode is held the same
-# way, and its port net to the reset bypass muxes was left at 0.52 ns (route-13).
+# over 20 minutes without finishing a step in an earlier routing run (commit e143639).
 proc repair_rules {} {
-    set held [get_ports [list $::SCAN_ENABLE scan_mode]]
-    unset_case_analysis $held
+    unset_case_analysis [get_ports $::SCAN_ENABLE]
     repair_design -max_wire_length $::REPAIR_MAX_WIRE -slew_margin $::REPAIR_MARGIN -cap_margin $::REPAIR_MARGIN -verbose
-    set_case_analysis 0 $held
+    set_case_analysis 0 [get_ports $::SCAN_ENABLE]
 }
 
 # Every whole global route runs with -verbose, because only then does the router print the congestion table that
@@ -195,30 +193,6 @@ if {[dict get $counts slew] + [dict get $counts cap] > 0 && $round < $ROUTE_REPA
     flow::write_figures [file join $OUT route_round$round.figures] $figures
     flow::save route_round$round.odb
     exit 0
-}
-# The last round repairs what is left on its own routes and goes on with them, since a new whole route moves other
-# nets again (9, 3 and 6 violators in the three rounds of route-13).
-if {[dict get $counts slew] + [dict get $counts cap] > 0} {
-    global_route -start_incremental -allow_congestion
-    repair_rules
-    repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN
-    repair_timing -hold -hold_margin 0.05
-    legalise
-    global_connect
-    global_route -end_incremental -allow_congestion
-    set diodes_before $diodes
-    utl::teeFileBegin [file join $reports route_antennas_last.log]
-    repair_antennas -iterations 5 -ratio_margin 30
-    utl::teeFileEnd
-    legalise
-    global_connect
-    set diodes [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] *__diode_*]]
-    estimate_parasitics -global_routing
-    set counts [checks::design_rule_counts $SLOW]
-    puts "after the last repair: [expr {$diodes - $diodes_before}] diodes added, [dict get $counts slew] slew violators\
-        ([dict get $counts diode] diode pins) and [dict get $counts cap] capacitance violators at $SLOW,\
-        [dict get $counts clock] clock pins over"
-    lappend figures diodes_added_last [expr {$diodes - $diodes_before}]
 }
 lappend figures repair_rounds $round violators_global_route [dict get $counts slew] \
     diode_violators_global_route [dict get $counts diode] cap_violators_global_route [dict get $counts cap]

@@ -17,9 +17,7 @@ flow::read_constraints
 # repeater: the channel east of the bank column gap (g) and the frame-control region north of the bank group (f,
 # fed up the column gap). Without them, branch nets from b ran 400 to 700 um through the crossing of the column
 # gap and the channel, and one reached 0.32 pF extracted against 0.11 pF estimated (route-10). A repeater between
-# the ACS array and the survivor banks made their feeds 0.13 ns later than a branch from c (place-10), and one
-# below the bin memory fed from a made every feed behind b 0.06 ns later (insertion 3.437 ns at ss on placement
-# parasitics).
+# the ACS array and the survivor banks made their feeds 0.13 ns later than a branch from c (place-10).
 set CLOCK_TRUNK_CELL sky130_fd_sc_hd__clkbuf_16
 set CLOCK_TRUNK {a 300 150 entry b 950 480 a e 300 170 entry c 1750 700 e g 1350 520 b f 1000 1200 b}
 set CLOCK_EXPRESS {e}
@@ -31,28 +29,16 @@ set CLOCK_CLUSTER_SINKS 64
 set CLOCK_CLUSTER_SPAN 300.0
 set CLOCK_GATE_FEED_CELL sky130_fd_sc_hd__sdlclkp_4
 # leaf buffers below each feed, each for a few registers close together
-# Below a gate a leaf takes 12 registers. With 14, the ACS registers' clock pins reached 148 ps of slew at tt on
-# placement parasitics and 154 ps extracted, over sign-off's 150 ps (signoff-10), and 12 below every feed made the
-# tree stage's insertion estimate 3.427 ns at ss, over its 3.40 ns check (cts-8).
 set CLOCK_LEAF_CELL sky130_fd_sc_hd__clkbuf_8
 set CLOCK_LEAF_SINKS 14
-set CLOCK_GATE_LEAF_SINKS 12
 set CLOCK_LEAF_SPAN 80.0
 # A gate drives its leaf buffers itself. With leaves at the centres of their registers, a demapper gate's clone
 # drove eight leaves over 300 um at 0.78 ns of slew at ss (route-8), so the leaves below a gate are drawn in to
-# within this distance of it, and each leaf drives the longer wire to its registers. At 50 um the leaves reached
-# 154 ps of slew at the ACS registers' clock pins at tt (14 pins over 150 ps, signoff-10), and clkbuf_16 leaves
-# there made the tree stage's insertion estimate 3.429 ns at ss, over its 3.40 ns check.
-set CLOCK_GATE_LEAF_REACH 80.0
-set CLOCK_GATE_LEAF_CELL sky130_fd_sc_hd__clkbuf_8
+# within this distance of it, and the clkbuf_8 of each leaf drives the longer wire to its registers.
+set CLOCK_GATE_LEAF_REACH 50.0
 # feeds below one branch buffer
 set CLOCK_BRANCH_FEEDS 8
 set CLOCK_BRANCH_SPAN 350.0
-# Feeds farther than this from their repeater take at most half as many to a branch. One branch from f drove
-# 1,888 um of wire to eight of the demapper's gates, and with the 12 antenna diodes that the routing stage put on
-# it its loads reached 0.514 ns of slew at ss (13 pins, signoff-10). Moving that branch buffer out towards its
-# feeds made them 0.3 ns later instead.
-set CLOCK_BRANCH_FAR 400.0
 # distance of a branch buffer from its repeater, towards its feeds
 set CLOCK_BRANCH_OFFSET 30.0
 # Ungated sinks form clusters within their unit, by the first pattern that matches the instance name.
@@ -274,7 +260,6 @@ puts "$taps ungated taps"
 # Leaf buffers: every feed drives a few, each at the centre of its registers, so that every register of clk sees
 # the same number of levels below the trunk
 set leaf_master [[ord::get_db] findMaster $CLOCK_LEAF_CELL]
-set gate_leaf_master [[ord::get_db] findMaster $CLOCK_GATE_LEAF_CELL]
 set leaves 0
 foreach feed_net $feed_nets feed $feeds {
     set points [lmap load [$feed_net getITerms] {
@@ -283,14 +268,14 @@ foreach feed_net $feed_nets feed $feeds {
     }]
     lassign $feed feed_pin feed_x feed_y
     set gated [expr {[[$feed_pin getInst] getMaster] eq $gate_master}]
-    foreach members [clusters $points [expr {$gated ? $CLOCK_GATE_LEAF_SINKS : $CLOCK_LEAF_SINKS}] $CLOCK_LEAF_SPAN] {
+    foreach members [clusters $points $CLOCK_LEAF_SINKS $CLOCK_LEAF_SPAN] {
         lassign [mean_position $members] x y
         set reach [expr {abs($x - $feed_x) + abs($y - $feed_y)}]
         if {$gated && $reach > $CLOCK_GATE_LEAF_REACH} {
             set x [expr {$feed_x + ($x - $feed_x) * $CLOCK_GATE_LEAF_REACH / $reach}]
             set y [expr {$feed_y + ($y - $feed_y) * $CLOCK_GATE_LEAF_REACH / $reach}]
         }
-        set leaf [odb::dbInst_create $block [expr {$gated ? $gate_leaf_master : $leaf_master}] clock_leaf_$leaves]
+        set leaf [odb::dbInst_create $block $leaf_master clock_leaf_$leaves]
         set net [odb::dbNet_create $block clock_leaf_${leaves}_out]
         $net setSigType CLOCK
         [$leaf findITerm X] connect $net
@@ -322,20 +307,7 @@ foreach node $nodes {
     lassign $node name net
     if {![dict exists $feeds_of $name]} continue
     set index 0
-    set near {}
-    set far {}
-    foreach feed [dict get $feeds_of $name] {
-        lassign $feed iterm x y
-        if {abs($x - [lindex $node 2]) + abs($y - [lindex $node 3]) > $CLOCK_BRANCH_FAR} {
-            lappend far $feed
-        } else {
-            lappend near $feed
-        }
-    }
-    set groups {}
-    if {[llength $near]} { lappend groups {*}[clusters $near $CLOCK_BRANCH_FEEDS $CLOCK_BRANCH_SPAN] }
-    if {[llength $far]} { lappend groups {*}[clusters $far [expr {$CLOCK_BRANCH_FEEDS / 2}] $CLOCK_BRANCH_SPAN] }
-    foreach members $groups {
+    foreach members [clusters [dict get $feeds_of $name] $CLOCK_BRANCH_FEEDS $CLOCK_BRANCH_SPAN] {
         set sx 0.0
         set sy 0.0
         foreach feed [dict get $feeds_of $name] {
