@@ -234,7 +234,7 @@ what has been run so far.
        the global routes with every diode in place.
      - the routing stage's own count of diode pins among the violators at its
        last global route; electrical check at every corner
-     - diode pins among the violators at the last global route: 15 of 40 in route-8, against 295 of 723 in signoff-4; in route-10, 49 of 107, since the antenna repair after the last repair still adds diodes (219 there). Electrical stays open in signoff-8 (227 pins at ss, 736 in signoff-6)
+     - diode pins among the violators at the last global route: 15 of 40 in route-8, against 295 of 723 in signoff-4; in route-10, 49 of 107, since the antenna repair after the last repair still adds diodes (219 there). Electrical stays open in signoff-8 (227 pins at ss, 736 in signoff-6); in route-13 the repair rounds after each antenna repair left 1 diode pin among 6 violators at the last global route, and sign-off's 13 pins are on one clock net (R30)
    * - R23
      - The routing stage repaired with a 10% margin on slew and capacitance,
        while extraction exceeded the global-route estimate by 20 to 35% on the
@@ -247,7 +247,7 @@ what has been run so far.
        synthesis and repair.
      - the repair's own progress (``repair_design -verbose``) in the
        placement and routing stages; electrical check at every corner
-     - repairs at 30% finish in the placement and routing stages (route-8, route-9); the slew and capacitance repair of the routing stage reached 107 violators at its last global route (route-10)
+     - repairs at 30% finish in the placement and routing stages (route-8, route-9); the slew and capacitance repair of the routing stage reached 107 violators at its last global route (route-10); in route-13 every repair finished, with scan_en free in the routing stage (R30)
    * - R24
      - Long nets were routed far from the shortest path. ``net21446`` spans
        920 um between its pins and carried 2,588 um of wire, and a dozen nets
@@ -262,7 +262,7 @@ what has been run so far.
        length and guide length beyond the pins' span after routing and after
        the repair stage.
      - ``build/plrx/reports/route_detours.txt`` and ``eco_detours.txt``
-     - largest guide beyond the pins' span 487 um in route-8 against 1,747 um in route-7; route-9 went to 2,667 um after its second incremental route, so route-10 routes every net again after that repair too; ``net21656`` still took 3,195 um of guide for 366 um of span in route-10 (2.76 ns at ss in signoff-8): open
+     - largest guide beyond the pins' span 487 um in route-8 against 1,747 um in route-7; route-9 went to 2,667 um after its second incremental route, so route-10 routes every net again after that repair too; ``net21656`` still took 3,195 um of guide for 366 um of span in route-10 (2.76 ns at ss in signoff-8): open; route-13: 17 detours and a largest guide beyond the span of 611 um after the floorplan changes of R27
    * - R25
      - Chains 2 and 3 ended in the ACS array, 1.8 mm from their ports on the
        south edge, and the ports had no buffer of their own (1.14 and 1.33 ns
@@ -275,7 +275,7 @@ what has been run so far.
        stage, since ``buffer_ports`` skips an input under case analysis.
      - sign-off's port buffer item; scan shift simulation through all eight
        chains; floorplan check on the pins
-     - scan shift through all eight chains passes on the placed design, and on the final netlist of signoff-8; sign-off's port buffer item passes and ``scan_out[2]`` and ``scan_out[3]`` are off the slew list
+     - scan shift through all eight chains passes on the placed design, and on the final netlist of signoff-8; sign-off's port buffer item passes and ``scan_out[2]`` and ``scan_out[3]`` are off the slew list; scan shift passes on the final netlist of signoff-10 too
    * - R26
      - The repair after routing removed every wire and routed the block again.
        Its result held wire segments that were neither horizontal nor
@@ -290,7 +290,7 @@ what has been run so far.
        final only with clean router and antenna checks.
      - ``make eco``; the check fails on eco-5's database and passes on
        route-7's
-     - open: eco-6 routed clean by the router's checker with no non-orthogonal segment, but sign-off found 18 clock trunk and branch nets open in it (signoff-7), so the final database stays the routing stage's; the check fails on eco-5's database and passes on route-7's
+     - open: eco-6 routed clean by the router's checker with no non-orthogonal segment, but sign-off found 18 clock trunk and branch nets open in it (signoff-7), so the final database stays the routing stage's; the check fails on eco-5's database and passes on route-7's; not run in this round, since the routing stage left no signal-net violator; its DRT-1231 reading used log_begin, which wrote nothing, and now uses utl::teeFileBegin (not yet run on a failing route)
    * - R27
      - The global route overflowed where the bank column gap meets the row
        channel (11 to 14 cells at its fifth rip-up iteration in route-10) and
@@ -308,7 +308,7 @@ what has been run so far.
      - the candidates place-10 to place-15 side by side; every whole global
        route of the routing stage (overflow, detours); record *Routing
        capacity at the bank crossing*
-     - STATUS_R27
+     - route-13: every whole global route without overflow; 17 detours against the half perimeter and 6 round the tree on the routed database (route-10: 102 and 55), one of them real (``net27053``, 821 um of guide for 210 um of span); 20 overflowed cells at the fifth iteration in place-15 against 81 in place-10: open for that net
    * - R28
      - Clock gate clusters cut to 40 registers within 180 um fixed the slew of
        the gate clones but took the feeds from 159 to 233 and the branches
@@ -324,7 +324,7 @@ what has been run so far.
        margins that extraction added in release 1.0.
      - ``make cts`` (the estimate at every corner); ``make clock-check`` on the
        final layout at every corner; sign-off's clock checks
-     - STATUS_R28
+     - insertion 3.370 ns and skew 0.409 ns at ss on the final layout (signoff-10; tree stage 3.357 and 0.319 ns); the clock-pin slew reached 154.45 ps at tt on 14 ACS pins, and the 13 slew pins at ss lie on one branch of repeater f (signoff/pending): open
    * - R29
      - The routing stage's estimate saw 107 slew violators at ss where
        extraction found 227, and read the ACS path at +0.362 ns where
@@ -340,7 +340,7 @@ what has been run so far.
        +0.1 ns.
      - record *Parasitic estimate against extraction*; the routing stage's
        counts against sign-off's
-     - STATUS_R29
+     - the routing stage's last global route saw 6 slew violators on signal nets and +0.008 ns of setup; sign-off found none on signal nets and +0.099 ns (signoff-10): closed
    * - R30
      - The antenna repair after the last design-rule repair added 219 diodes
        in route-10, and 67 of the 227 slew violators at sign-off were diode
@@ -357,7 +357,7 @@ what has been run so far.
        route.
      - the routing stage's round log (diodes added, violators, diode pins);
        electrical check at every corner
-     - STATUS_R30
+     - route-13's rounds added 107, 46 and 35 diodes and left 9, 3 and 6 violators; at sign-off 12 of the 13 slew pins are diodes, all on one clock branch net that no repair changes, against 67 of 227 in signoff-8: open on that net
    * - R31
      - Setup at ss missed by 27 ps on the ACS recurrence in signoff-8, where
        the routing stage's estimate had read the path 0.39 ns too well.
@@ -365,4 +365,4 @@ what has been run so far.
      - The corrected estimate of R29, and a setup margin of 0.1 ns in the
        routing stage's timing repairs.
      - sign-off's setup and hold at every corner in both modes
-     - STATUS_R31
+     - setup +0.099 ns at ss, hold +0.083 ns at ff, both modes met at every corner (signoff-10): closed

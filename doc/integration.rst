@@ -9,11 +9,16 @@ edges. Bins arrive from the front end on ``fe_clk`` and everything towards the
 MAC runs on ``clk``. What the ports do is in *plrx interface specification*,
 and how the block is built is in *plrx design plan*.
 
-Unless a figure names another run, it comes from signoff-6, the release run.
-That is the ``make signoff`` run at commit 86ae806, whose final database is the
-layout of route-7, and it also wrote the hand-off views described below. The
-block is not signed off because the electrical check is still open (see the
-last section). *plrx release 1.0* lists what the release contains.
+Unless a figure names another run, it comes from signoff-6, the run of
+release 1.0 (commit 86ae806, the layout of route-7). Release 1.1 is the layout
+of route-13 (signoff-10, commit 6f744b1), and its views are written by the
+same ``make views``. Its outline, pins, power feed points, ports and budgets
+are those given here, since the outline, the pin plan and the grid did not
+change, but its macros sit 1.2 um higher, its scan ports where the placement
+stage put them for its chains, and its clock figures, timing and drop are
+those of *plrx releases*, section Release 1.1, and of the README. This note's
+tables of clock arrival, scan chains and sign-off were not yet rewritten from
+signoff-10. The block is not signed off (see the last section).
 
 Outline and pins
 ----------------

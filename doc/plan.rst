@@ -739,9 +739,15 @@ after detailed routing*). Long nets are first cut in the placement stage, so
 that the routing stage's repair, whose every new buffer reroutes its nets in
 the incremental global route, has few left to cut. The routing stage then
 repairs on a first global route, routes every net again from scratch so that
-the nets it changed are not left with what the others did not take, repairs
-antennas, and repairs slew and capacitance once more with the diodes in
-place before detailed routing.
+the nets it changed are not left with what the others did not take, and
+repairs antennas. A second session repairs slew, capacitance and timing once
+more with the diodes in place. Up to three repair rounds follow, each a
+session of its own: it routes every net again, repairs the antennas of those
+routes and counts the violators at ss with the diodes in place, and a round
+with violators left repairs them and hands on to the next. A clean round or
+the third goes on to the detailed route. The repairs lift the case analysis on
+``scan_en`` while they run, whose pins were 55 of 65 violators when it was
+held. Every whole global route of the stage must end without overflow.
 
 A repair stage after detailed routing (``flow/plrx/eco.tcl``, ``make eco``)
 reads the extracted parasitics of every corner and removes the fill. It

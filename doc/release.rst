@@ -1,5 +1,43 @@
-plrx release 1.0
-================
+plrx releases
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 is the sky130_fd_sc_hd layout of plrx built by ``make signoff
+THREADS=8`` on a build folder begun empty at commit 6f744b1 (run signoff-10,
+routing run route-13), with its hand-off views and the IHP SG13G2 reference
+netlist from the same RTL (frozen at bcb3ebb). The commit that adds this
+section changes only documents, records and signoff/pending against 6f744b1,
+so its flow rebuilds the same layout. The block is **not signed off**:
+``signoff run signoff/plrx.toml --record`` on that build (signoff-11) ended in
+SIGNOFF OPEN at plrx with 27 checks passing and the clocks and electrical
+checks open. The IHP reference passed all 13 checks that need no layout, and
+every own check of the project passed.
+
+Closed in release 1.1, beyond release 1.0:
+
+* Setup and hold at every corner in both modes: setup +0.099 ns at ss in mode
+  func (signoff-8 missed by 27 ps), hold +0.083 ns at ff in mode shift.
+* Core clock insertion 3.370, 1.903 and 1.276 ns and skew 0.409, 0.240 and
+  0.170 ns at ss, tt and ff (signoff-8: 3.595 and 0.771 ns at ss).
+* Slew at tt and ff, capacitance everywhere, and every pin off a clock net:
+  signoff-8 had 227, 32 and 19 slew pins at ss, tt and ff and one read data pin
+  over its limit.
+
+Open in release 1.1:
+
+* Electrical: 13 pins at ss over the 0.5 ns slew limit (worst 0.514 ns), all on
+  the clock branch net ``clock_branch_f_0_out`` and its 12 antenna diodes.
+* Clocks: 14 ACS clock pins at 154.45 ps of slew at tt against 150 ps.
+* The SRAMs have a typical Liberty view only, so every timing and power figure
+  that involves them is an estimate, and the timing models carry no derate.
+
+signoff/pending gives both open items with their attempts, and runs/ the
+records of this round.
+
+Release 1.0
+-----------
 
 Release 1.0 is the sky130_fd_sc_hd layout of plrx at commit 86ae806, built by
 ``make signoff`` in a clone of that commit (run signoff-6) on a build folder
@@ -11,7 +49,7 @@ passed all 13 checks that need no layout. Every own check of the project
 passed. The run and its figures are recorded in runs/ (*Release 1.0 runs*).
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +68,7 @@ Contents
      - doc/
 
 Closed
-------
+~~~~~~
 
 * Function: the bench passes all twelve runs on the RTL, both synthesized
   netlists and the final netlist, with equal latency (457 cycles in the
@@ -48,7 +86,7 @@ Closed
   SRAM read data net under its 27.6 fF limit.
 
 Open
-----
+~~~~
 
 * Electrical: 736 pins over the 0.5 ns slew limit at ss, 59 at tt and 53 at
   ff (worst 2.13 ns), among them ``scan_out[2]`` and ``scan_out[3]``; one
@@ -60,7 +98,7 @@ Open
   signoff/pending gives the figures and the three attempts.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 * Three mutants of the RTL survive the bench (2, 31 and 99). They change
   registers whose state never reaches a port, as *plrx verification plan*,

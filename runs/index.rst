@@ -591,3 +591,43 @@ global route of the placed cells.
      - passed: 3.387 ns and 0.366 ns at ss; clock-pin slew at tt 148 ps on placement parasitics, as cts of route-13, so stopped
      -
      - *Clock tree with gate clusters of 64*
+   * - trunk-2
+     - 09fa8d5 (route-13's placement)
+     - branch buffers moved out to 200 um of their feeds' centre
+     -
+     -
+     -
+     -
+     - latest feed 2.678 ns at ss (2.363 before); stopped after the trunk stage
+     -
+     - *Clock tree with gate clusters of 64*
+   * - cts-8
+     - d38700d (route-13's placement)
+     - as cts-7 with 12 registers a leaf
+     -
+     -
+     -
+     -
+     - clock-pin slew 132 ps at tt on placement parasitics; tree stage's check failed: insertion 3.427 ns at ss
+     -
+     - *Clock tree with gate clusters of 64*
+   * - cts-9
+     - e38ede3 (route-13's placement)
+     - as cts-7 with 12 registers a leaf below gates only
+     -
+     -
+     -
+     -
+     - 132 ps at tt; tree stage's check failed: insertion 3.429 ns at ss
+     -
+     - *Clock tree with gate clusters of 64*
+   * - signoff-11
+     - 501a84e (route-13, signoff-10's build; flow files equal to 6f744b1)
+     - ``signoff run signoff/plrx.toml --record`` with the electrical and clocks rows pending
+     - +0.099 at ss (func)
+     - 0
+     - +0.083 at ff (shift)
+     - 0
+     - 0 DRC, LVS clean, 0 antenna nets, 0 opens; 13 slew pins at ss on one clock net, 0 at tt and ff; clock-pin slew 154.45 ps at tt; SIGNOFF OPEN (clocks, electrical); runs/signoff.csv renewed
+     - 622,157 (52.12%)
+     - *Clock tree with gate clusters of 64*

@@ -151,6 +151,13 @@ and 0.011 ns on the clocks, and the routing stage's timing repair now aims
 0.1 ns above zero (it was 0.05 ns) to cover the change from global to detailed
 routes.
 
+With the correction in the flow, route-13's last global route saw 6 slew
+violators on signal nets and +0.008 ns of setup at ss. Sign-off of that layout
+(signoff-10) found no slew violator on a signal net and +0.099 ns of setup,
+so the estimate now errs slightly on the safe side. The 13 slew pins that
+sign-off found are on a clock net, where the routing stage's count had 13
+clock pins over.
+
 Not checked
 -----------
 

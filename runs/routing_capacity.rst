@@ -114,3 +114,47 @@ at the crossing, 14 iterations and 2 detours round the tree: ``net20057``
 the floorplan (``CROSSING_BLOCKAGE`` and ``SRAM_TOP_OFFSET`` in
 ``flow/plrx/setup.tcl``, described in *plrx design plan*, section Floorplan).
 The macros moved up by 1.2 um, which changes no power feed point.
+
+.. image:: images/congestion_place15.png
+   :width: 450
+
+The routing stage
+-----------------
+
+route-13 is the routing stage of the build begun empty at 6f744b1, with these
+changes and the others of this round. Every whole global route ended without
+overflow, which ``checks::global_route`` now requires (on a route with the
+rip-up iterations turned off it stopped the stage with GRT-0116 and a total
+overflow of 2,006, so the check was seen to fail). The detours at each whole
+global route, against the half perimeter, were 22 (first session), 26
+(second), and 19, 24 and 18 (the three repair rounds). On the routed database
+``scripts/report_detours.py`` gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - detours, half perimeter
+     - detours round the tree
+     - largest guide beyond the pins' span (um)
+   * - route-10
+     - 102
+     - 55
+     - 2,828
+   * - route-13
+     - 17
+     - 6
+     - 611
+
+Of the six left, five are nets of the last repair round whose routed length is
+well under their stored guide (``net27210``: 835 um of guide, 301 um routed),
+and one is a real detour (``net27053``: 210 um of span, 821 um of guide and
+763 um routed). The criterion of no detour at all is therefore not met.
+
+The placement stage's own global route stopped once on GRT-0228, an edge
+usage of 65535 in the grid row at the north macros' top edges, in every try
+on one placement (place-18), three times as it was and four times with the
+layer adjustments lowered. It passed with the ideal clock nets (about 2,000
+pins each on met3 and met4) routed on every layer or left out, so that route
+leaves them out (``-skip_large_fanout_nets``). The tree replaces them, and no
+global route of the routing stage has hit the error since.

@@ -46,4 +46,4 @@ synchronizer's first stage only 28 ps after the end of its hold window at ff.
 
 The long buffer chain is left as the repair built it, since mode shift has
 14.9 ns to spare; a faster tester clock would need a designed ``scan_en``
-tree. *plrx release 1.0* lists this as a known weakness.
+tree. *plrx releases*, section Release 1.0, lists this as a known weakness.

@@ -9,72 +9,59 @@ the same RTL. The design is flat and full size: every unit, all seven SRAMs and 
 
 ![plrx routed, 2397 x 1599 um core](doc/images/plrx_routed.png)
 
-The routed layout (run route-10, signoff-8, drawn by `make picture` without fill and grid): the bin memory in the north-west, the
-survivor banks in the north-east, the four copy banks in the centre-south with the combiner in their channel, the FIFO
-and demapper in the west and the ACS array and traceback in the east. The clock enters at the south-west corner.
+The routed layout of signoff-10 (commit 6f744b1), drawn by `make picture` without fill and grid: the bin memory in the
+north-west, the survivor banks in the north-east, the four copy banks in the centre-south with the combiner in their
+channel, the FIFO and demapper in the west and the ACS array and traceback in the east. The clock enters at the
+south-west corner.
 
-## Targets and results
+## Status
 
-The block is **not signed off**. The last release, 1.0 (commit 86ae806, signoff-6), ended in SIGNOFF OPEN with the
-electrical check open. This round fixed that check at its causes in the placement and routing stages (record
-*Electrical check at its causes* in runs/), and `make signoff` on its flow (signoff-8, commit fd01593, whose flow
-files equal the head's) ended in **SIGNOFF FAIL** at plrx: one setup endpoint misses by 27 ps at ss, and the
-electrical check stays open with 227 pins over the slew limit at ss (736 in signoff-6), 32 at tt (59) and 19 at ff
-(53). Sign-off passed 27 checks, among them function on every netlist, equivalence, crossings, hold in both modes at every corner, clocks, antennas, routing, DRC, LVS, the power grid and the drop; its record check failed too, since runs/signoff.csv still held signoff-6's figures, and the slack miss was not yet listed as pending. Of the project's own checks, all pass except the clock check at ss: insertion 3.595 ns against 3.5 and skew 0.771 ns against 0.6, since the smaller clock gate clusters of this round (for the clock gates' slew) added feeds and branches. With the slack miss listed in signoff/pending beside electrical, `signoff run signoff/plrx.toml --record` on the same
-build (signoff-9) ended in SIGNOFF OPEN (27 passed; open: slack, electrical) and renewed runs/signoff.csv from it. The build folder of signoff-8 was begun empty at commit 22d5806 and went on through the
-commits of this round, each stage rerun when its inputs' content changed, as the record says. The IHP reference
-passes every check that needs no layout (13 of 13). Every figure names its run and commit; runs/index.rst lists the runs.
-The design is flat, so no separate flat timing run applies.
+The block is **not signed off**. `make signoff THREADS=8` on a build folder begun empty at commit 6f744b1 (run
+signoff-10, routing run route-13) met every timing target of the specification: setup and hold at every corner in both
+modes, and core clock insertion and skew at every corner. Sign-off passed 26 checks and left two open: 13 pins at ss
+over the 0.5 ns slew limit, all on one clock branch net and its antenna diodes, and 14 clock pins at 154.45 ps of slew
+at tt against 150 ps. That run also failed on two items that were then put right: its slack pending row had nothing
+left to cover, and runs/signoff.csv still held route-10's figures. `signoff run signoff/plrx.toml --record` on the same
+build with signoff/pending as it now stands (signoff-11) ended in **SIGNOFF OPEN** (27 passed; open: clocks,
+electrical) and renewed runs/signoff.csv. `--release` was not run, since open items fail it. The flow files of the
+head equal those of 6f744b1. Every own check passes, and the IHP reference passes every check that needs no layout (13
+of 13).
 
-| target | limit | measured | run, commit |
-| --- | --- | --- | --- |
-| setup, mode func | slack at least 0 at ss, tt, ff with 5% OCV | -0.027 ns at ss (one endpoint, open), +3.512 at tt, +4.215 at ff | signoff-8, fd01593 |
-| hold, both modes | slack at least 0 at every corner | +0.235 ns at ss, +0.090 at tt, +0.035 at ff; TNS 0 | signoff-8, fd01593 |
-| setup, mode shift (with `scan_en` free) | slack at least 0 | +6.284 ns at ss, +9.160 at tt, +9.472 at ff | signoff-8, fd01593 |
-| clock insertion | at most 3.5 ns at every corner | 3.595 ns at ss (over, open), 1.978 at tt, 1.307 at ff | `make clock-check` in signoff-8 |
-| clock skew | at most 0.6 ns | 0.771 ns at ss (over, open), 0.374 at tt, 0.238 at ff | `make clock-check` in signoff-8 |
-| port skew, clock-pin slew | 0.5 ns; 150 ps at tt | 0.465 ns; 148 ps | signoff-8, fd01593 |
-| slew | 0.5 ns | 227 pins over at ss, 32 at tt, 19 at ff (worst 2.76 ns at ss; open) | signoff-8, fd01593 |
-| capacitance | Liberty limits; 27.56 fF on SRAM read data | 1 pin over at ss, `u_viterbi.u_survivor_low.u_macro/dout1[17]` at 28.33 fF (open) | signoff-8, fd01593 |
-| static IR drop | at most 2% per rail, 5 mW per SRAM | 0.26% (4.66 mV) | signoff-8, fd01593 |
-| power, workload |  | 84.9 mW (SRAMs 56.6, clock 12.0); the SRAM figures are estimates | signoff-8, fd01593 |
-| DRC, LVS, antennas, opens | clean | 0 DRC markers, LVS clean, 0 antenna nets, 0 open nets, 0 router violations | signoff-8, fd01593 |
-| demapper time of a symbol | under 100 cycles | 92 | signoff-8 bench |
-| decoder time of a symbol | under 200 cycles | 131 | signoff-8 bench |
-| latency, last bin to last payload byte | equal on RTL and both netlists | 457 cycles, and every run's signature equal, on RTL, both synthesized netlists and the final netlist | signoff-8 |
-| size | 37,000 planned | 38,087 logic cells (40,751 with buffers and ties) | signoff-8 |
-| IHP reference size |  | 40,504 logic cells (42,953 with buffers and ties) | signoff-8 (plrx_ihp) |
-| outline | 3:2, 46% starting utilization; die 3.88 to 3.93 mm2 | 2417.3 x 1621.1 um die (3.919 mm2), 2397.1 x 1599.4 um core, 45.95% at the floorplan, 50.95% routed | signoff-8 |
-| bench, coverage, mutants | all runs pass; 90% lines and branches | 12 of 12; 100% and 99.6%; 29 of 30 and 19 of 20 | signoff-8 |
+| target | limit | measured (signoff-10 and signoff-11, commit 6f744b1) |
+| --- | --- | --- |
+| setup, mode func | slack at least 0 at ss, tt, ff with 5% OCV | +0.099 ns at ss, +3.935 at tt, +4.686 at ff |
+| setup, mode shift | slack at least 0 | +6.242 ns at ss, +9.163 at tt, +9.466 at ff |
+| hold, both modes | slack at least 0 at every corner | +0.451 ns at ss, +0.186 at tt, +0.083 at ff |
+| clock insertion | at most 3.5 ns at every corner | 3.370 ns at ss, 1.903 at tt, 1.276 at ff (`make clock-check`) |
+| clock skew | at most 0.6 ns | 0.409 ns at ss, 0.240 at tt, 0.170 at ff (`make clock-check`) |
+| clock-pin slew | at most 150 ps at tt | 154.45 ps, 14 of 7,377 pins over (open) |
+| port skew | 0.5 ns (clk), 0.6 ns (fe_clk) | 0.168 and 0.056 ns at ss |
+| slew | 0.5 ns | 13 pins over at ss (worst 0.514 ns, open), 0 at tt, 0 at ff |
+| capacitance | Liberty limits; 27.56 fF on SRAM read data | 0 pins over; worst read data pin 12.51 fF |
+| static IR drop | at most 2% per rail, 5 mW per SRAM | 0.26% (4.63 mV) |
+| DRC, LVS, antennas, opens | clean | 0 markers, LVS clean, 0 antenna nets, 0 of 51,994 nets open |
+| power, workload at tt | | 84.1 mW (the SRAM figures are estimates) |
+| demapper and decoder time of a symbol | under 100 and 200 cycles | 92 and 131 |
+| latency, last bin to last payload byte | equal on RTL and both netlists | 457 cycles, every run's signature equal on RTL, both synthesized netlists and the final netlist |
+| size | 37,000 planned | 38,087 logic cells (40,751 with buffers and ties) |
+| die area, utilization | 3:2, 46% starting utilization | 2417.3 x 1621.1 um die (3.919 mm2), 45.95% at the floorplan, 52.12% routed |
+| bench, coverage, mutants | all runs pass; 90% lines and branches | 12 of 12; 100% and 99.6%; 29 of 30 and 19 of 20 |
 
-Closed: the specification, the reference model and its cases, the RTL at full size (frozen), the testbench, the
-constraints of both modes, synthesis for both kits, the fixed outline, grid, scan with a port buffer on every scan
-port, placement with the SRAM read data registers at their pins, the clock tree of `clk` built by script (clock-pin
-slew and sign-off's clock checks met), routing to a GDS free of DRC, open and antenna
-violations, the hand-off views, the memory and clock map, the integration notes, and the own checks (scan shift
-through all eight chains, the four-state reset check, the floorplan and scan targets on the final layout, the Gray
-pointer spread, the feed points, the build and figure comparisons) except the clock check. This round removed three causes of the electrical
-misses at their source: the repair now cuts long nets at 450 um with a 30% margin and runs again with the antenna diodes in place
-(diode pins among the violators at the last global route: 49 of 107, against 295 of 723 in signoff-4); the cells
-that no size lets meet that margin (a222oi, a2111oi, o41ai) are left out, which was why a repair at 25% never
-finished; and the scan ports sit at their chains' ends with port buffers, `scan_en` included. The repair after
-routing now routes only what it changed, handles DRT-1231 in logged rounds and stops on a non-orthogonal wire, whose
-source was its own extraction before the database was written, but its result is not yet usable (below).
+Closed: the specification, the reference model, the RTL at full size (frozen at bcb3ebb), the testbench, the
+constraints of both modes, synthesis for both kits, the fixed outline, grid, scan, placement, the clock tree of `clk`
+built by script, routing to a GDS free of DRC, open and antenna violations, every timing target, the hand-off views,
+the memory and clock map, and every own check (scan shift through all eight chains, the four-state reset check, the
+floorplan and scan targets on the final layout, clock insertion and skew, the Gray pointer spread, the feed points, the
+build and figure comparisons).
 
-Open: setup at ss misses by 27 ps on one ACS path (`u_viterbi.branch_gaps[0][1]_reg` to
-`u_viterbi.g_acs[4].u_acs.metric[10]_reg`), where the routing stage's estimate gave +0.167 ns; a wider repair margin
-in the routing stage's second session (0.25 ns) overfilled the global route and stopped the antenna repair
-(GRT-0232, route-11). The electrical check stays open: 227 pins over the slew limit at ss, 32 at tt and 19 at ff, and
-one survivor bank read data pin at 28.33 fF against 27.56. The worst nets are still detoured by the global router
-round the copy banks (`net21656`, 366 um between its pins and 3,195 um of guide, 2.76 ns at ss): a new whole global
-route after each repair cut the longest such detour from 1,747 to 487 um in route-8 but not in route-10 (2,828 um).
-The repair after routing (`make eco`) routes clean by the router's checker, but sign-off found 18 clock trunk and
-branch nets that its router had reworked left open (signoff-7), so the final database is the routing stage's.
-The clock tree misses its insertion cap and skew at ss (3.595 and 0.771 ns) after its gate clusters were cut to 40
-registers within 180 um; at 64 registers within 300 um (route-7, signoff-6) it met them with 3.307 and 0.428 ns but
-its gate clones broke the slew limit. signoff/pending lists the electrical, slack and clock rows with these figures. The SRAMs have a typical Liberty view only, so every
-timing and power figure that involves them is an estimate. *plrx release 1.0* lists the known weaknesses of the last
-release.
+Open: the 13 slew pins at ss lie on `clock_branch_f_0_out`, a branch of 1,888 um from the repeater north of the bank
+group to eight of the demapper's gates, which carries 12 antenna diodes from the routing stage (worst 0.514 ns). The
+14 clock pins over 150 ps at tt are ACS registers on leaves of 14 registers below the ACS gate's clones. Smaller
+leaves met the slew on placement parasitics but made the tree's insertion estimate miss its own margin
+(signoff/pending and runs/ give the attempts). The SRAMs have a typical Liberty view only, so every timing and power
+figure that involves them is an estimate. The records in runs/ (*Routing capacity at the bank crossing*, *Clock tree
+with gate clusters of 64*, *Parasitic estimate against extraction*, *Repair rounds after the antenna repair*) give the
+causes and the figures before and after, and runs/index.rst lists every run.
 
 ## RTL freeze
 
@@ -105,7 +92,7 @@ only in the wrappers, and runs the four-state reset check and the scan shift sim
 | `make synth`, `make ihp-synth` | the sky130 netlist and the IHP reference netlist |
 | `make floorplan`, `make place` | the floorplan with the grid, and the placed design with its reports and picture |
 | `make trunk`, `make cts` | the clock tree of `clk` built by script, then the tree of `fe_clk`, the latency balance and timing repair |
-| `make route`, `make eco`, `make final` | routing with its repairs (two OpenROAD sessions), the repair after routing on extracted parasitics (a stage of its own, not in the final database), and the final database and GDS from the routing stage |
+| `make route`, `make eco`, `make final` | routing with its repairs (a first and a second session, then up to three repair rounds, the last of which routes in detail), the repair after routing on extracted parasitics (a stage of its own, not in the final database), and the final database and GDS from the routing stage |
 | `make views` | the hand-off views in build/plrx/views/ |
 | `make clock-check`, `make gray-check` | clock insertion and skew at every corner, and the Gray pointer spread, on the final layout |
 | `make signoff` | every stage from a clean checkout, both sign-off runs and the project's own checks; it ends with each level's verdict line and the own checks' result; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
@@ -132,14 +119,13 @@ build/ holds every result; each stage reruns when the content of its inputs chan
 | build/plrx_ihp/synth.v (`make ihp-synth`) | the IHP SG13G2 reference netlist from the same RTL, synthesized only: no scan, no layout |
 
 The timing models carry no derate, and the SRAM arcs rest on its typical view at every corner, so the chip level must
-add its own margin. The views of release 1.0 are those of signoff-6; `make views` at the head writes those of route-10
-(signoff-8), which is not signed off. *plrx memory and clock map* maps
+add its own margin. The views of release 1.1 are those of signoff-10 (route-13, commit 6f744b1), which is not signed off. *plrx memory and clock map* maps
 every SRAM and clock cell, *plrx integration notes* says what the chip team needs to place and connect the block, and
-*plrx release 1.0* lists what is closed and open.
+*plrx releases*, section Release 1.1, lists what is closed and open.
 
 At plrx_ihp, sign-off runs the checks that need no layout (lock, design, bench on the RTL and gate simulation of the
 reference netlist, coverage, mutants, size, equivalence, RTL and structure checks, crossings, goals, record). Layout
-checks do not apply to a synthesized reference. In signoff-8 all 13 passed, with 40,504 logic cells, and every run's `latency_cycles` (457 in the workload)
+checks do not apply to a synthesized reference. In signoff-10 all 13 passed, with 40,504 logic cells, and every run's `latency_cycles` (457 in the workload)
 and `transfer_signature` equal to those of the RTL and the sky130 netlists.
 
 ## Layout
