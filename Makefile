@@ -206,12 +206,16 @@ $(P)/cts.odb: $(ST)/cts.hash $(P)/trunk.odb
 	@$(call clock_estimate,$(P)/cts.odb) | tee $(P)/reports/cts_clock_estimate.txt
 cts: $(P)/cts.odb
 
-# core clock insertion and skew at every corner on placement parasitics, against the limits less the margins
+# core clock insertion and skew at every corner on placement parasitics, against the limits less the margins, and
+# the clock pin slew at tt
 CLOCK_ESTIMATE_MARGINS := CHECK_INSERTION_MARGIN=$(shell sed -n 's/^set CLOCK_ESTIMATE_INSERTION_MARGIN //p' flow/plrx/setup.tcl) \
 	CHECK_SKEW_MARGIN=$(shell sed -n 's/^set CLOCK_ESTIMATE_SKEW_MARGIN //p' flow/plrx/setup.tcl)
+CLOCK_ESTIMATE_PIN_SLEW := $(shell sed -n 's/^set CLOCK_ESTIMATE_PIN_SLEW //p' flow/plrx/setup.tcl)
 define clock_estimate
+[ -n "$(CLOCK_ESTIMATE_PIN_SLEW)" ] || { echo "CLOCK_ESTIMATE_PIN_SLEW is missing from flow/plrx/setup.tcl"; exit 1; }; \
 for corner in ss tt ff; do \
 	CHECK_ODB=$(1) CHECK_CORNER=$$corner $(CLOCK_ESTIMATE_MARGINS) PLRX_KIT=sky130hd PLRX_OUT=$(P) \
+		CHECK_PIN_SLEW_LIMIT=$$([ $$corner = tt ] && echo $(CLOCK_ESTIMATE_PIN_SLEW) || echo none) \
 		$(OPENROAD) -no_init -exit scripts/check_clock.tcl 2>&1 | grep -v "^\[\|^OpenROAD\|^Features\|^This program\|^Components" \
 		|| status=1; \
 done; exit $${status:-0}

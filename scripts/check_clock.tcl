@@ -7,6 +7,8 @@ set corner [flow::env CHECK_CORNER]
 # added in earlier runs (*plrx design plan*, section Timing budget).
 set insertion_limit [expr {3.5 - [flow::env CHECK_INSERTION_MARGIN 0.0]}]
 set skew_limit [expr {0.6 - [flow::env CHECK_SKEW_MARGIN 0.0]}]
+# The tree stage also bounds the slew at the clock pins, at tt only, where sign-off limits it.
+set pin_slew_limit [flow::env CHECK_PIN_SLEW_LIMIT none]
 
 if {![file readable $odb]} { flow::fail "cannot check: no database $odb" }
 read_db $odb
@@ -49,5 +51,16 @@ puts [format "%s: %d clock pins, insertion %.3f ns at %s, earliest %.3f ns at %s
 set failures 0
 if {$insertion > $insertion_limit} { puts "FAIL insertion $insertion ns over $insertion_limit ns"; incr failures }
 if {$skew > $skew_limit} { puts "FAIL skew $skew ns over $skew_limit ns"; incr failures }
+if {$pin_slew_limit ne "none"} {
+    set slowest ""
+    foreach pin $pins {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew eq "INF"} { flow::fail "cannot check: no slew at [get_full_name $pin]" }
+        if {$slowest eq "" || $slew > [lindex $slowest 0]} { set slowest [list $slew [get_full_name $pin]] }
+    }
+    set over [llength [lmap pin $pins { if {[get_property $pin slew_max] <= $pin_slew_limit} continue; set pin }]]
+    puts [format "%s: clock pin slew %.4f ns at %s, %d pins over %.4f ns" $corner {*}$slowest $over $pin_slew_limit]
+    if {$over} { puts "FAIL clock_pin_slew [format %.4f [lindex $slowest 0]] ns over $pin_slew_limit ns"; incr failures }
+}
 if {$failures} { exit 1 }
 puts "PASS clock insertion and skew at $corner"

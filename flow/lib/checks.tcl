@@ -274,3 +274,34 @@ proc checks::report_detours {where} {
     foreach row [lrange $found 0 9] { puts [format "  %-44s guide %8.1f um, span %7.1f um" {*}$row] }
     return [llength $found]
 }
+
+# Antenna diodes on clock nets: written to a report, and the session stops on any
+# A diode's load on a clock branch costs slew and insertion, so the tree is built to need none (*plrx design plan*,
+# section Clocks).
+proc checks::clock_diodes {report where} {
+    set block [ord::get_db_block]
+    set port_nets {}
+    foreach port {clk fe_clk} {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { flow::fail "no net on clock port $port" }
+        lappend port_nets [[$bterm getNet] getName]
+    }
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            if {[$net getSigType] eq "CLOCK" || [$net getName] in $port_nets} { lappend found [list [$net getName] [$inst getName]] }
+        }
+    }
+    set fh [open $report w]
+    puts $fh "antenna diodes on clock nets after $where: [llength $found]"
+    foreach pair [lsort -index 0 $found] { puts $fh [join $pair "  "] }
+    close $fh
+    if {[llength $found]} {
+        set nets [lsort -unique [lmap pair $found { lindex $pair 0 }]]
+        flow::fail "$where left [llength $found] antenna diodes on [llength $nets] clock nets (see $report)"
+    }
+    puts "no antenna diode on a clock net after $where"
+}

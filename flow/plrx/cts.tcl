@@ -42,6 +42,10 @@ estimate_parasitics -placement
 # Feeds near the entry see a shorter trunk than those in the east, so each feed whose registers arrive early
 # gets clock delay cells in front of it, up to the latest feed's mean arrival at ss.
 set CLOCK_DELAY_CELLS {sky130_fd_sc_hd__clkdlybuf4s50_1 0.78 sky130_fd_sc_hd__clkdlybuf4s25_1 0.44 sky130_fd_sc_hd__clkbuf_2 0.22}
+# A delay chain starts with a clkbuf_16, so that the branch net ends on its input and not on a delay cell's. The
+# delay cells' 0.213 um2 of gate let the rule allow only about 515 um of metal into one with its driver joined, and
+# route-13 put 26 and 28 diodes on two branches of 743 and 774 um that ended on delay cells.
+set CLOCK_DELAY_RECEIVER {sky130_fd_sc_hd__clkbuf_16 0.15}
 set CLOCK_BALANCE_TOLERANCE 0.12
 set feed_pattern "^(clock_tap_|.*_gate\.u_gate)"
 
@@ -98,25 +102,31 @@ proc delay_feed {feed_name cells} {
 }
 
 set ::clock_delay_count 0
-for {set round 0} {$round < 2} {incr round} {
+for {set round 0} {$round < 3} {incr round} {
     set means [feed_arrivals]
     # The target stays at the first round's latest feed, so that delay cells never raise it.
     if {$round == 0} { set target [tcl::mathfunc::max {*}[dict values $means]] }
     set inserted 0
-    dict for {feed mean} $means {
+    dict for {feed_name mean} $means {
         set deficit [expr {$target - $mean}]
         if {$deficit < $CLOCK_BALANCE_TOLERANCE} continue
-        # In the first round we aim short of the target, since the cells' delays depend on their load.
-        if {$round == 0} { set deficit [expr {$deficit * 0.85}] }
         set cells {}
-        foreach {cell delay} $CLOCK_DELAY_CELLS {
-            while {$deficit >= $delay - 0.05} {
-                lappend cells $cell
-                set deficit [expr {$deficit - $delay}]
+        if {$round == 0} {
+            # The first round places only the receivers, whose delay depends on the branch wire before them.
+            lassign $CLOCK_DELAY_RECEIVER cell delay
+            if {$deficit >= $delay} { lappend cells $cell }
+        } else {
+            # The second round aims short of the target, since the cells' delays depend on their load.
+            if {$round == 1} { set deficit [expr {$deficit * 0.85}] }
+            foreach {cell delay} $CLOCK_DELAY_CELLS {
+                while {$deficit >= $delay - 0.05} {
+                    lappend cells $cell
+                    set deficit [expr {$deficit - $delay}]
+                }
             }
         }
         if {[llength $cells]} {
-            delay_feed $feed $cells
+            delay_feed $feed_name $cells
             incr inserted [llength $cells]
         }
     }

@@ -118,6 +118,7 @@ if {$step eq "first"} {
 
     # Antennas, the SRAM inputs included through the LEF copy's gate area
     repair_antennas -iterations 5 -ratio_margin 30
+    checks::clock_diodes [file join $reports route_clock_diodes_first.txt] "the first antenna repair"
     legalise
     global_connect
 
@@ -172,6 +173,7 @@ lappend figures detour_nets_round$round [checks::report_detours "round $round's 
 utl::teeFileBegin [file join $reports route_antennas_round$round.log]
 repair_antennas -iterations 5 -ratio_margin 30
 utl::teeFileEnd
+checks::clock_diodes [file join $reports route_clock_diodes_round$round.txt] "round $round's antenna repair"
 legalise
 global_connect
 set diodes [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] *__diode_*]]
@@ -212,6 +214,7 @@ while {[check_antennas] && $antenna_rounds < 3} {
     incr antenna_rounds
 }
 check_antennas -report_file [file join $reports route_antennas.rpt]
+checks::clock_diodes [file join $reports route_clock_diodes.txt] "the antenna repair on the routed wires"
 
 # Fill
 filler_placement $FILL_CELLS

@@ -132,6 +132,9 @@ set SYNC_STAGE1 {\.stage1_reg\[\d+\]_reg$|\.stage1_reg_reg$}
 # section Timing budget).
 set CLOCK_ESTIMATE_INSERTION_MARGIN 0.10
 set CLOCK_ESTIMATE_SKEW_MARGIN 0.15
+# Clock pin slew limit of the tree stage at tt (ns): the specification's 150 ps less the 6.5 ps by which the
+# estimate fell short of extraction at the ACS registers in signoff-10.
+set CLOCK_ESTIMATE_PIN_SLEW 0.143
 
 # repair of slew and capacitance
 # Nets are cut at the shorter of two lengths (*plrx design plan*, section Routing). A buf_4 drives 480 um of met2

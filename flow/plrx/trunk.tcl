@@ -11,16 +11,20 @@ flow::apply_dont_use
 flow::set_rc
 flow::read_constraints
 
-# Trunk repeaters in core coordinates (um), each with the repeater that drives it: one south of the west logic,
-# one in the combiner channel, and an express pair from the entry to the south-west corner of the ACS array,
-# which carries the longest path with no taps on the way. Two more sit beside sinks that were far from a
-# repeater: the channel east of the bank column gap (g) and the frame-control region north of the bank group (f,
-# fed up the column gap). Without them, branch nets from b ran 400 to 700 um through the crossing of the column
-# gap and the channel, and one reached 0.32 pF extracted against 0.11 pF estimated (route-10). A repeater between
-# the ACS array and the survivor banks made their feeds 0.13 ns later than a branch from c (place-10).
+# Trunk repeaters in core coordinates (um), each with the repeater that drives it. Two sit at the clk pin, since
+# the port's driver (a buf_4 in the SDC) took 0.28 ns at ss to reach repeaters 450 um away (route-13). One drives
+# a line north up the west edge to the demapper's gates below the bin memory (d). The other drives a line east to
+# the combiner channel (b), which feeds the frame-control region north of the bank group (f), and on to the
+# channel east of the bank column gap (c), which feeds repeaters inside the ACS array (h) and beside the
+# configuration handler and the traceback (k). A clkbuf_16 drives about 2,000 um within 0.46 ns of slew at ss. From
+# the pin to the south-west corner of the ACS array in one net, the line read 0.59 ns (tree try cts-11), and a
+# repeater between cost 0.4 ns (cts-13).
 set CLOCK_TRUNK_CELL sky130_fd_sc_hd__clkbuf_16
-set CLOCK_TRUNK {a 300 150 entry b 950 480 a e 300 170 entry c 1750 700 e g 1350 520 b f 1000 1200 b}
-set CLOCK_EXPRESS {e}
+set CLOCK_TRUNK {w pin pin entry e pin pin entry b 950 480 e d 200 1010 w c 1500 500 e
+    h 1950 1050 c k 2000 650 c f 1000 1200 b}
+set CLOCK_EXPRESS {e w}
+# height of the repeaters at the pin above the core edge
+set CLOCK_PIN_INSET 5.0
 
 # Clusters of sinks below one feed. A clock gate with more registers than this is cloned, one copy a cluster,
 # because the tree builder put four levels below the 960-register ACS gate.
@@ -28,9 +32,11 @@ set CLOCK_CLUSTER_SINKS 64
 # A cluster wider than this is split too.
 set CLOCK_CLUSTER_SPAN 300.0
 set CLOCK_GATE_FEED_CELL sky130_fd_sc_hd__sdlclkp_4
-# leaf buffers below each feed, each for a few registers close together
+# Leaf buffers below each feed, each for a few registers close together. With 14 registers a leaf, the ACS
+# registers' clock pins read 148 ps at tt on placement parasitics and 154 ps extracted, over the 150 ps limit
+# (signoff-10).
 set CLOCK_LEAF_CELL sky130_fd_sc_hd__clkbuf_8
-set CLOCK_LEAF_SINKS 14
+set CLOCK_LEAF_SINKS 12
 set CLOCK_LEAF_SPAN 80.0
 # A gate drives its leaf buffers itself. With leaves at the centres of their registers, a demapper gate's clone
 # drove eight leaves over 300 um at 0.78 ns of slew at ss (route-8), so the leaves below a gate are drawn in to
@@ -41,6 +47,11 @@ set CLOCK_BRANCH_FEEDS 8
 set CLOCK_BRANCH_SPAN 350.0
 # distance of a branch buffer from its repeater, towards its feeds
 set CLOCK_BRANCH_OFFSET 30.0
+# Antenna lengths of clock nets driven by a clkbuf_16, per load (um), at 60% of what the kit's rule allows with the
+# driver joined: the antenna repair works at 70%, and a routed net runs longer than its span (*plrx design plan*,
+# section Clocks). A feed farther than this from its branch buffer stops the stage, and so does a trunk net whose
+# horizontal or vertical span exceeds the sum over its loads.
+set CLOCK_NET_REACH {sky130_fd_sc_hd__clkbuf_16 1237 sky130_fd_sc_hd__sdlclkp_4 590}
 # Ungated sinks form clusters within their unit, by the first pattern that matches the instance name.
 set CLOCK_GROUPS {
     west      {^u_bin_fifo|^u_demapper|^u_core_reset}
@@ -164,9 +175,17 @@ proc add_buffer {name x_um y_um from} {
 }
 
 # Trunk repeaters in order from the entry
+set pin_box [[$block findBTerm clk] getBBox]
+set pin_x [expr {([$pin_box xCenter] - [$core xMin]) / double($dbu)}]
+set pin_repeaters 0
 set nodes {}
 set trunk_net [dict create entry $root]
 foreach {name x y parent} $CLOCK_TRUNK {
+    if {$x eq "pin"} {
+        set x [expr {$pin_x + 12.0 * $pin_repeaters}]
+        set y $CLOCK_PIN_INSET
+        incr pin_repeaters
+    }
     set net [add_buffer clock_trunk_$name $x $y [dict get $trunk_net $parent]]
     dict set trunk_net $name $net
     if {$name ni $CLOCK_EXPRESS} { lappend nodes [list $name $net $x $y] }
@@ -331,6 +350,53 @@ foreach node $nodes {
     }
 }
 
+# Antenna lengths of the trunk and branch nets
+proc pin_point {iterm} {
+    global core dbu
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {(([$box xMin] + [$box xMax]) / 2.0 - [$core xMin]) / $dbu}] \
+                 [expr {(([$box yMin] + [$box yMax]) / 2.0 - [$core yMin]) / $dbu}]]
+}
+proc reach {iterm} {
+    global CLOCK_NET_REACH
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![dict exists $CLOCK_NET_REACH $master]} { flow::fail "no antenna length for a clock load of $master" }
+    return [dict get $CLOCK_NET_REACH $master]
+}
+set too_long {}
+foreach net [$block getNets] {
+    if {![regexp {^clock_(trunk|branch)_} [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    lassign [pin_point $driver] dx dy
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    if {[string match clock_branch_* [$net getName]]} {
+        foreach load $loads {
+            lassign [pin_point $load] x y
+            set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+            if {$distance > [reach $load]} {
+                lappend too_long [format "%s: %s %.0f um from its branch buffer, over %s um" [$net getName] \
+                    [[$load getInst] getName] $distance [reach $load]]
+            }
+        }
+    } else {
+        set xs [list $dx]
+        set ys [list $dy]
+        set allowed 0.0
+        foreach load $loads {
+            lassign [pin_point $load] x y
+            lappend xs $x
+            lappend ys $y
+            set allowed [expr {$allowed + [reach $load]}]
+        }
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {max($width, $height) > $allowed} {
+            lappend too_long [format "%s: spans %.0f by %.0f um, over %.0f um for its loads" [$net getName] $width $height $allowed]
+        }
+    }
+}
+if {[llength $too_long]} { flow::fail "clock nets over their antenna length:\n[join $too_long \n]" }
+
 # Legal sites for the new cells
 detailed_placement
 if {[catch {check_placement} err]} { flow::fail "check_placement: $err" }
@@ -352,6 +418,29 @@ foreach feed $feeds {
     set arrival [get_property $pin arrival_max_rise]
     puts $fh [format "%-60s %6.3f" [get_full_name $pin] $arrival]
     set latest [expr {max($latest, $arrival)}]
+}
+
+# Latest feed per repeater
+puts $fh "\nrepeater  input  feeds  latest feed  latest gated feed  farthest feed (um)"
+foreach node $nodes {
+    set name [lindex $node 0]
+    if {![dict exists $feeds_of $name]} continue
+    set latest_feed 0.0
+    set latest_gated ""
+    set farthest 0.0
+    foreach feed [dict get $feeds_of $name] {
+        lassign $feed iterm x y
+        set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+        set latest_feed [expr {max($latest_feed, $arrival)}]
+        if {[[$iterm getInst] getMaster] eq $gate_master} {
+            set latest_gated [expr {$latest_gated eq "" ? $arrival : max($latest_gated, $arrival)}]
+        }
+        lassign [pin_point [[$iterm getNet] getFirstOutput]] bx by
+        set farthest [expr {max($farthest, abs($x - $bx) + abs($y - $by))}]
+    }
+    puts $fh [format "%-8s %6.3f %6d %12.3f %18s %18.0f" $name \
+        [get_property [get_pins clock_trunk_$name/A] arrival_max_rise] [llength [dict get $feeds_of $name]] $latest_feed \
+        [expr {$latest_gated eq "" ? "-" : [format %.3f $latest_gated]}] $farthest]
 }
 close $fh
 flow::write_figures [file join $OUT trunk.figures] [list clock_feeds [llength $feeds] clock_gate_clones $clones \
