@@ -364,8 +364,17 @@ signoff: all final views
 	if [ -n "$$failed" ]; then echo "make signoff: own checks and levels failed or open:$$failed"; exit 1; fi; \
 	echo "make signoff: own checks passed"
 
+# files that a target reads from a finished build, $(call need,TARGET,FILES)
+# The pictures and the map take no stage as a prerequisite. The stamps from the floorplan on hash THREADS among their
+# settings, so a stage prerequisite would rerun the floorplan and every later stage at another THREADS than the build's.
+define need
+for f in $(2); do [ -f "$$f" ] || { echo "make $(1) reads $$f, which is missing: it reads a finished build and runs no stage" >&2; exit 1; }; done
+endef
+
 # the pictures of the placed and the final layout, reduced with ImageMagick for doc/images
-picture: $(P)/place.odb $(P)/final.gds
+# The placement stage draws place.png, and picture.tcl draws final.png from the final database.
+picture:
+	@$(call need,picture,$(P)/place.png $(P)/final.odb)
 	@$(call logged,QT_QPA_PLATFORM=offscreen PLRX_KIT=sky130hd PLRX_OUT=$(P) $(OPENROAD) -no_init -exit flow/plrx/picture.tcl,$(P)/logs/picture.log)
 	convert $(P)/place.png -resize 900x -colors 32 doc/images/plrx_placed.png
 	convert $(P)/final.png -resize 900x -colors 64 doc/images/plrx_routed.png
@@ -373,10 +382,14 @@ picture: $(P)/place.odb $(P)/final.gds
 # memory and clock map: tables for doc/generated from the final database and the clock check, and the clock tree
 # picture. MAP_RUN names the run that made the database, as in runs/index.rst.
 # A failing clock check still gives a map, whose table shows the failure. A check that did not run leaves its
-# corner out of the output, and the map script stops on that.
+# corner out of the output, and the map script stops on that. The map needs sign-off's parasitics, since without them
+# the clock check would fall back on placement estimates.
 MAP_RUN ?=
-map: $(P)/final.gds
+map:
 	@[ -n "$(MAP_RUN)" ] || { echo "make map needs MAP_RUN, the run that made $(P)/final.odb (e.g. MAP_RUN=signoff-4)" >&2; exit 1; }
+	@$(call need,map,$(P)/final.odb)
+	@for corner in ss tt ff; do ls build/signoff/plrx/parasitics/*$$corner*.spef > /dev/null 2>&1 || \
+		{ echo "make map reads sign-off's parasitics at $$corner from build/signoff/plrx/parasitics, which are missing" >&2; exit 1; }; done
 	@( $(clock_check) ) > $(P)/clock_check.txt || true
 	@cat $(P)/clock_check.txt
 	@$(call logged,MAP_ODB=$(P)/final.odb MAP_RUN=$(MAP_RUN) MAP_CLOCK_CHECK=$(P)/clock_check.txt MAP_DOCS=doc/generated \
