@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all platform synth ihp-synth floorplan place check-floorplan early ci-flow ci model bench wrapper-test reset-x scan-test trunk cts route eco final views clock-check gray-check signoff picture map FORCE
+.PHONY: all platform synth ihp-synth floorplan place check-floorplan early ci-flow ci model bench wrapper-test reset-x scan-test trunk cts route eco final views clock-check gray-check signoff picture map integration-tables FORCE
 
 # tools and settings
 THREADS ?= 8
@@ -395,5 +395,12 @@ map:
 	@$(call logged,MAP_ODB=$(P)/final.odb MAP_RUN=$(MAP_RUN) MAP_CLOCK_CHECK=$(P)/clock_check.txt MAP_DOCS=doc/generated \
 		PLRX_KIT=sky130hd PLRX_OUT=$(P) $(OPENROAD) -no_init -exit scripts/memory_clock_map.tcl,$(P)/logs/map.log)
 	convert mvg:$(P)/clock_tree.mvg -depth 8 -colors 64 doc/images/plrx_clock_tree.png
+
+# tables of the integration notes for doc/generated, from a finished build, its sign-off and the clock check that
+# make map writes. MAP_RUN names the run, as for the map, and the script stops on any input that is missing or
+# unreadable, leaving the tables as they were.
+integration-tables:
+	@[ -n "$(MAP_RUN)" ] || { echo "make integration-tables needs MAP_RUN, the run that made $(B) (e.g. MAP_RUN=signoff-10)" >&2; exit 1; }
+	$(PYTHON) scripts/integration_tables.py --run $(MAP_RUN) --build $(B) --docs doc/generated
 
 FORCE:

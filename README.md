@@ -100,9 +100,11 @@ only in the wrappers, and runs the four-state reset check and the scan shift sim
 | `make scan-test`, `make reset-x` | the scan shift simulation and the four-state reset check |
 | `make picture` | the pictures of the placed and the routed layout in doc/images/ |
 | `make map MAP_RUN=<run>` | the generated tables of *plrx memory and clock map* and the clock tree picture, from the final database |
+| `make integration-tables MAP_RUN=<run>` | the generated tables of *plrx integration notes*, from a finished build with its sign-off, after `make map` |
 | `make ci` | the landing checks |
 
-build/ holds every result; each stage reruns when the content of its inputs changes.
+build/ holds every result; each stage reruns when the content of its inputs changes. `make picture`, `make map` and
+`make integration-tables` only read a finished build and never run a stage, whatever THREADS is.
 
 ## Hand-off
 
@@ -132,7 +134,7 @@ and `transfer_signature` equal to those of the RTL and the sky130 netlists.
 
 | folder | contents |
 | --- | --- |
-| doc/ | the interface specification, the design plan, the verification plan, the design review, the memory and clock map (with its generated tables in doc/generated/), the integration notes and the release note |
+| doc/ | the interface specification, the design plan, the verification plan, the design review, the memory and clock map and the integration notes (with their generated tables in doc/generated/), and the release note |
 | rtl/ | the RTL, with the kit wrappers in rtl/sky130/ and rtl/ihp/ |
 | tb/ | the testbench |
 | model/ | the reference model and the case generator |
