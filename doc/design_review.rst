@@ -366,3 +366,47 @@ what has been run so far.
        routing stage's timing repairs.
      - sign-off's setup and hold at every corner in both modes
      - setup +0.099 ns at ss, hold +0.083 ns at ff, both modes met at every corner (signoff-10): closed
+   * - R32
+     - Moving the ``clk`` entry to the foot of the bank column gap, to win
+       room under the insertion cap, breaks the requirement that the core
+       clock enters at the south-west corner and shifts 1.06 mm of clock
+       routing to the chip. It saves only about 0.2 ns at the ACS array,
+       which one express stage already reaches, and its arms would cross the
+       bank crossing.
+     - serious
+     - The entry stays. The room is won inside the tree, first on the port
+       net, where 450 um behind the SDC's buf_4 cost 0.425 ns at ss in the
+       first trunk: the first two repeaters sit at the pin (*plrx design
+       plan*, section Clocks).
+     - the tree stage's insertion estimate at ss against its 3.40 ns check;
+       ``make clock-check`` on the final layout at every corner
+     - STATUS_R32
+   * - R33
+     - The plan's 385 um is the clkbuf_4 into clkbuf_4 length on met3 and does
+       not fit clock nets. A clkbuf_16 may drive about 2,060 um into a
+       clkbuf_16 and 980 um into a sdlclkp_4 with its driver joined, but a
+       met3 piece that reaches a gate first has the ratio of 400 (about 210
+       and 100 um), and ``clock_branch_f_0_out`` hung on its repeater at
+       1,888 um with 12 diodes.
+     - serious
+     - Clock net lengths derived per driver, load and layer; every feed
+       within 60% of its joined length of its branch buffer and every trunk
+       net within 60% of the sum over its loads, checked by the tree script;
+       the demapper's gates on a repeater beside them; delay chains that
+       start with a clkbuf_16; the routing stage stops on any antenna diode
+       on a clock net.
+     - the tree stage's length check; ``checks::clock_diodes`` after every
+       antenna repair of the routing stage, seen failing on route-13's
+       database (133 diodes on 33 clock nets)
+     - STATUS_R33
+   * - R34
+     - At 0.53 ns per mm the plan's tree estimate leaves out the port net and
+       the tap level. It gives 2.71 ns for a gated register 2.2 mm out, while
+       the feeds behind a, b and f already arrived at 2.314 ns before their
+       gate and leaf (place-10).
+     - minor
+     - The plan costs the tree in stages from the recorded figures, repeater
+       by repeater (*plrx design plan*, section Clocks).
+     - the tree stage's report of each repeater's input and latest feed
+       (``trunk_latency.txt``)
+     - STATUS_R34

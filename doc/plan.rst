@@ -466,12 +466,30 @@ tree's skew and clock-path derate. The target there is a worst setup slack no
 worse than -0.625 ns (5% of the period).
 
 Core clock insertion must stay at or under 3.5 ns and skew at or under 0.6 ns
-at every corner. The clock enters at the south-west corner and the farthest
-registers, in the ACS array and the survivor banks' read side, are about
-3.5 mm away along the rows. A clkbuf_16 driving 1 mm of met3 takes about
-0.5 ns at ss, and a level of the tree builder about 0.45 ns, so the tree of
-``clk`` is built by script (``flow/plrx/trunk.tcl``) with the fewest levels
-that the distance allows. Every path has the same levels:
+at every corner. The tree stage builds and balances the tree on placement
+parasitics, and then checks insertion and skew at every corner on them
+(``make cts`` runs ``scripts/check_clock.tcl`` on ``cts.odb``) against the
+limits less a margin. In release 1.0 the extraction of the routed layout added
+0.045 ns of insertion and 0.100 ns of skew at ss to the tree stage's figures
+(3.262 to 3.307 ns and 0.328 to 0.428 ns), so the margins are 0.10 ns and
+0.15 ns, and the tree stage stops above 3.40 ns of insertion or 0.45 ns of
+skew. In route-10 the extraction added 0.32 ns and 0.45 ns, nearly all of it
+on one branch net through the crossing of the column gap and the channel,
+which the trunk of section Clocks now avoids. The same check reads the slew at
+every clock pin at tt and stops above 143 ps, which is the 150 ps limit less
+the 6.5 ps by which the estimate fell short of the extraction at the ACS
+registers in signoff-10.
+
+Clocks
+------
+
+The clock enters at the south-west corner, and the farthest registers, in the
+ACS array and on the survivor banks' read side, are about 3.5 mm away along
+the rows. A clkbuf_16 stage costs 0.35 to 0.7 ns at ss, depending on its wire,
+and a clock gate with its leaf about 0.9 ns, so the tree of ``clk`` is built
+by script (``flow/plrx/trunk.tcl``) with the fewest levels that the distance
+allows. The requirements fix the entry, so the room under the insertion cap is
+won inside the tree.
 
 .. list-table::
    :header-rows: 1
@@ -480,12 +498,12 @@ that the distance allows. Every path has the same levels:
      - cells
      - placed
    * - trunk
-     - clkbuf_16 ``clock_trunk_a`` and ``clock_trunk_b``, then ``clock_trunk_g``
-       or ``clock_trunk_f`` behind b, or the express pair ``clock_trunk_e``
-       and ``clock_trunk_c``
-     - (300, 150), combiner channel (950, 480), channel east of the column
-       gap (1350, 520), frame-control region north of the bank group (1000,
-       1200), entry (300, 170), south-west corner of the ACS array (1750, 700)
+     - clkbuf_16 ``clock_trunk_w`` and ``clock_trunk_e`` at the pin. w drives
+       d, and e drives b and c. b drives f, and c drives h and k
+     - pin, pin, combiner channel (950, 480), west edge below the bin memory
+       (200, 1010), channel east of the column gap (1500, 500), ACS array
+       (1950, 1050), beside the configuration handler and the traceback
+       (2000, 650), north of the bank group (1000, 1200)
    * - branch
      - clkbuf_16 ``clock_branch_*``, at most eight feeds each within 350 um
      - 30 um from its repeater, towards its feeds
@@ -493,41 +511,157 @@ that the distance allows. Every path has the same levels:
      - a clock gate (sdlclkp_4) or a tap (clkbuf_16)
      - at the centre of its cluster of at most 64 registers and 300 um
    * - leaf
-     - clkbuf_8 ``clock_leaf_*``, at most 14 registers within 80 um
+     - clkbuf_8 ``clock_leaf_*``, at most 12 registers within 80 um
      - at the centre of its registers, or below a gate on the way to that
        centre, at most 50 um from the gate
 
 The RTL has one ``plrx_clock_gate`` for each enable. A gate with more than 64
 registers is cloned in layout, one copy (``<gate>_clone<n>``) for each cluster,
 each copy on the same enable and test enable. Every SRAM has a tap of its own.
+Each feed goes to the nearest repeater that takes feeds (all but e).
 Feeds near the entry would arrive up to 1 ns early, so after the tree is
 placed each feed whose registers arrive more than 0.12 ns before the latest
-feed's mean gets clock delay cells (clkdlybuf4s50, clkdlybuf4s25, clkbuf_2) in
-front of it (``flow/plrx/cts.tcl``). The tree builder builds only the tree of
-``fe_clk``, whose registers lie within 0.6 mm of its pin.
+feed's mean gets a clkbuf_16 and then clock delay cells (clkdlybuf4s50,
+clkdlybuf4s25, clkbuf_2) in front of it (``flow/plrx/cts.tcl``). The tree
+builder builds only the tree of ``fe_clk``, whose registers lie within 0.6 mm
+of its pin.
 
 A gate drives its leaf buffers itself. With its leaves at the centres of their
 registers, one clone of the demapper's gate drove eight leaves over 300 um at
-0.78 ns of slew at ss (route-8). Smaller clusters (40 registers within 180 um)
-fixed that but took the feeds from 159 to 233 and the branches from 28 to 45,
-and the clock missed its limits at ss in signoff-8. So the clusters are back
-at 64 registers, and the leaves below a gate are drawn in to within 50 um of
-it, which keeps the gate's own net short while each leaf's clkbuf_8 drives the
-longer wire to its registers. The repeaters g and f keep branch nets out of
-the crossing of the column gap and the channel. In route-10 a branch from b ran
-through the crossing to feeds 350 to 430 um east and extracted at 0.32 pF
-against 0.11 pF estimated, which made its registers 0.3 ns later than the
-tree stage had reckoned.
+0.78 ns of slew at ss (route-8), so the leaves below a gate are drawn in to
+within 50 um of it, and each leaf's clkbuf_8 drives the longer wire to its
+registers. With 14 registers a leaf, the ACS registers' clock pins read 148 ps
+at tt on placement parasitics and 154 ps extracted (signoff-10), and with 12
+they read 132 ps on placement parasitics (cts-8, cts-15).
 
-The tree stage builds and balances the tree on placement parasitics, and then
-checks insertion and skew at every corner on them (``make cts`` runs
-``scripts/check_clock.tcl`` on ``cts.odb``) against the limits less a margin.
-In release 1.0 the extraction of the routed layout added 0.045 ns of insertion
-and 0.100 ns of skew at ss to the tree stage's figures (3.262 to 3.307 ns and
-0.328 to 0.428 ns), so the margins are 0.10 ns and 0.15 ns, and the tree stage
-stops above 3.40 ns of insertion or 0.45 ns of skew. In route-10 the
-extraction added 0.32 ns and 0.45 ns, nearly all of it on the one branch net
-through the crossing, which the repeaters above now avoid.
+Stage costs
+~~~~~~~~~~~
+
+The port's driver in the SDC is a buf_4. In the first trunk, 450 um of port
+net from the pin to the first repeater cost 0.425 ns at ss, and 0.28 ns in
+route-13, so the first two repeaters sit at the pin. Each then drives a single
+line of at most about 2,000 um, which a clkbuf_16 drives within 0.46 ns of
+slew at ss. One line from the pin to the ACS array in a single net read
+0.59 ns (cts-11), and a repeater in the middle of it cost 0.4 ns (cts-13). The
+arrivals at ss on placement parasitics, from the tree stage's report
+(``trunk_latency.txt``), with the clock entry at 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - repeater
+     - input, route-13 (ns)
+     - latest feed, route-13 (ns)
+     - input, cts-15 (ns)
+     - latest feed, cts-15 (ns)
+   * - a
+     - 0.280
+     - 1.296
+     -
+     -
+   * - b
+     - 0.843
+     - 1.915
+     - 0.670
+     - 1.786
+   * - c
+     - 0.988
+     - 2.134
+     - 0.675
+     - 1.831
+   * - d
+     -
+     -
+     - 0.530
+     - 1.330
+   * - f
+     - 1.416
+     - 2.360
+     - 1.262
+     - 1.944
+   * - g
+     - 1.411
+     - 2.245
+     -
+     -
+   * - h
+     -
+     -
+     - 1.355
+     - 2.267
+   * - k
+     -
+     -
+     - 1.353
+     - 2.262
+
+In route-13 a and e stood 300 um east and 150 um north of the pin, and g sat
+behind b.
+
+In route-13 the demapper's gates below the bin memory hung on f, 780 to
+1,090 um away, and their registers set the balance target at 3.276 ns. On d
+they arrive 0.9 ns earlier, and the target falls to 3.217 ns, set by the ACS
+gates behind k. The latest gated feed moved from 2.359 to 2.262 ns, short of
+the 0.15 ns that we aimed at, because the stage from c to h and k costs
+0.68 ns. Feeding h from e instead made e's net longer than the repair's wire
+limit of 2,933 um, and three buffers went in (cts-12).
+
+Antenna lengths of clock nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's rule (``ANTENNADIFFSIDEAREARATIO``) limits the side area of a metal
+layer against the gate area that it reaches. With no diffusion joined the
+ratio is 400, and with a driver's output diffusion ``D`` joined through the
+layers below it the ratio is 2,609 + 400 (``D`` - 0.0225). Clock nets route on
+met3 and met4, both 0.8 um thick, so a wire of length ``L`` has 1.6 ``L`` um2
+of side area. The length allowed into one load of gate area ``G`` is then
+ratio x ``G`` / 1.6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - driver (ratio)
+     - load (gate area)
+     - driver joined (um)
+     - no driver joined (um)
+   * - clkbuf_16 (3,872)
+     - clkbuf_16 (0.852 um2)
+     - 2,062
+     - 213
+   * - clkbuf_16 (3,872)
+     - sdlclkp_4 CLK (0.4065 um2)
+     - 984
+     - 102
+   * - clkbuf_16 (3,872)
+     - clock delay cell (0.213 um2)
+     - 515
+     - 53
+   * - sdlclkp_4 (2,956)
+     - clkbuf_8 (0.426 um2)
+     - 787
+     - 106
+   * - clkbuf_8 (3,237)
+     - flop CLK (0.159 um2)
+     - 322
+     - 40
+
+Several loads on one piece add their gate areas. On met4 every piece is
+joined to its driver, since nothing routes above it, so the vertical lines
+(the west line to d, the line from c up to h) take the full length. A met3
+piece that reaches a gate before it reaches its driver has the ratio of 400,
+which is why the far ends must be large gates. The antenna repair works at
+70% of the rule, and a routed net runs longer than its span, so the tree
+script holds every feed within 60% of the joined length of its branch buffer
+(590 um for a gate, 1,237 um for a tap or a delay chain's clkbuf_16), and
+every trunk net's horizontal and vertical spans within 60% of the sum over its
+loads. The stage stops on any net over. In route-13, two branches of 743 and
+774 um that ended on delay cells got 26 and 28 diodes, and
+``clock_branch_f_0_out`` ran 1,888 um from f to eight demapper gates with 12
+diodes. Delay chains now start with a clkbuf_16, and the demapper's gates hang
+on d. The routing stage stops on any antenna diode on a clock net, since a
+diode's load on a clock branch costs slew and insertion
+(``checks::clock_diodes``). On route-13's database that check reports 133
+diodes on 33 clock nets.
 
 Floorplan
 ---------

@@ -275,10 +275,8 @@ proc checks::report_detours {where} {
     return [llength $found]
 }
 
-# Antenna diodes on clock nets: written to a report, and the session stops on any
-# A diode's load on a clock branch costs slew and insertion, so the tree is built to need none (*plrx design plan*,
-# section Clocks).
-proc checks::clock_diodes {report where} {
+# antenna diodes on clock nets, as {net diode} pairs
+proc checks::clock_diode_list {} {
     set block [ord::get_db_block]
     set port_nets {}
     foreach port {clk fe_clk} {
@@ -295,6 +293,14 @@ proc checks::clock_diodes {report where} {
             if {[$net getSigType] eq "CLOCK" || [$net getName] in $port_nets} { lappend found [list [$net getName] [$inst getName]] }
         }
     }
+    return $found
+}
+
+# Antenna diodes on clock nets: written to a report, and the session stops on any
+# A diode's load on a clock branch costs slew and insertion, so the tree is built to need none (*plrx design plan*,
+# section Clocks).
+proc checks::clock_diodes {report where} {
+    set found [checks::clock_diode_list]
     set fh [open $report w]
     puts $fh "antenna diodes on clock nets after $where: [llength $found]"
     foreach pair [lsort -index 0 $found] { puts $fh [join $pair "  "] }

@@ -20,6 +20,24 @@ proc repair_rules {} {
     set_case_analysis 0 [get_ports $::SCAN_ENABLE]
 }
 
+# Diodes on clock nets from a repair on global routes
+# The repair on global routes works at 70% of the rule and on estimated wires, and in route-13 it put 133 diodes on
+# 33 clock nets, of which 16 nets were within the rule on the routed wires without them. The tree is built to the
+# rule (*plrx design plan*, section Clocks), so those diodes are removed and the clock nets are judged on their
+# routed wires by the repair after detailed routing, after which the stage stops on any diode on a clock net.
+proc remove_clock_diodes {report} {
+    set found [checks::clock_diode_list]
+    set fh [open $report w]
+    puts $fh "antenna diodes removed from clock nets: [llength $found]"
+    foreach pair [lsort -index 0 $found] {
+        puts $fh [join $pair "  "]
+        odb::dbInst_destroy [[ord::get_db_block] findInst [lindex $pair 1]]
+    }
+    close $fh
+    puts "removed [llength $found] antenna diodes from clock nets"
+    return [llength $found]
+}
+
 # Every whole global route runs with -verbose, because only then does the router print the congestion table that
 # checks::global_route reads.
 set step [flow::env PLRX_ROUTE_STEP first]
@@ -118,7 +136,7 @@ if {$step eq "first"} {
 
     # Antennas, the SRAM inputs included through the LEF copy's gate area
     repair_antennas -iterations 5 -ratio_margin 30
-    checks::clock_diodes [file join $reports route_clock_diodes_first.txt] "the first antenna repair"
+    remove_clock_diodes [file join $reports route_clock_diodes_first.txt]
     legalise
     global_connect
 
@@ -173,7 +191,7 @@ lappend figures detour_nets_round$round [checks::report_detours "round $round's 
 utl::teeFileBegin [file join $reports route_antennas_round$round.log]
 repair_antennas -iterations 5 -ratio_margin 30
 utl::teeFileEnd
-checks::clock_diodes [file join $reports route_clock_diodes_round$round.txt] "round $round's antenna repair"
+remove_clock_diodes [file join $reports route_clock_diodes_round$round.txt]
 legalise
 global_connect
 set diodes [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] *__diode_*]]

@@ -22,7 +22,7 @@ flow::read_constraints
 set CLOCK_TRUNK_CELL sky130_fd_sc_hd__clkbuf_16
 set CLOCK_TRUNK {w pin pin entry e pin pin entry b 950 480 e d 200 1010 w c 1500 500 e
     h 1950 1050 c k 2000 650 c f 1000 1200 b}
-set CLOCK_EXPRESS {e w}
+set CLOCK_EXPRESS {e}
 # height of the repeaters at the pin above the core edge
 set CLOCK_PIN_INSET 5.0
 
@@ -122,12 +122,17 @@ proc clusters {points limit {span Inf}} {
         set centres $centres_next
         if {!$moved} break
     }
-    # k-means does not bound the sizes, so a cluster over the limit is split again, or halved along its longer
-    # side where k-means makes no progress.
+    # k-means bounds neither the sizes nor the spans, so a cluster over either limit is split again, or halved along
+    # its longer side where k-means makes no progress. A west tap's cluster reached from the combiner channel to a
+    # register 800 um away at the south-west corner (cts-15).
     set result {}
     foreach m $members {
         if {![llength $m]} continue
-        if {[llength $m] <= $limit} {
+        set mxs [lmap p $m { lindex $p 1 }]
+        set mys [lmap p $m { lindex $p 2 }]
+        set extent [expr {max([tcl::mathfunc::max {*}$mxs] - [tcl::mathfunc::min {*}$mxs], \
+                              [tcl::mathfunc::max {*}$mys] - [tcl::mathfunc::min {*}$mys])}]
+        if {[llength $m] <= $limit && $extent <= $span} {
             lappend result [lmap p $m { lindex $p 0 }]
         } elseif {[llength $m] < [llength $points]} {
             lappend result {*}[clusters $m $limit $span]
