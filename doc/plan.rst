@@ -532,7 +532,8 @@ registers, one clone of the demapper's gate drove eight leaves over 300 um at
 within 50 um of it, and each leaf's clkbuf_8 drives the longer wire to its
 registers. With 14 registers a leaf, the ACS registers' clock pins read 148 ps
 at tt on placement parasitics and 154 ps extracted (signoff-10), and with 12
-they read 132 ps on placement parasitics (cts-8, cts-15).
+they read 132 ps on placement parasitics (cts-8). With clusters split at
+their span as well, the worst clock pin reads 123 ps (cts-17).
 
 Stage costs
 ~~~~~~~~~~~
@@ -552,8 +553,8 @@ arrivals at ss on placement parasitics, from the tree stage's report
    * - repeater
      - input, route-13 (ns)
      - latest feed, route-13 (ns)
-     - input, cts-15 (ns)
-     - latest feed, cts-15 (ns)
+     - input, cts-17 (ns)
+     - latest feed, cts-17 (ns)
    * - a
      - 0.280
      - 1.296
@@ -563,7 +564,7 @@ arrivals at ss on placement parasitics, from the tree stage's report
      - 0.843
      - 1.915
      - 0.670
-     - 1.786
+     - 1.714
    * - c
      - 0.988
      - 2.134
@@ -572,13 +573,13 @@ arrivals at ss on placement parasitics, from the tree stage's report
    * - d
      -
      -
-     - 0.530
-     - 1.330
+     - 0.549
+     - 1.359
    * - f
      - 1.416
      - 2.360
-     - 1.262
-     - 1.944
+     - 1.263
+     - 1.945
    * - g
      - 1.411
      - 2.245
@@ -588,12 +589,17 @@ arrivals at ss on placement parasitics, from the tree stage's report
      -
      -
      - 1.355
-     - 2.267
+     - 2.223
    * - k
      -
      -
      - 1.353
      - 2.262
+   * - w
+     -
+     -
+     - 0.081
+     - 0.964
 
 In route-13 a and e stood 300 um east and 150 um north of the pin, and g sat
 behind b.

@@ -34,6 +34,18 @@ proc remove_clock_diodes {report} {
         odb::dbInst_destroy [[ord::get_db_block] findInst [lindex $pair 1]]
     }
     close $fh
+
+    # The repair names its next diode after the count of those in place, so the rest are numbered again without
+    # gaps. With gaps, its next name already existed and the repair crashed in dbInst::getBBox.
+    set numbered {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> index]} { lappend numbered [list $index $inst] }
+    }
+    set next 1
+    foreach pair [lsort -integer -index 0 $numbered] {
+        [lindex $pair 1] rename ANTENNA_$next
+        incr next
+    }
     puts "removed [llength $found] antenna diodes from clock nets"
     return [llength $found]
 }
