@@ -352,6 +352,9 @@ signoff: all final views
 	python3 scripts/check_builds.py || failed="$$failed builds"; \
 	python3 scripts/check_feed_points.py signoff/plrx.toml $(P)/feed_points.toml || failed="$$failed feed-points"; \
 	$(MAKE) --no-print-directory clock-check || failed="$$failed clock"; \
+	CHECK_ODB=$(P)/final.odb PLRX_KIT=sky130hd PLRX_OUT=$(P) $(OPENROAD) -no_init -exit scripts/check_clock_diodes.tcl \
+		> $(P)/logs/check_clock_diodes.log 2>&1 || failed="$$failed clock-diodes"; \
+	grep -h "antenna diode\|FLOW FAIL" $(P)/logs/check_clock_diodes.log || true; \
 	$(MAKE) --no-print-directory gray-check || failed="$$failed gray"; \
 	PLRX_KIT=sky130hd CHECK_ODB=$(P)/final.odb CHECK_STAGE=final $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
 		> $(P)/logs/check_final.log 2>&1 || failed="$$failed floorplan"; \

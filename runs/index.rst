@@ -631,3 +631,103 @@ global route of the placed cells.
      - 0 DRC, LVS clean, 0 antenna nets, 0 opens; 13 slew pins at ss on one clock net, 0 at tt and ff; clock-pin slew 154.45 ps at tt; SIGNOFF OPEN (clocks, electrical); runs/signoff.csv renewed
      - 622,157 (52.12%)
      - *Clock tree with gate clusters of 64*
+   * - cts-10
+     - tree scripts before 5f848bf (route-13's placement)
+     - repeaters a and e at the pin, d for the demapper's gates, g and c on e, h behind c, delay chains led by a clkbuf_16 counted at 0.10 ns
+     -
+     -
+     -
+     -
+     - receivers overshot: insertion 3.377 ns, skew 0.435 ns at ss on placement parasitics
+     -
+     - *Clock tree from the pin*
+   * - cts-11
+     - as cts-10 (route-13's placement)
+     - receivers placed in a round of their own
+     -
+     -
+     -
+     -
+     - insertion 3.248 ns, skew 0.334 ns, clock pin slew 131.7 ps at tt; 0.587 ns of slew on the line from the pin to c
+     -
+     - *Clock tree from the pin*
+   * - cts-12
+     - as cts-10 (route-13's placement)
+     - h on e
+     -
+     -
+     -
+     -
+     - e's net over the 2,933 um wire limit, three buffers inserted; tree stage's check failed at 3.451 ns
+     -
+     - *Clock tree from the pin*
+   * - cts-13
+     - as cts-10 (route-13's placement)
+     - repeater x on the express line at (1080, 460), and at (1080, 300) at 6 threads
+     -
+     -
+     -
+     -
+     - tree stage's check failed at 3.502 and 3.501 ns
+     -
+     - *Clock tree from the pin*
+   * - cts-14
+     - as cts-10 (route-13's placement)
+     - c at (1500, 500) alone on e
+     -
+     -
+     -
+     -
+     - stopped by the tree stage's length check (e's net 1,456 um across, over 1,237 um)
+     -
+     - *Clock tree from the pin*
+   * - cts-15
+     - 5f848bf (route-13's placement)
+     - e drives b and c, w drives d, c drives h and k
+     -
+     -
+     -
+     -
+     - insertion 3.337 ns, skew 0.333 ns, 131.7 ps at tt, worst clock net slew 0.463 ns
+     -
+     - *Clock tree from the pin*
+   * - route-14
+     - 5f848bf (cts-15, 7 threads)
+     - routing stage, first session
+     -
+     -
+     -
+     -
+     - stopped by the clock diode check after the first antenna repair: 10 diodes on 7 clock nets
+     -
+     - *Clock tree from the pin*
+   * - cts-16
+     - as dcfc886 with w taking no feeds (route-13's placement)
+     - clusters split at their span
+     -
+     -
+     -
+     -
+     - insertion 3.335 ns, skew 0.332 ns, 122.9 ps at tt; a tap 1,119 um from d's branch
+     -
+     - *Clock tree from the pin*
+   * - cts-17
+     - dcfc886 (route-13's placement)
+     - w takes the feeds beside the pin
+     -
+     -
+     -
+     -
+     - insertion 3.335 ns, skew 0.332 ns, 122.9 ps at tt, farthest feed 865 um (a tap)
+     -
+     - *Clock tree from the pin*
+   * - route-15
+     - dcfc886 (cts-17, 7 threads)
+     - routing stage to its first repair round
+     -
+     -
+     -
+     -
+     - 22 diodes removed from clock nets in the first session; the round's antenna repair crashed (signal 11 in dbInst::getBBox) on a diode name that already existed
+     -
+     - *Clock tree from the pin*

@@ -237,6 +237,37 @@ detailed_route -output_drc [file join $reports route_drc.rpt] -droute_end_iter 6
 # Antennas again on the routed wires
 # Detailed routing takes other paths than the global routes that the first repair judged (26 nets over in
 # the first run), so the repair runs again on the wires, and the router mends the nets that it changed.
+# Clock nets over the rule are first routed again, globally and in detail, since a diode on a clock net costs slew
+# and insertion. In route-16, seven diodes went on six clock nets here, each with a met3 or met4 piece that reached
+# its loads before its driver.
+proc violating_nets {report} {
+    check_antennas -report_file $report
+    set fh [open $report]
+    set text [read $fh]
+    close $fh
+    set names {}
+    foreach {match name} [regexp -all -inline -line {^Net:\s+(\S+)} $text] { lappend names $name }
+    return [lsort -unique $names]
+}
+set CLOCK_REROUTE_ROUNDS 2
+set clock_reroutes {}
+for {set reroute 1} {$reroute <= $CLOCK_REROUTE_ROUNDS} {incr reroute} {
+    set clock_nets {}
+    foreach name [violating_nets [file join $reports route_antennas_clock_reroute$reroute.rpt]] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
+        if {$net eq "NULL"} { flow::fail "the antenna report names no net of the block: $name" }
+        if {[$net getSigType] eq "CLOCK"} { lappend clock_nets $net }
+    }
+    lappend clock_reroutes [llength $clock_nets]
+    puts "clock reroute $reroute: [llength $clock_nets] clock nets over the antenna rule: [lmap net $clock_nets {$net getName}]"
+    if {![llength $clock_nets]} break
+    global_route -start_incremental -allow_congestion
+    foreach net $clock_nets { odb::dbWire_destroy [$net getWire] }
+    global_route -end_incremental -allow_congestion
+    detailed_route -output_drc [file join $reports route_drc.rpt] -droute_end_iter 64 -verbose 1
+}
+
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
     repair_antennas
@@ -244,7 +275,16 @@ while {[check_antennas] && $antenna_rounds < 3} {
     incr antenna_rounds
 }
 check_antennas -report_file [file join $reports route_antennas.rpt]
-checks::clock_diodes [file join $reports route_clock_diodes.txt] "the antenna repair on the routed wires"
+
+# Diodes on clock nets are counted here and judged by make signoff's own check on the final database, which fails
+# on any (scripts/check_clock_diodes.tcl).
+set clock_diodes [llength [checks::clock_diode_list]]
+set fh [open [file join $reports route_clock_diodes.txt] w]
+puts $fh "antenna diodes on clock nets after the antenna repair on the routed wires: $clock_diodes"
+foreach pair [lsort -index 0 [checks::clock_diode_list]] { puts $fh [join $pair "  "] }
+close $fh
+puts "antenna diodes on clock nets: $clock_diodes"
+lappend figures clock_net_diodes $clock_diodes clock_nets_rerouted [join $clock_reroutes /]
 
 # Fill
 filler_placement $FILL_CELLS
