@@ -393,11 +393,12 @@ what has been run so far.
        within 60% of its joined length of its branch buffer and every trunk
        net within 60% of the sum over its loads, checked by the tree script;
        the demapper's gates on a repeater beside them; delay chains that
-       start with a clkbuf_16; the routing stage stops on any antenna diode
-       on a clock net.
-     - the tree stage's length check; ``checks::clock_diodes`` after every
-       antenna repair of the routing stage, seen failing on route-13's
-       database (133 diodes on 33 clock nets)
+       start with a clkbuf_16; clock nets over the rule after the detailed
+       route are routed again before any diode goes on them, and
+       ``make signoff`` fails on any antenna diode on a clock net.
+     - the tree stage's length check; the own check ``clock-diodes`` on the
+       final database, seen failing on route-13's database (133 diodes on 33
+       clock nets)
      - STATUS_R33
    * - R34
      - At 0.53 ns per mm the plan's tree estimate leaves out the port net and

@@ -664,10 +664,19 @@ loads. The stage stops on any net over. In route-13, two branches of 743 and
 774 um that ended on delay cells got 26 and 28 diodes, and
 ``clock_branch_f_0_out`` ran 1,888 um from f to eight demapper gates with 12
 diodes. Delay chains now start with a clkbuf_16, and the demapper's gates hang
-on d. The routing stage stops on any antenna diode on a clock net, since a
-diode's load on a clock branch costs slew and insertion
-(``checks::clock_diodes``). On route-13's database that check reports 133
-diodes on 33 clock nets.
+on d.
+
+The routing stage's repairs on global routes work at 70% of the rule on
+estimated wires, and in route-13 16 of the 33 clock nets with diodes were
+within the rule on their routed wires without them. So the stage removes the
+diodes that those repairs put on clock nets. After the detailed route, clock
+nets over the rule are routed again, globally and in detail, up to twice,
+before the repair on the routed wires may put diodes on them. The diodes left
+on clock nets are counted in ``route.figures`` (``clock_net_diodes``), and
+``make signoff`` fails its own check ``clock-diodes``
+(``scripts/check_clock_diodes.tcl``) on any diode on a clock net in the final
+database. On route-13's database that check reports 133 diodes on 33 clock
+nets.
 
 Floorplan
 ---------

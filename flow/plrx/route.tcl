@@ -249,6 +249,40 @@ proc violating_nets {report} {
     foreach {match name} [regexp -all -inline -line {^Net:\s+(\S+)} $text] { lappend names $name }
     return [lsort -unique $names]
 }
+# Detailed route of nets routed again
+# A detailed route of a few nets on a routed block can stop on DRT-1231 (a pin without an access point) at a cell
+# that it did not touch, as the repair after routing did (record *Electrical check at its causes*). The nets at the
+# cell that it names lose their wires too, and it runs again.
+proc route_again {log} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+        utl::teeFileBegin $log
+        set failed [catch {detailed_route -output_drc [file join $::reports route_drc.rpt] -droute_end_iter 64 -verbose 1} err]
+        utl::teeFileEnd
+        if {!$failed} return
+        if {![regexp {DRT-1231} $err]} { flow::fail "detailed route: $err" }
+        set fh [open $log]
+        set text [read $fh]
+        close $fh
+        set nets {}
+        foreach {match name} [regexp -all -inline {DRT-1231\] Pin (\S+)/\S+ does not have access point} $text] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $name]] }
+            if {$inst eq "NULL"} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} { lappend nets $net }
+            }
+        }
+        if {![llength $nets]} { flow::fail "DRT-1231 names no cell with routed nets in $log" }
+        puts "detailed route stopped on DRT-1231, routing [llength $nets] more nets again"
+        global_route -start_incremental -allow_congestion
+        foreach net [lsort -unique $nets] { odb::dbWire_destroy [$net getWire] }
+        global_route -end_incremental -allow_congestion
+    }
+    flow::fail "detailed route still stops on DRT-1231 after four attempts (see $log)"
+}
+
 set CLOCK_REROUTE_ROUNDS 2
 set clock_reroutes {}
 for {set reroute 1} {$reroute <= $CLOCK_REROUTE_ROUNDS} {incr reroute} {
@@ -265,7 +299,7 @@ for {set reroute 1} {$reroute <= $CLOCK_REROUTE_ROUNDS} {incr reroute} {
     global_route -start_incremental -allow_congestion
     foreach net $clock_nets { odb::dbWire_destroy [$net getWire] }
     global_route -end_incremental -allow_congestion
-    detailed_route -output_drc [file join $reports route_drc.rpt] -droute_end_iter 64 -verbose 1
+    route_again [file join $reports route_clock_reroute$reroute.log]
 }
 
 set antenna_rounds 0
