@@ -308,7 +308,7 @@ what has been run so far.
      - the candidates place-10 to place-15 side by side; every whole global
        route of the routing stage (overflow, detours); record *Routing
        capacity at the bank crossing*
-     - route-13: every whole global route without overflow; 17 detours against the half perimeter and 6 round the tree on the routed database (route-10: 102 and 55), one of them real (``net27053``, 821 um of guide for 210 um of span); 20 overflowed cells at the fifth iteration in place-15 against 81 in place-10: open for that net
+     - route-13: every whole global route without overflow; 17 detours against the half perimeter and 6 round the tree on the routed database (route-10: 102 and 55), one of them real (``net27053``, 821 um of guide for 210 um of span); 20 overflowed cells at the fifth iteration in place-15 against 81 in place-10; route-17, with the tree from the pin, has 45 and 35, and four of them, below the bin memory, are sign-off's slew misses (signoff-12): open
    * - R28
      - Clock gate clusters cut to 40 registers within 180 um fixed the slew of
        the gate clones but took the feeds from 159 to 233 and the branches
@@ -324,7 +324,7 @@ what has been run so far.
        margins that extraction added in release 1.0.
      - ``make cts`` (the estimate at every corner); ``make clock-check`` on the
        final layout at every corner; sign-off's clock checks
-     - insertion 3.370 ns and skew 0.409 ns at ss on the final layout (signoff-10; tree stage 3.357 and 0.319 ns); the clock-pin slew reached 154.45 ps at tt on 14 ACS pins, and the 13 slew pins at ss lie on one branch of repeater f (signoff/pending): open
+     - insertion 3.370 ns and skew 0.409 ns at ss on the final layout (signoff-10; tree stage 3.357 and 0.319 ns); the clock-pin slew reached 154.45 ps at tt on 14 ACS pins, and the 13 slew pins at ss lie on one branch of repeater f (signoff/pending); with the tree from the pin the clock-pin slew is 122.41 ps, but the insertion 3.517 ns at ss on the final layout (signoff-12; tree stage 3.335 ns): open
    * - R29
      - The routing stage's estimate saw 107 slew violators at ss where
        extraction found 227, and read the ACS path at +0.362 ns where
@@ -340,7 +340,7 @@ what has been run so far.
        +0.1 ns.
      - record *Parasitic estimate against extraction*; the routing stage's
        counts against sign-off's
-     - the routing stage's last global route saw 6 slew violators on signal nets and +0.008 ns of setup; sign-off found none on signal nets and +0.099 ns (signoff-10): closed
+     - the routing stage's last global route saw 6 slew violators on signal nets and +0.008 ns of setup; sign-off found none on signal nets and +0.099 ns (signoff-10); in route-17 16 violators and -0.073 ns, and sign-off 11 pins on four detoured nets and +0.044 ns (signoff-12): closed
    * - R30
      - The antenna repair after the last design-rule repair added 219 diodes
        in route-10, and 67 of the 227 slew violators at sign-off were diode
@@ -357,7 +357,7 @@ what has been run so far.
        route.
      - the routing stage's round log (diodes added, violators, diode pins);
        electrical check at every corner
-     - route-13's rounds added 107, 46 and 35 diodes and left 9, 3 and 6 violators; at sign-off 12 of the 13 slew pins are diodes, all on one clock branch net that no repair changes, against 67 of 227 in signoff-8: open on that net
+     - route-13's rounds added 107, 46 and 35 diodes and left 9, 3 and 6 violators; at sign-off 12 of the 13 slew pins are diodes, all on one clock branch net that no repair changes, against 67 of 227 in signoff-8; route-17's rounds added 201, 94 and 71 and left 67, 13 and 16, and at sign-off 2 of the 11 slew pins are diodes, on detoured signal nets (signoff-12): open
    * - R31
      - Setup at ss missed by 27 ps on the ACS recurrence in signoff-8, where
        the routing stage's estimate had read the path 0.39 ns too well.
@@ -365,7 +365,7 @@ what has been run so far.
      - The corrected estimate of R29, and a setup margin of 0.1 ns in the
        routing stage's timing repairs.
      - sign-off's setup and hold at every corner in both modes
-     - setup +0.099 ns at ss, hold +0.083 ns at ff, both modes met at every corner (signoff-10): closed
+     - setup +0.099 ns at ss, hold +0.083 ns at ff, both modes met at every corner (signoff-10); +0.044 and +0.073 ns in signoff-12: closed
    * - R32
      - Moving the ``clk`` entry to the foot of the bank column gap, to win
        room under the insertion cap, breaks the requirement that the core
@@ -380,7 +380,7 @@ what has been run so far.
        plan*, section Clocks).
      - the tree stage's insertion estimate at ss against its 3.40 ns check;
        ``make clock-check`` on the final layout at every corner
-     - STATUS_R32
+     - port net 0.081 ns to the first repeaters (0.280 in route-13) and the tree stage's estimate 3.335 ns at ss (cts-17); on the final layout 3.517 ns (signoff-12), over the cap: open
    * - R33
      - The plan's 385 um is the clkbuf_4 into clkbuf_4 length on met3 and does
        not fit clock nets. A clkbuf_16 may drive about 2,060 um into a
@@ -399,7 +399,7 @@ what has been run so far.
      - the tree stage's length check; the own check ``clock-diodes`` on the
        final database, seen failing on route-13's database (133 diodes on 33
        clock nets)
-     - STATUS_R33
+     - every feed within its length (farthest 865 um, a tap); 6 diodes on 6 clock nets in signoff-12 against 133 on 33 in route-13, and the own check fails on them: open
    * - R34
      - At 0.53 ns per mm the plan's tree estimate leaves out the port net and
        the tap level. It gives 2.71 ns for a gated register 2.2 mm out, while
@@ -410,4 +410,4 @@ what has been run so far.
        by repeater (*plrx design plan*, section Clocks).
      - the tree stage's report of each repeater's input and latest feed
        (``trunk_latency.txt``)
-     - STATUS_R34
+     - the plan's section Clocks gives each repeater's input and latest feed from route-13 and cts-17: closed

@@ -15,21 +15,24 @@ the SRAM pin, along the two axes.
 
 .. include:: generated/memory_map.rst
 
-``clk`` enters on the south edge close to the south-west corner. Trunk
-repeater ``clock_trunk_a`` feeds the west of the core and ``clock_trunk_b`` in
-the combiner channel, and the express repeater ``clock_trunk_e`` carries the
-clock with no taps on the way to ``clock_trunk_c`` at the south-west corner of
-the ACS array. Each trunk repeater drives a few branch buffers placed beside
+``clk`` enters on the south edge close to the south-west corner, where two
+trunk repeaters sit at the pin. ``clock_trunk_w`` drives the line north to
+``clock_trunk_d`` below the bin memory, and ``clock_trunk_e`` the line east to
+``clock_trunk_b`` in the combiner channel and ``clock_trunk_c`` east of the
+bank column gap. b feeds ``clock_trunk_f`` north of the bank group, and c feeds
+``clock_trunk_h`` in the ACS array and ``clock_trunk_k`` beside the
+configuration handler. Each trunk repeater drives a few branch buffers placed beside
 it, and each branch buffer drives a set of feeds. A feed is either a clock gate
 of the RTL or a tap for ungated registers, and a gate whose registers are too
 many or too far apart for one feed is cloned (``<gate>_clone<n>``), one copy
 for each cluster. Each SRAM clock pin has a tap of its own. Below every feed,
 leaf buffers drive a few registers each, so every register of ``clk`` sees the
 same number of levels below the trunk. Feeds close to the entry would see the
-clock early, so they have latency-balance delay cells in front of them. The
+clock early, so they have a clkbuf_16 and latency-balance delay cells in front
+of them. The
 tree of ``fe_clk`` is left to the tree builder, since its registers lie close
 to its pin on the west edge. The rules behind these choices are in *plrx design
-plan*, section Timing budget.
+plan*, section Clocks.
 
 .. include:: generated/clock_map.rst
 

@@ -1,6 +1,44 @@
 plrx releases
 =============
 
+Release 1.2, not made
+---------------------
+
+Release 1.2 was to be the layout of the tree rebuilt from the pin, built by
+``make signoff THREADS=8`` on a build folder begun empty at commit e0449b7
+(run signoff-12, routing run route-17). It closed the clock-pin slew (122.41 ps
+at tt against 154.45 ps in release 1.1) and held setup and hold at every corner
+in both modes. Its figures against release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - release 1.1 (signoff-10)
+     - signoff-12
+   * - core clock insertion at ss
+     - 3.370 ns
+     - 3.517 ns (over 3.5 ns)
+   * - slew pins over 0.5 ns at ss, tt, ff
+     - 13, 0, 0
+     - 11, 8, 8
+   * - setup slack at ss, mode func
+     - +0.099 ns
+     - +0.044 ns
+   * - hold slack at ff
+     - +0.083 ns
+     - +0.073 ns
+   * - power, workload at tt
+     - 84.1 mW
+     - 86.8 mW
+   * - antenna diodes on clock nets
+     - 133
+     - 6
+
+Insertion, slew, setup, hold and power are worse than in release 1.1, so it was
+not released. signoff/pending gives each miss of signoff-12 with its cause, and runs/
+(*Clock tree from the pin*) the tries of this round.
+
 Release 1.1
 -----------
 

@@ -116,11 +116,79 @@ route-13's tree database (40 pins over 143 ps at tt, worst 148.0 ps).
 Routing
 -------
 
-ROUTING_RESULTS
+The first trial route of cts-15 (route-14) stopped on the clock diode check
+after its first antenna repair, with 10 diodes on 7 clock nets, so from then on
+the routing stage removes the diodes that the repairs on global routes put on
+clock nets. The first trial route of cts-17 (route-15) then crashed in its
+first round's antenna repair (signal 11 in ``dbInst::getBBox``): the repair
+names its next diode after the count of those in place, which the removal had
+left with gaps, so the rest are now numbered again. route-16, a trial route of
+cts-17 at 8 threads, reached the detailed route, and the repair on the routed
+wires put 7 diodes on 6 clock nets. Routing those nets again, globally and in
+detail, twice before the repair gave the same six nets each time (route-17).
+
+signoff-12 is ``make signoff THREADS=8`` on a build folder begun empty at
+e0449b7. Its placement and tree databases are byte-identical to route-13's
+placement and to cts-17, and its routing stage repeats route-16 up to the
+detailed route.
+
+.. code-block:: none
+
+   repair round 1: 201 diodes added, 67 slew violators (51 diode pins) and 0 capacitance violators at ss, 3 clock pins over
+   repair round 2: 94 diodes added, 13 slew violators (0 diode pins) and 0 capacitance violators at ss, 3 clock pins over
+   repair round 3: 71 diodes added, 16 slew violators (2 diode pins) and 0 capacitance violators at ss, 9 clock pins over
+   clock reroute 1: 6 clock nets over the antenna rule: clock_branch_d_5_out clock_branch_h_5_out clock_branch_k_9_out clock_tap_channel_5_out clock_tap_decoder_11_out clock_trunk_e_out
+   PASS  slack        42 of 42 items passed
+   OPEN  electrical   13 of 19 items passed
+           fail slew/func/ss_100C_1v60: 11 pins over; worst ANTENNA_867/DIODE 1.485 ns (at most 0.5), _37167_/A 1.485 ns (at most 0.5)
+   ss: 5310 clock pins, insertion 3.517 ns at u_combiner.u_bank1.read_data[0]_reg/CLK, earliest 2.988 ns at u_combiner.u_bank2.u_macro/clk1, skew 0.529 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-10 (route-13)
+     - signoff-12 (route-17)
+   * - insertion, skew at ss (tree stage)
+     - 3.357, 0.319 ns
+     - 3.335, 0.332 ns
+   * - insertion, skew at ss (final layout)
+     - 3.370, 0.409 ns
+     - 3.517, 0.529 ns
+   * - clock-pin slew at tt
+     - 154.45 ps
+     - 122.41 ps
+   * - slew pins at ss, tt, ff
+     - 13, 0, 0 (one clock branch)
+     - 11, 8, 8 (four signal nets)
+   * - antenna diodes on clock nets
+     - 133 on 33 nets
+     - 6 on 6 nets
+   * - setup at ss, hold at ff
+     - +0.099, +0.083 ns
+     - +0.044, +0.073 ns
+   * - nets with a detour (round the tree)
+     - 17 (6)
+     - 45 (35)
+   * - power at tt
+     - 84.1 mW
+     - 86.8 mW
+
+Every clock pin now meets the slew limit, but extraction added 0.18 ns of
+insertion to the tree stage's estimate, against 0.013 ns in route-13. On the
+latest path the tap ``clock_tap_channel_6`` and its leaf ``clock_leaf_682``
+took 0.43 and 0.37 ns, behind a clkbuf_16 receiver and a clkdlybuf4s25 that the
+latency balance placed on placement parasitics. The four slew nets (for
+example ``net24551``, 246.6 um of pins' half perimeter and 1,816.7 um routed,
+and ``net26991``, 388.8 um and 2,411.8 um) all lie below the bin memory and
+west of copy bank 0, where the tree now places repeater d and its branches.
+The congestion map of this run was not read.
 
 Not run
 -------
 
-The repair after routing that holds the clock wires was not needed and was not
-brought into the repository. No tree with a repeater behind c nearer the ACS
-gates was tried.
+The repair after routing that holds the clock wires was not brought into the
+repository, so nothing mends the four detoured nets after routing. No tree with
+a repeater behind c nearer the ACS gates was tried, and the latency balance
+still works on placement parasitics only. ``signoff run --record`` and
+``--release`` were not run on signoff-12, since its figures were not accepted.

@@ -731,3 +731,33 @@ global route of the placed cells.
      - 22 diodes removed from clock nets in the first session; the round's antenna repair crashed (signal 11 in dbInst::getBBox) on a diode name that already existed
      -
      - *Clock tree from the pin*
+   * - route-16
+     - 997ec90 (cts-17, 8 threads)
+     - routing stage to the detailed route
+     -
+     -
+     -
+     - 0 at every whole global route
+     - 0 router violations; rounds added 201, 94 and 71 diodes and left 67, 13 and 16 slew violators (9 clock pins over at the last global route); 26, 22 and 21 diodes removed from clock nets; the repair on the routed wires then put 7 diodes on 6 clock nets, and the stage stopped on its clock diode check
+     -
+     - *Clock tree from the pin*
+   * - route-17
+     - e0449b7 (build begun empty)
+     - placement to routing with the tree from the pin (cts-17)
+     - -0.073 at the final global-route estimate
+     - -0.154
+     - -0.050 at the final global-route estimate
+     - 0 at every whole global route
+     - 0 router violations, 0 antenna nets; rounds added 201, 94 and 71 diodes and left 67, 13 and 16 slew violators; 22, 26, 21 and 33 diodes removed from clock nets; six clock nets over the rule after the detailed route, routed again twice with the same result, then 6 diodes on them; detours 45 (35 round the tree) against 17 (6) in route-13
+     - 629,721 (52.32%)
+     - *Clock tree from the pin*
+   * - signoff-12
+     - e0449b7 (route-17)
+     - ``make signoff``
+     - +0.044 at ss (func)
+     - 0
+     - +0.073 at ff
+     - 0
+     - 0 DRC, LVS clean, 0 antenna nets, 0 opens; 11 slew pins at ss and 8 at tt and ff on four detoured signal nets (worst 1.485 ns); clock-pin slew 122.41 ps at tt; insertion 3.517 ns and skew 0.529 ns at ss (``make clock-check``); 6 diodes on clock nets; SIGNOFF FAIL (clocks: pending row with nothing failing; record: power 86.8 mW against 84.1), OPEN (electrical); own checks clock and clock-diodes failed
+     - 629,721 (52.32%)
+     - *Clock tree from the pin*
