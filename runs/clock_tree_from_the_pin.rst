@@ -175,10 +175,24 @@ detailed route.
      - 86.8 mW
 
 Every clock pin now meets the slew limit, but extraction added 0.18 ns of
-insertion to the tree stage's estimate, against 0.013 ns in route-13. On the
-latest path the tap ``clock_tap_channel_6`` and its leaf ``clock_leaf_682``
-took 0.43 and 0.37 ns, behind a clkbuf_16 receiver and a clkdlybuf4s25 that the
-latency balance placed on placement parasitics. The four slew nets (for
+insertion to the tree stage's estimate, against 0.013 ns in route-13. The
+latest register, below the tap ``clock_tap_channel_6`` in the combiner
+channel, read 3.326 ns on placement parasitics. Its path, placement estimate
+against extraction at ss:
+
+.. code-block:: none
+
+   stage                      estimate (ns)    extraction (ns)
+   clock_trunk_e  in/out      0.081  0.625     0.078  0.574
+   clock_trunk_c  in/out      0.675  1.340     0.658  1.341
+   clock_branch_c_6 in/out    1.341  1.818     1.349  1.867
+   clock_delay_16 (clkbuf_16) 1.820  2.082     1.877  2.159
+   clock_delay_170            2.082  2.618     2.159  2.696
+   clock_tap_channel_6        2.618  2.993     2.697  3.128
+   clock_leaf_682             2.994  3.325     3.146  3.515
+
+The excess is spread over the branch, the tap and the tap's and leaf's nets,
+none of them over 0.06 ns. The four slew nets (for
 example ``net24551``, 246.6 um of pins' half perimeter and 1,816.7 um routed,
 and ``net26991``, 388.8 um and 2,411.8 um) all lie below the bin memory and
 west of copy bank 0, where the tree now places repeater d and its branches.

@@ -61,8 +61,8 @@ the feed points, the build and figure comparisons).
 Open, each in signoff/pending with its attempts:
 
 * Core clock insertion 3.517 ns at ss on the final layout. The tree stage read 3.335 ns on placement parasitics, and
-  extraction added 0.18 ns on the latest path, a tap and its leaf in the combiner channel behind a delay chain
-  (0.013 ns in route-13).
+  extraction added 0.19 ns along the latest path, spread over a branch, a tap and its leaf in the combiner channel
+  (0.013 ns over the whole tree in route-13).
 * Slew: 11 pins at ss on four signal nets that the router took round below the bin memory, where the tree now places
   the demapper's repeater and its branches. The routing stage's last global route left 16 violators (6 in
   route-13), and 45 nets with a guide over 1.5 times their span plus 100 um (17).
