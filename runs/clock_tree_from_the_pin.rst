@@ -198,6 +198,14 @@ and ``net26991``, 388.8 um and 2,411.8 um) all lie below the bin memory and
 west of copy bank 0, where the tree now places repeater d and its branches.
 The congestion map of this run was not read.
 
+A smaller tree was tried after signoff-12: leaf clusters split at their count
+only, as before this round, which gave 672 leaves in place of 703 with the same
+insertion estimate and 131.7 ps at tt (cts-18). Its trial route (route-18) left
+28 and 17 slew violators after its first two repair rounds, against 67 and 13
+in route-17, but its third round's whole global route ended with 4 cells of
+overflow at one grid cell on copy bank 3's top edge (two SRAM input nets), and
+the stage stopped there, so it gives no routed figures.
+
 Not run
 -------
 

@@ -761,3 +761,23 @@ global route of the placed cells.
      - 0 DRC, LVS clean, 0 antenna nets, 0 opens; 11 slew pins at ss and 8 at tt and ff on four detoured signal nets (worst 1.485 ns); clock-pin slew 122.41 ps at tt; insertion 3.517 ns and skew 0.529 ns at ss (``make clock-check``); 6 diodes on clock nets; SIGNOFF FAIL (clocks: pending row with nothing failing; record: power 86.8 mW against 84.1), OPEN (electrical); own checks clock and clock-diodes failed
      - 629,721 (52.32%)
      - *Clock tree from the pin*
+   * - cts-18
+     - ac437ef with leaf clusters split at their count only (route-13's placement)
+     - 672 leaves in place of 703
+     -
+     -
+     -
+     -
+     - insertion 3.335 ns, skew 0.332 ns at ss, clock pin slew 131.7 ps at tt on placement parasitics
+     -
+     - *Clock tree from the pin*
+   * - route-18
+     - as cts-18 (8 threads)
+     - routing stage to its third round
+     -
+     -
+     -
+     - 4 at the third round's whole global route (one cell on copy bank 3's top edge, two SRAM input nets)
+     - rounds 1 and 2 added 150 and 76 diodes and left 28 and 17 slew violators (route-17: 67 and 13); stopped on the overflow
+     -
+     - *Clock tree from the pin*
