@@ -4,5 +4,5 @@ source [file join [file dirname [info script]] .. flow lib checks.tcl]
 flow::start
 set odb [flow::env CHECK_ODB]
 if {![file readable $odb]} { flow::fail "cannot check: no database $odb" }
-read_db $odb
+if {[catch {read_db $odb} err]} { flow::fail "cannot check: $odb does not read ($err)" }
 checks::clock_diodes [file join $OUT reports clock_diodes.txt] [file tail $odb]

@@ -275,39 +275,75 @@ proc checks::report_detours {where} {
     return [llength $found]
 }
 
-# antenna diodes on clock nets, as {net diode} pairs
+# antenna diodes on clock nets, as {net diode x y} with the diode's lower-left corner in um in the core frame
 proc checks::clock_diode_list {} {
     set block [ord::get_db_block]
+    if {$block eq "NULL"} { flow::fail "no block in the database" }
     set port_nets {}
     foreach port {clk fe_clk} {
         set bterm [$block findBTerm $port]
         if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { flow::fail "no net on clock port $port" }
         lappend port_nets [[$bterm getNet] getName]
     }
+    set clock_nets 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} { incr clock_nets }
+    }
+    if {!$clock_nets} { flow::fail "no net of the block is marked as a clock net" }
+
+    set core [$block getCoreArea]
     set found {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL"} continue
-            if {[$net getSigType] eq "CLOCK" || [$net getName] in $port_nets} { lappend found [list [$net getName] [$inst getName]] }
+            if {[$net getSigType] ne "CLOCK" && [$net getName] ni $port_nets} continue
+            set box [$inst getBBox]
+            lappend found [list [$net getName] [$inst getName] \
+                [format %.2f [flow::to_um [expr {[$box xMin] - [$core xMin]}]]] \
+                [format %.2f [flow::to_um [expr {[$box yMin] - [$core yMin]}]]]]
         }
     }
     return $found
 }
 
-# Antenna diodes on clock nets: written to a report, and the session stops on any
-# A diode's load on a clock branch costs slew and insertion, so the tree is built to need none (*plrx design plan*,
-# section Clocks).
+# diodes per clock net, most first, as {net count}
+proc checks::clock_diode_counts {found} {
+    set counts {}
+    foreach entry $found { dict incr counts [lindex $entry 0] }
+    return [lsort -integer -decreasing -index 1 [lsort -index 0 [lmap {net count} $counts { list $net $count }]]]
+}
+
+# Antenna diodes on clock nets: every one is written to the report and printed, and the session stops when a net
+# carries two or more
+# Rerouting can leave one piece of a clock net over the antenna rule, and one diode_2 (about 1 fF) costs little. More
+# than one on a net means the tree itself is wrong there (*plrx design plan*, section Clocks).
 proc checks::clock_diodes {report where} {
-    set found [checks::clock_diode_list]
+    set found [lsort -index 0 [lsort -dictionary -index 1 [checks::clock_diode_list]]]
+    set counts [checks::clock_diode_counts $found]
+    set over [lmap row $counts { expr {[lindex $row 1] > 1 ? $row : [continue]} }]
+    set most [expr {[llength $counts] ? [lindex $counts 0 1] : 0}]
+
+    file mkdir [file dirname $report]
     set fh [open $report w]
-    puts $fh "antenna diodes on clock nets after $where: [llength $found]"
-    foreach pair [lsort -index 0 $found] { puts $fh [join $pair "  "] }
+    puts $fh "antenna diodes on clock nets in $where: [llength $found] on [llength $counts] nets, at most $most on one net"
+    puts $fh "\nnet, diode, lower-left x and y (um, core frame)"
+    foreach entry $found { puts $fh [format "%-44s %-14s %9s %9s" {*}$entry] }
+    puts $fh "\nnet, diodes"
+    foreach row $counts { puts $fh [format "%-44s %3d" {*}$row] }
     close $fh
-    if {[llength $found]} {
-        set nets [lsort -unique [lmap pair $found { lindex $pair 0 }]]
-        flow::fail "$where left [llength $found] antenna diodes on [llength $nets] clock nets (see $report)"
+
+    foreach row $counts {
+        lassign $row net count
+        set diodes [lmap entry [lsearch -all -inline -index 0 -exact $found $net] { lindex $entry 1 }]
+        puts [format "%d antenna diode%s on clock net %s: %s" $count [expr {$count > 1 ? "s" : ""}] $net \
+            [join [lrange $diodes 0 3] ", "][expr {$count > 4 ? ", ..." : ""}]]
     }
-    puts "no antenna diode on a clock net after $where"
+    if {[llength $over]} {
+        flow::fail "$where has [llength $found] antenna diodes on [llength $counts] clock nets, and [llength $over]\
+            nets carry two or more (most $most on [lindex $counts 0 0]), see $report"
+    }
+    puts "PASS $where has [llength $found] antenna diodes on [llength $counts] clock nets, none with more than one\
+        (see $report)"
 }
