@@ -285,11 +285,6 @@ proc checks::clock_diode_list {} {
         if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { flow::fail "no net on clock port $port" }
         lappend port_nets [[$bterm getNet] getName]
     }
-    set clock_nets 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] eq "CLOCK"} { incr clock_nets }
-    }
-    if {!$clock_nets} { flow::fail "no net of the block is marked as a clock net" }
 
     set core [$block getCoreArea]
     set found {}
@@ -321,6 +316,12 @@ proc checks::clock_diode_counts {found} {
 # than one on a net means the tree itself is wrong there (*plrx design plan*, section Clocks).
 proc checks::clock_diodes {report where} {
     set found [lsort -index 0 [lsort -dictionary -index 1 [checks::clock_diode_list]]]
+    set clock_nets 0
+    foreach net [[flow::block] getNets] {
+        if {[$net getSigType] eq "CLOCK"} { incr clock_nets }
+    }
+    if {!$clock_nets} { flow::fail "cannot check: no net of $where is marked as a clock net" }
+
     set counts [checks::clock_diode_counts $found]
     set over [lmap row $counts { expr {[lindex $row 1] > 1 ? $row : [continue]} }]
     set most [expr {[llength $counts] ? [lindex $counts 0 1] : 0}]

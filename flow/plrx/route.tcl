@@ -24,7 +24,7 @@ proc repair_rules {} {
 # The repair on global routes works at 70% of the rule and on estimated wires, and in route-13 it put 133 diodes on
 # 33 clock nets, of which 16 nets were within the rule on the routed wires without them. The tree is built to the
 # rule (*plrx design plan*, section Clocks), so those diodes are removed and the clock nets are judged on their
-# routed wires by the repair after detailed routing, after which the stage stops on any diode on a clock net.
+# routed wires by the repair after detailed routing.
 proc remove_clock_diodes {report} {
     set found [checks::clock_diode_list]
     set fh [open $report w]
@@ -310,15 +310,23 @@ while {[check_antennas] && $antenna_rounds < 3} {
 }
 check_antennas -report_file [file join $reports route_antennas.rpt]
 
-# Diodes on clock nets are counted here and judged by make signoff's own check on the final database, which fails
-# on any (scripts/check_clock_diodes.tcl).
-set clock_diodes [llength [checks::clock_diode_list]]
+# Diodes on clock nets
+# They are only counted here. make signoff's own check clock-diodes judges the final database and fails when a clock
+# net carries two or more.
+set clock_diodes [lsort -index 0 [checks::clock_diode_list]]
+set diode_nets [checks::clock_diode_counts $clock_diodes]
+set most_on_one [expr {[llength $diode_nets] ? [lindex $diode_nets 0 1] : 0}]
+set diode_summary "[llength $clock_diodes] on [llength $diode_nets] nets, at most $most_on_one on one net"
+if {$most_on_one} { append diode_summary " ([lindex $diode_nets 0 0])" }
 set fh [open [file join $reports route_clock_diodes.txt] w]
-puts $fh "antenna diodes on clock nets after the antenna repair on the routed wires: $clock_diodes"
-foreach pair [lsort -index 0 [checks::clock_diode_list]] { puts $fh [join $pair "  "] }
+puts $fh "antenna diodes on clock nets after the antenna repair on the routed wires: $diode_summary"
+foreach entry $clock_diodes { puts $fh [join $entry "  "] }
+puts $fh "\nnet, diodes"
+foreach row $diode_nets { puts $fh [join $row "  "] }
 close $fh
-puts "antenna diodes on clock nets: $clock_diodes"
-lappend figures clock_net_diodes $clock_diodes clock_nets_rerouted [join $clock_reroutes /]
+puts "antenna diodes on clock nets: $diode_summary"
+lappend figures clock_net_diodes [llength $clock_diodes] clock_net_diodes_most $most_on_one \
+    clock_nets_rerouted [join $clock_reroutes /]
 
 # Fill
 filler_placement $FILL_CELLS
