@@ -50,5 +50,14 @@ pin of ``clk``.
    green and the tree of ``fe_clk`` down to its leaf buffers in orange. Leaf
    nets are left out.
 
+A clock net may carry one antenna diode where the routed net still has a
+piece over the antenna rule after it was routed again (*plrx design plan*,
+section Clocks). Every such diode is listed below with the piece that needs
+it, which is found by taking the diode off its net and checking the net
+again. A net that is within the rule without its diode no longer needs it on
+the final wires.
+
+.. include:: generated/clock_diodes.rst
+
 The tables and the picture are written by ``make map MAP_RUN=<run>`` from
 ``build/plrx/final.odb``, with the run named as in the run table.

@@ -1,5 +1,6 @@
 # Memory and clock map tables and clock tree drawing from one database: MAP_ODB, MAP_RUN, MAP_CLOCK_CHECK
 source [file join [file dirname [info script]] .. flow lib flow.tcl]
+source [file join [file dirname [info script]] .. flow lib checks.tcl]
 flow::start
 set odb [flow::env MAP_ODB]
 set run [flow::env MAP_RUN]
@@ -339,6 +340,48 @@ set check_rows [lmap corner $CHECK_CORNERS {
     dict with checks $corner { list $corner $insertion $skew $result }
 }]
 
+# Antenna diodes on clock nets
+# The piece that needs a diode is found by taking the diode off its net and checking the net's antennas again. This
+# session never writes the database, and the diode goes back on before the next one is taken off.
+proc pieces_over {net} {
+    utl::redirectStringBegin
+    set failed [catch {check_antennas -net [$net getName] -verbose}]
+    set text [utl::redirectStringEnd]
+    if {$failed} { return "not known" }
+    set found {}
+    set pin ""
+    set layer ""
+    set ratio ""
+    foreach line [split $text \n] {
+        if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
+        if {[regexp {^\s+Layer:\s+(\S+)} $line -> layer]} continue
+        if {[regexp {Partial area ratio:\s+([\d.]+)} $line -> ratio]} continue
+        if {[regexp {Required ratio:\s+([\d.]+) \((\w+) area\) \(VIOLATED\)} $line -> required kind]} {
+            lappend found [format "%s, %s area ratio %.0f against %.0f, at %s" $layer [string tolower $kind] \
+                $ratio $required [literal [plain $pin]]]
+        }
+    }
+    if {![llength $found]} { return "none over the rule without it" }
+    return [join [lsort -unique $found] "; "]
+}
+
+set diode_rows {}
+foreach entry [lsort -index 0 [lsort -dictionary -index 1 [checks::clock_diode_list]]] {
+    lassign $entry name diode
+    set net [$block findNet $name]
+    set inst [$block findInst $diode]
+    set iterm ""
+    foreach candidate [$inst getITerms] {
+        if {[$candidate getNet] eq $net} { set iterm $candidate }
+    }
+    if {$iterm eq ""} { flow::fail "$diode is not on $name" }
+    $iterm disconnect
+    set piece [pieces_over $net]
+    $iterm connect $net
+    lappend diode_rows [list [literal $diode] [literal [plain $name]] [lower_left $inst] $piece]
+}
+set diode_counts [checks::clock_diode_counts [checks::clock_diode_list]]
+
 # reStructuredText tables
 proc table {fh title header rows} {
     puts $fh ".. list-table:: $title"
@@ -381,7 +424,20 @@ close $fh
 set fh [generated [file join $docs clock_check.rst]]
 table $fh "Core clock insertion and skew in run $run" {corner "insertion (ns)" "skew (ns)" result} $check_rows
 close $fh
-puts "wrote [file join $docs memory_map.rst], [file join $docs clock_map.rst] and [file join $docs clock_check.rst]"
+set fh [generated [file join $docs clock_diodes.rst]]
+if {[llength $diode_rows]} {
+    puts $fh "In run $run, [llength $diode_rows] antenna diodes sit on [llength $diode_counts] clock nets, and the\
+        most on one net is [lindex $diode_counts 0 1]."
+    puts $fh ""
+    table $fh "Antenna diodes on clock nets in run $run" \
+        {diode "clock net" "lower-left (um)" "piece over the rule without the diode"} $diode_rows
+} else {
+    puts $fh "In run $run, no antenna diode sits on a clock net."
+    puts $fh ""
+}
+close $fh
+puts "wrote [file join $docs memory_map.rst], [file join $docs clock_map.rst], [file join $docs clock_check.rst]\
+    and [file join $docs clock_diodes.rst]"
 
 # Drawing of the clock tree over the floorplan, in ImageMagick's vector format
 set WIDTH 900
