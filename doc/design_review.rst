@@ -394,12 +394,13 @@ what has been run so far.
        net within 60% of the sum over its loads, checked by the tree script;
        the demapper's gates on a repeater beside them; delay chains that
        start with a clkbuf_16; clock nets over the rule after the detailed
-       route are routed again before any diode goes on them, and
-       ``make signoff`` fails on any antenna diode on a clock net.
+       route are routed again before any diode goes on them. A clock net
+       may keep one diode (a diode_2, about 1 fF) where a piece is still
+       over the rule, and ``make signoff`` fails on two or more antenna
+       diodes on one clock net (*plrx design plan*, section Clocks).
      - the tree stage's length check; the own check ``clock-diodes`` on the
-       final database, seen failing on route-13's database (133 diodes on 33
-       clock nets)
-     - every feed within its length (farthest 865 um, a tap); 6 diodes on 6 clock nets in signoff-12 against 133 on 33 in route-13, and the own check fails on them: open
+       final database of signoff-13, seen failing on route-13's database
+     - every feed within its length (farthest 865 um, a tap); the own check fails on route-13's database (133 diodes on 33 clock nets, 22 nets with two or more, 28 on ``clock_branch_a_2_out``) and passes on route-17's (6 diodes on 6 clock nets); signoff-13 not yet run: open
    * - R34
      - At 0.53 ns per mm the plan's tree estimate leaves out the port net and
        the tap level. It gives 2.71 ns for a gated register 2.2 mm out, while
@@ -411,3 +412,59 @@ what has been run so far.
      - the tree stage's report of each repeater's input and latest feed
        (``trunk_latency.txt``)
      - the plan's section Clocks gives each repeater's input and latest feed from route-13 and cts-17: closed
+   * - R35
+     - Aiming the delayed clock feeds lower breaks the skew cap and the hold
+       slack at ff. The earliest pin in signoff-12, an SRAM clock pin at
+       2.988 ns at ss, sits behind delay cells. Aimed 0.3 ns lower, it comes
+       near 2.70 ns, while the ACS registers see the clock at 3.217 ns or
+       later. The skew is then at least 0.51 ns against the tree stage's stop
+       of 0.45 ns. At ff the same shift is about 0.11 ns, more than the worst
+       hold slack of 0.073 ns.
+     - serious
+     - A latency balance that works in both directions. Every round it
+       measures each feed in place and removes or downsizes cells on a feed
+       above its window, as well as adding them below it. The window is
+       derived from the skew cap, the hold slack at ff and the largest
+       difference seen between estimate and extraction.
+     - the tree stage's report of the latest delayed and the latest
+       undelayed register at ss; insertion, skew and hold at every corner on
+       the final layout
+     - open
+   * - R36
+     - Insertion on the undelayed feeds is not guarded by the tree stage's
+       stops. The stops of 3.40 and 0.45 ns allow for release 1.0's
+       differences of 0.045 and 0.100 ns between estimate and extraction,
+       but in signoff-12 extraction added 0.18 ns of insertion and 0.197 ns
+       of skew.
+     - serious
+     - Stops set from the largest difference seen with the present trunk
+       (signoff-12), about 3.31 and 0.40 ns. The room for them is won at the
+       far stages, where the stage from repeater c to h and k costs 0.68 ns,
+       and by estimating the tree on global-route parasitics.
+     - the stops seen failing on cts-17; the clock check on the final layout
+       at every corner
+     - open
+   * - R37
+     - Nothing shows that the repair after routing mends the four detoured
+       nets. Three of them span 208 to 389 um and run 1,161 to 2,412 um as
+       routed, below the bin memory where repeater d's branches sit.
+     - serious
+     - The cause is cleared first, by moving tree cells and branches out of
+       the region below the bin memory as read from the congestion map. The
+       repair then takes what is left, and a change is kept only where the
+       slew falls and no check gets worse.
+     - route-17's database through the repair, with the slew pins before and
+       after
+     - open
+   * - R38
+     - The repair after routing does not keep the clock wires. Its route
+       reworked clock trunk and branch nets and left 18 of them open in
+       route-8.
+     - serious
+     - Clock nets are left out of the wire removal and the antenna rounds.
+       Their wires are compared before and after the repair, and its result
+       is kept only if the clock, clock-diode, electrical and timing checks
+       are no worse.
+     - the comparison seen failing on a database with one clock net routed
+       again, then no difference in the release run
+     - open

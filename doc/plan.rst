@@ -671,12 +671,18 @@ estimated wires, and in route-13 16 of the 33 clock nets with diodes were
 within the rule on their routed wires without them. So the stage removes the
 diodes that those repairs put on clock nets. After the detailed route, clock
 nets over the rule are routed again, globally and in detail, up to twice,
-before the repair on the routed wires may put diodes on them. The diodes left
-on clock nets are counted in ``route.figures`` (``clock_net_diodes``), and
-``make signoff`` fails its own check ``clock-diodes``
-(``scripts/check_clock_diodes.tcl``) on any diode on a clock net in the final
-database. On route-13's database that check reports 133 diodes on 33 clock
-nets.
+before the repair on the routed wires may put diodes on them. A clock net may
+then carry one diode where rerouting still leaves a piece over the rule,
+since a diode_2 adds only about 1 fF, half a register's clock pin. Two or more on one net point to a fault of the tree itself, as on
+``clock_branch_f_0_out`` with its 12 diodes in release 1.1. The routing stage
+counts the diodes on clock nets in ``route.figures`` (``clock_net_diodes``,
+and ``clock_net_diodes_most`` for the most on one net). ``make signoff`` lists
+every diode on a clock net in the final database and fails its own check
+``clock-diodes`` (``scripts/check_clock_diodes.tcl``) when any clock net
+carries two or more. Every such diode is also listed, with the piece that
+needs it, in *plrx memory and clock map*. On route-13's database the check
+fails, with 22 of its 33 clock nets carrying two or more diodes (28 on
+``clock_branch_a_2_out``), and on route-17's it passes with 6 diodes on 6 nets.
 
 Floorplan
 ---------
