@@ -781,3 +781,13 @@ global route of the placed cells.
      - rounds 1 and 2 added 150 and 76 diodes and left 28 and 17 slew violators (route-17: 67 and 13); stopped on the overflow
      -
      - *Clock tree from the pin*
+   * - checks-2
+     - c260da3 (route-13's and route-17's databases)
+     - own check ``clock-diodes`` at one diode per clock net
+     -
+     -
+     -
+     -
+     - route-13 fails (133 diodes on 33 clock nets, 22 nets with two or more, 28 on ``clock_branch_a_2_out``); route-17 passes (6 on 6 nets, one each)
+     -
+     - *One antenna diode per clock net*
