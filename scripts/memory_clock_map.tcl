@@ -365,8 +365,9 @@ proc pieces_over {net} {
     return [join [lsort -unique $found] "; "]
 }
 
+set clock_diodes [lsort -index 0 [lsort -dictionary -index 1 [checks::clock_diode_list]]]
 set diode_rows {}
-foreach entry [lsort -index 0 [lsort -dictionary -index 1 [checks::clock_diode_list]]] {
+foreach entry $clock_diodes {
     lassign $entry name diode
     set net [$block findNet $name]
     set inst [$block findInst $diode]
@@ -380,7 +381,7 @@ foreach entry [lsort -index 0 [lsort -dictionary -index 1 [checks::clock_diode_l
     $iterm connect $net
     lappend diode_rows [list [literal $diode] [literal [plain $name]] [lower_left $inst] $piece]
 }
-set diode_counts [checks::clock_diode_counts [checks::clock_diode_list]]
+set diode_counts [checks::clock_diode_counts $clock_diodes]
 
 # reStructuredText tables
 proc table {fh title header rows} {
