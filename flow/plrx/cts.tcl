@@ -39,40 +39,82 @@ repair_clock_nets
 estimate_parasitics -placement
 
 # Latency balance
-# Feeds near the entry see a shorter trunk than those in the east, so each feed whose registers arrive early
-# gets clock delay cells in front of it, up to the latest feed's mean arrival at ss.
-set CLOCK_DELAY_CELLS {sky130_fd_sc_hd__clkdlybuf4s50_1 0.78 sky130_fd_sc_hd__clkdlybuf4s25_1 0.44 sky130_fd_sc_hd__clkbuf_2 0.22}
-# A delay chain starts with a clkbuf_16, so that the branch net ends on its input and not on a delay cell's. The
-# delay cells' 0.213 um2 of gate let the rule allow only about 515 um of metal into one with its driver joined, and
-# route-13 put 26 and 28 diodes on two branches of 743 and 774 um that ended on delay cells.
-set CLOCK_DELAY_RECEIVER {sky130_fd_sc_hd__clkbuf_16 0.15}
-set CLOCK_BALANCE_TOLERANCE 0.12
+# Feeds near the entry see a shorter trunk than those in the east, so a feed whose registers arrive early gets clock
+# delay cells in front of it. The balance is two-sided. Every round measures each feed at ss and each delay cell's
+# delay as placed, and rebuilds the chain of a feed outside the window, adding or upsizing cells below it and
+# downsizing or removing them above it. The window's bottom lies CLOCK_WINDOW_BOTTOM under the latest feed's mean,
+# and the latest register of a delayed feed stays CLOCK_WINDOW_TOP under the latest register of all, so that no
+# delayed register sets the insertion (*plrx design plan*, section Clocks).
+set CLOCK_WINDOW_TOP 0.06
+set CLOCK_WINDOW_BOTTOM 0.19
+set CLOCK_BALANCE_ROUNDS 8
+# delay cells of one footprint, longest first, with their mean delays at ss as placed in signoff-12's tree stage
+# (derate in; clkdlybuf4s18_1 from the Liberty at 6 fF)
+set CLOCK_DELAY_CELLS {sky130_fd_sc_hd__clkdlybuf4s50_1 0.85 sky130_fd_sc_hd__clkdlybuf4s25_1 0.51
+    sky130_fd_sc_hd__clkdlybuf4s18_1 0.43}
+set CLOCK_DELAY_SHORT {sky130_fd_sc_hd__clkbuf_2 0.19}
+# A delay chain on a feed far from its branch buffer starts with a clkbuf_16, so that the branch net ends on its
+# input and not on a delay cell's. The delay cells' 0.213 um2 of gate let the rule allow only about 515 um of metal
+# into one with its driver joined, and route-13 put 26 and 28 diodes on two branches of 743 and 774 um that ended on
+# delay cells. A branch net may end on a delay cell within 60% of that length. The receiver took 0.26 ns as placed
+# in signoff-12.
+set CLOCK_DELAY_RECEIVER {sky130_fd_sc_hd__clkbuf_16 0.26}
+set CLOCK_DELAY_REACH 300.0
 set feed_pattern "^(clock_tap_|.*_gate\.u_gate)"
 
-# mean clock arrival at the registers and SRAMs below each feed
-proc feed_arrivals {} {
-    global feed_pattern
-    set sums {}
+# clock pins of clk: registers and SRAMs
+proc clock_pins {} {
     set pins [get_pins [all_registers -clock clk -clock_pins]]
     foreach inst [flow::macros] {
         foreach pin {clk0 clk1} { lappend pins [get_pins "[$inst getName]/$pin"] }
     }
-    foreach pin $pins {
-        set arrival [get_property $pin arrival_max_rise]
-        set net [[sta::sta_to_db_pin $pin] getNet]
-        set feed ""
-        for {set hops 0} {$hops < 16} {incr hops} {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} break
-            set inst [$driver getInst]
-            if {[regexp $feed_pattern [$inst getName]]} { set feed [$inst getName]; break }
-            set input [$inst findITerm A]
-            if {$input eq "NULL"} break
-            set net [$input getNet]
-        }
+    set unique {}
+    foreach pin $pins { dict set unique [get_full_name $pin] $pin }
+    return [dict values $unique]
+}
+
+# feed above a clock pin, and whether a delay cell lies on its path
+proc feed_of {pin} {
+    global feed_pattern
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set feed ""
+    for {set hops 0} {$hops < 24} {incr hops} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[regexp $feed_pattern [$inst getName]]} { set feed [$inst getName]; break }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return $feed
+}
+
+# delay cells in front of a feed, nearest first
+proc feed_chain {feed_name} {
+    set feed [[ord::get_db_block] findInst $feed_name]
+    set input [expr {[$feed findITerm CLK] ne "NULL" ? [$feed findITerm CLK] : [$feed findITerm A]}]
+    set chain {}
+    set net [$input getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL" && [string match clock_delay_* [[$driver getInst] getName]]} {
+        lappend chain [$driver getInst]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $chain
+}
+
+proc pin_arrival {inst pin} { get_property [get_pins [$inst getName]/$pin] arrival_max_rise }
+
+# mean clock arrival at the registers and SRAMs below each feed
+proc feed_arrivals {} {
+    set sums {}
+    set counts {}
+    foreach pin [clock_pins] {
+        set feed [feed_of $pin]
         if {$feed eq ""} continue
         dict incr counts $feed
-        dict set sums $feed [expr {[dict exists $sums $feed] ? [dict get $sums $feed] + $arrival : $arrival}]
+        set sum [expr {[dict exists $sums $feed] ? [dict get $sums $feed] : 0.0}]
+        dict set sums $feed [expr {$sum + [get_property $pin arrival_max_rise]}]
     }
     set means {}
     dict for {feed sum} $sums { dict set means $feed [expr {$sum / [dict get $counts $feed]}] }
@@ -101,40 +143,174 @@ proc delay_feed {feed_name cells} {
     }
 }
 
-set ::clock_delay_count 0
-for {set round 0} {$round < 3} {incr round} {
-    set means [feed_arrivals]
-    # The target stays at the first round's latest feed, so that delay cells never raise it.
-    if {$round == 0} { set target [tcl::mathfunc::max {*}[dict values $means]] }
-    set inserted 0
-    dict for {feed_name mean} $means {
-        set deficit [expr {$target - $mean}]
-        if {$deficit < $CLOCK_BALANCE_TOLERANCE} continue
-        set cells {}
-        if {$round == 0} {
-            # The first round places only the receivers, whose delay depends on the branch wire before them.
-            lassign $CLOCK_DELAY_RECEIVER cell delay
-            if {$deficit >= $delay} { lappend cells $cell }
-        } else {
-            # The second round aims short of the target, since the cells' delays depend on their load.
-            if {$round == 1} { set deficit [expr {$deficit * 0.85}] }
-            foreach {cell delay} $CLOCK_DELAY_CELLS {
-                while {$deficit >= $delay - 0.05} {
-                    lappend cells $cell
-                    set deficit [expr {$deficit - $delay}]
-                }
+# a delay cell out of its chain, its loads on its input net
+proc remove_delay {inst} {
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+}
+
+# The delay cells whose listed delays, times RATIO, come nearest to a total without passing a cap: up to four, the
+# fewest cells within 30 ps
+proc nearest_chain {total cap ratio} {
+    global CLOCK_DELAY_CELLS CLOCK_DELAY_SHORT
+    set kinds [concat $CLOCK_DELAY_CELLS $CLOCK_DELAY_SHORT]
+    set best [list [expr {abs($total)}] {}]
+    foreach {long d1} $kinds { foreach {middle d2} $kinds { foreach {short d3} $kinds { foreach {last d4} $kinds {
+        set options [list [list $long] $d1 [list $long $middle] [expr {$d1 + $d2}] \
+            [list $long $middle $short] [expr {$d1 + $d2 + $d3}] [list $long $middle $short $last] [expr {$d1 + $d2 + $d3 + $d4}]]
+        foreach {cells sum} $options {
+            set sum [expr {$sum * $ratio}]
+            if {$sum > $cap} continue
+            set miss [expr {abs($total - $sum)}]
+            if {$miss < [lindex $best 0] - 0.03 || ($miss < [lindex $best 0] + 0.03 && [llength $cells] < [llength [lindex $best 1]])} {
+                set best [list $miss [lsort $cells]]
             }
         }
-        if {[llength $cells]} {
-            delay_feed $feed_name $cells
-            incr inserted [llength $cells]
+    }}}}
+    return [lindex $best 1]
+}
+
+# A chain of delay cells rebuilt to a list of masters: cells swapped in place where they can be, then removed or added
+proc rebuild_chain {feed_name chain masters} {
+    set masters [lsort $masters]
+    set kept {}
+    foreach inst $chain {
+        set master [[$inst getMaster] getName]
+        set position [lsearch $masters $master]
+        if {$position >= 0} {
+            set masters [lreplace $masters $position $position]
+        } else {
+            lappend kept $inst
         }
     }
-    puts [format "latency balance round %d: latest feed mean %.3f ns, %d delay cells" $round $target $inserted]
+    foreach inst $kept {
+        if {[llength $masters]} {
+            $inst swapMaster [[ord::get_db] findMaster [lindex $masters 0]]
+            set masters [lrange $masters 1 end]
+        } else {
+            remove_delay $inst
+        }
+    }
+    if {[llength $masters]} { delay_feed $feed_name $masters }
+}
+
+# distance of a feed from the driver of its clock input (um)
+proc driver_distance {feed_name} {
+    set feed [[ord::get_db_block] findInst $feed_name]
+    set input [expr {[$feed findITerm CLK] ne "NULL" ? [$feed findITerm CLK] : [$feed findITerm A]}]
+    set driver [[[$input getNet] getFirstOutput] getInst]
+    lassign [$feed getLocation] fx fy
+    lassign [$driver getLocation] dx dy
+    return [flow::to_um [expr {abs($fx - $dx) + abs($fy - $dy)}]]
+}
+
+# latest register below each feed
+proc feed_latest {} {
+    set latest {}
+    foreach pin [clock_pins] {
+        set feed [feed_of $pin]
+        if {$feed eq ""} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {![dict exists $latest $feed] || $arrival > [dict get $latest $feed]} { dict set latest $feed $arrival }
+    }
+    return $latest
+}
+
+set ::clock_delay_count 0
+set balance_log [open [file join $reports cts_balance.txt] w]
+puts $balance_log "latency balance at ss, placement parasitics: feed means against the window below the latest undelayed feed"
+set nominal [dict create {*}[concat $CLOCK_DELAY_CELLS $CLOCK_DELAY_SHORT]]
+lassign $CLOCK_DELAY_RECEIVER receiver_cell receiver_delay
+set half [expr {($CLOCK_WINDOW_BOTTOM - $CLOCK_WINDOW_TOP) / 2.0}]
+for {set round 0} {$round < $CLOCK_BALANCE_ROUNDS} {incr round} {
+    set means [feed_arrivals]
+    set latest [feed_latest]
+    # The references are the first round's, when no feed is delayed, so that delay cells never raise them.
+    if {$round == 0} {
+        set reference [tcl::mathfunc::max {*}[dict values $means]]
+        set latest_reference [tcl::mathfunc::max {*}[dict values $latest]]
+    }
+    set bottom [expr {$reference - $CLOCK_WINDOW_BOTTOM}]
+    set centre [expr {$bottom + $half}]
+    set ceiling [expr {$latest_reference - $CLOCK_WINDOW_TOP}]
+    set changes 0
+    set below 0
+    set above 0
+    dict for {feed_name mean} $means {
+        set chain [feed_chain $feed_name]
+        set receiver [lsearch -inline -glob [lmap inst $chain {[$inst getMaster] getName}] *clkbuf_16]
+        set cells [lmap inst $chain { if {[string match *clkbuf_16 [[$inst getMaster] getName]]} continue; set inst }]
+        set high [expr {[llength $chain] && [dict get $latest $feed_name] > $ceiling}]
+        set low [expr {$mean < $bottom}]
+        incr below $low
+        incr above $high
+        if {!$low && !$high} continue
+        # The last round only takes delay off, since legalization moves cells a little after every round, and a
+        # cell added in it would not be measured again.
+        if {$round == $CLOCK_BALANCE_ROUNDS - 1 && !$high} continue
+        # Each change aims at the window's centre, and never leaves the feed's latest register over the ceiling.
+        set change [expr {$centre - $mean}]
+        set room [expr {$ceiling - [dict get $latest $feed_name]}]
+        # A chain on a feed farther than CLOCK_DELAY_REACH from its driver starts with a receiver, placed alone in the
+        # first round, since its delay depends on the branch wire before it.
+        set far [expr {[driver_distance $feed_name] > $CLOCK_DELAY_REACH}]
+        if {$receiver eq "" && $far} {
+            if {$change >= $receiver_delay - $half && $receiver_delay <= $room} {
+                delay_feed $feed_name [list $receiver_cell]
+                incr changes
+            }
+            continue
+        }
+        if {$round == 0 && $far} continue
+        set placed 0.0
+        set listed 0.0
+        foreach inst $cells {
+            set placed [expr {$placed + [pin_arrival $inst X] - [pin_arrival $inst A]}]
+            set listed [expr {$listed + [dict get $nominal [[$inst getMaster] getName]]}]
+        }
+        # Placed cells run slower or faster than listed with their loads, so the new chain is chosen at that ratio.
+        set ratio [expr {$listed > 0 ? $placed / $listed : 1.0}]
+        set masters [nearest_chain [expr {$placed + $change}] [expr {$placed + $room}] $ratio]
+        set sum 0.0
+        foreach master $masters { set sum [expr {$sum + [dict get $nominal $master] * $ratio}] }
+        if {!$high && abs($placed + $change - $sum) >= abs($change) - 0.01} continue
+        if {[lsort [lmap inst $cells {[$inst getMaster] getName}]] eq $masters} continue
+        rebuild_chain $feed_name $cells $masters
+        incr changes
+    }
+    set count [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_delay_*]]
+    set line [format "round %d: latest feed mean %.3f ns, window bottom %.3f ns, ceiling %.3f ns for the latest\
+        register of a delayed feed, %d feeds below and %d above, %d chains changed, %d delay cells in place" $round \
+        $reference $bottom $ceiling $below $above $changes $count]
+    puts "latency balance $line"
+    puts $balance_log $line
     set_placement_padding -masters $TIE_CELL -left 1 -right 1
     detailed_placement
     estimate_parasitics -placement
+    if {$round > 0 && !$changes} break
 }
+
+# Feeds against the window after the last round
+set means [feed_arrivals]
+set latest [feed_latest]
+set outside 0
+dict for {feed_name mean} $means {
+    set chain [feed_chain $feed_name]
+    set state [expr {$mean < $bottom ? "below" : ([dict get $latest $feed_name] > $ceiling && [llength $chain] ? "above" : "")}]
+    if {$state ne ""} { incr outside }
+    puts $balance_log [format "%-56s %6.3f %6.3f %2d %s %s" $feed_name $mean [dict get $latest $feed_name] [llength $chain] \
+        [join [lmap inst $chain { regsub {sky130_fd_sc_hd__} [[$inst getMaster] getName] "" }] ,] $state]
+}
+close $balance_log
+set delay_cells [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_delay_*]]
+puts "latency balance: $delay_cells delay cells, $outside feeds outside the window"
 
 # Each clone of a clock gate loads its enable and scan_en once more, so both need buffers before timing repair.
 # Under its case analysis scan_en is a constant, which repair would skip.
@@ -153,5 +329,34 @@ estimate_parasitics -placement
 report_clock_latency -clock clk > [file join $reports cts_latency_clk.txt]
 report_clock_latency -clock fe_clk > [file join $reports cts_latency_fe_clk.txt]
 checks::timing_summary [file join $reports cts_timing.txt] 10
-flow::write_figures [file join $OUT cts.figures] [checks::slack_figures]
+report_power -corner tt > [file join $reports cts_power.txt]
+
+# Latest delayed and undelayed register at ss
+set latest {delayed {} undelayed {}}
+set delayed_feeds {}
+foreach pin [clock_pins] {
+    set feed [feed_of $pin]
+    if {$feed eq ""} continue
+    if {![dict exists $delayed_feeds $feed]} { dict set delayed_feeds $feed [expr {[llength [feed_chain $feed]] > 0}] }
+    set kind [expr {[dict get $delayed_feeds $feed] ? "delayed" : "undelayed"}]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![llength [dict get $latest $kind]] || $arrival > [lindex [dict get $latest $kind] 0]} {
+        dict set latest $kind [list $arrival [get_full_name $pin] $feed]
+    }
+}
+set fh [open [file join $reports cts_balance.txt] a]
+foreach kind {delayed undelayed} {
+    if {![llength [dict get $latest $kind]]} { flow::fail "no $kind register of clk found" }
+    set line [format "latest %s register at ss: %.3f ns at %s below %s" $kind {*}[dict get $latest $kind]]
+    puts $line
+    puts $fh $line
+}
+close $fh
+flow::write_figures [file join $OUT cts.figures] [concat [checks::slack_figures] [list clock_delay_cells $delay_cells \
+    latest_delayed_ns [format %.3f [lindex [dict get $latest delayed] 0]] \
+    latest_undelayed_ns [format %.3f [lindex [dict get $latest undelayed] 0]]]]
 flow::save cts.odb
+if {[lindex [dict get $latest delayed] 0] > [lindex [dict get $latest undelayed] 0]} {
+    flow::fail "a delayed register is the latest at ss: [lindex [dict get $latest delayed] 1]"
+}
+
