@@ -49,8 +49,8 @@ set skew [expr {$insertion - [lindex $earliest 0]}]
 puts [format "%s: %d clock pins, insertion %.3f ns at %s, earliest %.3f ns at %s, skew %.3f ns" $corner [llength $pins] \
     $insertion [lindex $latest 1] [lindex $earliest 0] [lindex $earliest 1] $skew]
 set failures 0
-if {$insertion > $insertion_limit} { puts "FAIL insertion $insertion ns over $insertion_limit ns"; incr failures }
-if {$skew > $skew_limit} { puts "FAIL skew $skew ns over $skew_limit ns"; incr failures }
+if {$insertion > $insertion_limit} { puts [format "FAIL insertion %.3f ns over %.3f ns" $insertion $insertion_limit]; incr failures }
+if {$skew > $skew_limit} { puts [format "FAIL skew %.3f ns over %.3f ns" $skew $skew_limit]; incr failures }
 if {$pin_slew_limit ne "none"} {
     set slowest ""
     foreach pin $pins {

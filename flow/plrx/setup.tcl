@@ -127,11 +127,11 @@ set SCAN_CHAIN_CLOCKS {fe_clk fe_clk clk clk clk clk clk clk}
 set SYNC_STAGE1 {\.stage1_reg\[\d+\]_reg$|\.stage1_reg_reg$}
 
 # clock tree estimate
-# The tree stage's insertion and skew on placement parasitics must stay this far under the specification's limits,
-# which is what extraction of the routed layout added in release 1.0 (signoff-6), rounded up (*plrx design plan*,
-# section Timing budget).
-set CLOCK_ESTIMATE_INSERTION_MARGIN 0.10
-set CLOCK_ESTIMATE_SKEW_MARGIN 0.15
+# The tree stage's insertion and skew on placement parasitics must stay this far under the specification's limits.
+# The margins are the largest differences that extraction of a routed layout has added so far, 0.182 ns of
+# insertion and 0.197 ns of skew in signoff-12, rounded up (*plrx design plan*, section Clocks).
+set CLOCK_ESTIMATE_INSERTION_MARGIN 0.19
+set CLOCK_ESTIMATE_SKEW_MARGIN 0.20
 # Clock pin slew limit of the tree stage at tt (ns): the specification's 150 ps less the 6.5 ps by which the
 # estimate fell short of extraction at the ACS registers in signoff-10.
 set CLOCK_ESTIMATE_PIN_SLEW 0.143
