@@ -1,6 +1,7 @@
 # Picture of the global-route cells that a congestion report lists, over the macros of a database, as MVG for
 # ImageMagick. Run as: openroad -python -no_init -exit scripts/congestion_picture.py
-# (MAP_ODB, MAP_REPORT, MAP_MVG, MAP_AREA "x0 y0 x1 y1" in die um, MAP_TITLE in the environment)
+# (MAP_ODB, MAP_REPORT, MAP_MVG, MAP_AREA "x0 y0 x1 y1" in die um, MAP_TITLE, and MAP_NETS for nets whose routed
+# wires are drawn over the cells, in the environment)
 import os
 import re
 import sys
@@ -58,8 +59,34 @@ for kind, capacity, usage, overflow, cx0, cy0, cx1, cy1 in cells:
     ax, ay = px(cx0, cy1)
     bx, by = px(cx1, cy0)
     lines += [f"fill {colour}", "stroke none", f"rectangle {ax:.1f} {ay:.1f} {max(bx, ax + 3):.1f} {max(by, ay + 3):.1f}"]
+# routed wires of the named nets
+drawn = 0
+for name in os.environ.get("MAP_NETS", "").split():
+    net = block.findNet(name)
+    if net is None or net.getWire() is None:
+        print(f"FAIL: no routed net {name!r} in {odb_path}")
+        sys.exit(1)
+    decoder = odb.dbWireDecoder()
+    decoder.begin(net.getWire())
+    previous = None
+    while True:
+        step = decoder.next()
+        if step == odb.dbWireDecoder.END_DECODE:
+            break
+        if step in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
+            previous = None
+        elif step in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = decoder.getPoint()
+            point = px(point[0] / dbu, point[1] / dbu)
+            if previous is not None and previous != point:
+                lines += ["stroke '#109010'", "stroke-width 2", "fill none",
+                          f"line {previous[0]:.1f} {previous[1]:.1f} {point[0]:.1f} {point[1]:.1f}"]
+            previous = point
+    drawn += 1
+lines += ["stroke-width 1"]
 lines += ["fill black", "stroke none", "font-family 'DejaVu Sans'", "font-size 16",
-          f"text 8 {height - 14} '{title}: {count} overflowed cells (red horizontal, blue vertical)'"]
+          f"text 8 {height - 14} '{title}: {count} overflowed cells (red horizontal, blue vertical)"
+          f"{', routed nets in green' if drawn else ''}'"]
 with open(mvg_path, "w") as handle:
     handle.write("\n".join(lines) + "\n")
 print(f"FIGURE overflowed_cells {count}")
