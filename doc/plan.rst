@@ -469,11 +469,18 @@ Core clock insertion must stay at or under 3.5 ns and skew at or under 0.6 ns
 at every corner. The tree stage builds and balances the tree on placement
 parasitics, and then checks insertion and skew at every corner on them
 (``make cts`` runs ``scripts/check_clock.tcl`` on ``cts.odb``) against the
-limits less a margin. In release 1.0 the extraction of the routed layout added
-0.045 ns of insertion and 0.100 ns of skew at ss to the tree stage's figures
-(3.262 to 3.307 ns and 0.328 to 0.428 ns), so the margins are 0.10 ns and
-0.15 ns, and the tree stage stops above 3.40 ns of insertion or 0.45 ns of
-skew. In route-10 the extraction added 0.32 ns and 0.45 ns, nearly all of it
+limits less a margin. The margins are the largest differences that the
+extraction of a routed layout has added to the tree stage's figures so far,
+rounded up. In release 1.0 that was 0.045 ns of insertion and 0.100 ns of skew
+at ss. In signoff-12 it was 0.182 ns and 0.197 ns, almost all of it below the
+branch buffers (taps, their nets and the leaves), which every feed has. So the
+margins are 0.19 ns and 0.20 ns, and the tree stage stops above 3.31 ns of
+insertion or 0.40 ns of skew. The insertion stop fails on cts-17 (3.335 ns)
+and the skew stop on its trunk before the balance (1.986 ns). Estimating the
+tree on global-route parasitics did not narrow the difference: on cts-17 it
+read 3.785 ns of insertion, 0.268 ns over the extraction, because the trunk's
+wide nets came out with 0.396 pF against 0.259 pF extracted (record *Two-sided
+latency balance*). In route-10 the extraction added 0.32 ns and 0.45 ns, nearly all of it
 on one branch net through the crossing of the column gap and the channel,
 which the trunk of section Clocks now avoids. The same check reads the slew at
 every clock pin at tt and stops above 143 ps, which is the 150 ps limit less
@@ -499,9 +506,11 @@ won inside the tree.
      - placed
    * - trunk
      - clkbuf_16 ``clock_trunk_w`` and ``clock_trunk_e`` at the pin. w drives
-       d, and e drives b and c. b drives f, and c drives h and k
+       d, and e drives b, c and the three arm drivers g, j and i, which drive
+       h, k and f
      - pin, pin, combiner channel (950, 480), west edge below the bin memory
-       (200, 1010), channel east of the column gap (1500, 500), ACS array
+       (200, 1010), channel east of the column gap (1500, 500), beside c
+       (1510, 520) and (1520, 500), beside b (960, 500), ACS array
        (1950, 1050), beside the configuration handler and the traceback
        (2000, 650), north of the bank group (1000, 1200)
    * - branch
@@ -518,13 +527,56 @@ won inside the tree.
 The RTL has one ``plrx_clock_gate`` for each enable. A gate with more than 64
 registers is cloned in layout, one copy (``<gate>_clone<n>``) for each cluster,
 each copy on the same enable and test enable. Every SRAM has a tap of its own.
-Each feed goes to the nearest repeater that takes feeds (all but e).
-Feeds near the entry would arrive up to 1 ns early, so after the tree is
-placed each feed whose registers arrive more than 0.12 ns before the latest
-feed's mean gets a clkbuf_16 and then clock delay cells (clkdlybuf4s50,
-clkdlybuf4s25, clkbuf_2) in front of it (``flow/plrx/cts.tcl``). The tree
-builder builds only the tree of ``fe_clk``, whose registers lie within 0.6 mm
-of its pin.
+Each feed goes to the nearest repeater that takes feeds (all but e, g, j and
+i). Feeds near the entry would arrive up to 1 ns early, so after the tree is
+placed they get clock delay cells in front of them (``flow/plrx/cts.tcl``).
+The tree builder builds only the tree of ``fe_clk``, whose registers lie
+within 0.6 mm of its pin.
+
+Latency balance
+~~~~~~~~~~~~~~~
+
+The balance is two-sided. Each round measures every feed in place at ss on
+placement parasitics (the mean and the latest arrival of the registers and
+SRAM pins below it) and every delay cell's delay as placed. A feed outside its
+window gets a new chain, chosen from clkdlybuf4s50_1, s25_1 and s18_1, which
+share one footprint, and clkbuf_2, at their delays as placed and scaled by how
+the feed's present cells ran against their listed delays. Cells are swapped in
+place where they can be, and added or removed otherwise. Eight rounds at most
+are run, and the last one only takes delay off, since every legalization moves
+cells a little and a cell added then would not be measured again. A feed more
+than 300 um from its branch buffer first gets a clkbuf_16 receiver, in a round
+of its own, so that its long branch net ends on a large gate, and a nearer
+feed takes delay cells alone. In signoff-12 each of the 150 delayed feeds had
+a receiver, which took 0.26 ns as placed (counted as 0.15), and the balance
+only ever added cells, so the latest register was a delayed one at 3.326 ns
+against an aim of 3.217 ns.
+
+The window is set from three figures of signoff-12:
+
+* Its top. No delayed register may set the insertion, so the latest register
+  of a delayed feed must stay under the latest register of all by the extra
+  difference that extraction gives a delayed path. Below the branch buffers
+  the latest delayed path gained 0.184 ns and the latest undelayed ACS path
+  0.123 ns, so the ceiling is 0.06 ns under the latest register.
+* Its depth. A feed moved down by ``D`` at ss moves about 0.37 ``D`` at ff
+  (1.307 against 3.517 ns of insertion), and the worst hold slack at ff was
+  0.073 ns, so ``D`` stays under 0.197 ns. The bottom is 0.19 ns under the
+  latest feed's mean.
+* The skew stop. With the latest register about 0.03 ns over the latest
+  feed's mean and a feed's earliest register about 0.04 ns under its mean, a
+  feed at the bottom gives 0.26 ns of skew on the estimate, inside the
+  0.40 ns stop. The skew alone would allow a depth of about 0.33 ns.
+
+The smallest changes are about 0.08 ns (s25_1 to s18_1) and 0.19 ns
+(clkbuf_2), so a feed just under the bottom can stay there, and the stage
+reports each feed outside its window. It stops when the latest delayed
+register at ss is later than the latest undelayed one (seen on cts-20 to
+cts-23). In cts-25 the balance placed 249 delay cells (26 receivers), against
+298 (150) in signoff-12, the latest delayed register read 3.025 ns and the
+latest undelayed one 3.066 ns, with 3.066 ns of insertion and 0.365 ns of
+skew at ss. The tree's clock power on the stage's estimate at tt (``report_power``'s
+clock group with the tool's default activity) fell from 16.5 to 14.9 mW.
 
 A gate drives its leaf buffers itself. With its leaves at the centres of their
 registers, one clone of the demapper's gate drove eight leaves over 300 um at
@@ -551,66 +603,57 @@ arrivals at ss on placement parasitics, from the tree stage's report
    :header-rows: 1
 
    * - repeater
-     - input, route-13 (ns)
-     - latest feed, route-13 (ns)
      - input, cts-17 (ns)
      - latest feed, cts-17 (ns)
-   * - a
-     - 0.280
-     - 1.296
-     -
-     -
+     - input, cts-25 (ns)
+     - latest feed, cts-25 (ns)
+   * - w
+     - 0.081
+     - 0.964
+     - 0.081
+     - 0.964
    * - b
-     - 0.843
-     - 1.915
      - 0.670
      - 1.714
+     - 0.704
+     - 1.569
    * - c
-     - 0.988
-     - 2.134
      - 0.675
      - 1.831
+     - 0.710
+     - 1.610
    * - d
-     -
-     -
+     - 0.549
+     - 1.359
      - 0.549
      - 1.359
    * - f
-     - 1.416
-     - 2.360
      - 1.263
      - 1.945
-   * - g
-     - 1.411
-     - 2.245
-     -
-     -
+     - 1.252
+     - 1.899
    * - h
-     -
-     -
      - 1.355
      - 2.223
+     - 1.301
+     - 2.109
    * - k
-     -
-     -
      - 1.353
      - 2.262
-   * - w
-     -
-     -
-     - 0.081
-     - 0.964
+     - 1.241
+     - 2.059
 
-In route-13 a and e stood 300 um east and 150 um north of the pin, and g sat
-behind b.
-
-In route-13 the demapper's gates below the bin memory hung on f, 780 to
+In route-13 the demapper's gates below the bin memory hung on a repeater 780 to
 1,090 um away, and their registers set the balance target at 3.276 ns. On d
-they arrive 0.9 ns earlier, and the target falls to 3.217 ns, set by the ACS
-gates behind k. The latest gated feed moved from 2.359 to 2.262 ns, short of
-the 0.15 ns that we aimed at, because the stage from c to h and k costs
-0.68 ns. Feeding h from e instead made e's net longer than the repair's wire
-limit of 2,933 um, and three buffers went in (cts-12).
+they arrive 0.9 ns earlier. In cts-17 c drove both h and k, and that stage
+cost 0.68 ns. In cts-25 each far arm has a driver of its own beside c or b (g
+for h, j for k, i for f). The gain is small, 0.05 ns at h and 0.11 ns at k,
+because e's line from the pin reaches all of them at 0.51 ns of slew, and a
+clkbuf_16 with that input slew takes 0.51 to 0.58 ns (g's output at
+1.288 ns). Lighter loads on b and c moved their own feeds 0.15 and 0.22 ns
+earlier, and the latest feed fell from 2.262 to 2.109 ns. Feeding h from e
+instead made e's net longer than the repair's wire limit of 2,933 um, and three
+buffers went in (cts-12).
 
 Antenna lengths of clock nets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -663,8 +706,9 @@ every trunk net's horizontal and vertical spans within 60% of the sum over its
 loads. The stage stops on any net over. In route-13, two branches of 743 and
 774 um that ended on delay cells got 26 and 28 diodes, and
 ``clock_branch_f_0_out`` ran 1,888 um from f to eight demapper gates with 12
-diodes. Delay chains now start with a clkbuf_16, and the demapper's gates hang
-on d.
+diodes. A delay chain on a feed more than 300 um from its branch buffer now
+starts with a clkbuf_16, a branch net may end on a delay cell only within
+300 um (60% of 515 um), and the demapper's gates hang on d.
 
 The routing stage's repairs on global routes work at 70% of the rule on
 estimated wires, and in route-13 16 of the 33 clock nets with diodes were
