@@ -53,13 +53,12 @@ set CLOCK_BALANCE_ROUNDS 8
 set CLOCK_DELAY_CELLS {sky130_fd_sc_hd__clkdlybuf4s50_1 0.85 sky130_fd_sc_hd__clkdlybuf4s25_1 0.51
     sky130_fd_sc_hd__clkdlybuf4s18_1 0.43}
 set CLOCK_DELAY_SHORT {sky130_fd_sc_hd__clkbuf_2 0.19}
-# A delay chain on a feed far from its branch buffer starts with a clkbuf_16, so that the branch net ends on its
-# input and not on a delay cell's. The delay cells' 0.213 um2 of gate let the rule allow only about 515 um of metal
-# into one with its driver joined, and route-13 put 26 and 28 diodes on two branches of 743 and 774 um that ended on
-# delay cells. A branch net may end on a delay cell within 60% of that length. The receiver took 0.26 ns as placed
-# in signoff-12.
+# Every delay chain starts with a clkbuf_16, so that the branch net ends on its input and not on a delay cell's. The
+# delay cells' 0.213 um2 of gate let the rule allow only about 515 um of metal into one with its driver joined, and
+# 53 um without. route-13 put 26 and 28 diodes on two branches of 743 and 774 um that ended on delay cells, and
+# route-19, whose branches ended on delay cells within 300 um, 27 diodes on 18 clock nets. The receiver took 0.26 ns
+# as placed in signoff-12.
 set CLOCK_DELAY_RECEIVER {sky130_fd_sc_hd__clkbuf_16 0.26}
-set CLOCK_DELAY_REACH 300.0
 set feed_pattern "^(clock_tap_|.*_gate\.u_gate)"
 
 # clock pins of clk: registers and SRAMs
@@ -201,16 +200,6 @@ proc rebuild_chain {feed_name chain masters} {
     if {[llength $masters]} { delay_feed $feed_name $masters }
 }
 
-# distance of a feed from the driver of its clock input (um)
-proc driver_distance {feed_name} {
-    set feed [[ord::get_db_block] findInst $feed_name]
-    set input [expr {[$feed findITerm CLK] ne "NULL" ? [$feed findITerm CLK] : [$feed findITerm A]}]
-    set driver [[[$input getNet] getFirstOutput] getInst]
-    lassign [$feed getLocation] fx fy
-    lassign [$driver getLocation] dx dy
-    return [flow::to_um [expr {abs($fx - $dx) + abs($fy - $dy)}]]
-}
-
 # latest register below each feed
 proc feed_latest {} {
     set latest {}
@@ -258,17 +247,15 @@ for {set round 0} {$round < $CLOCK_BALANCE_ROUNDS} {incr round} {
         # Each change aims at the window's centre, and never leaves the feed's latest register over the ceiling.
         set change [expr {$centre - $mean}]
         set room [expr {$ceiling - [dict get $latest $feed_name]}]
-        # A chain on a feed farther than CLOCK_DELAY_REACH from its driver starts with a receiver, placed alone in the
-        # first round, since its delay depends on the branch wire before it.
-        set far [expr {[driver_distance $feed_name] > $CLOCK_DELAY_REACH}]
-        if {$receiver eq "" && $far} {
+        # A chain's receiver goes in alone, in the first round, since its delay depends on the branch wire before it.
+        if {$receiver eq ""} {
             if {$change >= $receiver_delay - $half && $receiver_delay <= $room} {
                 delay_feed $feed_name [list $receiver_cell]
                 incr changes
             }
             continue
         }
-        if {$round == 0 && $far} continue
+        if {$round == 0} continue
         set placed 0.0
         set listed 0.0
         foreach inst $cells {
