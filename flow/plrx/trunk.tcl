@@ -14,18 +14,17 @@ flow::read_constraints
 # Trunk repeaters in core coordinates (um), each with the repeater that drives it. Two sit at the clk pin, since
 # the port's driver (a buf_4 in the SDC) took 0.28 ns at ss to reach repeaters 450 um away (route-13). One drives
 # a line north up the west edge to the demapper's gates below the bin memory (d). The other drives a line east to
-# the combiner channel (b) and on to the channel east of the bank column gap (c). Beside those two, three more
-# repeaters on the same line each drive one far arm: g to the repeater inside the ACS array (h), j to the one
-# beside the configuration handler and the traceback (k), and i to the frame-control region north of the bank group
-# (f). With c driving both h and k, that stage cost 0.68 ns (cts-17), and with an arm each h's input arrives
-# 0.05 ns and k's 0.11 ns earlier. Most of what is left is the slew of e's long line (0.51 ns at ss), which slows
-# every repeater on it. A clkbuf_16 drives about 2,000 um within 0.46 ns of slew at ss. From the pin to the south-
-# west corner of the ACS array in one net, the line read 0.59 ns (tree try cts-11), and a repeater between cost
-# 0.4 ns (cts-13).
+# the combiner channel (b), which feeds the frame-control region north of the bank group (f), and on to the
+# channel east of the bank column gap (c), which feeds repeaters inside the ACS array (h) and beside the
+# configuration handler and the traceback (k). A clkbuf_16 drives about 2,000 um within 0.46 ns of slew at ss. From
+# the pin to the south-west corner of the ACS array in one net, the line read 0.59 ns (tree try cts-11), and a
+# repeater between cost 0.4 ns (cts-13). Three more repeaters on e's line, each driving one far arm to h, k or f,
+# took 0.05 and 0.11 ns off h's and k's inputs, but their loads raised the slew at the end of e's line to 0.52 to
+# 0.54 ns at ss as extracted, over the 0.5 ns limit (route-19).
 set CLOCK_TRUNK_CELL sky130_fd_sc_hd__clkbuf_16
 set CLOCK_TRUNK {w pin pin entry e pin pin entry b 950 480 e d 200 1010 w c 1500 500 e
-    g 1510 520 e h 1950 1050 g j 1520 500 e k 2000 650 j i 960 500 e f 1000 1200 i}
-set CLOCK_EXPRESS {e g j i}
+    h 1950 1050 c k 2000 650 c f 1000 1200 b}
+set CLOCK_EXPRESS {e}
 # height of the repeaters at the pin above the core edge
 set CLOCK_PIN_INSET 5.0
 
