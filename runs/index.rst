@@ -791,3 +791,73 @@ global route of the placed cells.
      - route-13 fails (133 diodes on 33 clock nets, 22 nets with two or more, 28 on ``clock_branch_a_2_out``); route-17 passes (6 on 6 nets, one each)
      -
      - *One antenna diode per clock net*
+   * - cts-19
+     - c352552 with the balance's first form (signoff-12's placement)
+     - far arms on drivers of their own (g, j, i)
+     -
+     -
+     -
+     -
+     - trunk only: h's input 1.301 ns (1.355), k's 1.241 ns (1.353), latest feed 2.109 ns (2.262); the balance had an error in its feed means and was stopped
+     -
+     - *Two-sided latency balance*
+   * - cts-20
+     - 829d3a2's first form (signoff-12's placement, 4 threads)
+     - two-sided balance judged on feed means
+     - +0.078
+     - 0
+     - +0.101
+     -
+     - insertion 3.079 ns, skew 0.328 ns at ss, 238 delay cells; stopped, a delayed register later than the latest undelayed one (3.079 against 3.066 ns)
+     -
+     - *Two-sided latency balance*
+   * - cts-21
+     - as cts-20
+     - ceiling on each feed's latest register, chains rebuilt to the nearest sum
+     -
+     -
+     -
+     -
+     - insertion 3.148 ns at a delayed register, skew 0.432 ns; both stops failed
+     -
+     - *Two-sided latency balance*
+   * - cts-22
+     - as cts-20
+     - eight rounds, short chains without a receiver within 300 um
+     -
+     -
+     -
+     -
+     - insertion 3.067 ns, skew 0.298 ns, 280 delay cells; stopped, a delayed register 1 ps late
+     -
+     - *Two-sided latency balance*
+   * - cts-23
+     - as cts-20
+     - cells at their delays as placed, the last round only takes delay off
+     -
+     -
+     -
+     -
+     - the same register 1 ps late (its only cell could not be taken off within the window); stopped
+     -
+     - *Two-sided latency balance*
+   * - cts-24
+     - as cts-20
+     - ceiling 0.06 ns under the latest register
+     -
+     -
+     -
+     -
+     - insertion 3.066 ns, skew 0.359 ns, 300 delay cells; passed
+     -
+     - *Two-sided latency balance*
+   * - cts-25
+     - 829d3a2 (signoff-12's placement, 4 and 8 threads, identical databases)
+     - receivers only beyond 300 um, a feed over the ceiling takes the longest chain that brings it under
+     - +0.051
+     - 0
+     - +0.100
+     -
+     - insertion 3.066 ns, skew 0.365 ns at ss, 1.703 and 0.248 ns at tt, 1.142 and 0.187 ns at ff; latest delayed register 3.025 ns; 249 delay cells (26 receivers); clock pin slew 122.9 ps at tt; passed
+     -
+     - *Two-sided latency balance*
