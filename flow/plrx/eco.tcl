@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] .. lib flow.tcl]
 source [file join [file dirname [info script]] .. lib checks.tcl]
 source [file join [file dirname [info script]] .. lib legalise.tcl]
+source [file join [file dirname [info script]] .. lib held_wires.tcl]
 flow::start
 set reports [file join $OUT reports]
 file mkdir $reports
@@ -101,6 +102,14 @@ foreach inst [dict keys $clock_cells] {
 }
 puts "[dict size $clock_cells] clock cells and [dict size $clock_nets] clock nets held"
 
+# clock wires as routed
+set clock_wire_nets [dict keys $clock_nets]
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $clock_nets $net]} { lappend clock_wire_nets $net }
+}
+set clock_records [held_wires::record_nets $clock_wire_nets]
+puts "wires of [dict size $clock_records] clock nets recorded"
+
 # placement before repair
 set before {}
 foreach inst [$block getInsts] {
@@ -118,14 +127,21 @@ proc changed_cells {before} {
     return $changed
 }
 
-# Legalization moves only new and resized cells, so every other cell is locked while it runs.
-proc legalise_changed {changed} {
+# Legalization moves only new and resized cells, so every other cell is locked while it runs. The boxes in keep_clear
+# are placement blockages during the detailed placement only, since check_placement takes a cell under one as out of
+# its row.
+proc legalise_changed {changed {keep_clear {}}} {
     set locked {}
     foreach inst [[flow::block] getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed $inst]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
+    }
+    if {[llength $keep_clear]} {
+        set blockages [lmap box $keep_clear { odb::dbBlockage_create [flow::block] {*}$box }]
+        detailed_placement
+        foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
     }
     legalise
     foreach inst $locked { $inst setPlacementStatus PLACED }
@@ -144,6 +160,15 @@ set small_buffers [get_lib_cells -quiet {*/sky130_fd_sc_hd__buf_1 */sky130_fd_sc
     */sky130_fd_sc_hd__buf_6 */sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__clkbuf_2 */sky130_fd_sc_hd__clkbuf_4}]
 set delay_cells [get_lib_cells -quiet {*/sky130_fd_sc_hd__dly* */sky130_fd_sc_hd__clkdly*}]
 set_dont_use [concat $small_buffers $delay_cells]
+# A register or clock gate of another size has its clock pin elsewhere, under a clock wire that must not change, so
+# no sequential cell is offered to the repair.
+set sequential_cells {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master isSequential]} { lappend sequential_cells {*}[get_lib_cells -quiet */[$master getName]] }
+    }
+}
+set_dont_use $sequential_cells
 # scan_en is a constant in mode func, and the repair skips a constant net, so its tree reached 0.6 ns of slew at ss
 # (route-8). The case analysis is lifted while the repair runs.
 unset_case_analysis [get_ports scan_en]
@@ -152,18 +177,32 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.05
 unset_dont_use [concat $small_buffers $delay_cells]
 repair_timing -hold -hold_margin 0.05
+unset_dont_use $sequential_cells
+flow::apply_dont_use
 legalise_changed [changed_cells $before]
+
+# The clock wires keep their shapes through the route, so a pin under one of their li1 or met1 shapes would short
+# it. Changed cells within 0.2 um of such a shape are placed again with those shapes blocked.
+set changed [changed_cells $before]
+set cell_boxes [lmap inst [dict keys $changed] {
+    set box [$inst getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+set clock_shapes [held_wires::near [held_wires::lower_boxes $clock_records 200] $cell_boxes]
+puts "[llength $clock_shapes] clock wire shapes beside changed cells"
+if {[llength $clock_shapes]} { legalise_changed $changed [lmap shape $clock_shapes { lrange $shape 1 4 }] }
 set changed [changed_cells $before]
 puts "[dict size $changed] cells new, resized or moved"
 checks::stop_on_non_orthogonal "after the repair's legalization"
 
-# wires of every net on a changed cell
+# wires of every net on a changed cell, clock nets aside
 proc destroy_wires {insts} {
     set count 0
     foreach inst $insts {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+            if {[dict exists $::clock_records [$net getName]]} continue
             odb::dbWire_destroy [$net getWire]
             incr count
         }
@@ -174,43 +213,54 @@ set rerouted [destroy_wires [dict keys $changed]]
 puts "$rerouted nets on changed cells to route again"
 global_route -end_incremental -congestion_report_file [file join $reports eco_congestion.rpt] -verbose
 
+# clock nets held
+# The detailed router reworks routed nets beside those it routes, whatever their dont_touch, and left 18 clock nets
+# open in the repair on route-8. It never changes a special net, so the clock nets are special nets up to the end
+# of the antenna rounds.
+set held [held_wires::hold $clock_records]
+puts "[dict size $held] clock nets held as special nets"
+
 # Detailed route of the changed nets
-# The router stops on DRT-1231 when a net that it routes again reaches a pin without an access point. The nets at
-# the cell that it names lose their wires too, and it runs again, for at most ECO_ROUTE_ROUNDS rounds.
+# The router stops on DRT-1231 when a net that it routes reaches a pin without an access point. The nets at the cell
+# that it names lose their wires too, clock nets aside, and it runs again, for at most ECO_ROUTE_ROUNDS rounds.
 set ECO_ROUTE_ROUNDS 8
 set route_rounds 0
-# The error that the router raises holds only its code, so each round's messages go to a log of their own.
-set round_log [file join $reports eco_route_round.log]
-while {1} {
-    incr route_rounds
-    utl::teeFileBegin $round_log
-    set failed [catch {detailed_route -output_drc [file join $reports eco_drc.rpt] -droute_end_iter 64 -verbose 1} err]
-    utl::teeFileEnd
-    if {!$failed} break
-    if {$route_rounds >= $ECO_ROUTE_ROUNDS || ![regexp {DRT-1231} $err]} {
-        flow::fail "detailed route, round $route_rounds: $err"
+# The error that the router raises holds only its code, so each route's messages go to a log of their own.
+proc route_changed {log} {
+    set block [flow::block]
+    while {1} {
+        incr ::route_rounds
+        utl::teeFileBegin $log
+        set failed [catch {detailed_route -output_drc [file join $::reports eco_drc.rpt] -droute_end_iter 64 -verbose 1} err]
+        utl::teeFileEnd
+        if {!$failed} return
+        if {$::route_rounds >= $::ECO_ROUTE_ROUNDS || ![regexp {DRT-1231} $err]} {
+            flow::fail "detailed route, round $::route_rounds: $err"
+        }
+        set fh [open $log]
+        set text [read $fh]
+        close $fh
+        set named {}
+        foreach {match name} [regexp -all -inline {DRT-1231\] Pin (\S+)/\S+ does not have access point} $text] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $name]] }
+            if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+            if {$inst ne "NULL"} { lappend named $inst }
+        }
+        if {![llength $named]} { flow::fail "DRT-1231 names no cell of the block in $log" }
+        global_route -start_incremental -allow_congestion
+        set count [destroy_wires $named]
+        puts "route round $::route_rounds: DRT-1231 at [lmap inst $named {$inst getName}], $count more nets to route"
+        if {!$count} { flow::fail "DRT-1231 at cells with no routed net but clock nets (see $log)" }
+        global_route -end_incremental -allow_congestion
     }
-    set fh [open $round_log]
-    set text [read $fh]
-    close $fh
-    set named {}
-    foreach {match name} [regexp -all -inline {DRT-1231\] Pin (\S+)/\S+ does not have access point} $text] {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
-        if {$inst ne "NULL"} { lappend named $inst }
-    }
-    if {![llength $named]} { flow::fail "DRT-1231 names no cell of the block in $round_log" }
-    set count [destroy_wires $named]
-    puts "route round $route_rounds: DRT-1231 at [lmap inst $named {$inst getName}], $count more nets to route"
-    global_route -start_incremental -allow_congestion
-    global_route -end_incremental -allow_congestion
 }
+route_changed [file join $reports eco_route_round.log]
 checks::stop_on_non_orthogonal "after the detailed route"
 
 # Antennas on the routed wires
-# Diodes may join clock nets too, as in the routing stage (ODB-0373 on a dont_touch trunk net otherwise). The clock
-# cells stay locked.
-foreach net [dict keys $clock_nets] { unset_dont_touch [get_nets [$net getName]] }
+# The held clock nets have no wire here, so no diode joins them and their dont_touch stays. The clock cells stay
+# locked.
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
     # Every placed cell is locked while the diodes go in, so that no routed cell moves under its wires.
@@ -224,9 +274,10 @@ while {[check_antennas] && $antenna_rounds < 3} {
     repair_antennas
     foreach inst $locked { $inst setPlacementStatus PLACED }
     global_connect
-    detailed_route -output_drc [file join $reports eco_drc.rpt] -droute_end_iter 64 -verbose 1
     incr antenna_rounds
+    route_changed [file join $reports eco_route_antenna$antenna_rounds.log]
 }
+held_wires::release $held
 check_antennas -report_file [file join $reports eco_antennas.rpt]
 checks::stop_on_non_orthogonal "after the antenna rounds"
 
@@ -242,6 +293,11 @@ dict for {inst placed} $clock_cells {
     $inst setPlacementStatus [dict get $clock_status $inst]
 }
 if {[llength $moved]} { flow::fail "[llength $moved] clock cells were resized or moved: $moved" }
+
+# clock wires against the record
+set clock_report [file join $reports eco_clock_wires.txt]
+set differing [held_wires::compare $clock_records $clock_report "clock nets"]
+if {$differing} { flow::fail "$differing clock nets differ from the routing stage's wires (see $clock_report)" }
 
 # router and antenna checks on the result
 set drc_report [file join $reports eco_drc.rpt]
