@@ -225,13 +225,17 @@ puts "[dict size $held] clock nets held as special nets"
 # that it names lose their wires too, clock nets aside, and it runs again, for at most ECO_ROUTE_ROUNDS rounds.
 set ECO_ROUTE_ROUNDS 8
 set route_rounds 0
+# Shorts against the held clock wires are not cleared by the stubborn-tile iterations (8 met1 shorts from the 5th
+# iteration to the 8th in a trial on route-17, at 105 s an iteration), so the router stops after 10.
+set ECO_ROUTE_ITERATIONS 10
 # The error that the router raises holds only its code, so each route's messages go to a log of their own.
 proc route_changed {log} {
     set block [flow::block]
     while {1} {
         incr ::route_rounds
         utl::teeFileBegin $log
-        set failed [catch {detailed_route -output_drc [file join $::reports eco_drc.rpt] -droute_end_iter 64 -verbose 1} err]
+        set failed [catch {detailed_route -output_drc [file join $::reports eco_drc.rpt] \
+            -droute_end_iter $::ECO_ROUTE_ITERATIONS -verbose 1} err]
         utl::teeFileEnd
         if {!$failed} return
         if {$::route_rounds >= $::ECO_ROUTE_ROUNDS || ![regexp {DRT-1231} $err]} {
