@@ -182,16 +182,108 @@ flow::apply_dont_use
 legalise_changed [changed_cells $before]
 
 # The clock wires keep their shapes through the route, so a pin under one of their li1 or met1 shapes would short
-# it. Changed cells within 0.2 um of such a shape are placed again with those shapes blocked.
+# it. Changed cells within 0.2 um of such a shape are placed again with those shapes blocked. The blockages are
+# widened to whole rows and sites, because the placer ignored a strip inside a row: in a first pass of eco-7 a
+# resized a22oi_2 was left under a met1 clock leaf and its four inputs shorted to it.
+proc clock_shapes_at {records changed} {
+    set boxes [lmap inst [dict keys $changed] {
+        set box [$inst getBBox]
+        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    return [held_wires::near [held_wires::lower_boxes $records 200] $boxes]
+}
+set row [lindex [$block getRows] 0]
+lassign [$row getOrigin] row_x row_y
+set site_width [[$row getSite] getWidth]
+set row_height [[$row getSite] getHeight]
+proc snap_down {value origin step} { expr {$origin + (($value - $origin) / $step) * $step} }
+proc snap_up {value origin step} { expr {$origin + (($value - $origin + $step - 1) / $step) * $step} }
 set changed [changed_cells $before]
-set cell_boxes [lmap inst [dict keys $changed] {
-    set box [$inst getBBox]
-    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}]
-set clock_shapes [held_wires::near [held_wires::lower_boxes $clock_records 200] $cell_boxes]
+set clock_shapes [clock_shapes_at $clock_records $changed]
 puts "[llength $clock_shapes] clock wire shapes beside changed cells"
-if {[llength $clock_shapes]} { legalise_changed $changed [lmap shape $clock_shapes { lrange $shape 1 4 }] }
+if {[llength $clock_shapes]} {
+    legalise_changed $changed [lmap shape $clock_shapes {
+        lassign $shape - xmin ymin xmax ymax
+        list [snap_down $xmin $row_x $site_width] [snap_down $ymin $row_y $row_height] \
+            [snap_up $xmax $row_x $site_width] [snap_up $ymax $row_y $row_height]
+    }]
+}
 set changed [changed_cells $before]
+set clock_shapes [clock_shapes_at $clock_records $changed]
+puts "[llength $clock_shapes] clock wire shapes beside changed cells after their placement again"
+
+# The placer left some cells on blocked sites, so those are moved by hand to the nearest free sites that no clock
+# shape reaches, in their own row or up to three rows away, and legalized once more.
+proc overlaps {box boxes} {
+    lassign $box xmin ymin xmax ymax
+    foreach other $boxes {
+        lassign $other left bottom right top
+        if {$xmin < $right && $xmax > $left && $ymin < $top && $ymax > $bottom} { return 1 }
+    }
+    return 0
+}
+proc move_off_clock_shapes {records changed} {
+    set block [flow::block]
+    set shapes [held_wires::lower_boxes $records 200]
+    set moved 0
+    foreach inst [dict keys $changed] {
+        set box [$inst getBBox]
+        set width [expr {[$box xMax] - [$box xMin]}]
+        set height [expr {[$box yMax] - [$box yMin]}]
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set reach 30000
+        set near_shapes {}
+        foreach shape $shapes {
+            lassign $shape - xmin ymin xmax ymax
+            if {$xmax > $x0 - $reach && $xmin < $x0 + $reach && $ymax > $y0 - $reach && $ymin < $y0 + $reach} {
+                lappend near_shapes [list $xmin $ymin $xmax $ymax]
+            }
+        }
+        if {![overlaps [list $x0 $y0 [$box xMax] [$box yMax]] $near_shapes]} continue
+        set cells {}
+        foreach other [$block getInsts] {
+            if {$other eq $inst} continue
+            set other_box [$other getBBox]
+            if {[$other_box xMax] > $x0 - $reach && [$other_box xMin] < $x0 + $reach && \
+                    [$other_box yMax] > $y0 - $reach && [$other_box yMin] < $y0 + $reach} {
+                lappend cells [list [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]]
+            }
+        }
+        set best {}
+        foreach row [$block getRows] {
+            lassign [$row getOrigin] row_x row_y
+            if {abs($row_y - $y0) > 3 * $height} continue
+            set site [[$row getSite] getWidth]
+            set row_end [expr {$row_x + [$row getSiteCount] * $site}]
+            for {set step 0} {$step < 40} {incr step} {
+                foreach x [list [expr {$x0 - $step * $site}] [expr {$x0 + $step * $site}]] {
+                    set x [expr {$row_x + (($x - $row_x) / $site) * $site}]
+                    if {$x < $row_x || $x + $width > $row_end} continue
+                    set candidate [list $x $row_y [expr {$x + $width}] [expr {$row_y + $height}]]
+                    if {[overlaps $candidate $near_shapes] || [overlaps $candidate $cells]} continue
+                    set distance [expr {abs($x - $x0) + abs($row_y - $y0)}]
+                    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $x $row_y [$row getOrient]] }
+                    break
+                }
+                if {$best ne "" && $step * $site > [lindex $best 0]} break
+            }
+        }
+        if {$best eq ""} { flow::fail "no free site clear of clock wires near [$inst getName]" }
+        lassign $best - x y orient
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        incr moved
+        puts "[$inst getName] moved off clock wires to ([flow::to_um $x], [flow::to_um $y]) $orient"
+    }
+    return $moved
+}
+if {[move_off_clock_shapes $clock_records $changed]} {
+    legalise_changed $changed
+    set changed [changed_cells $before]
+    set clock_shapes [clock_shapes_at $clock_records $changed]
+    puts "[llength $clock_shapes] clock wire shapes beside changed cells after the moves by hand"
+}
 puts "[dict size $changed] cells new, resized or moved"
 checks::stop_on_non_orthogonal "after the repair's legalization"
 
