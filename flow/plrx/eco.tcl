@@ -182,9 +182,8 @@ flow::apply_dont_use
 legalise_changed [changed_cells $before]
 
 # The clock wires keep their shapes through the route, so a pin under one of their li1 or met1 shapes would short
-# it. Changed cells within 0.2 um of such a shape are placed again with those shapes blocked. The blockages are
-# widened to whole rows and sites, because the placer ignored a strip inside a row: in a first pass of eco-7 a
-# resized a22oi_2 was left under a met1 clock leaf and its four inputs shorted to it.
+# it. Changed cells within 0.2 um of such a shape are placed again with those shapes blocked, widened to whole
+# sites and rows.
 proc clock_shapes_at {records changed} {
     set boxes [lmap inst [dict keys $changed] {
         set box [$inst getBBox]
@@ -212,8 +211,9 @@ set changed [changed_cells $before]
 set clock_shapes [clock_shapes_at $clock_records $changed]
 puts "[llength $clock_shapes] clock wire shapes beside changed cells after their placement again"
 
-# The placer left some cells on blocked sites, so those are moved by hand to the nearest free sites that no clock
-# shape reaches, in their own row or up to three rows away, and legalized once more.
+# The placer still left changed cells beside 9 such shapes in eco-7, and in its first pass a resized a22oi_2 under a
+# met1 clock leaf shorted its four inputs to it. Those cells are moved by hand to the nearest free sites that no
+# clock shape reaches, in their own row or up to three rows away, and legalized once more.
 proc overlaps {box boxes} {
     lassign $box xmin ymin xmax ymax
     foreach other $boxes {
