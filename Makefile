@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all platform synth ihp-synth floorplan place check-floorplan early ci-flow ci model bench wrapper-test reset-x scan-test trunk cts route eco final views clock-check gray-check signoff picture map integration-tables FORCE
+.PHONY: all platform synth ihp-synth floorplan place check-floorplan early ci-flow ci model bench wrapper-test reset-x scan-test trunk cts route eco eco-test final views clock-check gray-check signoff picture map integration-tables FORCE
 
 # tools and settings
 THREADS ?= 8
@@ -251,19 +251,39 @@ $(ECO_SPEFS): $(E)/plrx_%.spef: $(ST)/eco_spef.hash
 	@$(call logged,PLRX_KIT=sky130hd PLRX_OUT=$(E) PLRX_IN=$(P)/route.odb PLRX_VIEW=spef PLRX_VIEW_CORNER=$* \
 		$(OPENROAD) -no_init -exit flow/plrx/views.tcl,$(E)/logs/spef_$*.log)
 $(P)/eco.odb: $(ST)/eco.hash $(ECO_SPEFS)
+	@rm -f $(P)/eco.odb $(P)/eco.def $(P)/eco.v
 	@$(call logged,PLRX_KIT=sky130hd PLRX_OUT=$(P) PLRX_SPEF_DIR=$(E) $(OPENROAD) -no_init -exit flow/plrx/eco.tcl,$(P)/logs/eco.log)
 	@$(call logged,DETOUR_ODB=$(P)/eco.odb DETOUR_REPORT=$(P)/reports/eco_detours.txt $(OPENROAD) -python -no_init -exit \
 		scripts/report_detours.py,$(P)/logs/eco_detours.log)
 eco: $(P)/eco.odb
 
+# the repair's database extracted at every corner, and its GDS
+EA := $(P)/eco_after
+ECO_AFTER_SPEFS := $(EA)/plrx_ss.spef $(EA)/plrx_tt.spef $(EA)/plrx_ff.spef
+$(ECO_AFTER_SPEFS): $(EA)/plrx_%.spef: $(P)/eco.odb
+	@$(call logged,PLRX_KIT=sky130hd PLRX_OUT=$(EA) PLRX_IN=$(P)/eco.odb PLRX_VIEW=spef PLRX_VIEW_CORNER=$* \
+		$(OPENROAD) -no_init -exit flow/plrx/views.tcl,$(EA)/logs/spef_$*.log)
+$(P)/eco.gds: $(P)/eco.odb flow/plrx/gds.py
+	$(PYTHON_EXE) flow/plrx/gds.py $(P)/eco.def $@
+
+# clock wire comparison seen to fail on a routed database with one clock net altered
+eco-test: $(P)/route.odb
+	bash tests/eco/run.sh $(P)/route.odb clk
+
 # final database and GDS
-# The final database is the routing stage's. The repair after routing (make eco) routes only the nets that it
-# changed, but the router then also reworked clock trunk and branch nets and left 18 of them open (route-8), so it
-# stays a stage of its own until its route keeps the clock network whole (record *Electrical check at its causes*).
-$(P)/final.gds: $(P)/route.odb flow/plrx/gds.py
-	cp $(P)/route.odb $(P)/final.odb
-	cp $(P)/route.v $(P)/final.v
-	$(PYTHON_EXE) flow/plrx/gds.py $(P)/route.def $@
+# The repair's database is final only when sign-off's routing, DRC and LVS pass on it and its clock, clock diode,
+# electrical and timing figures are no worse than the routing stage's at any corner. Otherwise the routing stage's
+# is, and logs/final.log gives the reasons. A repair that stops leaves the routing stage's database final too.
+$(ST)/final.hash: FORCE $(P)/route.odb $(ST)/eco.hash $(ST)/eco_spef.hash
+	@$(call stamp,$@,$(P)/route.odb $(P)/route.def $(P)/route.v $(ST)/eco.hash $(ST)/eco_spef.hash flow/plrx/final.sh \
+		flow/plrx/gds.py scripts/check_clock.tcl scripts/check_clock_diodes.tcl scripts/report_figures.tcl \
+		signoff/plrx.toml signoff/plrx.limits.toml,$(TOOLS))
+$(P)/final.gds: $(ST)/final.hash
+	@rm -f $(P)/final.odb $(P)/final.v $(P)/final.source $(P)/eco_failed.txt
+	@mkdir -p $(P)/logs; : > $(P)/logs/final.log
+	@$(MAKE) --no-print-directory $(P)/eco.gds $(ECO_AFTER_SPEFS) >> $(P)/logs/final.log 2>&1 || \
+		echo "the repair after routing stopped (see $(P)/logs/final.log and $(P)/logs/eco.log)" > $(P)/eco_failed.txt
+	@THREADS=$(THREADS) PYTHON_EXE=$(PYTHON_EXE) bash flow/plrx/final.sh
 final: $(P)/final.gds
 
 # hand-off views from the final database

@@ -2,10 +2,15 @@
 include = "signoff/plrx.limits.toml"
 design = "designs/plrx.json"
 
+# The final database by default; the choice of the final database runs routing, DRC and LVS with
+# -D layout=build/plrx/eco on the repair after routing.
+[vars]
+layout = "build/plrx/final"
+
 [files]
 synth = "build/plrx/synth.v"
-odb = "build/plrx/final.odb"
-gds = "build/plrx/final.gds"
+odb = "$layout.odb"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"
