@@ -781,3 +781,13 @@ global route of the placed cells.
      - rounds 1 and 2 added 150 and 76 diodes and left 28 and 17 slew violators (route-17: 67 and 13); stopped on the overflow
      -
      - *Clock tree from the pin*
+   * - eco-7
+     - d5f1fc2, final choice as at 0fb0178 (route-17, signoff-12's extraction)
+     - repair after routing with the clock nets held as special nets and compared with their record
+     - +0.035 at ss (+0.044 as routed)
+     - 0
+     - +0.053 at ff (+0.052 as routed, single-corner sessions)
+     -
+     - 0 router violations, 0 antenna nets; 1,297 clock nets unchanged; slew pins 11, 8 and 8 to 0; routing, DRC and LVS pass; route.odb stays final on setup and hold WNS
+     -
+     - *Repair after routing keeps the clock wires*
