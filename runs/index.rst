@@ -861,3 +861,13 @@ global route of the placed cells.
      - insertion 3.066 ns, skew 0.365 ns at ss, 1.703 and 0.248 ns at tt, 1.142 and 0.187 ns at ff; latest delayed register 3.025 ns; 249 delay cells (26 receivers); clock pin slew 122.9 ps at tt; passed
      -
      - *Two-sided latency balance*
+   * - eco-8
+     - d5f1fc2, final choice as at 0fb0178 (route-17, signoff-12's extraction)
+     - repair after routing with the clock nets held as special nets and compared with their record
+     - +0.035 at ss (+0.044 as routed)
+     - 0
+     - +0.053 at ff (+0.052 as routed, single-corner sessions)
+     -
+     - 0 router violations, 0 antenna nets; 1,297 clock nets unchanged; slew pins 11, 8 and 8 to 0; routing, DRC and LVS pass; route.odb stays final on setup and hold WNS
+     -
+     - *Repair after routing keeps the clock wires*
