@@ -39,17 +39,20 @@ if [ ${#reasons[@]} = 0 ]; then
     done
 
     # clock diodes
-    # The check fails on any diode, so the counts from its reports are compared.
+    # The check fails on two or more diodes on one clock net, so the counts from its reports are compared.
     for db in route eco; do
         run_check diodes_$db scripts/check_clock_diodes.tcl CHECK_ODB=$P/$db.odb PLRX_OUT=$Q/$db
     done
-    diodes() { sed -n 's/^antenna diodes on clock nets after .*: \([0-9]*\)$/\1/p' "$Q/$1/reports/clock_diodes.txt" 2>/dev/null; }
-    diodes_route=$(diodes route)
-    diodes_eco=$(diodes eco)
+    diodes() {
+        sed -n 's/^antenna diodes on clock nets in .*: \([0-9]*\) on [0-9]* nets, at most \([0-9]*\) on one net$/\1 \2/p' \
+            "$Q/$1/reports/clock_diodes.txt" 2>/dev/null
+    }
+    read -r diodes_route most_route <<< "$(diodes route)"
+    read -r diodes_eco most_eco <<< "$(diodes eco)"
     if [ -z "$diodes_route" ] || [ -z "$diodes_eco" ]; then
         reasons+=("the clock diode check did not run (see $Q)")
-    elif [ "$diodes_eco" -gt "$diodes_route" ]; then
-        reasons+=("$diodes_eco antenna diodes on clock nets against $diodes_route")
+    elif [ "$diodes_eco" -gt "$diodes_route" ] || [ "$most_eco" -gt "$most_route" ]; then
+        reasons+=("$diodes_eco antenna diodes on clock nets, at most $most_eco on one, against $diodes_route and $most_route")
     fi
 
     # clock insertion and skew, slew and capacitance violators and worst slacks at every corner
@@ -74,20 +77,25 @@ if [ ${#reasons[@]} = 0 ]; then
         read -r _ _ slew_eco _ cap_eco _ setup_eco _ hold_eco <<< "$line_eco"
         read -r insertion_route skew_route <<< "$clock_route"
         read -r insertion_eco skew_eco <<< "$clock_eco"
+        # Violator counts may not rise. A slack or a clock figure is worse only against its target: it may move
+        # while it meets the target, but not miss it where route.odb met it, nor move away from it where route.odb
+        # missed it. The repair resizes and buffers, so picosecond moves in met figures come with every run.
         worse() { awk -v a="$1" -v b="$2" 'BEGIN { exit !(a > b) }'; }
+        below() { awk -v eco="$1" -v route="$2" -v limit="$3" 'BEGIN { exit !(eco < limit && eco < route) }'; }
+        above() { awk -v eco="$1" -v route="$2" -v limit="$3" 'BEGIN { exit !(eco > limit && eco > route) }'; }
         worse "$slew_eco" "$slew_route" && reasons+=("$slew_eco slew violators at $corner against $slew_route")
         worse "$cap_eco" "$cap_route" && reasons+=("$cap_eco capacitance violators at $corner against $cap_route")
-        worse "$setup_route" "$setup_eco" && reasons+=("setup WNS $setup_eco ns at $corner against $setup_route ns")
-        worse "$hold_route" "$hold_eco" && reasons+=("hold WNS $hold_eco ns at $corner against $hold_route ns")
-        worse "$insertion_eco" "$insertion_route" && reasons+=("insertion $insertion_eco ns at $corner against $insertion_route ns")
-        worse "$skew_eco" "$skew_route" && reasons+=("skew $skew_eco ns at $corner against $skew_route ns")
+        below "$setup_eco" "$setup_route" 0 && reasons+=("setup WNS $setup_eco ns at $corner against $setup_route ns")
+        below "$hold_eco" "$hold_route" 0 && reasons+=("hold WNS $hold_eco ns at $corner against $hold_route ns")
+        above "$insertion_eco" "$insertion_route" 3.5 && reasons+=("insertion $insertion_eco ns at $corner against $insertion_route ns")
+        above "$skew_eco" "$skew_route" 0.6 && reasons+=("skew $skew_eco ns at $corner against $skew_route ns")
     done
 fi
 
 # the choice
 if [ ${#reasons[@]} = 0 ]; then
     from=eco
-    echo "final database from eco.odb: sign-off's routing, DRC and LVS pass on it and no figure is worse than route.odb's" \
+    echo "final database from eco.odb: sign-off's routing, DRC and LVS pass on it and no figure is worse than route.odb's against its target" \
         | tee -a "$log"
 else
     from=route
