@@ -506,11 +506,9 @@ won inside the tree.
      - placed
    * - trunk
      - clkbuf_16 ``clock_trunk_w`` and ``clock_trunk_e`` at the pin. w drives
-       d, and e drives b, c and the three arm drivers g, j and i, which drive
-       h, k and f
+       d, and e drives b and c. b drives f, and c drives h and k
      - pin, pin, combiner channel (950, 480), west edge below the bin memory
-       (200, 1010), channel east of the column gap (1500, 500), beside c
-       (1510, 520) and (1520, 500), beside b (960, 500), ACS array
+       (200, 1010), channel east of the column gap (1500, 500), ACS array
        (1950, 1050), beside the configuration handler and the traceback
        (2000, 650), north of the bank group (1000, 1200)
    * - branch
@@ -527,9 +525,9 @@ won inside the tree.
 The RTL has one ``plrx_clock_gate`` for each enable. A gate with more than 64
 registers is cloned in layout, one copy (``<gate>_clone<n>``) for each cluster,
 each copy on the same enable and test enable. Every SRAM has a tap of its own.
-Each feed goes to the nearest repeater that takes feeds (all but e, g, j and
-i). Feeds near the entry would arrive up to 1 ns early, so after the tree is
-placed they get clock delay cells in front of them (``flow/plrx/cts.tcl``).
+Each feed goes to the nearest repeater that takes feeds (all but e). Feeds
+near the entry would arrive up to 1 ns early, so after the tree is placed they
+get clock delay cells in front of them (``flow/plrx/cts.tcl``).
 The tree builder builds only the tree of ``fe_clk``, whose registers lie
 within 0.6 mm of its pin.
 
@@ -544,13 +542,14 @@ share one footprint, and clkbuf_2, at their delays as placed and scaled by how
 the feed's present cells ran against their listed delays. Cells are swapped in
 place where they can be, and added or removed otherwise. Eight rounds at most
 are run, and the last one only takes delay off, since every legalization moves
-cells a little and a cell added then would not be measured again. A feed more
-than 300 um from its branch buffer first gets a clkbuf_16 receiver, in a round
-of its own, so that its long branch net ends on a large gate, and a nearer
-feed takes delay cells alone. In signoff-12 each of the 150 delayed feeds had
-a receiver, which took 0.26 ns as placed (counted as 0.15), and the balance
-only ever added cells, so the latest register was a delayed one at 3.326 ns
-against an aim of 3.217 ns.
+cells a little and a cell added then would not be measured again. Every chain
+starts with a clkbuf_16 receiver, placed in a round of its own, so that the
+branch net ends on a large gate. In route-19 the branch nets of feeds within
+300 um of their buffer ended on delay cells, and 19 clock nets were over the
+antenna rule after the detailed route, 18 of them with diodes (3 at most on
+one). In signoff-12 the balance counted the receivers at 0.15 ns, though they
+took 0.26 ns as placed, and it only ever added cells, so the latest register
+was a delayed one at 3.326 ns against an aim of 3.217 ns.
 
 The window is set from three figures of signoff-12:
 
@@ -572,20 +571,11 @@ The smallest changes are about 0.08 ns (s25_1 to s18_1) and 0.19 ns
 (clkbuf_2), so a feed just under the bottom can stay there, and the stage
 reports each feed outside its window. It stops when the latest delayed
 register at ss is later than the latest undelayed one (seen on cts-20 to
-cts-23). In cts-25 the balance placed 249 delay cells (26 receivers), against
-298 (150) in signoff-12, the latest delayed register read 3.025 ns and the
-latest undelayed one 3.066 ns, with 3.066 ns of insertion and 0.365 ns of
-skew at ss. The tree's clock power on the stage's estimate at tt (``report_power``'s
-clock group with the tool's default activity) fell from 16.5 to 14.9 mW.
-
-A gate drives its leaf buffers itself. With its leaves at the centres of their
-registers, one clone of the demapper's gate drove eight leaves over 300 um at
-0.78 ns of slew at ss (route-8), so the leaves below a gate are drawn in to
-within 50 um of it, and each leaf's clkbuf_8 drives the longer wire to its
-registers. With 14 registers a leaf, the ACS registers' clock pins read 148 ps
-at tt on placement parasitics and 154 ps extracted (signoff-10), and with 12
-they read 132 ps on placement parasitics (cts-8). With clusters split at
-their span as well, the worst clock pin reads 123 ps (cts-17).
+cts-23). In cts-27 the balance placed 289 delay cells (126 receivers), against
+298 (150) in signoff-12. The latest delayed register read 3.195 ns and the
+latest undelayed one 3.254 ns, with 3.254 ns of insertion and 0.357 ns of skew
+at ss. The clock group of ``report_power`` at tt, with the tool's default
+activity, fell from 16.5 to 16.1 mW.
 
 Stage costs
 ~~~~~~~~~~~
@@ -605,8 +595,8 @@ arrivals at ss on placement parasitics, from the tree stage's report
    * - repeater
      - input, cts-17 (ns)
      - latest feed, cts-17 (ns)
-     - input, cts-25 (ns)
-     - latest feed, cts-25 (ns)
+     - input, cts-25, arms withdrawn (ns)
+     - latest feed, cts-25, arms withdrawn (ns)
    * - w
      - 0.081
      - 0.964
@@ -645,15 +635,15 @@ arrivals at ss on placement parasitics, from the tree stage's report
 
 In route-13 the demapper's gates below the bin memory hung on a repeater 780 to
 1,090 um away, and their registers set the balance target at 3.276 ns. On d
-they arrive 0.9 ns earlier. In cts-17 c drove both h and k, and that stage
-cost 0.68 ns. In cts-25 each far arm has a driver of its own beside c or b (g
-for h, j for k, i for f). The gain is small, 0.05 ns at h and 0.11 ns at k,
-because e's line from the pin reaches all of them at 0.51 ns of slew, and a
-clkbuf_16 with that input slew takes 0.51 to 0.58 ns (g's output at
-1.288 ns). Lighter loads on b and c moved their own feeds 0.15 and 0.22 ns
-earlier, and the latest feed fell from 2.262 to 2.109 ns. Feeding h from e
-instead made e's net longer than the repair's wire limit of 2,933 um, and three
-buffers went in (cts-12).
+they arrive 0.9 ns earlier. c drives both h and k, and that stage costs
+0.68 ns. In cts-25 each far arm had a driver of its own on e's line (g for h, j
+for k, i for f). The gain was small, 0.05 ns at h and 0.11 ns at k, because
+e's line reaches every repeater on it at 0.51 ns of slew, and a clkbuf_16 with
+that input slew takes 0.51 to 0.58 ns (g's output at 1.288 ns). The three
+extra loads then raised that slew to 0.52 to 0.54 ns at ss on the extraction
+of route-19, over the 0.5 ns limit, so the arms went back on b and c. Feeding h
+from e instead made e's net longer than the repair's wire limit of 2,933 um,
+and three buffers went in (cts-12).
 
 Antenna lengths of clock nets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -706,9 +696,8 @@ every trunk net's horizontal and vertical spans within 60% of the sum over its
 loads. The stage stops on any net over. In route-13, two branches of 743 and
 774 um that ended on delay cells got 26 and 28 diodes, and
 ``clock_branch_f_0_out`` ran 1,888 um from f to eight demapper gates with 12
-diodes. A delay chain on a feed more than 300 um from its branch buffer now
-starts with a clkbuf_16, a branch net may end on a delay cell only within
-300 um (60% of 515 um), and the demapper's gates hang on d.
+diodes. Every delay chain now starts with a clkbuf_16, and the demapper's
+gates hang on d.
 
 The routing stage's repairs on global routes work at 70% of the rule on
 estimated wires, and in route-13 16 of the 33 clock nets with diodes were
@@ -951,17 +940,36 @@ held. Every whole global route of the stage must end without overflow.
 A repair stage after detailed routing (``flow/plrx/eco.tcl``, ``make eco``)
 reads the extracted parasitics of every corner and removes the fill. It
 repairs slew, capacitance, setup and hold with the global router in
-incremental mode and the clock network held as the clock tree stage built it.
-Legalization moves only new and resized cells, since every other cell is
-locked while it runs. The wires of every net on a changed cell are removed and
-only those nets are routed again. When the router stops on a pin without an
-access point (DRT-1231), the nets at the cell that it names lose their wires
-too, and the route runs again, for at most eight rounds. The stage stops with
-an error when any wire segment is neither horizontal nor vertical, because the
-router cannot read such a wire and sign-off's router check then finds
-minimum-area markers. Its database becomes the final one only when its router
-check and antenna check are clean. Otherwise the routing stage's database stays
-final.
+incremental mode. Legalization moves only new and resized cells, since every
+other cell is locked while it runs, and a changed cell that it leaves on a
+clock wire's li1 or met1 shape is moved to the nearest free sites clear of it.
+The wires of every net on a changed cell are removed and only those nets are
+routed again. When the router stops on a pin without an access point
+(DRT-1231), the nets at the cell that it names lose their wires too, and the
+route runs again.
+
+The repair never removes or reroutes a clock wire. The router reworks routed
+nets beside the ones it routes, whatever their wire type or dont_touch, and in
+eco-6 it left 18 clock nets open. So the stage records every clock net's
+wires, holds the clock nets as special nets through its detailed routes and
+antenna rounds with their dont_touch kept, and fails when any clock net's
+wires differ from the record afterwards. ``make eco-test`` shows that
+comparison failing on a routed database with one segment of ``clk`` removed.
+The stage also stops on any wire segment that is neither horizontal nor
+vertical, because the router cannot read such a wire.
+
+``make final`` then chooses the final database (``flow/plrx/final.sh``). The
+repair's database is final only when sign-off's routing, DRC and LVS pass on
+it and none of its figures is worse than the routing stage's against its
+target, at every corner on each database's own extraction: the slew and
+capacitance violator counts may not rise, a setup or hold slack, an insertion
+or a skew that meets its target must still meet it, one that misses it may not
+move away from it, and the diodes on clock nets may not grow in number or in
+the most on one net. A figure that meets its target may move by a few
+picoseconds, because the repair resizes and buffers on every path it touches
+(eco-8 on route-17 took the setup slack at ss from +0.044 to +0.035 ns while
+taking the slew pins from 11 to 0). Otherwise the routing stage's database
+stays final, and ``logs/final.log`` gives the reasons.
 
 Power grid
 ----------
