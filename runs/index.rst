@@ -871,3 +871,33 @@ global route of the placed cells.
      - 0 router violations, 0 antenna nets; 1,297 clock nets unchanged; slew pins 11, 8 and 8 to 0; routing, DRC and LVS pass; route.odb stays final on setup and hold WNS
      -
      - *Repair after routing keeps the clock wires*
+   * - route-19
+     - 829d3a2 (cts-25, 8 threads)
+     - routing stage with the two-sided balance and the far arms
+     - -0.212 at the final global-route estimate, +0.012 extracted (flow's extraction)
+     - -0.627
+     - -0.047 at the final estimate, +0.048 at ff extracted
+     - 0 at every whole global route
+     - 0 router violations; rounds left 20, 11 and 11 slew violators; detours 35 (25 over the tree); 19 and 18 clock nets over the antenna rule after the detailed route, then 27 diodes on 18 clock nets (3 at most); extracted insertion 3.269 ns and skew 0.462 ns at ss; 2 signal and 5 trunk clock pins over the slew limit at ss (0.52 to 0.54 ns at the end of e's line)
+     -
+     - *Two-sided latency balance*
+   * - cts-26
+     - 6fbbb1f (signoff-12's placement, 4 threads)
+     - every chain with a receiver again
+     - +0.044
+     - 0
+     - +0.101
+     -
+     - insertion 3.077 ns, skew 0.366 ns, 266 delay cells (124 receivers); passed
+     -
+     - *Two-sided latency balance*
+   * - cts-27
+     - bf3f0d6 (signoff-12's placement, 4 threads)
+     - far arms back on b and c
+     - +0.072
+     - 0
+     - +0.100
+     -
+     - insertion 3.254 ns, skew 0.357 ns at ss, 1.779 and 0.204 ns at tt, 1.190 and 0.152 ns at ff; latest delayed register 3.195 ns against 3.254 ns; 289 delay cells (126 receivers); clock pin slew 122.9 ps at tt; passed
+     -
+     - *Two-sided latency balance*

@@ -124,10 +124,10 @@ justifies a receiver, or would pass the ceiling with the smallest cell.
      - undelayed, 3.066 ns (latest delayed 3.025 ns)
    * - delay cells (receivers, clkbuf_2, s25, s18, s50)
      - 298 (150, 78, 54, 0, 16)
-     - 249 (26, 130, 56, 25, 12)
+     - 249 (26, 130, 56, 25, 12); cts-27: 289 (126, 103, 26, 28, 6)
    * - clock power, ``report_power`` at tt with default activity
      - 16.5 mW
-     - 14.9 mW
+     - 14.9 mW (cts-27: 16.1 mW)
    * - setup and hold after the stage's repair
      - +0.072 and +0.102 ns
      - +0.051 and +0.100 ns
@@ -194,9 +194,75 @@ difference sets the window's ceiling. The same run measured the delay cells as
 placed (mean at ss): receiver 0.259 ns, clkbuf_2 0.191 ns, clkdlybuf4s25_1
 0.514 ns and clkdlybuf4s50_1 0.847 ns, which are the balance's figures now.
 
+Through routing
+---------------
+
+route-19 took cts-25's tree through the routing stage at 8 threads (the tree
+databases at 4 and 8 threads were identical), and we extracted its routed
+database at every corner with the flow's extraction (``make eco``'s, not
+sign-off's run) and ran ``scripts/check_clock.tcl`` on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-17 (signoff-12)
+     - route-19
+   * - slew violators after repair rounds 1, 2 and 3 (global route, ss)
+     - 67, 13, 16
+     - 20, 11, 11
+   * - nets with a detour, over their spanning tree
+     - 45, 35
+     - 35, 25
+   * - clock nets over the antenna rule after the detailed route, twice
+     - 6, 6
+     - 19, 18
+   * - diodes on clock nets, most on one net
+     - 6, 1
+     - 27, 3
+   * - insertion and skew at ss, extracted
+     - 3.517 and 0.529 ns
+     - 3.269 and 0.462 ns
+   * - insertion and skew at tt and ff, extracted
+     - 1.973 and 0.292, 1.307 and 0.190 ns
+     - 1.811 and 0.260, 1.201 and 0.174 ns
+   * - clock pin slew at tt, extracted
+     - 122.41 ps
+     - 118.6 ps
+   * - setup at ss and hold at ff, extracted
+     - +0.044 and +0.073 ns (sign-off)
+     - +0.012 and +0.048 ns
+   * - slew pins at ss, extracted
+     - 11 (signal)
+     - 2 signal and 5 clock: ``clock_trunk_b``, ``c``, ``g``, ``j`` and ``i``
+       at 0.52 to 0.54 ns
+
+Extraction added 0.203 ns of insertion and 0.097 ns of skew to the tree
+stage's figures. Two things failed. The branch nets of feeds within 300 um of
+their buffer ended on delay cells, and 18 clock nets carried diodes, up to 3 on
+``clock_branch_c_0_out`` (four clkbuf_2 at 153 to 268 um) and on
+``clock_branch_d_4_out`` (five delay cells at 46 to 210 um). And the three
+extra loads on e's line lifted its slew over the limit at every repeater on
+it. So every chain starts with a receiver again (cts-26: insertion 3.077 ns,
+skew 0.366 ns, 266 cells), and the far arms went back on b and c (cts-27).
+
+.. code-block:: none
+
+   cts-27, signoff-12's placement
+   latest delayed register at ss: 3.195 ns at u_fc_decoder.operand_message[14]_reg/CLK below clock_tap_control_9
+   latest undelayed register at ss: 3.254 ns at u_viterbi.g_acs[48].u_acs.metric[8]_reg/CLK below
+     u_viterbi.u_acs_clock_gate.u_gate_clone7
+   ss: 5310 clock pins, insertion 3.254 ns at u_viterbi.g_acs[48].u_acs.metric[8]_reg/CLK, earliest 2.897 ns
+     at u_config.register_slot[6].staged_word[3]_reg/CLK, skew 0.357 ns
+   tt: clock pin slew 0.1229 ns at u_viterbi.g_acs[48].u_acs.metric[8]_reg/CLK, 0 pins over 0.1430 ns
+
+cts-27 places 289 delay cells (126 receivers, 103 clkbuf_2, 28 clkdlybuf4s18_1,
+26 s25_1 and 6 s50_1), and the clock group of ``report_power`` reads 16.1 mW.
+It is the tree of signoff-13.
+
 Not checked
 -----------
 
-The balance ran at 4 threads in these tries. The whole run's tree is built at
-8 threads, and route-19 below gives its figures. Hold at ff was read only
-after the stage's repair, not per window setting.
+cts-26 and cts-27 were not routed on their own: signoff-13's whole run is the
+first route of cts-27. Hold at ff was read only after the stage's repair, not
+per window setting.
