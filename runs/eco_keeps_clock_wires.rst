@@ -192,16 +192,24 @@ so route.odb stayed final:
      hold WNS 0.178 ns at tt against 0.179 ns
      setup WNS 4.532 ns at ff against 4.534 ns
 
+A rule that takes no tolerance keeps route.odb after any repair that moves
+a slack by a picosecond, so it was changed after eco-8: a figure now counts as
+worse only against its target (*plrx design plan*, section Routing). A slack,
+an insertion or a skew that meets its target must still meet it, and one that
+misses it may not move away from it, while violator counts may not rise.
+Under that rule eco-8's eco.odb would have been final, since every slack
+stayed positive and the insertion moved towards its limit, not away. That
+rule was not run on eco-8 itself. Its first run is signoff-13's.
+
 What failed or went unchecked
 -----------------------------
 
 * eco.odb did not become the final database, because of the 9 ps of setup
-  at ss on the path above and the 1 to 2 ps elsewhere. The rule takes no
-  tolerance, so a repair that closes slew but moves any slack by a
-  picosecond keeps route.odb.
-* The clock diode check fails on both databases (6 diodes on 6 clock nets),
-  and the insertion at ss is over 3.5 ns on both (3.517 and 3.514 ns). The
-  rule only asks that eco.odb be no worse.
+  at ss on the path above and the 1 to 2 ps elsewhere, under the rule of
+  that run.
+* The insertion at ss is over 3.5 ns on both databases (3.517 and
+  3.514 ns). The clock diode check of that run failed on any diode, and
+  both databases carry 6 diodes on 6 clock nets, one on each.
 * The per-corner figures come from single-corner sessions. Hold at ff reads
   +0.052 ns there on route.odb, where sign-off and the stage's own
   three-corner session read +0.073 ns. Both databases were measured the same
