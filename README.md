@@ -102,7 +102,8 @@ only in the wrappers, and runs the four-state reset check and the scan shift sim
 | `make synth`, `make ihp-synth` | the sky130 netlist and the IHP reference netlist |
 | `make floorplan`, `make place` | the floorplan with the grid, and the placed design with its reports and picture |
 | `make trunk`, `make cts` | the clock tree of `clk` built by script, then the tree of `fe_clk`, the latency balance and timing repair |
-| `make route`, `make eco`, `make final` | routing with its repairs (a first and a second session, then up to three repair rounds, the last of which routes in detail), the repair after routing on extracted parasitics (a stage of its own, not in the final database), and the final database and GDS from the routing stage |
+| `make route`, `make eco`, `make final` | routing with its repairs (a first and a second session, then up to three repair rounds, the last of which routes in detail), the repair after routing on extracted parasitics with every clock wire held, and the final database and GDS: the repair's when sign-off's routing, DRC and LVS pass on it and no figure is worse against its target, else the routing stage's (`build/plrx/logs/final.log` says which and why) |
+| `make eco-test` | the clock wire comparison of the repair after routing, seen to fail on a routed database with one clock segment removed |
 | `make views` | the hand-off views in build/plrx/views/ |
 | `make clock-check`, `make gray-check` | clock insertion and skew at every corner, and the Gray pointer spread, on the final layout |
 | `make signoff` | every stage from a clean checkout, both sign-off runs and the project's own checks; it ends with each level's verdict line and the own checks' result; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
