@@ -203,7 +203,7 @@ $(ST)/cts.hash: FORCE $(P)/trunk.odb
 	@$(call stamp,$@,$(P)/trunk.odb $(SKY_SETUP) $(LIB_TCL) flow/plrx/setup.tcl flow/plrx/cts.tcl $(SDC),$(TOOLS) $(THREADS))
 $(P)/cts.odb: $(ST)/cts.hash $(P)/trunk.odb
 	@$(call logged,PLRX_KIT=sky130hd PLRX_OUT=$(P) $(OPENROAD) -no_init -exit flow/plrx/cts.tcl,$(P)/logs/cts.log)
-	@$(call clock_estimate,$(P)/cts.odb) | tee $(P)/reports/cts_clock_estimate.txt
+	@( $(call clock_estimate,$(P)/cts.odb) ) | tee $(P)/reports/cts_clock_estimate.txt
 cts: $(P)/cts.odb
 
 # core clock insertion and skew at every corner on placement parasitics, against the limits less the margins, and
