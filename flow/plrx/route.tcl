@@ -198,7 +198,27 @@ if {$step eq "second"} {
 set ROUTE_REPAIR_ROUNDS 3
 set figures [read_figures [file join $OUT [expr {$round == 1 ? "route_second.figures" : "route_round[expr {$round - 1}].figures"}]]]
 set diodes_before [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] *__diode_*]]
-checks::global_route [file join $reports route_grt_round$round.log] -congestion_report_file [file join $reports route_congestion_round$round.rpt] -verbose
+set grt_log [file join $reports route_grt_round$round.log]
+set grt_report [file join $reports route_congestion_round$round.rpt]
+# A round's route that ends congested routes again with the full capacity in the grid rows that hold the SRAMs' top
+# edges, where the macros' data pins leave two or three vertical tracks a cell. signoff-13's third round ended with an
+# overflow of 6 in one such cell on copy bank 3's top edge, and route-18's with 4, both on SRAM data and input nets.
+if {[checks::global_route $grt_log -congestion_report_file $grt_report -verbose -allow_congestion] > 0} {
+    file copy -force $grt_log $grt_log.congested
+    file copy -force $grt_report $grt_report.congested
+    foreach macro [flow::macros] {
+        set box [$macro getBBox]
+        set top [flow::to_um [$box yMax]]
+        set row [expr {floor($top / $SRAM_TOP_PITCH) * $SRAM_TOP_PITCH}]
+        set region [list [flow::to_um [$box xMin]] [expr {$row + 0.1}] [flow::to_um [$box xMax]] \
+            [expr {$row + $SRAM_TOP_PITCH - 0.1}]]
+        foreach layer {met2 met3 met4} {
+            set_global_routing_region_adjustment $region -layer $layer -adjustment 0.0
+        }
+    }
+    puts "round $round's global route ended congested: routing again with the SRAM top-edge rows at full capacity"
+    checks::global_route $grt_log -congestion_report_file $grt_report -verbose
+}
 lappend figures detour_nets_round$round [checks::report_detours "round $round's global route"]
 utl::teeFileBegin [file join $reports route_antennas_round$round.log]
 repair_antennas -iterations 5 -ratio_margin 30
