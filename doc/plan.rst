@@ -935,7 +935,12 @@ routes and counts the violators at ss with the diodes in place, and a round
 with violators left repairs them and hands on to the next. A clean round or
 the third goes on to the detailed route. The repairs lift the case analysis on
 ``scan_en`` while they run, whose pins were 55 of 65 violators when it was
-held. Every whole global route of the stage must end without overflow.
+held. Every whole global route of the stage must end without overflow. A
+round's route that ends congested routes once more with the grid rows that
+hold the SRAMs' top edges at full capacity (no adjustment on met2 to met4),
+since the macros' data pins leave those cells two or three vertical tracks.
+In signoff-13 the third round's route ended with an overflow of 6 in one cell
+on copy bank 3's top edge, and routed again it had none.
 
 A repair stage after detailed routing (``flow/plrx/eco.tcl``, ``make eco``)
 reads the extracted parasitics of every corner and removes the fill. It
