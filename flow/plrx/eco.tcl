@@ -213,7 +213,8 @@ puts "[llength $clock_shapes] clock wire shapes beside changed cells after their
 
 # The placer still left changed cells beside 9 such shapes in eco-8, and in its first pass a resized a22oi_2 under a
 # met1 clock leaf shorted its four inputs to it. Those cells are moved by hand to the nearest free sites that no
-# clock shape reaches, in their own row or up to three rows away, and legalized once more.
+# clock shape reaches, in their own row or up to eight rows and 200 sites away, and legalized once more. Within
+# three rows and 40 sites no site was free beside a repair buffer on signoff-13's routed database.
 proc overlaps {box boxes} {
     lassign $box xmin ymin xmax ymax
     foreach other $boxes {
@@ -253,10 +254,10 @@ proc move_off_clock_shapes {records changed} {
         set best {}
         foreach row [$block getRows] {
             lassign [$row getOrigin] row_x row_y
-            if {abs($row_y - $y0) > 3 * $height} continue
+            if {abs($row_y - $y0) > 8 * $height} continue
             set site [[$row getSite] getWidth]
             set row_end [expr {$row_x + [$row getSiteCount] * $site}]
-            for {set step 0} {$step < 40} {incr step} {
+            for {set step 0} {$step < 200} {incr step} {
                 foreach x [list [expr {$x0 - $step * $site}] [expr {$x0 + $step * $site}]] {
                     set x [expr {$row_x + (($x - $row_x) / $site) * $site}]
                     if {$x < $row_x || $x + $width > $row_end} continue
