@@ -901,3 +901,43 @@ global route of the placed cells.
      - insertion 3.254 ns, skew 0.357 ns at ss, 1.779 and 0.204 ns at tt, 1.190 and 0.152 ns at ff; latest delayed register 3.195 ns against 3.254 ns; 289 delay cells (126 receivers); clock pin slew 122.9 ps at tt; passed
      -
      - *Two-sided latency balance*
+   * - route-20
+     - 8c2c78a (cts-27, build of signoff-13 begun empty, 8 threads)
+     - routing stage to its third round
+     -
+     -
+     -
+     - 6 at the third round's whole global route (one cell on copy bank 3's top edge)
+     - rounds 1 and 2 left 16 and 7 slew violators; stopped on the overflow
+     -
+     - *Whole run of the fifth round*
+   * - route-21
+     - fe86bb7 (signoff-13's build from the tree stage)
+     - routing stage with a second global route on congestion
+     - +0.211 at the final global-route estimate
+     - 0
+     - -0.016 at the final estimate
+     - 6, then 0 at the third round's second global route
+     - 0 router violations, 0 antenna nets; rounds left 16, 7 and 19 slew violators; detours 21 (10 over the tree) against 45 (35) in route-17; 6 clock nets over the antenna rule, rerouted twice, then 6 diodes on 6 nets; ``clock_trunk_e_out`` rerouted from 1,964 to 3,856 um
+     - 628,908 (52.30%)
+     - *Whole run of the fifth round*
+   * - eco-9
+     - fe86bb7 (route-21)
+     - repair after routing in signoff-13
+     -
+     -
+     -
+     -
+     - stopped: no free site clear of clock wires near ``wire27436``; route.odb stays final
+     -
+     - *Whole run of the fifth round*
+   * - signoff-13
+     - 8c2c78a and fe86bb7 (route-21)
+     - ``make signoff``
+     - +0.208 at ss (func)
+     - 0
+     - +0.035 at ff
+     - 0
+     - 0 DRC, LVS clean, 0 antenna nets, 0 opens; 17 slew pins at ss (4 on the rerouted trunk net, 13 on one signal net with 11 diodes), 0 at tt and ff; clock-pin slew 120.82 ps at tt; insertion 3.792 ns and skew 0.841 ns at ss (``make clock-check``); 6 diodes on 6 clock nets; SIGNOFF OPEN (electrical); own check clock failed; 86.5 mW
+     - 628,908 (52.30%)
+     - *Whole run of the fifth round*
