@@ -400,7 +400,7 @@ what has been run so far.
        diodes on one clock net (*plrx design plan*, section Clocks).
      - the tree stage's length check; the own check ``clock-diodes`` on the
        final database of signoff-13, seen failing on route-13's database
-     - every feed within its length (farthest 865 um, a tap); the own check fails on route-13's database (133 diodes on 33 clock nets, 22 nets with two or more, 28 on ``clock_branch_a_2_out``) and passes on route-17's (6 diodes on 6 clock nets); signoff-13 not yet run: open
+     - the own check passes on signoff-13 (6 diodes on 6 clock nets, one each) and fails on route-13 (22 nets with two or more); trunk nets now keep their route after the detailed route: closed for the diodes
    * - R34
      - At 0.53 ns per mm the plan's tree estimate leaves out the port net and
        the tap level. It gives 2.71 ns for a gated register 2.2 mm out, while
@@ -429,7 +429,7 @@ what has been run so far.
      - the tree stage's report of the latest delayed and the latest
        undelayed register at ss; insertion, skew and hold at every corner on
        the final layout
-     - open
+     - the two-sided balance and its stop, seen failing on cts-20 to cts-23; cts-27 reads the latest delayed register at 3.195 ns against 3.254 ns; on signoff-13 hold is +0.035 ns at ff, but insertion and skew at ss (3.792 and 0.841 ns) are set by the rerouted trunk net: open
    * - R36
      - Insertion on the undelayed feeds is not guarded by the tree stage's
        stops. The stops of 3.40 and 0.45 ns allow for release 1.0's
@@ -443,19 +443,19 @@ what has been run so far.
        and by estimating the tree on global-route parasitics.
      - the stops seen failing on cts-17; the clock check on the final layout
        at every corner
-     - open
+     - stops at 3.31 and 0.40 ns, seen failing on cts-17 and its trunk; far-arm drivers gained 0.05 and 0.11 ns but broke the slew at the trunk's end (route-19) and were withdrawn; the global-route estimate overstates the trunk (3.785 against 3.517 ns) and was not taken: open
    * - R37
      - Nothing shows that the repair after routing mends the four detoured
        nets. Three of them span 208 to 389 um and run 1,161 to 2,412 um as
        routed, below the bin memory where repeater d's branches sit.
      - serious
-     - The cause is cleared first, by moving tree cells and branches out of
-       the region below the bin memory as read from the congestion map. The
-       repair then takes what is left, and a change is kept only where the
-       slew falls and no check gets worse.
+     - The cause is read first from the congestion map, and tree cells and
+       branches are moved only where the map shows them pushing nets round.
+       The repair then takes what is left, and its database is kept only
+       where no figure gets worse against its target.
      - route-17's database through the repair, with the slew pins before and
        after
-     - open
+     - the congestion map shows overflow at the copy banks' top edges and the bin memory's corner, with the tree at 2 to 3% of the wire there, so no tree cell was moved; detours fell from 45 to 21 in signoff-13; the repair took route-17's 11 slew pins to 0 (eco-8) and signoff-13's 13 signal pins to 0 (eco-10): open until a whole run
    * - R38
      - The repair after routing does not keep the clock wires. Its route
        reworked clock trunk and branch nets and left 18 of them open in
@@ -467,4 +467,4 @@ what has been run so far.
        are no worse.
      - the comparison seen failing on a database with one clock net routed
        again, then no difference in the release run
-     - open
+     - clock nets held as special nets and compared before and after, seen failing on a database with one segment of clk removed; eco-8 and eco-10 left every clock net unchanged; not yet final in a whole run: open
