@@ -36,8 +36,46 @@ in both modes. Its figures against release 1.1:
      - 6
 
 Insertion, slew, setup, hold and power are worse than in release 1.1, so it was
-not released. signoff/pending gives each miss of signoff-12 with its cause, and runs/
-(*Clock tree from the pin*) the tries of this round.
+not released. runs/ (*Clock tree from the pin*) gives the tries of that round.
+
+The next whole run, signoff-13 (build begun empty at commit 8c2c78a, routing
+from commit fe86bb7), brought the two-sided latency balance and the repair
+after routing that holds the clock wires. It was not released either:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - release 1.1 (signoff-10)
+     - signoff-13
+   * - core clock insertion and skew at ss
+     - 3.370 and 0.409 ns
+     - 3.792 and 0.841 ns (over 3.5 and 0.6 ns)
+   * - slew pins over 0.5 ns at ss, tt, ff
+     - 13, 0, 0
+     - 17, 0, 0
+   * - setup slack at ss, mode func
+     - +0.099 ns
+     - +0.208 ns
+   * - hold slack at ff
+     - +0.083 ns
+     - +0.035 ns
+   * - clock-pin slew at tt
+     - 154.45 ps
+     - 120.82 ps
+   * - antenna diodes on clock nets
+     - 133
+     - 6, one on each net
+   * - power, workload at tt
+     - 84.1 mW
+     - 86.5 mW
+
+The routing stage rerouted the trunk net ``clock_trunk_e_out`` to twice its
+length, which set the insertion and skew, and the repair after routing stopped
+before it could mend the slew, so the routing stage's database is final (record
+*Whole run of the fifth round*). Release 1.1's routed database stays the best
+one, and the block is not signed off. signoff/pending gives each miss with its
+cause.
 
 Release 1.1
 -----------
