@@ -96,7 +96,7 @@ compares them with the committed ones, runs the bench, coverage and mutants thro
 comparison, takes the design through synthesis, floorplan and global placement with the constraint and floorplan
 checks, synthesizes the IHP reference, runs `signoff run --early` at both levels, checks that the two builds differ
 only in the wrappers, and runs the four-state reset check and the scan shift simulation. It ends with a line
-`N passed, M failed` and takes about 11 minutes with 8 threads (624 s in a clean clone on this machine at e0449b7).
+`N passed, M failed` and takes about 12 minutes with 8 threads (699 s in a clean clone on this machine at 78512f7, beside other runs).
 
 | command | result |
 | --- | --- |
