@@ -941,3 +941,13 @@ global route of the placed cells.
      - 0 DRC, LVS clean, 0 antenna nets, 0 opens; 17 slew pins at ss (4 on the rerouted trunk net, 13 on one signal net with 11 diodes), 0 at tt and ff; clock-pin slew 120.82 ps at tt; insertion 3.792 ns and skew 0.841 ns at ss (``make clock-check``); 6 diodes on 6 clock nets; SIGNOFF OPEN (electrical); own check clock failed; 86.5 mW
      - 628,908 (52.30%)
      - *Whole run of the fifth round*
+   * - eco-10
+     - bd2205b (route-21's database, 4 threads)
+     - repair after routing with the wider site search, then the final choice
+     - +0.108 at ss (+0.208 as routed)
+     - 0
+     - +0.069 at ff (+0.058 as routed, single-corner sessions)
+     -
+     - 0 router violations, 0 antenna nets; 1,288 clock nets unchanged; signal slew pins at ss 13 to 0; routing, DRC and LVS pass; insertion and skew at ss 3.797 and 0.845 ns against 3.792 and 0.841, so route.odb stays final
+     -
+     - *Whole run of the fifth round*

@@ -129,12 +129,49 @@ databases, not in a whole run:
 * route-22: the third round again from route-21's second-round database, with
   trunk nets left out of the clock reroute (4 threads).
 * eco-10: the repair on route-21's routed database with the wider search
-  (4 threads). It moved five cells off clock wires and routed with 0 router
-  violations and 0 antenna nets; all 1,288 clock nets and their 47,055 segments
-  compared equal; the 13 signal slew pins at ss went to 0 on the stage's
-  estimate, with setup at ss +0.108 ns (+0.208 as routed) and hold +0.059 ns.
+  (4 threads), then ``make final``'s choice (``flow/plrx/final.sh``). It moved
+  five cells off clock wires and routed with 0 router violations and 0 antenna
+  nets, and all 1,288 clock nets and their 47,055 segments compared equal.
+  Sign-off's routing, LVS and DRC passed on its database. Each database on its
+  own extraction:
 
-The figures of both tries are in the section below.
+  .. list-table::
+     :header-rows: 1
+
+     * - corner
+       - slew pins (signal), route / eco
+       - setup WNS (ns)
+       - hold WNS (ns)
+       - insertion and skew (ns)
+     * - ss
+       - 13 / 0
+       - +0.208 / +0.108
+       - +0.358 / +0.362
+       - 3.792, 0.841 / 3.797, 0.845
+     * - tt
+       - 0 / 0
+       - +3.860 / +3.860
+       - +0.152 / +0.155
+       - 2.111, 0.497 / 2.114, 0.499
+     * - ff
+       - 0 / 0
+       - +4.466 / +4.466
+       - +0.058 / +0.069
+       - 1.393, 0.315 / 1.394, 0.316
+
+  The choice kept route.odb, because the insertion and skew at ss, already
+  over their limits, moved 5 and 4 ps further from them:
+
+  .. code-block:: none
+
+     final database from route.odb, because eco.odb does not qualify:
+       insertion 3.797 ns at ss against 3.792 ns
+       skew 0.845 ns at ss against 0.841 ns
+
+  The clock wires did not change, so the 5 ps come from the repaired cells'
+  neighbourhood in the extraction, which was not traced. With the trunk net
+  routed as in route-22, the insertion would meet its limit and the same
+  repair would qualify.
 
 Not run
 -------
