@@ -169,9 +169,9 @@ databases, not in a whole run:
        skew 0.845 ns at ss against 0.841 ns
 
   The clock wires did not change, so the 5 ps come from the repaired cells'
-  neighbourhood in the extraction, which was not traced. With the trunk net
-  routed as in route-22, the insertion would meet its limit and the same
-  repair would qualify.
+  neighbourhood in the extraction, which was not traced. Where the insertion
+  meets its limit, as the tree was built to, such a move does not count
+  against the repair.
 
 Not run
 -------
