@@ -703,11 +703,8 @@ The routing stage's repairs on global routes work at 70% of the rule on
 estimated wires, and in route-13 16 of the 33 clock nets with diodes were
 within the rule on their routed wires without them. So the stage removes the
 diodes that those repairs put on clock nets. After the detailed route, clock
-nets over the rule other than the trunk's are routed again, globally and in
-detail, up to twice, before the repair on the routed wires may put diodes on
-them. A trunk net keeps its route, because in signoff-13 the reroute took
-``clock_trunk_e_out`` round the congestion from 1,964 to 3,856 um, which put
-0.75 ns of slew on b and c and raised the insertion at ss to 3.792 ns. A clock net may
+nets over the rule are routed again, globally and in detail, up to twice,
+before the repair on the routed wires may put diodes on them. A clock net may
 then carry one diode where rerouting still leaves a piece over the rule,
 since a diode_2 adds only about 1 fF, half a register's clock pin. Two or more on one net point to a fault of the tree itself, as on
 ``clock_branch_f_0_out`` with its 12 diodes in release 1.1. The routing stage
