@@ -311,9 +311,7 @@ for {set reroute 1} {$reroute <= $CLOCK_REROUTE_ROUNDS} {incr reroute} {
         set net [$block findNet $name]
         if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
         if {$net eq "NULL"} { flow::fail "the antenna report names no net of the block: $name" }
-        # Trunk nets keep their route, since a reroute round the congestion took clock_trunk_e_out from 1,964
-        # to 3,856 um in signoff-13, and 0.75 ns of slew at its loads. One diode may go on such a net.
-        if {[$net getSigType] eq "CLOCK" && ![string match clock_trunk_* [$net getName]]} { lappend clock_nets $net }
+        if {[$net getSigType] eq "CLOCK"} { lappend clock_nets $net }
     }
     lappend clock_reroutes [llength $clock_nets]
     puts "clock reroute $reroute: [llength $clock_nets] clock nets over the antenna rule: [lmap net $clock_nets {$net getName}]"
