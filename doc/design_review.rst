@@ -400,7 +400,7 @@ what has been run so far.
        diodes on one clock net (*plrx design plan*, section Clocks).
      - the tree stage's length check; the own check ``clock-diodes`` on the
        final database of signoff-13, seen failing on route-13's database
-     - the own check passes on signoff-13 (6 diodes on 6 clock nets, one each) and fails on route-13 (22 nets with two or more); trunk nets now keep their route after the detailed route: closed for the diodes
+     - the own check passes on signoff-13 (6 diodes on 6 clock nets, one each) and fails on route-13 (22 nets with two or more): closed for the diodes
    * - R34
      - At 0.53 ns per mm the plan's tree estimate leaves out the port net and
        the tap level. It gives 2.71 ns for a gated register 2.2 mm out, while
@@ -429,7 +429,7 @@ what has been run so far.
      - the tree stage's report of the latest delayed and the latest
        undelayed register at ss; insertion, skew and hold at every corner on
        the final layout
-     - the two-sided balance and its stop, seen failing on cts-20 to cts-23; cts-27 reads the latest delayed register at 3.195 ns against 3.254 ns; on signoff-13 hold is +0.035 ns at ff, but insertion and skew at ss (3.792 and 0.841 ns) are set by the rerouted trunk net: open
+     - the two-sided balance and its stop, seen failing on cts-20 to cts-23; cts-27 reads the latest delayed register at 3.195 ns against 3.254 ns; on signoff-13 hold is +0.035 ns at ff, but insertion and skew at ss (3.792 and 0.841 ns) are set by a trunk net that the detailed route took round: open
    * - R36
      - Insertion on the undelayed feeds is not guarded by the tree stage's
        stops. The stops of 3.40 and 0.45 ns allow for release 1.0's

@@ -70,8 +70,8 @@ after routing that holds the clock wires. It was not released either:
      - 84.1 mW
      - 86.5 mW
 
-The routing stage rerouted the trunk net ``clock_trunk_e_out`` to twice its
-length, which set the insertion and skew, and the repair after routing stopped
+The detailed route took the trunk net ``clock_trunk_e_out`` to twice its
+route-17 length, which set the insertion and skew, and the repair after routing stopped
 before it could mend the slew, so the routing stage's database is final (record
 *Whole run of the fifth round*). Release 1.1's routed database stays the best
 one, and the block is not signed off. signoff/pending gives each miss with its

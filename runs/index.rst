@@ -951,3 +951,13 @@ global route of the placed cells.
      - 0 router violations, 0 antenna nets; 1,288 clock nets unchanged; signal slew pins at ss 13 to 0; routing, DRC and LVS pass; insertion and skew at ss 3.797 and 0.845 ns against 3.792 and 0.841, so route.odb stays final
      -
      - *Whole run of the fifth round*
+   * - route-22
+     - 6bec372, reverted (route-21's second-round database, 4 threads)
+     - third round with trunk nets left out of the clock reroute
+     -
+     -
+     -
+     - 6, then 0
+     - 5 clock nets rerouted twice, 6 diodes on 6 clock nets; ``clock_trunk_e_out`` still 3,856 um; extracted insertion 3.792 ns and skew 0.841 ns at ss, as in signoff-13
+     -
+     - *Whole run of the fifth round*

@@ -93,15 +93,16 @@ Causes
 ------
 
 The tree stage read 3.254 ns and 0.357 ns. The extraction added 0.54 ns of
-insertion, almost all on the east half of the tree. After the detailed route
-six clock nets were over the antenna rule, ``clock_trunk_e_out`` among them,
-and the stage routed them again twice. The second route took e's net round the
-congestion: 3,856 um routed (2,592 on met3, 1,264 on met4) against 1,964 um in
-route-17 on the same trunk. The slew at b's and c's inputs rose to 0.72 and
-0.75 ns at ss, which slowed both repeaters and everything behind them. Four of
-the 17 slew pins are on that net. The other 13 are on one signal net
-(``wire26069`` to ``u_demapper.magnitude_imag[8]_reg/D``) that carries 11
-antenna diodes.
+insertion, almost all on the east half of the tree. ``clock_trunk_e_out`` came
+out of the detailed route at 3,856 um (2,592 on met3, 1,264 on met4), on a
+global-route guide of about 2,145 um, against 1,964 um of wire on a 1,952 um
+guide in route-17 on the same trunk. The slew at b's and c's inputs rose to
+0.72 and 0.75 ns at ss, which slowed both repeaters and everything behind
+them. Four of the 17 slew pins are on that net. The other 13 are on one signal
+net (``wire26069`` to ``u_demapper.magnitude_imag[8]_reg/D``) that carries 11
+antenna diodes. e's net was also one of six clock nets over the antenna rule
+after the detailed route, which the stage routes again twice, so that reroute
+was first taken for the cause (see route-22 below).
 
 The repair after routing (eco-9) stopped before its route:
 
@@ -123,11 +124,14 @@ kept the routing stage's database, as its rule says:
 Fixes after the run
 -------------------
 
-Both were fixed at commits 6bec372 and bd2205b and tried on signoff-13's
-databases, not in a whole run:
+Two changes were tried on signoff-13's databases, not in a whole run:
 
 * route-22: the third round again from route-21's second-round database, with
-  trunk nets left out of the clock reroute (4 threads).
+  trunk nets left out of the clock reroute (commit 6bec372, 4 threads). Five
+  clock nets were rerouted instead of six and 6 diodes went on 6 nets, but
+  ``clock_trunk_e_out`` came out at the same 3,856 um and the extraction read
+  the same 3.792 ns and 0.841 ns at ss. The long wire is the detailed route's
+  own, so the change was reverted, and no fix for it was made.
 * eco-10: the repair on route-21's routed database with the wider search
   (4 threads), then ``make final``'s choice (``flow/plrx/final.sh``). It moved
   five cells off clock wires and routed with 0 router violations and 0 antenna
@@ -179,4 +183,7 @@ Not run
 ``signoff run --release`` was not run, since the run missed its targets. The
 figures written by ``--record`` were not kept, so runs/signoff.csv holds
 signoff-11's, and the record check fails on power (86.5 against 84.1 mW). No
-whole run has been made with the two fixes.
+whole run has been made with the repair's wider search. Why the detailed route
+took e's net round was not traced: the strip above the lower copy banks is
+where route-17's global routes overflowed during their iterations, and e's
+wide wire runs through it.

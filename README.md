@@ -26,12 +26,14 @@ THREADS=8` ran as signoff-13 on a build folder begun empty at commit 8c2c78a. It
 congested global route in its third round, and the build was continued at commit fe86bb7, whose only change is a
 second global route in that case, so every stage up to the tree is from 8c2c78a and byte-identical to the trials.
 signoff-13 ended in SIGNOFF OPEN at plrx (28 passed, open: electrical), with the own check `clock` failed. The routing
-stage's clock reroute took the trunk net `clock_trunk_e_out` from 1,964 to 3,856 um, which put 0.75 ns of slew on
+stage's detailed route took the trunk net `clock_trunk_e_out` round the strip above the lower copy banks, 3,856 um of
+wire on a guide of about 2,145 um (1,964 um in route-17), which put 0.75 ns of slew on
 the repeaters behind it and about 0.5 ns on the east half of the tree, and the repair after routing stopped on one
-changed cell with no free site clear of the clock wires, so the routing stage's database is final. Both faults are
-fixed in the flow after the run (route-22 and eco-9 in runs/), but no whole run has been made with the fixes. The
-tree stage read 3.254 ns of insertion and 0.357 ns of skew at ss, and route-19, the same balance without the
-reroute fault, read 3.269 and 0.462 ns extracted. runs/signoff.csv keeps signoff-11's figures, no release 1.2 was
+changed cell with no free site clear of the clock wires, so the routing stage's database is final. The repair's search
+is widened after the run (eco-10 in runs/: 13 slew pins at ss to 0 on signoff-13's database, every clock wire
+unchanged). A try that kept trunk nets out of the routing stage's antenna reroute (route-22) gave the same 3,856 um,
+so the long trunk net comes from the detailed route itself, and no fix for it was made. The tree stage read 3.254 ns of
+insertion and 0.357 ns of skew at ss, and route-19, with the far-arm drivers, read 3.269 and 0.462 ns extracted. runs/signoff.csv keeps signoff-11's figures, no release 1.2 was
 made, and the release bars (`signoff run --release`) were not run on this build.
 
 | target | limit | measured (signoff-13, commits 8c2c78a and fe86bb7) |
@@ -43,7 +45,7 @@ made, and the release bars (`signoff run --release`) were not run on this build.
 | clock skew | at most 0.6 ns | **0.841 ns at ss** (open), 0.497 at tt, 0.315 at ff (`make clock-check`) |
 | clock-pin slew | at most 150 ps at tt | 120.82 ps, 0 of 7,377 pins over |
 | port skew | 0.5 ns (clk), 0.6 ns (fe_clk) | 0.466 and 0.057 ns at ss |
-| slew | 0.5 ns | **17 pins over at ss** (open: 4 on the rerouted trunk net, 13 on one signal net with 11 diodes), 0 at tt, 0 at ff |
+| slew | 0.5 ns | **17 pins over at ss** (open: 4 on the long trunk net, 13 on one signal net with 11 diodes), 0 at tt, 0 at ff |
 | capacitance | Liberty limits; 27.56 fF on SRAM read data | 0 pins over; worst read data pin 14.89 fF |
 | static IR drop | at most 2% per rail, 5 mW per SRAM | 0.26% (4.67 mV) |
 | DRC, LVS, antennas, opens | clean | 0 markers, LVS clean, 0 antenna nets, 0 opens |
@@ -64,11 +66,11 @@ layout, the Gray pointer spread, the feed points, the build and figure compariso
 
 Open, each in signoff/pending with its attempts:
 
-* Core clock insertion 3.792 ns and skew 0.841 ns at ss on signoff-13's layout, from the rerouted trunk net. Its
-  best figures this round are 3.269 and 0.462 ns (route-19). The routing stage now leaves trunk nets out of its clock
-  reroute.
-* Slew: 17 pins at ss on the rerouted trunk net and on one signal net with 11 diodes. The repair after routing took
-  route-17's 11 pins to 0 with every clock wire unchanged (eco-8), but stopped on signoff-13's database.
+* Core clock insertion 3.792 ns and skew 0.841 ns at ss on signoff-13's layout, from the trunk net that the
+  detailed route took round. Its best figures this round are 3.269 and 0.462 ns (route-19).
+* Slew: 17 pins at ss on that trunk net and on one signal net with 11 diodes. The repair after routing took route-17's
+  11 pins to 0 with every clock wire unchanged (eco-8), and signoff-13's 13 signal pins (eco-10), but it cannot touch
+  the clock net.
 * The record: power 86.5 mW against signoff-11's 84.1 mW, not renewed because the run missed its targets.
 * The SRAMs have a typical Liberty view only, so every timing and power figure that involves them is an estimate.
 
