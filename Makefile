@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all platform synth ihp-synth floorplan place check-floorplan early ci-flow ci model bench wrapper-test reset-x scan-test trunk cts route eco eco-test final views clock-check gray-check signoff picture map integration-tables FORCE
+.PHONY: all platform synth ihp-synth floorplan place check-floorplan early ci-flow ci model bench wrapper-test reset-x scan-test trunk cts route eco eco-test trunk-test final views clock-check gray-check signoff picture map integration-tables FORCE
 
 # tools and settings
 THREADS ?= 8
@@ -265,6 +265,10 @@ $(ECO_AFTER_SPEFS): $(EA)/plrx_%.spef: $(P)/eco.odb
 		$(OPENROAD) -no_init -exit flow/plrx/views.tcl,$(EA)/logs/spef_$*.log)
 $(P)/eco.gds: $(P)/eco.odb flow/plrx/gds.py
 	$(PYTHON_EXE) flow/plrx/gds.py $(P)/eco.def $@
+
+# trunk stops seen to fail on the trunk of cts-27, and the routed-length stop on a database given as TRUNK_ROUTED
+trunk-test: $(P)/place.odb
+	bash tests/trunk/run.sh $(P)/place.odb $(TRUNK_ROUTED)
 
 # clock wire comparison seen to fail on a routed database with one clock net altered
 eco-test: $(P)/route.odb

@@ -248,8 +248,12 @@ for {set round 0} {$round < $CLOCK_BALANCE_ROUNDS} {incr round} {
         set change [expr {$centre - $mean}]
         set room [expr {$ceiling - [dict get $latest $feed_name]}]
         # A chain's receiver goes in alone, in the first round, since its delay depends on the branch wire before it.
+        # It goes in wherever it leaves the feed's latest register under the ceiling, even past the window's centre,
+        # because a feed less than a receiver below the centre can only be delayed that way. With the receiver held
+        # to the centre, 42 feeds stayed below the window in the first trial of the rebuilt trunk, and the earliest
+        # register read 0.429 ns before the latest (tr1).
         if {$receiver eq ""} {
-            if {$change >= $receiver_delay - $half && $receiver_delay <= $room} {
+            if {$receiver_delay <= $room} {
                 delay_feed $feed_name [list $receiver_cell]
                 incr changes
             }

@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] .. lib flow.tcl]
 source [file join [file dirname [info script]] .. lib checks.tcl]
 source [file join [file dirname [info script]] .. lib legalise.tcl]
+source [file join [file dirname [info script]] .. lib clock_nets.tcl]
 flow::start
 set reports [file join $OUT reports]
 file mkdir $reports
@@ -200,25 +201,7 @@ set figures [read_figures [file join $OUT [expr {$round == 1 ? "route_second.fig
 set diodes_before [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] *__diode_*]]
 set grt_log [file join $reports route_grt_round$round.log]
 set grt_report [file join $reports route_congestion_round$round.rpt]
-# A round's route that ends congested routes again with the full capacity in the grid rows that hold the SRAMs' top
-# edges, where the macros' data pins leave two or three vertical tracks a cell. signoff-13's third round ended with an
-# overflow of 6 in one such cell on copy bank 3's top edge, and route-18's with 4, both on SRAM data and input nets.
-if {[checks::global_route $grt_log -congestion_report_file $grt_report -verbose -allow_congestion] > 0} {
-    file copy -force $grt_log $grt_log.congested
-    file copy -force $grt_report $grt_report.congested
-    foreach macro [flow::macros] {
-        set box [$macro getBBox]
-        set top [flow::to_um [$box yMax]]
-        set row [expr {floor($top / $SRAM_TOP_PITCH) * $SRAM_TOP_PITCH}]
-        set region [list [flow::to_um [$box xMin]] [expr {$row + 0.1}] [flow::to_um [$box xMax]] \
-            [expr {$row + $SRAM_TOP_PITCH - 0.1}]]
-        foreach layer {met2 met3 met4} {
-            set_global_routing_region_adjustment $region -layer $layer -adjustment 0.0
-        }
-    }
-    puts "round $round's global route ended congested: routing again with the SRAM top-edge rows at full capacity"
-    checks::global_route $grt_log -congestion_report_file $grt_report -verbose
-}
+checks::global_route $grt_log -congestion_report_file $grt_report -verbose
 lappend figures detour_nets_round$round [checks::report_detours "round $round's global route"]
 utl::teeFileBegin [file join $reports route_antennas_round$round.log]
 repair_antennas -iterations 5 -ratio_margin 30
@@ -329,6 +312,16 @@ while {[check_antennas] && $antenna_rounds < 3} {
     incr antenna_rounds
 }
 check_antennas -report_file [file join $reports route_antennas.rpt]
+
+# Routed length of the trunk nets
+# A trunk net that the detailed route took far past its planned path carries the slew and latency of the detour:
+# repeater e's net ran 3,885 um on a planned 1,960 um in signoff-13, with 0.75 ns of slew at ss. The stage stops
+# on a trunk net longer than CLOCK_TRUNK_STRETCH times its plan, with its database kept for the diagnosis.
+set long_trunks [clock_nets::long_trunk_nets $block $CLOCK_TRUNK_STRETCH [file join $reports route_trunk_lengths.txt]]
+if {[llength $long_trunks]} {
+    flow::save route_long_trunk.odb
+    flow::fail "trunk nets routed over $CLOCK_TRUNK_STRETCH times their planned length:\n[join $long_trunks \n]"
+}
 
 # Diodes on clock nets
 # They are only counted here. make signoff's own check clock-diodes judges the final database and fails when a clock

@@ -132,6 +132,9 @@ set SYNC_STAGE1 {\.stage1_reg\[\d+\]_reg$|\.stage1_reg_reg$}
 # insertion and 0.197 ns of skew in signoff-12, rounded up (*plrx design plan*, section Clocks).
 set CLOCK_ESTIMATE_INSERTION_MARGIN 0.19
 set CLOCK_ESTIMATE_SKEW_MARGIN 0.20
+# Longest route of a trunk net that the routing stage accepts, as a multiple of its planned length. The trunk stage
+# plans each net for its slew limit at that length.
+set CLOCK_TRUNK_STRETCH 1.25
 # Clock pin slew limit of the tree stage at tt (ns): the specification's 150 ps less the 6.5 ps by which the
 # estimate fell short of extraction at the ACS registers in signoff-10.
 set CLOCK_ESTIMATE_PIN_SLEW 0.143

@@ -1,6 +1,7 @@
 # plrx clock tree of clk: clkbuf_16 repeaters from the south-west entry, branch buffers, a feed at each cluster of
 # sinks and leaf buffers below the feeds
 source [file join [file dirname [info script]] .. lib flow.tcl]
+source [file join [file dirname [info script]] .. lib clock_nets.tcl]
 flow::start
 set reports [file join $OUT reports]
 file mkdir $reports
@@ -11,22 +12,41 @@ flow::apply_dont_use
 flow::set_rc
 flow::read_constraints
 
-# Trunk repeaters in core coordinates (um), each with the repeater that drives it. Two sit at the clk pin, since
-# the port's driver (a buf_4 in the SDC) took 0.28 ns at ss to reach repeaters 450 um away (route-13). One drives
-# a line north up the west edge to the demapper's gates below the bin memory (d). The other drives a line east to
-# the combiner channel (b), which feeds the frame-control region north of the bank group (f), and on to the
-# channel east of the bank column gap (c), which feeds repeaters inside the ACS array (h) and beside the
-# configuration handler and the traceback (k). A clkbuf_16 drives about 2,000 um within 0.46 ns of slew at ss. From
-# the pin to the south-west corner of the ACS array in one net, the line read 0.59 ns (tree try cts-11), and a
-# repeater between cost 0.4 ns (cts-13). Three more repeaters on e's line, each driving one far arm to h, k or f,
-# took 0.05 and 0.11 ns off h's and k's inputs, but their loads raised the slew at the end of e's line to 0.52 to
-# 0.54 ns at ss as extracted, over the 0.5 ns limit (route-19).
+# Trunk repeaters in core coordinates (um), each with the repeater that drives it and the corners of its planned
+# path from that driver. Three sit at the clk pin, since the port's driver (a buf_4 in the SDC) took 0.28 ns at ss
+# to reach repeaters 450 um away (route-13). Each trunk net ends at one place, where one repeater or two side by
+# side take it, because the detailed route served repeater e's two far loads b and c as two separate paths from
+# the pin, 3,856 um of wire on a 2,145 um guide and 0.75 ns of slew at ss (signoff-13). w runs up the west edge to
+# the demapper's gates below the bin memory (d). m runs along the strip below the lower copy banks and up their
+# column gap to b, which feeds the combiner channel and, on through the gaps, the frame-control region (f). e runs
+# along the same strip to the south-east corner of copy bank 3, where ch and ck each drive one far arm, to the ACS
+# array (h) and to the configuration handler and the traceback (k). With c driving both arms, a repeater in series
+# cost 0.395 ns (cts-13), and one repeater per arm on e's line put 0.52 to 0.54 ns of slew on its end (route-19).
 set CLOCK_TRUNK_CELL sky130_fd_sc_hd__clkbuf_16
-set CLOCK_TRUNK {w pin pin entry e pin pin entry b 950 480 e d 200 1010 w c 1500 500 e
-    h 1950 1050 c k 2000 650 c f 1000 1200 b}
-set CLOCK_EXPRESS {e}
+set CLOCK_TRUNK {
+    w  pin  pin  entry {}
+    m  pin  pin  entry {}
+    e  pin  pin  entry {}
+    d  300  1000 w     {{20 1000}}
+    b  1080 400  m     {{1080 15}}
+    f  1000 1200 b     {{1080 1200}}
+    ch 1615 15   e     {}
+    ck 1630 15   e     {}
+    h  1950 1050 ch    {{1615 1050}}
+    k  2004 650  ck    {{2004 15}}
+}
+# repeaters that drive no branch of their own
+set CLOCK_EXPRESS {m e ch}
 # height of the repeaters at the pin above the core edge
 set CLOCK_PIN_INSET 5.0
+
+# Trunk net limits. Loads beyond CLOCK_TRUNK_NEAR of the driver must lie within CLOCK_TRUNK_NEAR of each other, so
+# that the net has one far end. Each net is planned for a slew at ss under CLOCK_TRUNK_SLEW at CLOCK_TRUNK_STRETCH
+# times its planned length (setup.tcl). h and k feed the latest registers, and their inputs may not arrive later
+# than in the trunk of cts-27 (*plrx design plan*, section Clocks).
+set CLOCK_TRUNK_NEAR 100.0
+set CLOCK_TRUNK_SLEW 0.5
+set CLOCK_TRUNK_LATEST {h 1.355 k 1.355}
 
 # Clusters of sinks below one feed. A clock gate with more registers than this is cloned, one copy a cluster,
 # because the tree builder put four levels below the 960-register ACS gate.
@@ -187,7 +207,9 @@ set pin_x [expr {([$pin_box xCenter] - [$core xMin]) / double($dbu)}]
 set pin_repeaters 0
 set nodes {}
 set trunk_net [dict create entry $root]
-foreach {name x y parent} $CLOCK_TRUNK {
+set trunk_at [dict create entry [list $pin_x 0.0]]
+set trunk_paths {}
+foreach {name x y parent corners} $CLOCK_TRUNK {
     if {$x eq "pin"} {
         set x [expr {$pin_x + 12.0 * $pin_repeaters}]
         set y $CLOCK_PIN_INSET
@@ -195,7 +217,52 @@ foreach {name x y parent} $CLOCK_TRUNK {
     }
     set net [add_buffer clock_trunk_$name $x $y [dict get $trunk_net $parent]]
     dict set trunk_net $name $net
+    dict set trunk_at $name [list $x $y]
+    if {$parent ne "entry"} { dict set trunk_paths $name [concat [list [dict get $trunk_at $parent]] $corners [list [list $x $y]]] }
     if {$name ni $CLOCK_EXPRESS} { lappend nodes [list $name $net $x $y] }
+}
+
+# Keep-outs of the trunk: the channel between the copy bank rows (its crossing with the column gap is left free),
+# and the global-route grid row on each macro's top edge, whose vertical capacity overflowed in route-17 and
+# route-20 (*Detours at the bank edges*)
+set stops {}
+proc box_um {inst} {
+    global core dbu
+    set box [$inst getBBox]
+    return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] origin [list [$core xMin] [$core yMin] [$core xMin] [$core yMin]] {
+        expr {($value - $origin) / double($dbu)}
+    }]
+}
+set roles [flow::macro_roles]
+lassign [box_um [dict get $roles COPY0]] - channel_top
+set keep_outs {}
+foreach role {COPY2 COPY3} {
+    lassign [box_um [dict get $roles $role]] x0 - x1 y1
+    lappend keep_outs [list "channel above $role" $x0 $y1 $x1 $channel_top]
+}
+dict for {role inst} $roles {
+    lassign [box_um $inst] x0 - x1 y1
+    lappend keep_outs [list "top edge of $role" $x0 $y1 $x1 [expr {$y1 + $SRAM_TOP_PITCH}]]
+}
+proc crosses {x0 y0 x1 y1 keep_out} {
+    lassign $keep_out - kx0 ky0 kx1 ky1
+    return [expr {min($x0, $x1) < $kx1 && max($x0, $x1) > $kx0 && min($y0, $y1) < $ky1 && max($y0, $y1) > $ky0}]
+}
+dict for {name path} $trunk_paths {
+    set previous [lindex $path 0]
+    foreach point [lrange $path 1 end] {
+        lassign $previous x0 y0
+        lassign $point x1 y1
+        # a diagonal step runs horizontally first
+        foreach segment [list [list $x0 $y0 $x1 $y0] [list $x1 $y0 $x1 $y1]] {
+            foreach keep_out $keep_outs {
+                if {[crosses {*}$segment $keep_out]} {
+                    lappend stops "clock_trunk_$name: its planned path crosses the [lindex $keep_out 0]"
+                }
+            }
+        }
+        set previous $point
+    }
 }
 
 # Clock gates, cloned per cluster of their registers and each of them at the strongest drive, since a gate
@@ -449,7 +516,77 @@ foreach node $nodes {
         [get_property [get_pins clock_trunk_$name/A] arrival_max_rise] [llength [dict get $feeds_of $name]] $latest_feed \
         [expr {$latest_gated eq "" ? "-" : [format %.3f $latest_gated]}] $farthest]
 }
+
+# Trunk nets: one far end each, and the slew at ss at their planned length and stretched to the longest route
+# that the routing stage accepts
+set trunk_rows {}
+set parents [lsort -unique [lmap {- - - parent -} $CLOCK_TRUNK { set parent }]]
+foreach {name - - - -} $CLOCK_TRUNK {
+    if {$name ni $parents} continue
+    set net [dict get $trunk_net $name]
+    lassign [pin_point [$net getFirstOutput]] dx dy
+    set far {}
+    set near 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [pin_point $iterm] x y
+        if {abs($x - $dx) + abs($y - $dy) > $CLOCK_TRUNK_NEAR} { lappend far [list $iterm $x $y] } else { incr near }
+    }
+    if {![llength $far]} { flow::fail "[$net getName] has no far end" }
+    set xs [lmap load $far { lindex $load 1 }]
+    set ys [lmap load $far { lindex $load 2 }]
+    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $CLOCK_TRUNK_NEAR} {
+        lappend stops "[$net getName]: far loads [join [lmap load $far { [[lindex $load 0] getInst] getName }] {, }] at more than one place"
+    }
+    dict set trunk_rows $name [dict create net $net far [lmap load $far { lindex $load 0 }] near $near \
+        length [clock_nets::planned_length $net]]
+}
+proc far_slew {rows} {
+    set slews {}
+    dict for {name row} $rows {
+        set slew 0.0
+        foreach iterm [dict get $row far] {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+        dict set slews $name $slew
+    }
+    return $slews
+}
+set planned_slew [far_slew $trunk_rows]
+# the clock wire RC of ss, which the last corner's set-up has overwritten
+set corner $SLOW
+source $RC_TCL($SLOW)
+lassign $CLOCK_WIRE_RC resistance capacitance
+set_wire_rc -corner $SLOW -clock -resistance [expr {$resistance * $CLOCK_TRUNK_STRETCH}] \
+    -capacitance [expr {$capacitance * $CLOCK_TRUNK_STRETCH}]
+estimate_parasitics -placement
+set stretched_slew [far_slew $trunk_rows]
+set_wire_rc -corner $SLOW -clock -resistance $resistance -capacitance $capacitance
+estimate_parasitics -placement
+
+puts $fh "\ntrunk net              driver  far end      near loads  planned (um)  slew at ss (ns) x1.00  x$CLOCK_TRUNK_STRETCH  far end input (ns)"
+dict for {name row} $trunk_rows {
+    set far_names [lmap iterm [dict get $row far] { regsub {^clock_trunk_} [[$iterm getInst] getName] {} }]
+    set arrival 0.0
+    foreach iterm [dict get $row far] {
+        set arrival [expr {max($arrival, [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise])}]
+    }
+    puts $fh [format "%-22s %-7s %-12s %10d %13.0f %22.3f %6.3f %19.3f" [[dict get $row net] getName] $name [join $far_names ,] \
+        [dict get $row near] [dict get $row length] [dict get $planned_slew $name] [dict get $stretched_slew $name] $arrival]
+    if {[dict get $stretched_slew $name] >= $CLOCK_TRUNK_SLEW} {
+        lappend stops [format "%s: slew at ss %.3f ns at %s times its planned %.0f um, limit %s ns" [[dict get $row net] getName] \
+            [dict get $stretched_slew $name] $CLOCK_TRUNK_STRETCH [dict get $row length] $CLOCK_TRUNK_SLEW]
+    }
+}
+dict for {name limit} $CLOCK_TRUNK_LATEST {
+    set arrival [get_property [get_pins clock_trunk_$name/A] arrival_max_rise]
+    if {$arrival > $limit} {
+        lappend stops [format "clock_trunk_%s: input at %.4f ns at ss, later than %s ns" $name $arrival $limit]
+    }
+}
 close $fh
+if {[llength $stops]} { flow::fail "clock trunk stops:\n[join $stops \n]" }
 flow::write_figures [file join $OUT trunk.figures] [list clock_feeds [llength $feeds] clock_gate_clones $clones \
     clock_branches $branches clock_leaves $leaves feed_latency_max_ns [format %.3f $latest]]
 flow::save trunk.odb
