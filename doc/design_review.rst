@@ -468,3 +468,90 @@ what has been run so far.
      - the comparison seen failing on a database with one clock net routed
        again, then no difference in the release run
      - clock nets held as special nets and compared before and after, seen failing on a database with one segment of clk removed; eco-8 and eco-10 left every clock net unchanged; not yet final in a whole run: open
+   * - R39
+     - Point-to-point trunk nets remove the reach that the insertion budget
+       rests on. The latest ACS register read 3.254 ns at ss on the tree
+       stage's estimate (cts-27) against the 3.31 ns stop. Its path runs
+       through two nets with two far loads each (e to b and c, c to h and k),
+       and every recorded other way of serving two far loads failed: c alone
+       on e's net broke the antenna reach (cts-14), a repeater in series cost
+       0.395 ns (cts-13), and one repeater per far arm on e's line put 0.52 to
+       0.54 ns of slew on its end (route-19).
+     - serious
+     - Each trunk net has one far end, taken by one repeater or two side by
+       side, each of the two driving one far arm: ch and ck at copy bank 3's
+       south-east corner on a line of their own from the pin along the strip
+       below the lower banks, and b at the lower banks' column gap. The trunk
+       stage stops on two far loads, on a path through the bank-row channel
+       or a macro's top-edge row, on a planned slew of 0.5 ns at 1.25 times a
+       net's length, and on h or k later than 1.355 ns at ss. The routing
+       stage stops on a trunk net routed over 1.25 times its plan
+       (*plrx design plan*, section Clocks).
+     - the trunk stage's stops seen failing on cts-27's trunk (``make
+       trunk-test``); the routed-length stop seen failing on signoff-13's
+       database; the trunk stage's table of planned lengths and slews; the
+       routed lengths and insertion and skew at every corner on the final
+       layout
+     - trunk stops seen failing on cts-27's trunk; cts-28 reads h at 1.272 ns and k at 1.233 ns; cts-29 reads 3.111 and 0.344 ns at ss on the estimate; routed-length stop fails on signoff-13 (e's net at 1.98 times); final layout: open
+   * - R40
+     - A status bit taken at the output would land on the wrong frame. The
+       status byte is put together at the demapper's close and carried
+       through the combiner, the Viterbi decoder and the traceback. With
+       ``dec_ready`` low from frame X's last payload symbol for about six
+       symbol periods, frame Y's frame-control word, decoded with a parity
+       failure, leaves ahead of X's status byte, and a bit taken from the
+       decoder's flag marks X.
+     - serious
+     - The status byte stays as it is. The engineering change adds register
+       13 alone, with the parity flag held beside the word at the decoder's
+       output (*plrx interface specification*, section Frame control).
+     - none needed for the dropped bit; the register's cases are under R41
+     - the status byte is unchanged in plrx_eco1's specification and patch: closed
+   * - R41
+     - Register 13 changes during a readback packet. The specification lets
+       only registers 8 to 12 change during a packet. A read header 0x2D01
+       taken in cycle h reads register 13 in cycle h+4, while a
+       frame-control word can move at ``dec_`` in cycles h+1 to h+3.
+     - serious
+     - ``FC_ERRORS`` counts in the cycle after the one in which the word's
+       second byte moves at ``dec_``, and the rule becomes registers 8 to 13,
+       with an example (*plrx interface specification*, section Commands and
+       registers).
+     - a case with a failing frame-control word sent during a readback
+       packet, checked bit-exact against the model on RTL and on the ECO's
+       netlist
+     - specification, model and case ``fc_errors_readback`` written; bench on the patched RTL and the ECO's netlist: open
+   * - R42
+     - Sixteen new flops on an existing leaf break the clock-pin slew. Leaves
+       are clkbuf_8 cells for at most 12 registers within 80 um, and leaves of
+       14 read 154 ps at tt extracted (signoff-10) against 150 ps. A gated
+       leaf of the configuration registers would also clock the counter only
+       on a committed write.
+     - serious
+     - A new clkbuf_8 leaf for the counter's flops on the ungated feed that
+       the patched netlist gives them, listed under the ``[frozen]``
+       exceptions of plrx_eco1.
+     - clock-pin slew at tt and insertion and skew at every corner on the
+       ECO's database; equivalence of the ECO's netlist with the patched RTL
+     - open
+   * - R43
+     - The ECO's base database cannot be rebuilt. Release 1.1 was built by an
+       older tree (repeaters a, e, b, c, g and f, leaves of 14), and the flow
+       at the head builds another, so ``make`` cannot rebuild the released
+       layout.
+     - serious
+     - The base is the release built with the rebuilt trunk or, if the block
+       cannot be released so, the routed database that ``make`` builds at the
+       commit where the trunk work ends. RTL and flow are frozen there.
+     - ``make signoff`` from a clean checkout builds the base and the ECO, and
+       runs both configurations
+     - open
+   * - R44
+     - New flops on one chain break the chain balance. Adding 17 flops to the
+       shortest ``clk`` chain makes it about 899 long against 882 and 883,
+       and the project's check allows a difference of two per clock.
+     - minor
+     - The new flops are spread over the nearby ``clk`` chains.
+     - the floorplan and scan check and the scan shift simulation on the
+       ECO's database
+     - open

@@ -505,12 +505,14 @@ won inside the tree.
      - cells
      - placed
    * - trunk
-     - clkbuf_16 ``clock_trunk_w`` and ``clock_trunk_e`` at the pin. w drives
-       d, and e drives b and c. b drives f, and c drives h and k
-     - pin, pin, combiner channel (950, 480), west edge below the bin memory
-       (200, 1010), channel east of the column gap (1500, 500), ACS array
-       (1950, 1050), beside the configuration handler and the traceback
-       (2000, 650), north of the bank group (1000, 1200)
+     - clkbuf_16 ``clock_trunk_w``, ``_m`` and ``_e`` at the pin. w drives
+       d, m drives b, and e drives ch and ck. b drives f, ch drives h and ck
+       drives k
+     - pin, pin, pin, west edge below the bin memory (300, 1000), north end
+       of the lower banks' column gap (1080, 400), north of the bank group
+       (1000, 1200), side by side at copy bank 3's south-east corner (1615,
+       15) and (1630, 15), ACS array (1950, 1050), beside the configuration
+       handler and the traceback (2004, 650)
    * - branch
      - clkbuf_16 ``clock_branch_*``, at most eight feeds each within 350 um
      - 30 um from its repeater, towards its feeds
@@ -525,7 +527,8 @@ won inside the tree.
 The RTL has one ``plrx_clock_gate`` for each enable. A gate with more than 64
 registers is cloned in layout, one copy (``<gate>_clone<n>``) for each cluster,
 each copy on the same enable and test enable. Every SRAM has a tap of its own.
-Each feed goes to the nearest repeater that takes feeds (all but e). Feeds
+Each feed goes to the nearest repeater that takes feeds (all but m, e and
+ch). Feeds
 near the entry would arrive up to 1 ns early, so after the tree is placed they
 get clock delay cells in front of them (``flow/plrx/cts.tcl``).
 The tree builder builds only the tree of ``fe_clk``, whose registers lie
@@ -544,7 +547,11 @@ place where they can be, and added or removed otherwise. Eight rounds at most
 are run, and the last one only takes delay off, since every legalization moves
 cells a little and a cell added then would not be measured again. Every chain
 starts with a clkbuf_16 receiver, placed in a round of its own, so that the
-branch net ends on a large gate. In route-19 the branch nets of feeds within
+branch net ends on a large gate. The receiver takes about 0.26 ns, so it goes
+in wherever it leaves the feed's latest register under the ceiling, even if
+the feed's mean then lands above the window's centre. Held to the centre, it
+left every feed between 0.19 and 0.32 ns under the latest feed's mean where it
+was, and cts-28 stopped on 0.429 ns of skew with 42 feeds below the window. In route-19 the branch nets of feeds within
 300 um of their buffer ended on delay cells, and 19 clock nets were over the
 antenna rule after the detailed route, 18 of them with diodes (3 at most on
 one). In signoff-12 the balance counted the receivers at 0.15 ns, though they
@@ -569,81 +576,166 @@ The window is set from three figures of signoff-12:
 
 The smallest changes are about 0.08 ns (s25_1 to s18_1) and 0.19 ns
 (clkbuf_2), so a feed just under the bottom can stay there, and the stage
-reports each feed outside its window. It stops when the latest delayed
+reports each feed outside its window (34 in cts-29, the earliest register
+0.344 ns before the latest). It stops when the latest delayed
 register at ss is later than the latest undelayed one (seen on cts-20 to
 cts-23). In cts-27 the balance placed 289 delay cells (126 receivers), against
 298 (150) in signoff-12. The latest delayed register read 3.195 ns and the
 latest undelayed one 3.254 ns, with 3.254 ns of insertion and 0.357 ns of skew
 at ss. The clock group of ``report_power`` at tt, with the tool's default
-activity, fell from 16.5 to 16.1 mW.
+activity, fell from 16.5 to 16.1 mW. On the rebuilt trunk (cts-29) the balance
+placed 244 delay cells, the latest delayed register reads 3.051 ns against
+3.111 ns, and the clock group stays at 16.1 mW.
+
+Trunk nets
+~~~~~~~~~~
+
+Each trunk net ends at one place, where one repeater or two side by side take
+it, and its branch buffers sit within 100 um of either end. A net with two far
+loads can be routed as two separate paths from its driver: in signoff-13 the
+detailed route took repeater e's net to b and c that way, 3,885 um of wire on
+a planned 1,960 um, with 0.75 ns of slew at ss. Two repeaters side by side at
+a far end each drive one far arm, so ch and ck keep the reach that c driving
+both h and k gave, without a repeater in series (one in series cost 0.395 ns
+at ss in cts-13).
+
+The trunk runs where the congestion maps show free routing space, up the
+core's west edge and along the strip below the lower copy banks, which is
+about 58 met3 tracks high and had no overflow in route-17. No repeater and no
+planned path lies in the channel between the bank rows (its crossing with the
+column gap is left free) or in the global-route grid row on a macro's top
+edge, where every overflow of the routing stage so far has been. b sits at the
+north end of the lower banks' column gap rather than at its south mouth,
+because from the mouth several of the channel's clock gates would lie 600 to
+780 um from their branch buffer, over the 590 um that a gate may hang there.
+d moved east to (300, 1000), so that the demapper gate at the upper banks'
+south-west corner hangs on d at 568 um rather than on b at 812 um.
+
+Each net is planned for a slew at ss under 0.5 ns at 1.25 times its planned
+length, the longest route that the routing stage accepts. The trunk stage
+reads that slew on placement parasitics with the clock wire's resistance and
+capacitance scaled by 1.25, which scales a wire's delay as its length would.
+It stops on a trunk net with far loads at more than one place, on a planned
+path through a keep-out, on a planned slew of 0.5 ns or more, and on h's or
+k's input later than in cts-27 (1.355 ns at ss). ``make trunk-test`` runs the
+stage on cts-27's trunk, where every one of these stops fails. From the trunk
+stage's report (cts-28):
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - far end
+     - loads near the driver
+     - planned (um)
+     - slew at ss, at 1.0 and 1.25 times (ns)
+     - far end's input at ss (ns)
+   * - w
+     - d
+     - 2
+     - 1,279
+     - 0.325, 0.393
+     - 0.616
+   * - m
+     - b
+     - 0
+     - 1,442
+     - 0.338, 0.416
+     - 0.628
+   * - e
+     - ch and ck
+     - 0
+     - 1,599
+     - 0.384, 0.470
+     - 0.665
+   * - b
+     - f
+     - 7
+     - 955
+     - 0.313, 0.363
+     - 1.203
+   * - ch
+     - h
+     - 0
+     - 1,368
+     - 0.323, 0.396
+     - 1.272
+   * - ck
+     - k
+     - 2
+     - 1,052
+     - 0.281, 0.334
+     - 1.233
+
+A net's planned length is the rectilinear spanning tree over its cells. The
+routing stage compares every trunk net's routed length with it after the
+detailed route and its antenna rounds, and stops above 1.25 times, naming the
+net. On signoff-13's routed database it stops on e's net at 1.98 times.
 
 Stage costs
 ~~~~~~~~~~~
 
 The port's driver in the SDC is a buf_4. In the first trunk, 450 um of port
 net from the pin to the first repeater cost 0.425 ns at ss, and 0.28 ns in
-route-13, so the first two repeaters sit at the pin. Each then drives a single
-line of at most about 2,000 um, which a clkbuf_16 drives within 0.46 ns of
-slew at ss. One line from the pin to the ACS array in a single net read
-0.59 ns (cts-11), and a repeater in the middle of it cost 0.4 ns (cts-13). The
-arrivals at ss on placement parasitics, from the tree stage's report
-(``trunk_latency.txt``), with the clock entry at 0:
+route-13, so the first repeaters sit at the pin. Three of them there cost
+0.115 ns at w's input, against 0.081 ns for two. A clkbuf_16 stage into 1 to
+1.6 mm of wire costs 0.50 to 0.61 ns at ss with its load. The arrivals at ss
+on placement parasitics, from the tree stage's report (``trunk_latency.txt``),
+with the clock entry at 0:
 
 .. list-table::
    :header-rows: 1
 
    * - repeater
-     - input, cts-17 (ns)
-     - latest feed, cts-17 (ns)
-     - input, cts-25, arms withdrawn (ns)
-     - latest feed, cts-25, arms withdrawn (ns)
+     - input, cts-27 (ns)
+     - latest feed, cts-27 (ns)
+     - input, cts-28 (ns)
+     - latest feed, cts-28 (ns)
    * - w
      - 0.081
      - 0.964
-     - 0.081
-     - 0.964
+     - 0.115
+     - 1.036
    * - b
      - 0.670
      - 1.714
-     - 0.704
-     - 1.569
-   * - c
+     - 0.628
+     - 1.694
+   * - c (cts-27), ck (cts-28)
      - 0.675
      - 1.831
-     - 0.710
-     - 1.610
+     - 0.665
+     - 1.675
    * - d
      - 0.549
      - 1.359
-     - 0.549
-     - 1.359
+     - 0.616
+     - 1.420
    * - f
      - 1.263
      - 1.945
-     - 1.252
-     - 1.899
+     - 1.203
+     - 1.903
    * - h
      - 1.355
      - 2.223
-     - 1.301
-     - 2.109
+     - 1.272
+     - 2.115
    * - k
      - 1.353
      - 2.262
-     - 1.241
-     - 2.059
+     - 1.233
+     - 2.123
 
 In route-13 the demapper's gates below the bin memory hung on a repeater 780 to
 1,090 um away, and their registers set the balance target at 3.276 ns. On d
-they arrive 0.9 ns earlier. c drives both h and k, and that stage costs
-0.68 ns. In cts-25 each far arm had a driver of its own on e's line (g for h, j
-for k, i for f). The gain was small, 0.05 ns at h and 0.11 ns at k, because
-e's line reaches every repeater on it at 0.51 ns of slew, and a clkbuf_16 with
-that input slew takes 0.51 to 0.58 ns (g's output at 1.288 ns). The three
-extra loads then raised that slew to 0.52 to 0.54 ns at ss on the extraction
-of route-19, over the 0.5 ns limit, so the arms went back on b and c. Feeding h
-from e instead made e's net longer than the repair's wire limit of 2,933 um,
-and three buffers went in (cts-12).
+they arrive 0.9 ns earlier. In cts-27, c drove both h and k and that stage
+cost 0.68 ns. One driver per far arm on e's line (cts-25) gained only 0.05 ns
+at h and 0.11 ns at k, because e's line then reached every repeater on it at
+0.51 ns of slew, and the extra loads raised that slew to 0.52 to 0.54 ns at ss
+on the extraction of route-19. Giving the far pair a line of its own from the
+pin took h and k 0.083 and 0.120 ns earlier, and the latest feed from 2.262 to
+2.123 ns.
 
 Antenna lengths of clock nets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -686,7 +778,7 @@ ratio x ``G`` / 1.6:
 
 Several loads on one piece add their gate areas. On met4 every piece is
 joined to its driver, since nothing routes above it, so the vertical lines
-(the west line to d, the line from c up to h) take the full length. A met3
+(the west line to d, the line from ch up to h) take the full length. A met3
 piece that reaches a gate before it reaches its driver has the ratio of 400,
 which is why the far ends must be large gates. The antenna repair works at
 70% of the rule, and a routed net runs longer than its span, so the tree
@@ -935,12 +1027,22 @@ routes and counts the violators at ss with the diodes in place, and a round
 with violators left repairs them and hands on to the next. A clean round or
 the third goes on to the detailed route. The repairs lift the case analysis on
 ``scan_en`` while they run, whose pins were 55 of 65 violators when it was
-held. Every whole global route of the stage must end without overflow. A
-round's route that ends congested routes once more with the grid rows that
-hold the SRAMs' top edges at full capacity (no adjustment on met2 to met4),
-since the macros' data pins leave those cells two or three vertical tracks.
-In signoff-13 the third round's route ended with an overflow of 6 in one cell
-on copy bank 3's top edge, and routed again it had none.
+held. Every whole global route of the stage must end without overflow.
+
+The grid row that holds an SRAM's top edge has little vertical capacity,
+because the macro's obstructions fill its lower 2 um and its data pins leave
+two or three tracks a cell. route-18 and signoff-13's third round overflowed
+there, by 4 and 6 in one cell on SRAM data and input nets. In signoff-13 a
+second global route with those rows at full capacity (a region adjustment of
+0 on met2 to met4) ended clean, but the router's capacities had wrapped: 964
+GRT-0114 underflow warnings, and 31,976,562 met2 tracks after derating against
+456,872 without the adjustment. The same happens with an adjustment of 0.1
+and with a region over the free part of the row alone, so the router gives no
+way to set those rows' capacity, and the second route is dropped. Moving the
+macros so that their top edges fall on a grid line would put the data pins'
+stubs in the fully blocked row below it, which is what the floorplan study of
+release 1.1 cured by the 2 um offset, so the floorplan stays. The stage stops
+on any overflow, and a whole run that stops there needs a floorplan change.
 
 A repair stage after detailed routing (``flow/plrx/eco.tcl``, ``make eco``)
 reads the extracted parasitics of every corner and removes the fill. It
