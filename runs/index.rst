@@ -961,3 +961,33 @@ global route of the placed cells.
      - 5 clock nets rerouted twice, 6 diodes on 6 clock nets; ``clock_trunk_e_out`` still 3,856 um; extracted insertion 3.792 ns and skew 0.841 ns at ss, as in signoff-13
      -
      - *Whole run of the fifth round*
+   * - trunk-test
+     - a28f37c (signoff-13's placement, 2 threads)
+     - trunk stage on cts-27's trunk; routed-length check on signoff-13's route.odb
+     -
+     -
+     -
+     -
+     - stopped on b, c, h, k and f's planned paths through the channel or a top-edge row, on two far loads on e's and c's nets, on 0.572 ns of slew at 1.25 times on e's net, and on h at 1.3555 ns; the routed-length check stopped on ``clock_trunk_e_out`` at 1.98 times its planned 1,960 um
+     -
+     - *Clock trunk with one far end per net*
+   * - cts-28
+     - trial tr1 (signoff-13's placement, 4 threads)
+     - trunk with one far end per net, balance with the receiver held to the window's centre
+     - +0.048
+     - 0
+     - +0.102
+     -
+     - trunk stops passed (h 1.272 ns, k 1.233 ns); insertion 3.111 ns, skew 0.429 ns at ss, over the 0.40 ns stop; 42 feeds below the window; 236 delay cells
+     -
+     - *Clock trunk with one far end per net*
+   * - cts-29
+     - a28f37c (trial tr2, signoff-13's placement, 4 threads; the same in signoff-14 at 8 threads)
+     - receiver wherever it stays under the ceiling
+     - +0.048
+     - 0
+     - +0.102
+     -
+     - insertion 3.111 ns, skew 0.344 ns at ss, 1.713 and 0.214 ns at tt, 1.147 and 0.155 ns at ff; latest delayed register 3.051 ns against 3.111 ns; 244 delay cells; 34 feeds below the window; clock pin slew 122.9 ps at tt; passed
+     -
+     - *Clock trunk with one far end per net*
