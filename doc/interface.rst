@@ -379,6 +379,17 @@ arrays ``Er`` and ``Ec`` start at 0, and ``limit`` clamps to -511 to +511:
 Here the sign of 0 counts as positive. The word is the decided bits at
 positions 5i + c. It is sent as two bytes with tag 1, ``f[7:0]`` first.
 
+The decisions of all 25 code bits are then checked against the code. Every
+row (bits 5i to 5i + 4) and every column (bits j, j + 5, and so on to
+j + 20) must have an XOR of 0. A word whose decisions break any of these ten
+parities is sent as decided and is counted in ``FC_ERRORS``. For example, a
+word decided with bits 0 and 2 set and every other bit clear breaks columns 0
+and 2 but no row. A wrong word whose decisions form a valid code word is not
+counted. The check leaves the frame's status byte unchanged, with bit 3
+reserved and 0. That byte is assembled when the demapper closes the frame and
+travels behind the payload, so the next frame's word can leave ahead of it,
+and a flag added at the output would mark the wrong frame.
+
 Output stream
 -------------
 
@@ -482,13 +493,22 @@ registers of one packet are read in different cycles. While ``dec_ready`` stays
 high from the cycle that takes the read header on, register ``a`` + ``i`` is
 read 4 + 2i cycles after that cycle. A register read in a cycle shows the
 updates of all earlier cycles, and an update in the same cycle appears only in
-a later readback. Only registers 8 to 12 can change during a packet, since no
+a later readback. Only registers 8 to 13 can change during a packet, since no
 command word is taken until it has been handed on. ``FRAMES`` counts a start
 bin, and ``DROPPED`` a dropped bin, in the cycle after the one in which the bin
 is taken from the input queue. For example, a read header 0x2A03 taken in cycle
 ``h`` reads ``FRAMES`` in cycle ``h`` + 8. A start bin taken from the queue in
 cycle ``h`` + 7 is counted in cycle ``h`` + 8 and is missing from the packet,
 while one taken in cycle ``h`` + 6 is counted in cycle ``h`` + 7 and included.
+
+``FC_ERRORS`` counts a frame-control word in the cycle after the one in which
+the word's second byte moves at ``dec_``. A read header 0x2D01 taken in cycle
+``h`` reads ``FC_ERRORS`` in cycle ``h`` + 4. The packet's first byte reaches
+``dec_`` in that cycle, so a word's second byte can still move there in cycles
+``h`` + 1 to ``h`` + 3. If it moves in cycle ``h`` + 1 or ``h`` + 2, it is
+counted in cycle ``h`` + 2 or ``h`` + 3 and included in the packet. If it moves
+in cycle ``h`` + 3, it is counted in cycle ``h`` + 4 and is missing from the
+packet, and only the next readback shows it.
 
 A frame takes ``MODE``, ``TONEMAP`` and ``SHIFT`` from the registers as they are
 when its start bin is taken from the input queue. Writes that complete later
@@ -545,11 +565,20 @@ apply from the next frame on, so a frame never sees part of a packet.
      - read
      - 0
      - frames started since reset, wraps at 0x10000
-   * - 13 to 15
+   * - 13
+     - ``FC_ERRORS``
+     - read
+     - 0
+     - frame-control words sent since reset whose decisions break a parity
+       (see Frame control), stops at 0xFFFF
+   * - 14 and 15
      - reserved
      - read
      - 0
      - 0
+
+``FC_ERRORS`` counts from the first engineering change, plrx_eco1. In earlier
+releases register 13 is reserved and reads 0.
 
 The demapper time of a frame-control or payload symbol counts the cycles from
 the one in which the symbol's carrier-0 bin is taken from the input queue to
