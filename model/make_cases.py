@@ -8,10 +8,10 @@ import random
 import sys
 
 from plrx_model import (
-    CARRIERS, COUNTER_LIMIT, DBPSK, DECODE_MAX, DEMAP_MAX, DQPSK, DROPPED, FIRST_PAYLOAD_SYMBOL, FRAMES,
-    LAST_CARRIER, MODE, RATE_HALF, RATE_THREE_QUARTERS, ROBO, SHIFT, STREAM_END, TAGS, TONEMAP0, FrameSpec,
-    Receiver, control_sums, frame_control_code, frame_words, pack_bin, steps_per_unit, tonemap_words,
-    transmit_frame, unpack_bin,
+    CARRIERS, COUNTER_LIMIT, DBPSK, DECODE_MAX, DEMAP_MAX, DQPSK, DROPPED, FC_ERRORS, FIRST_PAYLOAD_SYMBOL,
+    FRAMES, LAST_CARRIER, MODE, RATE_HALF, RATE_THREE_QUARTERS, REGISTER_RESET, ROBO, SHIFT, STREAM_END, TAGS,
+    TONEMAP0, FrameSpec, Receiver, broken_columns, broken_rows, control_sums, frame_control_code, frame_words,
+    pack_bin, steps_per_unit, tonemap_words, transmit_frame, unpack_bin,
 )
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
@@ -88,10 +88,10 @@ def read_header(first, count):
 
 
 class Run:
-    def __init__(self, name):
+    def __init__(self, name, count_fc_errors=False):
         self.name = name
         self.events = []
-        self.receiver = Receiver()
+        self.receiver = Receiver(count_fc_errors)
         self.now_ns = 0.0
         self.last_bin_ns = -math.inf
         self.hold_end_ns = -math.inf
@@ -139,9 +139,14 @@ class Run:
         self.add(EVENT_STALL_COUNT, bins)
 
     def read(self, first, count, first_after_reset=False):
-        if first + count > DROPPED and first <= FRAMES:
+        if first + count > DROPPED and first <= FC_ERRORS:
             assert self.quiet(), f"{self.name}: counters read while bins may be in flight"
         self.command(read_header(first, count), first_after_reset)
+
+    def read_behind_word(self, first, count):
+        self.add(EVENT_COMMAND, 0, read_header(first, count))
+        self.now_ns += COMMAND_NS
+        self.receiver.take_read_behind_word(read_header(first, count))
 
     def bin_then_read(self, word, gap, first, count, same_cycle):
         header = read_header(first, count)
@@ -428,17 +433,27 @@ FC_NOISE_AMPLITUDE = 400
 FC_NOISE_SIGMA = 480
 
 
-def control_errors(spec, seed):
+def control_record(spec, seed, shift=REGISTER_RESET[SHIFT]):
     frame = transmit_frame(dataclasses.replace(spec, seed=seed))
     receiver = Receiver()
+    receiver.registers[SHIFT] = shift
     for words in frame_words(frame)[:FIRST_PAYLOAD_SYMBOL]:
         for word in words:
             receiver.take_bin(word)
-    record = receiver.records[0]
+    return receiver.records[0]
+
+
+def control_outcome(spec, seed):
+    record = control_record(spec, seed)
     code = frame_control_code(spec.control_word)
     sums = [value for row in control_sums(record.control_values) for value in row]
     wrong = sum(1 for index in range(len(code)) if (sums[index] < 0) != bool(code[index]))
-    return wrong, record.control_word == spec.control_word
+    return wrong, record.control_word == spec.control_word, record.control_broken
+
+
+def control_errors(spec, seed):
+    wrong, corrected, _ = control_outcome(spec, seed)
+    return wrong, corrected
 
 
 def noisy_control_seed(spec, wanted, first_seed):
@@ -877,12 +892,185 @@ def burst_run():
     return run
 
 
+# FC_ERRORS runs of the first engineering change
+# These runs count failing frame-control words in register 13, so their receiver has the counter on. Frame control
+# is noisy with the payload clean, as in fc_noise, at a sigma where about one word in eight still breaks a parity
+# after the four iterations.
+FC_ERROR_AMPLITUDE = 400
+FC_ERROR_SIGMA = 600
+FC_ERROR_PRESET = 0xFFFE
+
+# clk cycles of dec_ready held low from the last frame-control bin, and fe_clk cycles from that bin to the read
+# header. The word is decided about 100 clk cycles after that bin (the demapper's pipeline and the decoder's 87
+# cycles), so it sits in the output stage when the header is taken, and the hold ends about 600 cycles later.
+WORD_HOLD_CYCLES = 1000
+WORD_WAIT_CYCLES = 250
+
+# A column pass ends every iteration, so a column stays broken only where a decision total comes out at exactly 0,
+# which needs ties between small values. The word that breaks a column alone is sent with SHIFT at 26, where the
+# frame-control soft values are a few LSB.
+COLUMN_ONLY_SHIFT = 26
+
+
+def fc_error_spec(word, seed=0, payload_symbols=1):
+    return FrameSpec(DBPSK, RATE_HALF, payload_symbols=payload_symbols, control_word=word,
+                     amplitude=FC_ERROR_AMPLITUDE, noise=FC_ERROR_SIGMA,
+                     noisy_symbols=tuple(range(FIRST_PAYLOAD_SYMBOL)), seed=seed)
+
+
+# The payload bits come first from the frame's random source, so the seed is searched at the frame's own length.
+def fc_error_seed(word, first_seed, corrected, broken, least_wrong=1, payload_symbols=1):
+    spec = fc_error_spec(word, payload_symbols=payload_symbols)
+    seed = first_seed
+    while True:
+        wrong, word_right, word_broken = control_outcome(spec, seed)
+        if word_right == corrected and word_broken == broken and wrong >= least_wrong:
+            return seed
+        seed += 1
+
+
+def column_failure_seed(word, first_seed):
+    spec = fc_error_spec(word)
+    seed = first_seed
+    while True:
+        decisions = control_record(spec, seed, COLUMN_ONLY_SHIFT).control_decisions
+        if broken_columns(decisions) and not broken_rows(decisions):
+            return seed
+        seed += 1
+
+
+def send_failing_word(run, word, first_seed):
+    seed = fc_error_seed(word, first_seed, corrected=False, broken=True)
+    return run.send_frame(fc_error_spec(word, seed), check_payload=False, check_control=False)
+
+
+def fc_errors_uncorrected_run():
+    run = Run("fc_errors_uncorrected", count_fc_errors=True)
+    for index, word in enumerate([0xC0DE, 0x1F2E, 0x8421]):
+        send_failing_word(run, word, 1300 + 100 * index)
+        run.wait(QUIET_CYCLES)
+        run.read(FC_ERRORS, 1)
+
+    # every row parity met, a column broken
+    run.write(SHIFT, [COLUMN_ONLY_SHIFT])
+    seed = column_failure_seed(0x7B3D, 0)
+    run.send_frame(fc_error_spec(0x7B3D, seed), check_payload=False, check_control=False)
+    run.wait(QUIET_CYCLES)
+    run.read(FC_ERRORS, 1)
+    run.write(SHIFT, [REGISTER_RESET[SHIFT]])
+
+    # a wrong word that meets every parity is not counted
+    seed = fc_error_seed(0x4B4B, 1600, corrected=False, broken=False)
+    run.send_frame(fc_error_spec(0x4B4B, seed), check_payload=False, check_control=False)
+    run.wait(QUIET_CYCLES)
+    run.read(DROPPED, 4)
+    run.finish()
+    return run
+
+
+def fc_errors_corrected_run():
+    run = Run("fc_errors_corrected", count_fc_errors=True)
+    for index, word in enumerate([0x0F1E, 0xA5C3, 0x7E81, 0x3333]):
+        seed = fc_error_seed(word, 1700 + 100 * index, corrected=True, broken=False, least_wrong=index + 2)
+        run.send_frame(fc_error_spec(word, seed), check_payload=False)
+        run.wait(QUIET_CYCLES)
+        run.read(FC_ERRORS, 1)
+
+    # one failing word, so that the run also shows the counter moving
+    send_failing_word(run, 0x5E5E, 2100)
+    run.wait(QUIET_CYCLES)
+    run.read(DROPPED, 4)
+    run.finish()
+    return run
+
+
+def fc_errors_readback_run():
+    run = Run("fc_errors_readback", count_fc_errors=True)
+    send_failing_word(run, 0x2D01, 2200)
+    run.wait(QUIET_CYCLES)
+    run.read(FC_ERRORS, 1)
+
+    # The second failing word waits in the output and skid registers under a held dec_ready while a read of
+    # FC_ERRORS is taken. At the release its second byte moves at dec_ in the cycle before the one that hands the
+    # packet's byte n to the output stage, so it is counted in the cycle that reads the register. The packet must
+    # show 1 and the next read 2.
+    seed = fc_error_seed(0xD2FE, 2300, corrected=False, broken=True)
+    frame = transmit_frame(fc_error_spec(0xD2FE, seed))
+    key = len(run.receiver.records)
+    symbols = frame_words(frame)
+    for words in symbols[:FIRST_PAYLOAD_SYMBOL]:
+        run.send_symbol(words)
+    run.hold_ready(WORD_HOLD_CYCLES)
+    run.wait(WORD_WAIT_CYCLES)
+    run.read_behind_word(FC_ERRORS, 1)
+    for words in symbols[FIRST_PAYLOAD_SYMBOL:]:
+        run.send_symbol(words)
+    run.checks.append((key, frame, False, False))
+
+    run.wait(2 * QUIET_CYCLES)
+    run.read(FC_ERRORS, 1)
+    run.read(DROPPED, 4)
+    run.finish()
+    return run
+
+
+def fc_errors_reset_run():
+    run = Run("fc_errors_reset", count_fc_errors=True)
+    send_failing_word(run, 0x6B6B, 2400)
+    run.wait(QUIET_CYCLES)
+    run.read(FC_ERRORS, 1)
+
+    # core reset in the second payload symbol, after the word has been counted
+    seed = fc_error_seed(0x9C9C, 2500, corrected=False, broken=True, payload_symbols=2)
+    frame = transmit_frame(fc_error_spec(0x9C9C, seed, payload_symbols=2))
+    symbols = frame_words(frame)
+    for words in symbols[:FIRST_PAYLOAD_SYMBOL + 1]:
+        run.send_symbol(words)
+    run.wait(QUIET_CYCLES)
+    run.read(FC_ERRORS, 1)
+    for word in symbols[FIRST_PAYLOAD_SYMBOL + 1][:40]:
+        run.bin(word)
+    run.reset(core=True, offset=reset_offset(3))
+    run.read(DROPPED, 4, first_after_reset=True)
+
+    send_failing_word(run, 0x3A3A, 2600)
+    run.wait(QUIET_CYCLES)
+    run.read(DROPPED, 4)
+    run.finish()
+    return run
+
+
+def fc_errors_saturation_run():
+    # Saturation needs 65,535 failing words, far too long for the bench, so the count starts near the limit. The
+    # run must be given +fc_errors_preset=fffe, on which the bench deposits 0xFFFE in u_config.fc_error_count
+    # once, right after the release of the run's first reset and before its next event. The deposit is meant for
+    # the RTL, where the counter is one 16-bit variable, so the run is not for netlists. The first read shows
+    # whether the deposit was made.
+    run = Run("fc_errors_saturation", count_fc_errors=True)
+    run.receiver.fc_errors = FC_ERROR_PRESET
+    run.read(FC_ERRORS, 1)
+    for index, word in enumerate([0xE7E7, 0x1818]):
+        send_failing_word(run, word, 2700 + 100 * index)
+        run.wait(QUIET_CYCLES)
+        run.read(FC_ERRORS, 1)
+
+    run.reset(core=True, offset=reset_offset(5))
+    run.read(FC_ERRORS, 1, first_after_reset=True)
+    send_failing_word(run, 0x4242, 2900)
+    run.wait(QUIET_CYCLES)
+    run.read(DROPPED, 4)
+    run.finish()
+    return run
+
+
 RUNS = (workload_run, robo_run, dbpsk_run, dqpsk_run, fc_noise_run, config_run, backpressure_run,
         reset_core_run, reset_frontend_run, reset_both_run, errors_run, burst_run)
+ECO1_RUNS = (fc_errors_uncorrected_run, fc_errors_corrected_run, fc_errors_readback_run, fc_errors_reset_run,
+             fc_errors_saturation_run)
 
 
-def build_runs():
-    runs = [make() for make in RUNS]
+def build_runs(makers=RUNS + ECO1_RUNS):
+    runs = [make() for make in makers]
     for run in runs:
         problem = check_event_rules(run.events)
         assert problem is None, f"{run.name}: {problem}"
@@ -911,7 +1099,7 @@ def summary(run):
     statistics = run.receiver.statistics
     magnitude = statistics.magnitude / statistics.count
     saturated = 100.0 * statistics.saturated / statistics.count
-    return (f"{run.name:15s} events {len(run.events):5d}  {tags}  about {run.estimate_cycles():5d} clk{held}  "
+    return (f"{run.name:21s} events {len(run.events):5d}  {tags}  about {run.estimate_cycles():5d} clk{held}  "
             f"soft |x| {magnitude:4.1f} saturated {saturated:3.1f}%")
 
 

@@ -55,6 +55,7 @@ DECODE_MAX = 9
 DROPPED = 10
 ABORTS = 11
 FRAMES = 12
+FC_ERRORS = 13
 WRITABLE_REGISTERS = 8
 REGISTER_RESET = (0x0000, 0xFFFF, 0xFFFF, 0xFFFF, 0xFFFF, 0xFFFF, 0xFFFF, 0x0014)
 COUNTER_LIMIT = 0xFFFF
@@ -390,7 +391,7 @@ def limit_sum(value):
     return clamp(value, -CONTROL_SUM_LIMIT, CONTROL_SUM_LIMIT)
 
 
-def decode_frame_control(values):
+def frame_control_decisions(values):
     sums = control_sums(values)
     row_messages = [[0] * 5 for _ in range(5)]
     column_messages = [[0] * 5 for _ in range(5)]
@@ -405,13 +406,32 @@ def decode_frame_control(values):
             for row in range(5):
                 column_messages[row][column] = extrinsic(inputs, row)
 
+    return [[int(sums[row][column] + row_messages[row][column] + column_messages[row][column] < 0)
+             for column in range(5)] for row in range(5)]
+
+
+def word_from_decisions(decisions):
     word = 0
     for row in range(4):
         for column in range(4):
-            total = sums[row][column] + row_messages[row][column] + column_messages[row][column]
-            if total < 0:
-                word |= 1 << (4 * row + column)
+            word |= decisions[row][column] << (4 * row + column)
     return word
+
+
+def broken_rows(decisions):
+    return [row for row in range(5) if sum(decisions[row]) & 1]
+
+
+def broken_columns(decisions):
+    return [column for column in range(5) if sum(decisions[row][column] for row in range(5)) & 1]
+
+
+def parity_broken(decisions):
+    return bool(broken_rows(decisions) or broken_columns(decisions))
+
+
+def decode_frame_control(values):
+    return word_from_decisions(frame_control_decisions(values))
 
 
 # demapper arithmetic
@@ -470,6 +490,8 @@ class FrameRecord:
     status: int = 0
     closed: bool = False
     control_word: int | None = None
+    control_broken: bool = False
+    control_decisions: list | None = None
     control_values: list = field(default_factory=list)
     coded_values: list = field(default_factory=list)
     payload: list = field(default_factory=list)
@@ -494,7 +516,10 @@ class OpenFrame:
 
 
 class Receiver:
-    def __init__(self):
+    # count_fc_errors gives register 13 the FC_ERRORS counter of the first engineering change. Without it the
+    # register reads 0 as in the releases before it, and the base cases stay as they were.
+    def __init__(self, count_fc_errors=False):
+        self.count_fc_errors = count_fc_errors
         self.streams = [[] for _ in range(TAGS)]
         self.records = []
         self.statistics = SoftStatistics()
@@ -514,6 +539,8 @@ class Receiver:
         self.dropped = 0
         self.aborts = 0
         self.frames_started = 0
+        self.fc_errors = 0
+        self.last_fc_error = 0
         self.demap_timed = False
         self.decode_timed = False
         self.expected = 0
@@ -616,9 +643,18 @@ class Receiver:
         record = self.frame.record
         record.control_values += values
         if len(record.control_values) == CONTROL_VALUES:
-            word = decode_frame_control(record.control_values)
+            decisions = frame_control_decisions(record.control_values)
+            word = word_from_decisions(decisions)
             record.control_word = word
+            record.control_decisions = decisions
+            record.control_broken = parity_broken(decisions)
             self.emit(TAG_CONTROL, [word & 0xFF, word >> 8])
+            self.count_control_word(record.control_broken)
+
+    def count_control_word(self, broken):
+        counted = min(self.fc_errors + int(broken), COUNTER_LIMIT)
+        self.last_fc_error = counted - self.fc_errors
+        self.fc_errors = counted
 
     def take_payload_values(self, values):
         frame = self.frame
@@ -689,6 +725,8 @@ class Receiver:
             raise TimingDependent("DEMAP_MAX after a timed symbol")
         if index == DECODE_MAX and self.decode_timed:
             raise TimingDependent("DECODE_MAX after a decoded slot")
+        if index == FC_ERRORS and self.count_fc_errors:
+            return self.fc_errors
         return {DROPPED: self.dropped, ABORTS: self.aborts, FRAMES: self.frames_started}.get(index, 0)
 
     def take_bin_meeting_read(self, word, header):
@@ -696,6 +734,13 @@ class Receiver:
         # update of its sampling cycle, so the read goes first.
         self.take_command(header)
         self.take_bin(word)
+
+    def take_read_behind_word(self, header):
+        # The last word waits in the output stage under a held dec_ready and leaves just ahead of the packet. Its
+        # count lands in the cycle that reads FC_ERRORS, so the packet shows the count from before it.
+        self.fc_errors -= self.last_fc_error
+        self.take_command(header)
+        self.fc_errors += self.last_fc_error
 
     def read_back(self, first, count):
         data = [first, count]

@@ -9,12 +9,12 @@ import traceback
 
 import make_cases
 from plrx_model import (
-    CARRIERS, CONTROL_USED_VALUES, CONTROL_VALUES, DBPSK, DECODE_MAX, DQPSK, DROPPED, EPOCH_MARK, FRAMES,
-    LAST_FLAG, MODE, RATE_HALF, RATE_THREE_QUARTERS, REGISTER_RESET, ROBO, SHIFT, STATUS_ABORTED,
+    CARRIERS, CONTROL_USED_VALUES, CONTROL_VALUES, DBPSK, DECODE_MAX, DQPSK, DROPPED, EPOCH_MARK, FC_ERRORS,
+    FRAMES, LAST_FLAG, MODE, RATE_HALF, RATE_THREE_QUARTERS, REGISTER_RESET, ROBO, SHIFT, STATUS_ABORTED,
     STATUS_DROPPED, STATUS_ROBO_PARTIAL, TAG_CONTROL, TAG_PAYLOAD, TAG_READBACK, TAG_STATUS, FrameSpec,
     Receiver, TimingDependent, ViterbiDecoder, check_bank_rule, control_sums, convolutional_encode,
-    decode_frame_control, frame_control_code, frame_words, pack_bits, payload_byte_count, puncture,
-    tonemap_words, transmit_frame,
+    broken_columns, broken_rows, decode_frame_control, frame_control_code, frame_control_decisions, frame_words,
+    pack_bits, parity_broken, payload_byte_count, puncture, tonemap_words, transmit_frame, word_from_decisions,
 )
 
 
@@ -221,6 +221,115 @@ def test_frame_control_noise_run():
         wrong = sum(1 for index in range(25) if (sums[index] < 0) != bool(code[index]))
         assert wrong >= 1
         assert record.control_word == frame.spec.control_word
+
+
+# FC_ERRORS
+
+def code_grid(word):
+    code = frame_control_code(word)
+    return [code[5 * row:5 * row + 5] for row in range(5)]
+
+
+def test_parity_check_of_decisions():
+    source = random.Random(9)
+    for _ in range(20):
+        word = source.getrandbits(16)
+        grid = code_grid(word)
+        assert not parity_broken(grid)
+        assert word_from_decisions(grid) == word
+        for position in range(25):
+            flipped = [list(row) for row in grid]
+            flipped[position // 5][position % 5] ^= 1
+            assert parity_broken(flipped)
+
+        # four flips on the corners of a rectangle keep every parity
+        rows = source.sample(range(5), 2)
+        columns = source.sample(range(5), 2)
+        for row in rows:
+            for column in columns:
+                grid[row][column] ^= 1
+        assert not parity_broken(grid)
+
+
+def test_decisions_cover_every_code_bit():
+    source = random.Random(10)
+    for _ in range(20):
+        word = source.getrandbits(16)
+        code = frame_control_code(word)
+        values = control_values(code, {}, source)
+        assert frame_control_decisions(values) == code_grid(word)
+        assert decode_frame_control(values) == word
+
+
+def failing_frame(word, first_seed):
+    seed = make_cases.fc_error_seed(word, first_seed, corrected=False, broken=True)
+    return transmit_frame(make_cases.fc_error_spec(word, seed))
+
+
+def test_fc_errors_counter():
+    frames = [failing_frame(0xC0DE, 1300), failing_frame(0x1F2E, 1400)]
+    counting = receive(frames)
+    counting.count_fc_errors = True
+    assert all(record.control_broken for record in counting.records)
+    counting.take_command(0x2D01)
+    assert data_bytes(counting.streams[TAG_READBACK]) == [FC_ERRORS, 1, 2, 0]
+
+    # without the option register 13 reads 0 as before
+    plain = receive(frames)
+    plain.take_command(0x2D01)
+    assert data_bytes(plain.streams[TAG_READBACK]) == [FC_ERRORS, 1, 0, 0]
+
+    counting.fc_errors = 0xFFFE
+    for frame in frames:
+        for words in frame_words(frame):
+            for word in words:
+                counting.take_bin(word)
+    assert counting.fc_errors == 0xFFFF
+    counting.reset_core()
+    assert counting.register_value(FC_ERRORS) == 0
+
+
+def test_read_behind_word_misses_its_count():
+    receiver = receive([failing_frame(0xC0DE, 1300), failing_frame(0x1F2E, 1400)])
+    receiver.count_fc_errors = True
+    receiver.take_read_behind_word(0x2D01)
+    receiver.take_command(0x2D01)
+    assert data_bytes(receiver.streams[TAG_READBACK]) == [FC_ERRORS, 1, 1, 0, FC_ERRORS, 1, 2, 0]
+
+
+def fc_error_reads(run):
+    return [words[FC_ERRORS - first] for first, words in readback_packets(run.receiver.streams[TAG_READBACK])
+            if first <= FC_ERRORS < first + len(words)]
+
+
+def test_fc_errors_runs():
+    runs = {run.name: run for run in built_runs()}
+    assert fc_error_reads(runs["fc_errors_uncorrected"]) == [1, 2, 3, 4, 4]
+    assert fc_error_reads(runs["fc_errors_corrected"]) == [0, 0, 0, 0, 1]
+    assert fc_error_reads(runs["fc_errors_readback"]) == [1, 1, 2, 2]
+    assert fc_error_reads(runs["fc_errors_reset"]) == [1, 2, 0, 1]
+    assert fc_error_reads(runs["fc_errors_saturation"]) == [0xFFFE, 0xFFFF, 0xFFFF, 0, 1]
+
+    # words that fail, one of them on a column alone, a wrong word that keeps every parity, and words corrected
+    # from several wrong sums
+    records = runs["fc_errors_uncorrected"].receiver.records
+    assert [record.control_broken for record in records] == [True, True, True, True, False]
+    assert not broken_rows(records[3].control_decisions) and broken_columns(records[3].control_decisions)
+    assert records[4].control_word != 0x4B4B
+    for key, frame, _, check_control in runs["fc_errors_corrected"].checks:
+        if check_control:
+            code = frame_control_code(frame.spec.control_word)
+            assert len(wrong_sums(runs["fc_errors_corrected"].receiver.records[key].control_values, code)) >= 2
+
+    # The held word is the packet's neighbour, so the hold must cover the read header and the word's decoding.
+    hold_ns = make_cases.WORD_HOLD_CYCLES * make_cases.CORE_PERIOD_NS
+    assert hold_ns > make_cases.WORD_WAIT_CYCLES * make_cases.FE_PERIOD_NS + 200 * make_cases.CORE_PERIOD_NS
+
+
+def test_base_runs_read_register_13_as_zero():
+    for run in built_runs():
+        if not run.receiver.count_fc_errors:
+            assert set(fc_error_reads(run)) <= {0}, run.name
 
 
 # noisy payload
@@ -490,7 +599,11 @@ def test_run_lengths():
     for run in built_runs():
         assert 10000 <= run.estimate_cycles() <= 150000, run.name
         assert run.estimate_cycles() + run.held_cycles() <= 155000, run.name
-    assert sum(run.estimate_cycles() + run.held_cycles() for run in built_runs()) <= 600000
+    base = [run for run in built_runs() if not run.receiver.count_fc_errors]
+    change = [run for run in built_runs() if run.receiver.count_fc_errors]
+    assert len(base) == len(make_cases.RUNS) and len(change) == len(make_cases.ECO1_RUNS)
+    assert sum(run.estimate_cycles() + run.held_cycles() for run in base) <= 600000
+    assert sum(run.estimate_cycles() + run.held_cycles() for run in change) <= 150000
 
 
 def test_case_file_format():
