@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all platform synth ihp-synth floorplan place check-floorplan early ci-flow ci model bench wrapper-test reset-x scan-test trunk cts route eco eco-test final views clock-check gray-check signoff picture map integration-tables FORCE
+.PHONY: all platform synth ihp-synth eco-rtl eco-synth floorplan place check-floorplan early ci-flow ci model bench wrapper-test reset-x scan-test trunk cts route eco eco-test final views clock-check gray-check signoff picture map integration-tables FORCE
 
 # tools and settings
 THREADS ?= 8
@@ -97,6 +97,53 @@ ihp-synth: $(PI)/synth.v $(PI)/synth.odb
 # the reference netlist linked into an unplaced database, for its logic checks
 $(PI)/synth.odb: $(PI)/synth.v flow/lib/netlist_db.tcl
 	@$(call logged,PLRX_KIT=ihp-sg13g2 PLRX_OUT=$(PI) PLRX_NETLIST=$(PI)/synth.v PLRX_DB=$@ $(OPENROAD) -no_init -exit flow/lib/netlist_db.tcl,$(PI)/logs/netlist_db.log)
+
+# first engineering change (plrx_eco1)
+# The frozen RTL is patched in a copy under build/eco1/rtl, never in place. rtl/ must match the release's hashes in
+# eco/rtl_base.sha256 file for file, before the patch and after it.
+E1 := $(B)/eco1
+PE1 := $(B)/plrx_eco1
+PE1I := $(B)/plrx_eco1_ihp
+ECO1_PATCHES := $(sort $(wildcard eco/*.diff))
+RTL_TREE := $(shell find rtl -type f 2>/dev/null | sort)
+RTL_ECO1 := $(call json_files,eco/plrx_eco1.json)
+RTL_ECO1_IHP := $(call json_files,eco/plrx_eco1_ihp.json)
+
+define rtl_frozen
+sha256sum --quiet --strict -c eco/rtl_base.sha256 && \
+	diff <(find rtl -type f | sort) <(sed -E 's/^[0-9a-f]+  //' eco/rtl_base.sha256 | sort) || \
+	{ echo "FAILED: rtl/ differs from the release named in eco/rtl_base.sha256" >&2; exit 1; }
+endef
+
+$(ST)/eco-rtl.hash: FORCE
+	@$(call stamp,$@,eco/rtl_base.sha256 $(RTL_TREE) $(ECO1_PATCHES),)
+$(E1)/rtl.sha256: $(ST)/eco-rtl.hash
+	@$(rtl_frozen)
+	@rm -rf $(E1)/rtl && mkdir -p $(E1) && cp -r rtl $(E1)/rtl
+	@for diff in $(ECO1_PATCHES); do patch -s -p1 --fuzz=0 --forward -d $(E1) --no-backup-if-mismatch < $$diff || exit 1; done
+	@$(rtl_frozen)
+	@cd $(E1) && find rtl -type f | sort | xargs sha256sum > rtl.sha256
+	@echo "eco-rtl: $(words $(ECO1_PATCHES)) patches applied in $(E1)/rtl, rtl/ unchanged"
+eco-rtl: $(E1)/rtl.sha256
+
+$(ST)/eco-synth.hash: FORCE $(E1)/rtl.sha256 $(SKY)/platform.tcl
+	@$(call stamp,$@,eco/plrx_eco1.json $(RTL_ECO1) flow/synth.tcl flow/abc.script $(SKY)/platform.tcl $(SKY)/dont_use.txt,$(TOOLS) $(ABC_DELAY_PS))
+$(PE1)/synth.v: $(ST)/eco-synth.hash
+	@$(call logged,PLRX_KIT=sky130hd PLRX_OUT=$(PE1) PLRX_DESIGN_JSON=eco/plrx_eco1.json PLRX_ABC_DELAY_PS=$(ABC_DELAY_PS) \
+		$(YOSYS) -c flow/synth.tcl,$(PE1)/logs/synth.log)
+	@$(PYTHON) -c "$$CELL_COUNT" $(PE1)/synth.v sky130hd | tee $(PE1)/synth.figures
+
+$(ST)/eco-ihp-synth.hash: FORCE $(E1)/rtl.sha256 $(IHP)/platform.tcl
+	@$(call stamp,$@,eco/plrx_eco1_ihp.json $(RTL_ECO1_IHP) flow/synth.tcl flow/abc.script $(IHP)/platform.tcl constraints/plrx_ihp.sdc \
+		flow/lib/netlist_timing.tcl flow/lib/flow.tcl flow/lib/checks.tcl flow/plrx/setup.tcl,$(TOOLS) $(ABC_DELAY_PS))
+$(PE1I)/synth.v: $(ST)/eco-ihp-synth.hash
+	@$(call logged,PLRX_KIT=ihp-sg13g2 PLRX_OUT=$(PE1I) PLRX_DESIGN_JSON=eco/plrx_eco1_ihp.json PLRX_ABC_DELAY_PS=$(ABC_DELAY_PS) \
+		$(YOSYS) -c flow/synth.tcl,$(PE1I)/logs/synth.log)
+	@$(PYTHON) -c "$$CELL_COUNT" $(PE1I)/synth.v ihp-sg13g2 | tee $(PE1I)/synth.figures
+	@$(call logged,PLRX_KIT=ihp-sg13g2 PLRX_OUT=$(PE1I) PLRX_NETLIST=$(PE1I)/synth.v PLRX_SDC_FILE=constraints/plrx_ihp.sdc \
+		$(OPENROAD) -no_init -exit flow/lib/netlist_timing.tcl,$(PE1I)/logs/netlist_timing.log)
+	@$(call sdc_clean,$(PE1I)/logs/netlist_timing.log)
+eco-synth: $(PE1)/synth.v $(PE1I)/synth.v
 
 # netlist cell counts
 define CELL_COUNT
