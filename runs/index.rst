@@ -961,3 +961,13 @@ global route of the placed cells.
      - 5 clock nets rerouted twice, 6 diodes on 6 clock nets; ``clock_trunk_e_out`` still 3,856 um; extracted insertion 3.792 ns and skew 0.841 ns at ss, as in signoff-13
      -
      - *Whole run of the fifth round*
+   * - eco1-synth
+     - d58b8e8 (patched copy of the freeze, base 539c1be)
+     - synthesis of plrx_eco1 for both kits, base synthesized again alongside
+     - -44.676 (IHP netlist without wires, -44.177 for the base)
+     -
+     -
+     -
+     -
+     - 38,102 logic cells, 40,830 in all (base 38,087 and 40,751)
+     - *FC_ERRORS patch of the first engineering change*
