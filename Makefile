@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all platform synth ihp-synth eco-rtl eco-synth floorplan place check-floorplan early ci-flow ci model bench wrapper-test reset-x scan-test trunk cts route eco eco-test final views clock-check gray-check signoff picture map integration-tables FORCE
+.PHONY: all platform synth ihp-synth eco-rtl eco-synth eco-bench eco-bench-gates floorplan place check-floorplan early ci-flow ci model bench wrapper-test reset-x scan-test trunk cts route eco eco-test final views clock-check gray-check signoff picture map integration-tables FORCE
 
 # tools and settings
 THREADS ?= 8
@@ -104,7 +104,8 @@ $(PI)/synth.odb: $(PI)/synth.v flow/lib/netlist_db.tcl
 E1 := $(B)/eco1
 PE1 := $(B)/plrx_eco1
 PE1I := $(B)/plrx_eco1_ihp
-ECO1_PATCHES := $(sort $(wildcard eco/*.diff))
+ECO1_BENCH_PATCHES := eco/plrx_tb.diff eco/run.diff
+ECO1_PATCHES := $(filter-out $(ECO1_BENCH_PATCHES),$(sort $(wildcard eco/*.diff)))
 RTL_TREE := $(shell find rtl -type f 2>/dev/null | sort)
 RTL_ECO1 := $(call json_files,eco/plrx_eco1.json)
 RTL_ECO1_IHP := $(call json_files,eco/plrx_eco1_ihp.json)
@@ -144,6 +145,37 @@ $(PE1I)/synth.v: $(ST)/eco-ihp-synth.hash
 		$(OPENROAD) -no_init -exit flow/lib/netlist_timing.tcl,$(PE1I)/logs/netlist_timing.log)
 	@$(call sdc_clean,$(PE1I)/logs/netlist_timing.log)
 eco-synth: $(PE1)/synth.v $(PE1I)/synth.v
+
+# bench of plrx_eco1
+# tb/ stays frozen as rtl/ does: the bench and its run script are patched in a copy under build/eco1/tb, and tb/ must
+# match eco/tb_base.sha256 before the patch and after it.
+define tb_frozen
+sha256sum --quiet --strict -c eco/tb_base.sha256 && \
+	diff <(find tb -type f | sort) <(sed -E 's/^[0-9a-f]+  //' eco/tb_base.sha256 | sort) || \
+	{ echo "FAILED: tb/ differs from the release named in eco/tb_base.sha256" >&2; exit 1; }
+endef
+
+$(ST)/eco-tb.hash: FORCE
+	@$(call stamp,$@,eco/tb_base.sha256 tb/plrx_tb.sv tb/run.sh $(ECO1_BENCH_PATCHES),)
+$(E1)/tb/plrx_tb.sv: $(ST)/eco-tb.hash
+	@$(tb_frozen)
+	@rm -rf $(E1)/tb && mkdir -p $(E1)/tb && cp tb/plrx_tb.sv tb/run.sh $(E1)/tb
+	@for diff in $(ECO1_BENCH_PATCHES); do patch -s -p1 --fuzz=0 --forward -d $(E1) --no-backup-if-mismatch < $$diff || exit 1; done
+	@$(tb_frozen)
+	@echo "eco-bench: $(words $(ECO1_BENCH_PATCHES)) patches applied in $(E1)/tb, tb/ unchanged"
+
+# every run of eco/plrx_eco1.json on the patched RTL, with the time of the build and runs
+eco-bench: $(E1)/rtl.sha256 $(E1)/tb/plrx_tb.sv
+	@start=$$(date +%s); status=0; bash $(E1)/tb/run.sh eco/plrx_eco1.json || status=$$?; \
+	echo "eco-bench: bench build and runs in $$(( $$(date +%s) - start )) s"; exit $$status
+
+# the patched bench on both synthesized netlists, fc_errors_saturation left out, and the figures against the RTL's
+eco-bench-gates: eco-bench $(PE1)/synth.v $(PE1I)/synth.v
+	@echo $(PE1)/synth.v > $(E1)/gates_sky130.list
+	@echo $(PE1I)/synth.v > $(E1)/gates_ihp.list
+	@status=0; for kit in sky130 ihp; do bash $(E1)/tb/run.sh $(E1)/gates_$$kit.list || status=1; done; \
+	$(PYTHON) scripts/compare_figures.py $(B)/bench/gates_sky130.list $(B)/bench/plrx_eco1 $(B)/bench/gates_ihp.list || status=1; \
+	exit $$status
 
 # netlist cell counts
 define CELL_COUNT

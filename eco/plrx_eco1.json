@@ -26,7 +26,7 @@
   "more_resets": [{"port": "fe_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "plrx_tb",
-    "files": ["tb/plrx_tb.sv"],
+    "files": ["build/eco1/tb/plrx_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
