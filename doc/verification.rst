@@ -348,3 +348,108 @@ reset or between frames never reaches an output.
 
 The sign-off rules sometimes set mutant 2 aside and draw another in its
 place, so it is listed for the draws that keep it.
+
+First engineering change
+------------------------
+
+From plrx_eco1 on, register 13 is ``FC_ERRORS``, the count of frame-control
+words whose decisions break a parity (*plrx interface specification*,
+sections Frame control and Commands and registers). The design is frozen, so
+the RTL and the bench of the change are patches in eco/. ``make eco-rtl`` and
+``make eco-bench`` apply them to copies under build/eco1, and rtl/ and tb/
+must match the release's hashes before and after. eco/plrx_eco1.json names
+both copies, and ``make eco-bench`` builds the patched bench on the patched
+RTL and runs every run that the file lists.
+
+The base bench keeps to twelve runs, the most that the sign-off's design
+check allows. plrx_eco1's bench has 17, the twelve above and five for the
+counter. The new cases stay apart from the old ones because the model builds
+the twelve with the counter off. They then regenerate byte for byte, read
+register 13 only where it is 0 in both releases, and must give the same
+transfer signatures on the patched RTL as on the base. Equal signatures show
+that every byte still moves at ``dec_`` in the same cycle, and reads of the
+counter added to the base runs would lose that comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+     - ``FC_ERRORS`` reads
+   * - ``fc_errors_uncorrected``
+     - three words that the four iterations leave with broken parities, a
+       word whose decisions meet every row parity and break two columns, and
+       a wrong word whose decisions form a valid code word, which is not
+       counted
+     - 1, 2, 3, 4, 4
+   * - ``fc_errors_corrected``
+     - four noisy words with at least 2, 3, 4 and 5 code bits of the wrong
+       sign, which the iterations correct, then one failing word
+     - 0, 0, 0, 0, 1
+   * - ``fc_errors_readback``
+     - a failing word held in the output stage by ``dec_ready`` while a read
+       of ``FC_ERRORS`` is taken. At the release its second byte moves one
+       cycle before the register is read, so the packet misses it and the
+       next read shows it
+     - 1, 1, 2, 2
+   * - ``fc_errors_reset``
+     - a core reset in the second payload symbol of a frame whose failing
+       word has been counted, a read as the first command after the release,
+       and a failing word after it
+     - 1, 2, 0, 1
+   * - ``fc_errors_saturation``
+     - the counter at 0xFFFE, two failing words that take it to 0xFFFF and
+       leave it there, and a core reset that clears it
+     - 0xFFFE, 0xFFFF, 0xFFFF, 0, 1
+
+Column ties survive the iterations only where a decision total comes out at
+exactly 0, so the word that breaks columns alone is sent with ``SHIFT`` at 26,
+where its soft values are a few LSB. The noise of these runs is on the
+frame-control symbols alone, at a sigma where about one word in eight still
+breaks a parity after the iterations.
+
+Reaching 0xFFFF by traffic would take 65,535 failing words, so
+``fc_errors_saturation`` is given ``+fc_errors_preset=fffe``. The bench then
+writes 0xFFFE into ``u_config.fc_error_count`` once, after the release of
+the run's first reset, at the first falling ``clk`` edge that sees
+``cmd_ready`` high and before the run's first command is offered. The counter
+is held at 0 until the core leaves reset, and at that point the core holds no
+word that could be counted. The run's first read shows whether the deposit
+was made.
+
+On the RTL the bench also reads ``u_config.fc_error_count`` at every falling
+``clk`` edge. The counter must be 0 while ``rst_n`` is low, and it may step
+only by one, only below 0xFFFF, and only at the edge after the one that moved
+a frame-control word's second byte. The readbacks fix the count at a few
+points, and this check fixes the cycle of every count between them. It
+failed on three copies of the patched RTL: one that counts a cycle late,
+whose byte streams and signatures equal the good design's in all five new
+runs, one whose counter wraps at 0xFFFF, and one whose counter has no reset.
+
+The deposit and the step check need the RTL's names. A netlist has none of
+them, so ``fc_errors_saturation`` is an RTL run only, and on a netlist the
+plusarg is not given. The bench is built for a netlist with ``PLRX_NETLIST``
+defined, which leaves out both parts, and a run given the plusarg on such a
+build fails. The other 16 runs must give equal ``latency_cycles`` and
+``transfer_signature`` on the RTL and on both netlists. Gate simulation of
+plrx_eco1 therefore runs on a copy of eco/plrx_eco1.json whose bench defines
+``PLRX_NETLIST`` and leaves out ``fc_errors_saturation``, since the file
+itself gives the bench that reaches into the RTL.
+
+The sign-off's design check allows neither the 17 runs nor a bench that
+reaches inside ``dut``, so both items stand as open rows for plrx_eco1. Its
+mutant build flattens the RTL, and only a module that is simulated as written
+keeps its names. signoff/plrx_eco1.toml keeps plrx_config that way, so the
+draw places no mutant in the counter or the readback select. Those are
+covered by the step check and the readbacks, which failed on copies of the
+RTL with the counter stepping by two and with register 13 reading 0
+(*FC_ERRORS bench of the first engineering change*). The draw catches 28 of
+30 and 19 of 20 mutants. Mutants 2 and 29 make the same changes as mutants
+2 and 31 of the table above. Mutant 109 inverts the select of
+``u_combiner.fill_copy_next``, which reaches the ports only through
+``symbol_room``. ``input_copy`` changes only with ``input_start``, so the
+mutant changes the flag for one cycle after each symbol start, shortly after
+the first soft value of the symbol leaves the demapper's eight stages. The
+demapper reads the flag only while it waits at carrier 0 of a payload symbol,
+which it reaches again only after the symbol's 84 bins, so the change never
+reaches a port.
