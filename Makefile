@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all platform synth ihp-synth eco-rtl eco-synth eco-bench eco-bench-gates floorplan place check-floorplan early ci-flow ci model bench wrapper-test reset-x scan-test trunk cts route eco eco-test final views clock-check gray-check signoff picture map integration-tables FORCE
+.PHONY: all platform synth ihp-synth eco-rtl eco-synth eco-bench eco-gatesim floorplan place check-floorplan early ci-flow ci model bench wrapper-test reset-x scan-test trunk cts route eco eco-test final views clock-check gray-check signoff picture map integration-tables FORCE
 
 # tools and settings
 THREADS ?= 8
@@ -169,13 +169,36 @@ eco-bench: $(E1)/rtl.sha256 $(E1)/tb/plrx_tb.sv
 	@start=$$(date +%s); status=0; bash $(E1)/tb/run.sh eco/plrx_eco1.json || status=$$?; \
 	echo "eco-bench: bench build and runs in $$(( $$(date +%s) - start )) s"; exit $$status
 
-# the patched bench on both synthesized netlists, fc_errors_saturation left out, and the figures against the RTL's
-eco-bench-gates: eco-bench $(PE1)/synth.v $(PE1I)/synth.v
-	@echo $(PE1)/synth.v > $(E1)/gates_sky130.list
-	@echo $(PE1I)/synth.v > $(E1)/gates_ihp.list
-	@status=0; for kit in sky130 ihp; do bash $(E1)/tb/run.sh $(E1)/gates_$$kit.list || status=1; done; \
-	$(PYTHON) scripts/compare_figures.py $(B)/bench/gates_sky130.list $(B)/bench/plrx_eco1 $(B)/bench/gates_ihp.list || status=1; \
+# gate simulation of both plrx_eco1 netlists with sign-off's cell models, and the figures against the RTL's
+# The design files give a bench that reaches into the RTL, so the netlists run on copies that build it with
+# PLRX_NETLIST and leave out the deposit run. Without a routed database the gatesim check stays open on its final
+# netlist item, so the target reads the synthesized netlist's items from report.json.
+G1 := $(E1)/gates
+eco-gatesim: eco-bench $(PE1)/synth.v $(PE1I)/synth.v
+	@mkdir -p $(G1)
+	@for kit in "" _ihp; do \
+		jq '.bench.defines = ["PLRX_NETLIST"] | .bench.plusargs |= map(select(test("fc_errors_preset") | not))' \
+			eco/plrx_eco1$$kit.json > $(G1)/plrx_eco1$${kit}_gates.json; done
+	@status=0; for kit in "" _ihp; do \
+		signoff run signoff/plrx_eco1$${kit}_gates.toml --only gatesim -j $(THREADS) --out $(B)/signoff/plrx_eco1$${kit}_gates || true; \
+		$(PYTHON) -c "$$GATESIM_ITEMS" $(B)/signoff/plrx_eco1$${kit}_gates/report.json $(G1)/plrx_eco1$${kit}_gates.json || status=1; \
+	done; \
+	$(PYTHON) scripts/compare_figures.py $(B)/signoff/plrx_eco1_gates/gatesim/synth $(B)/bench/plrx_eco1 \
+		$(B)/signoff/plrx_eco1_ihp_gates/gatesim/synth || status=1; \
+	$(PYTHON) scripts/compare_figures.py $(B)/signoff/plrx_eco1_ihp_gates/gatesim/synth \
+		$(B)/signoff/plrx_eco1_gates/gatesim/synth || status=1; \
 	exit $$status
+
+# every run of a design copy passed on the synthesized netlist
+define GATESIM_ITEMS
+import json, sys
+items = json.load(open(sys.argv[1]))["checks"]["gatesim"]["items"]
+runs = len(json.load(open(sys.argv[2]))["bench"]["plusargs"])
+passed = [item["name"] for item in items if item["name"].startswith("synth/") and item["status"] == "pass"]
+print(f"{'PASS' if len(passed) == runs else 'FAIL'} {sys.argv[1]}: {len(passed)} of {runs} runs pass on the synthesized netlist")
+sys.exit(0 if len(passed) == runs else 1)
+endef
+export GATESIM_ITEMS
 
 # netlist cell counts
 define CELL_COUNT

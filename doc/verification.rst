@@ -431,10 +431,11 @@ them, so ``fc_errors_saturation`` is an RTL run only, and on a netlist the
 plusarg is not given. The bench is built for a netlist with ``PLRX_NETLIST``
 defined, which leaves out both parts, and a run given the plusarg on such a
 build fails. The other 16 runs must give equal ``latency_cycles`` and
-``transfer_signature`` on the RTL and on both netlists. Gate simulation of
-plrx_eco1 therefore runs on a copy of eco/plrx_eco1.json whose bench defines
-``PLRX_NETLIST`` and leaves out ``fc_errors_saturation``, since the file
-itself gives the bench that reaches into the RTL.
+``transfer_signature`` on the RTL and on both netlists. eco/plrx_eco1.json
+gives the bench that reaches into the RTL, so ``make eco-gatesim`` simulates
+the synthesized netlists on copies of the two design files whose bench
+defines ``PLRX_NETLIST`` and leaves out ``fc_errors_saturation``, and then
+compares the figures with those of ``make eco-bench``.
 
 The sign-off's design check allows neither the 17 runs nor a bench that
 reaches inside ``dut``, so both items stand as open rows for plrx_eco1. Its
