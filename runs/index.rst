@@ -971,3 +971,13 @@ global route of the placed cells.
      -
      - 38,102 logic cells, 40,830 in all (base 38,087 and 40,751)
      - *FC_ERRORS patch of the first engineering change*
+   * - eco1-bench
+     - ddfc675 (patched bench and RTL, base 539c1be)
+     - bench, gate simulation and mutants of plrx_eco1
+     -
+     -
+     -
+     -
+     - 17 of 17 runs pass on the RTL in 42 s with the build, 16 of 16 on both synthesized netlists with equal figures; mutants 28 of 30 and 19 of 20 with plrx_config kept as written; design check open on 17 runs and the bench's reach into the RTL
+     -
+     - *FC_ERRORS bench of the first engineering change*
