@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all platform synth ihp-synth floorplan place check-floorplan early ci-flow ci model bench wrapper-test reset-x scan-test trunk cts route eco eco-test trunk-test final views clock-check gray-check signoff picture map integration-tables FORCE
+.PHONY: all platform synth ihp-synth eco-rtl eco-synth eco-bench eco-gatesim floorplan place check-floorplan early ci-flow ci model bench wrapper-test reset-x scan-test trunk cts route eco eco-test trunk-test final views clock-check gray-check signoff picture map integration-tables FORCE
 
 # tools and settings
 THREADS ?= 8
@@ -97,6 +97,108 @@ ihp-synth: $(PI)/synth.v $(PI)/synth.odb
 # the reference netlist linked into an unplaced database, for its logic checks
 $(PI)/synth.odb: $(PI)/synth.v flow/lib/netlist_db.tcl
 	@$(call logged,PLRX_KIT=ihp-sg13g2 PLRX_OUT=$(PI) PLRX_NETLIST=$(PI)/synth.v PLRX_DB=$@ $(OPENROAD) -no_init -exit flow/lib/netlist_db.tcl,$(PI)/logs/netlist_db.log)
+
+# first engineering change (plrx_eco1)
+# The frozen RTL is patched in a copy under build/eco1/rtl, never in place. rtl/ must match the release's hashes in
+# eco/rtl_base.sha256 file for file, before the patch and after it.
+E1 := $(B)/eco1
+PE1 := $(B)/plrx_eco1
+PE1I := $(B)/plrx_eco1_ihp
+ECO1_BENCH_PATCHES := eco/plrx_tb.diff eco/run.diff
+ECO1_PATCHES := $(filter-out $(ECO1_BENCH_PATCHES),$(sort $(wildcard eco/*.diff)))
+RTL_TREE := $(shell find rtl -type f 2>/dev/null | sort)
+RTL_ECO1 := $(call json_files,eco/plrx_eco1.json)
+RTL_ECO1_IHP := $(call json_files,eco/plrx_eco1_ihp.json)
+
+define rtl_frozen
+sha256sum --quiet --strict -c eco/rtl_base.sha256 && \
+	diff <(find rtl -type f | sort) <(sed -E 's/^[0-9a-f]+  //' eco/rtl_base.sha256 | sort) || \
+	{ echo "FAILED: rtl/ differs from the release named in eco/rtl_base.sha256" >&2; exit 1; }
+endef
+
+$(ST)/eco-rtl.hash: FORCE
+	@$(call stamp,$@,eco/rtl_base.sha256 $(RTL_TREE) $(ECO1_PATCHES),)
+$(E1)/rtl.sha256: $(ST)/eco-rtl.hash
+	@$(rtl_frozen)
+	@rm -rf $(E1)/rtl && mkdir -p $(E1) && cp -r rtl $(E1)/rtl
+	@for diff in $(ECO1_PATCHES); do patch -s -p1 --fuzz=0 --forward -d $(E1) --no-backup-if-mismatch < $$diff || exit 1; done
+	@$(rtl_frozen)
+	@cd $(E1) && find rtl -type f | sort | xargs sha256sum > rtl.sha256
+	@echo "eco-rtl: $(words $(ECO1_PATCHES)) patches applied in $(E1)/rtl, rtl/ unchanged"
+eco-rtl: $(E1)/rtl.sha256
+
+$(ST)/eco-synth.hash: FORCE $(E1)/rtl.sha256 $(SKY)/platform.tcl
+	@$(call stamp,$@,eco/plrx_eco1.json $(RTL_ECO1) flow/synth.tcl flow/abc.script $(SKY)/platform.tcl $(SKY)/dont_use.txt,$(TOOLS) $(ABC_DELAY_PS))
+$(PE1)/synth.v: $(ST)/eco-synth.hash
+	@$(call logged,PLRX_KIT=sky130hd PLRX_OUT=$(PE1) PLRX_DESIGN_JSON=eco/plrx_eco1.json PLRX_ABC_DELAY_PS=$(ABC_DELAY_PS) \
+		$(YOSYS) -c flow/synth.tcl,$(PE1)/logs/synth.log)
+	@$(PYTHON) -c "$$CELL_COUNT" $(PE1)/synth.v sky130hd | tee $(PE1)/synth.figures
+
+$(ST)/eco-ihp-synth.hash: FORCE $(E1)/rtl.sha256 $(IHP)/platform.tcl
+	@$(call stamp,$@,eco/plrx_eco1_ihp.json $(RTL_ECO1_IHP) flow/synth.tcl flow/abc.script $(IHP)/platform.tcl constraints/plrx_ihp.sdc \
+		flow/lib/netlist_timing.tcl flow/lib/flow.tcl flow/lib/checks.tcl flow/plrx/setup.tcl,$(TOOLS) $(ABC_DELAY_PS))
+$(PE1I)/synth.v: $(ST)/eco-ihp-synth.hash
+	@$(call logged,PLRX_KIT=ihp-sg13g2 PLRX_OUT=$(PE1I) PLRX_DESIGN_JSON=eco/plrx_eco1_ihp.json PLRX_ABC_DELAY_PS=$(ABC_DELAY_PS) \
+		$(YOSYS) -c flow/synth.tcl,$(PE1I)/logs/synth.log)
+	@$(PYTHON) -c "$$CELL_COUNT" $(PE1I)/synth.v ihp-sg13g2 | tee $(PE1I)/synth.figures
+	@$(call logged,PLRX_KIT=ihp-sg13g2 PLRX_OUT=$(PE1I) PLRX_NETLIST=$(PE1I)/synth.v PLRX_SDC_FILE=constraints/plrx_ihp.sdc \
+		$(OPENROAD) -no_init -exit flow/lib/netlist_timing.tcl,$(PE1I)/logs/netlist_timing.log)
+	@$(call sdc_clean,$(PE1I)/logs/netlist_timing.log)
+eco-synth: $(PE1)/synth.v $(PE1I)/synth.v
+
+# bench of plrx_eco1
+# tb/ stays frozen as rtl/ does: the bench and its run script are patched in a copy under build/eco1/tb, and tb/ must
+# match eco/tb_base.sha256 before the patch and after it.
+define tb_frozen
+sha256sum --quiet --strict -c eco/tb_base.sha256 && \
+	diff <(find tb -type f | sort) <(sed -E 's/^[0-9a-f]+  //' eco/tb_base.sha256 | sort) || \
+	{ echo "FAILED: tb/ differs from the release named in eco/tb_base.sha256" >&2; exit 1; }
+endef
+
+$(ST)/eco-tb.hash: FORCE
+	@$(call stamp,$@,eco/tb_base.sha256 tb/plrx_tb.sv tb/run.sh $(ECO1_BENCH_PATCHES),)
+$(E1)/tb/plrx_tb.sv: $(ST)/eco-tb.hash
+	@$(tb_frozen)
+	@rm -rf $(E1)/tb && mkdir -p $(E1)/tb && cp tb/plrx_tb.sv tb/run.sh $(E1)/tb
+	@for diff in $(ECO1_BENCH_PATCHES); do patch -s -p1 --fuzz=0 --forward -d $(E1) --no-backup-if-mismatch < $$diff || exit 1; done
+	@$(tb_frozen)
+	@echo "eco-bench: $(words $(ECO1_BENCH_PATCHES)) patches applied in $(E1)/tb, tb/ unchanged"
+
+# every run of eco/plrx_eco1.json on the patched RTL, with the time of the build and runs
+eco-bench: $(E1)/rtl.sha256 $(E1)/tb/plrx_tb.sv
+	@start=$$(date +%s); status=0; bash $(E1)/tb/run.sh eco/plrx_eco1.json || status=$$?; \
+	echo "eco-bench: bench build and runs in $$(( $$(date +%s) - start )) s"; exit $$status
+
+# gate simulation of both plrx_eco1 netlists with sign-off's cell models, and the figures against the RTL's
+# The design files give a bench that reaches into the RTL, so the netlists run on copies that build it with
+# PLRX_NETLIST and leave out the deposit run. Without a routed database the gatesim check stays open on its final
+# netlist item, so the target reads the synthesized netlist's items from report.json.
+G1 := $(E1)/gates
+eco-gatesim: eco-bench $(PE1)/synth.v $(PE1I)/synth.v
+	@mkdir -p $(G1)
+	@for kit in "" _ihp; do \
+		jq '.bench.defines = ["PLRX_NETLIST"] | .bench.plusargs |= map(select(test("fc_errors_preset") | not))' \
+			eco/plrx_eco1$$kit.json > $(G1)/plrx_eco1$${kit}_gates.json; done
+	@status=0; for kit in "" _ihp; do \
+		signoff run signoff/plrx_eco1$${kit}_gates.toml --only gatesim -j $(THREADS) --out $(B)/signoff/plrx_eco1$${kit}_gates || true; \
+		$(PYTHON) -c "$$GATESIM_ITEMS" $(B)/signoff/plrx_eco1$${kit}_gates/report.json $(G1)/plrx_eco1$${kit}_gates.json || status=1; \
+	done; \
+	$(PYTHON) scripts/compare_figures.py $(B)/signoff/plrx_eco1_gates/gatesim/synth $(B)/bench/plrx_eco1 \
+		$(B)/signoff/plrx_eco1_ihp_gates/gatesim/synth || status=1; \
+	$(PYTHON) scripts/compare_figures.py $(B)/signoff/plrx_eco1_ihp_gates/gatesim/synth \
+		$(B)/signoff/plrx_eco1_gates/gatesim/synth || status=1; \
+	exit $$status
+
+# every run of a design copy passed on the synthesized netlist
+define GATESIM_ITEMS
+import json, sys
+items = json.load(open(sys.argv[1]))["checks"]["gatesim"]["items"]
+runs = len(json.load(open(sys.argv[2]))["bench"]["plusargs"])
+passed = [item["name"] for item in items if item["name"].startswith("synth/") and item["status"] == "pass"]
+print(f"{'PASS' if len(passed) == runs else 'FAIL'} {sys.argv[1]}: {len(passed)} of {runs} runs pass on the synthesized netlist")
+sys.exit(0 if len(passed) == runs else 1)
+endef
+export GATESIM_ITEMS
 
 # netlist cell counts
 define CELL_COUNT

@@ -991,3 +991,23 @@ global route of the placed cells.
      - insertion 3.111 ns, skew 0.344 ns at ss, 1.713 and 0.214 ns at tt, 1.147 and 0.155 ns at ff; latest delayed register 3.051 ns against 3.111 ns; 244 delay cells; 34 feeds below the window; clock pin slew 122.9 ps at tt; passed
      -
      - *Clock trunk with one far end per net*
+   * - eco1-synth
+     - d58b8e8 (patched copy of the freeze, base 539c1be)
+     - synthesis of plrx_eco1 for both kits, base synthesized again alongside
+     - -44.676 (IHP netlist without wires, -44.177 for the base)
+     -
+     -
+     -
+     -
+     - 38,102 logic cells, 40,830 in all (base 38,087 and 40,751)
+     - *FC_ERRORS patch of the first engineering change*
+   * - eco1-bench
+     - ddfc675 (patched bench and RTL, base 539c1be)
+     - bench, gate simulation and mutants of plrx_eco1
+     -
+     -
+     -
+     -
+     - 17 of 17 runs pass on the RTL in 42 s with the build, 16 of 16 on both synthesized netlists with equal figures; mutants 28 of 30 and 19 of 20 with plrx_config kept as written; design check open on 17 runs and the bench's reach into the RTL
+     -
+     - *FC_ERRORS bench of the first engineering change*
