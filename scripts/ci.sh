@@ -43,6 +43,7 @@ step cases bash -c "python3 model/make_cases.py $out/cases && diff -r $out/cases
 step function verdict "$out/function.txt" run signoff/plrx.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci-function -j "$threads"
 step wrappers bash tests/wrapper/run.sh
+step eco_bench make --no-print-directory eco-bench THREADS="$threads"
 step flow make --no-print-directory ci-flow THREADS="$threads"
 step early verdict "$out/early.txt" run signoff/plrx.toml --early build/plrx-ci/global.odb --out build/signoff/ci-early
 step ihp_synth make --no-print-directory ihp-synth THREADS="$threads"
