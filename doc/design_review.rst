@@ -400,7 +400,7 @@ what has been run so far.
        diodes on one clock net (*plrx design plan*, section Clocks).
      - the tree stage's length check; the own check ``clock-diodes`` on the
        final database of signoff-13, seen failing on route-13's database
-     - the own check passes on signoff-13 (6 diodes on 6 clock nets, one each) and fails on route-13 (22 nets with two or more): closed for the diodes
+     - the own check passed on signoff-13 (6 diodes on 6 clock nets, one each) and fails on route-13 (22 nets with two or more); on signoff-14 it fails with 11 diodes on 10 nets, 2 on ``clock_branch_k_9_out``, a branch with five distant clock gates: open
    * - R34
      - At 0.53 ns per mm the plan's tree estimate leaves out the port net and
        the tap level. It gives 2.71 ns for a gated register 2.2 mm out, while
@@ -429,7 +429,7 @@ what has been run so far.
      - the tree stage's report of the latest delayed and the latest
        undelayed register at ss; insertion, skew and hold at every corner on
        the final layout
-     - the two-sided balance and its stop, seen failing on cts-20 to cts-23; cts-27 reads the latest delayed register at 3.195 ns against 3.254 ns; on signoff-13 hold is +0.035 ns at ff, but insertion and skew at ss (3.792 and 0.841 ns) are set by a trunk net that the detailed route took round: open
+     - the two-sided balance and its stop, seen failing on cts-20 to cts-23; cts-29 reads the latest delayed register at 3.051 ns against 3.111 ns; signoff-14 meets insertion, skew and hold at every corner on the final layout (3.225 and 0.559 ns at ss, hold +0.046 ns at ff): closed
    * - R36
      - Insertion on the undelayed feeds is not guarded by the tree stage's
        stops. The stops of 3.40 and 0.45 ns allow for release 1.0's
@@ -443,7 +443,7 @@ what has been run so far.
        and by estimating the tree on global-route parasitics.
      - the stops seen failing on cts-17; the clock check on the final layout
        at every corner
-     - stops at 3.31 and 0.40 ns, seen failing on cts-17 and its trunk; far-arm drivers gained 0.05 and 0.11 ns but broke the slew at the trunk's end (route-19) and were withdrawn; the global-route estimate overstates the trunk (3.785 against 3.517 ns) and was not taken: open
+     - stops at 3.31 and 0.40 ns, seen failing on cts-17 and its trunk; the rebuilt trunk took h and k 0.08 and 0.12 ns earlier; signoff-14 reads 3.225 and 0.559 ns at ss, 1.833 and 0.354 ns at tt, 1.233 and 0.242 ns at ff, with extraction adding 0.215 ns of skew against the 0.20 ns margin: closed
    * - R37
      - Nothing shows that the repair after routing mends the four detoured
        nets. Three of them span 208 to 389 um and run 1,161 to 2,412 um as
@@ -455,7 +455,7 @@ what has been run so far.
        where no figure gets worse against its target.
      - route-17's database through the repair, with the slew pins before and
        after
-     - the congestion map shows overflow at the copy banks' top edges and the bin memory's corner, with the tree at 2 to 3% of the wire there, so no tree cell was moved; detours fell from 45 to 21 in signoff-13; the repair took route-17's 11 slew pins to 0 (eco-8) and signoff-13's 13 signal pins to 0 (eco-10): open until a whole run
+     - the congestion map shows overflow at the copy banks' top edges and the bin memory's corner, with the tree at 2 to 3% of the wire there, so no tree cell was moved; the repair took route-17's 11 slew pins to 0 (eco-8) and signoff-13's 13 signal pins to 0 (eco-10), but on signoff-14's 18 its route of 634 nets stayed at 920 violations (eco-11), so the routing stage's database is final: open
    * - R38
      - The repair after routing does not keep the clock wires. Its route
        reworked clock trunk and branch nets and left 18 of them open in
@@ -467,7 +467,7 @@ what has been run so far.
        are no worse.
      - the comparison seen failing on a database with one clock net routed
        again, then no difference in the release run
-     - clock nets held as special nets and compared before and after, seen failing on a database with one segment of clk removed; eco-8 and eco-10 left every clock net unchanged; not yet final in a whole run: open
+     - clock nets held as special nets and compared before and after, seen failing on a database with one segment of clk removed; eco-8, eco-10 and eco-11 (signoff-14, 1,242 nets and 47,134 segments) left every clock net unchanged; the repair is not yet final in a whole run: open
    * - R39
      - Point-to-point trunk nets remove the reach that the insertion budget
        rests on. The latest ACS register read 3.254 ns at ss on the tree
@@ -492,7 +492,7 @@ what has been run so far.
        database; the trunk stage's table of planned lengths and slews; the
        routed lengths and insertion and skew at every corner on the final
        layout
-     - trunk stops seen failing on cts-27's trunk; cts-28 reads h at 1.272 ns and k at 1.233 ns; cts-29 reads 3.111 and 0.344 ns at ss on the estimate; routed-length stop fails on signoff-13 (e's net at 1.98 times); final layout: open
+     - trunk stops seen failing on cts-27's trunk; cts-28 reads h at 1.272 ns and k at 1.233 ns; routed-length stop fails on signoff-13 (e's net at 1.98 times); in signoff-14 every trunk net routes within 1.01 times its plan, and insertion and skew meet their limits at every corner (3.225 and 0.559 ns at ss): closed
    * - R40
      - A status bit taken at the output would land on the wrong frame. The
        status byte is put together at the demapper's close and carried

@@ -73,9 +73,48 @@ after routing that holds the clock wires. It was not released either:
 The detailed route took the trunk net ``clock_trunk_e_out`` to twice its
 route-17 length, which set the insertion and skew, and the repair after routing stopped
 before it could mend the slew, so the routing stage's database is final (record
-*Whole run of the fifth round*). Release 1.1's routed database stays the best
-one, and the block is not signed off. signoff/pending gives each miss with its
-cause.
+*Whole run of the fifth round*).
+
+signoff-14 (build begun empty at commit a28f37c) brought the trunk with one
+far end per net. It met insertion and skew at every corner and was not
+released either:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - release 1.1 (signoff-10)
+     - signoff-14
+   * - core clock insertion and skew at ss
+     - 3.370 and 0.409 ns
+     - 3.225 and 0.559 ns
+   * - slew pins over 0.5 ns at ss, tt, ff
+     - 13, 0, 0
+     - 18, 3, 0 (signal nets)
+   * - setup slack at ss, mode func
+     - +0.099 ns
+     - +0.159 ns
+   * - hold slack at ff
+     - +0.083 ns
+     - +0.046 ns (func), +0.040 ns (shift)
+   * - clock-pin slew at tt
+     - 154.45 ps
+     - 121.42 ps
+   * - antenna diodes on clock nets
+     - 133
+     - 11 on 10 nets, 2 on one
+   * - power, workload at tt
+     - 84.1 mW
+     - 86.35 mW
+
+The slew is worse than in release 1.1 at ss and at tt, so no release 1.2 was
+made. The block is not signed off. signoff-14's final database (commit
+a28f37c) is the best routed database so far: it misses the slew of a few
+signal nets and the diode rule on one clock net, where release 1.1 missed the
+clock-pin slew and the slew of a clock branch. It is the base of the first
+engineering change, and a28f37c is the commit where the clock work of the
+sixth round ends (record *Whole run of the sixth round*). signoff/pending
+gives each miss with its cause.
 
 Release 1.1
 -----------

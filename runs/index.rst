@@ -1011,3 +1011,53 @@ global route of the placed cells.
      - 17 of 17 runs pass on the RTL in 42 s with the build, 16 of 16 on both synthesized netlists with equal figures; mutants 28 of 30 and 19 of 20 with plrx_config kept as written; design check open on 17 runs and the bench's reach into the RTL
      -
      - *FC_ERRORS bench of the first engineering change*
+   * - route-23
+     - a28f37c (cts-29, trial tr2, 4 threads)
+     - routing stage with the rebuilt trunk
+     - +0.031 at the final global-route estimate
+     - 0
+     - -0.157 at the final estimate
+     - 0 at every whole global route
+     - 0 router violations; rounds left 11, 18 and 21 slew violators; 10 clock nets over the antenna rule, rerouted twice, then 11 diodes on 10 nets (2 on ``clock_branch_k_9_out``); every trunk net within 1.01 times its planned length; insertion 3.225 ns and skew 0.559 ns at ss on the flow's extraction
+     -
+     - *Whole run of the sixth round*
+   * - route-24
+     - a28f37c (signoff-14, build begun empty, 8 threads)
+     - routing stage
+     - +0.031 at the final global-route estimate
+     - 0
+     - -0.157 at the final estimate
+     - 0 at every whole global route
+     - the same as route-23: 0 router violations, 0 antenna nets, 11 diodes on 10 clock nets, trunk nets at 0.99 to 1.01 times their plan; detours 33 (23 over the tree)
+     - 628,695 (52.29%)
+     - *Whole run of the sixth round*
+   * - eco-11
+     - a28f37c (route-24, in signoff-14)
+     - repair after routing with every clock wire held
+     - +0.100 at ss on the flow's extraction (+0.159 as routed)
+     - 0
+     - +0.059 at ff
+     -
+     - 44 buffers in 64 nets, 634 nets routed again; detailed route stayed at 920 violations for 64 iterations; sign-off's routing, DRC and LVS failed, so route.odb stays final
+     -
+     - *Whole run of the sixth round*
+   * - eco-12
+     - a28f37c with the timing repair left out (trial, not committed)
+     - repair after routing of the design rules alone
+     -
+     -
+     -
+     -
+     - stopped after its repair: the same 44 buffers and 634 nets as eco-11
+     -
+     - *Whole run of the sixth round*
+   * - signoff-14
+     - a28f37c (build begun empty)
+     - ``make signoff``
+     - +0.159 at ss (func)
+     - 0
+     - +0.046 at ff (func), +0.040 (shift)
+     - 0
+     - 0 DRC, LVS clean, 0 antenna nets, 0 opens; 18 slew pins at ss and 3 at tt on signal nets, 0 at ff; clock-pin slew 121.42 ps at tt; insertion 3.225/1.833/1.233 ns and skew 0.559/0.354/0.242 ns at ss/tt/ff (``make clock-check``); 11 diodes on 10 clock nets, 2 on one; SIGNOFF OPEN (electrical, record); own check clock-diodes failed; 86.35 mW
+     - 628,695 (52.29%)
+     - *Whole run of the sixth round*

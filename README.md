@@ -9,74 +9,70 @@ the same RTL. The design is flat and full size: every unit, all seven SRAMs and 
 
 ![plrx routed, 2397 x 1599 um core](doc/images/plrx_routed.png)
 
-The routed layout of signoff-13 (build begun empty at commit 8c2c78a, routing from commit fe86bb7), drawn by `make
-picture` without fill and grid: the bin memory in the north-west, the survivor banks in the north-east, the four copy
-banks in the centre-south with the combiner in their channel, the FIFO and demapper in the west and the ACS array and
-traceback in the east. The clock enters at the south-west corner.
+The routed layout of signoff-14 (`make signoff THREADS=8` on a build folder begun empty at commit a28f37c), drawn by
+`make picture` without fill and grid: the bin memory in the north-west, the survivor banks in the north-east, the four
+copy banks in the centre-south with the combiner in their channel, the FIFO and demapper in the west and the ACS array
+and traceback in the east. The clock enters at the south-west corner.
 
 ## Status
 
-The block is **not signed off**. The release is still release 1.1 (signoff-10, commit 6f744b1), and its routed
-database is the best one: it met every timing target and left 13 slew pins on one clock branch and the clock-pin slew
-at tt open (*plrx releases*).
+The block is **not signed off**. signoff-14 ended in SIGNOFF OPEN at plrx (28 passed; open: electrical and record),
+and the own check `clock-diodes` failed. Every other own check passed, the clock check among them. The release is still
+release 1.1 (signoff-10, commit 6f744b1). No release 1.2 was made, because signoff-14 has more slew pins than release
+1.1 (*plrx releases*). signoff-14's final database is the best routed database so far, since it misses only the slew of
+a few signal nets and the diode rule on one clock net, where release 1.1 missed the clock-pin slew and the slew of a
+clock branch. It is the base of the first engineering change (plrx_eco1), and a28f37c is the commit where the clock
+work of this round ends.
 
-This round rebuilt the latency balance of the `clk` tree (two-sided, *plrx design plan*, section Clocks), added a
-repair after routing that holds every clock wire, and allowed one antenna diode per clock net. `make signoff
-THREADS=8` ran as signoff-13 on a build folder begun empty at commit 8c2c78a. Its routing stage stopped on a
-congested global route in its third round, and the build was continued at commit fe86bb7, whose only change is a
-second global route in that case, so every stage up to the tree is from 8c2c78a and byte-identical to the trials.
-signoff-13 ended in SIGNOFF OPEN at plrx (28 passed, open: electrical), with the own check `clock` failed. The routing
-stage's detailed route took the trunk net `clock_trunk_e_out` round the strip above the lower copy banks, 3,856 um of
-wire on a guide of about 2,145 um (1,964 um in route-17), which put 0.75 ns of slew on
-the repeaters behind it and about 0.5 ns on the east half of the tree, and the repair after routing stopped on one
-changed cell with no free site clear of the clock wires, so the routing stage's database is final. The repair's search
-is widened after the run (eco-10 in runs/: 13 slew pins at ss to 0 on signoff-13's database, every clock wire
-unchanged). A try that kept trunk nets out of the routing stage's antenna reroute (route-22) gave the same 3,856 um,
-so the long trunk net comes from the detailed route itself, and no fix for it was made. The tree stage read 3.254 ns of
-insertion and 0.357 ns of skew at ss, and route-19, with the far-arm drivers, read 3.269 and 0.462 ns extracted. runs/signoff.csv keeps signoff-11's figures, no release 1.2 was
-made, and the release bars (`signoff run --release`) were not run on this build.
+This round rebuilt the `clk` trunk so that every trunk net has one far end and runs outside the channel between the
+copy bank rows (*plrx design plan*, section Clocks). The detailed route kept every trunk net within 1% of its planned
+length (signoff-13 took one to 1.98 times), and insertion and skew now meet their limits at every corner on sign-off's
+parasitics.
 
-| target | limit | measured (signoff-13, commits 8c2c78a and fe86bb7) |
+| target | limit | measured (signoff-14, commit a28f37c) |
 | --- | --- | --- |
-| setup, mode func | slack at least 0 at ss, tt, ff with 5% OCV | +0.208 ns at ss, +3.893 at tt, +4.466 at ff |
-| setup, mode shift | slack at least 0 | +6.241 ns at ss, +9.161 at tt, +9.465 at ff |
-| hold, both modes | slack at least 0 at every corner | +0.358 ns at ss, +0.116 at tt, +0.035 at ff |
-| clock insertion | at most 3.5 ns at every corner | **3.792 ns at ss** (open), 2.111 at tt, 1.393 at ff (`make clock-check`) |
-| clock skew | at most 0.6 ns | **0.841 ns at ss** (open), 0.497 at tt, 0.315 at ff (`make clock-check`) |
-| clock-pin slew | at most 150 ps at tt | 120.82 ps, 0 of 7,377 pins over |
-| port skew | 0.5 ns (clk), 0.6 ns (fe_clk) | 0.466 and 0.057 ns at ss |
-| slew | 0.5 ns | **17 pins over at ss** (open: 4 on the long trunk net, 13 on one signal net with 11 diodes), 0 at tt, 0 at ff |
-| capacitance | Liberty limits; 27.56 fF on SRAM read data | 0 pins over; worst read data pin 14.89 fF |
-| static IR drop | at most 2% per rail, 5 mW per SRAM | 0.26% (4.67 mV) |
+| setup, mode func | slack at least 0 at ss, tt, ff with 5% OCV | +0.159 ns at ss, +3.772 at tt, +4.388 at ff |
+| setup, mode shift | slack at least 0 | +6.236 ns at ss, +9.160 at tt, +9.465 at ff |
+| hold, both modes | slack at least 0 at every corner | +0.334 ns at ss, +0.126 at tt, +0.046 at ff (func), +0.040 at ff (shift) |
+| clock insertion | at most 3.5 ns at every corner | 3.225 ns at ss, 1.833 at tt, 1.233 at ff (`make clock-check`) |
+| clock skew | at most 0.6 ns | 0.559 ns at ss, 0.354 at tt, 0.242 at ff (`make clock-check`) |
+| clock-pin slew | at most 150 ps at tt | 121.42 ps, 0 of 7,377 pins over |
+| port skew | 0.5 ns (clk), 0.6 ns (fe_clk) | 0.173 and 0.057 ns at ss |
+| slew | 0.5 ns | **18 pins over at ss, 3 at tt** (open, signal nets only), 0 at ff |
+| capacitance | Liberty limits; 27.56 fF on SRAM read data | 0 pins over; worst read data pin 10.84 fF |
+| static IR drop | at most 2% per rail, 5 mW per SRAM | 0.26% (4.66 mV) |
 | DRC, LVS, antennas, opens | clean | 0 markers, LVS clean, 0 antenna nets, 0 opens |
-| antenna diodes on clock nets | at most one on a net (*plrx design plan*, section Clocks) | 6 on 6 clock nets, one each |
-| power, workload at tt | | 86.5 mW (the SRAM figures are estimates) |
+| antenna diodes on clock nets | at most one on a net (*plrx design plan*, section Clocks) | **11 on 10 clock nets, 2 on `clock_branch_k_9_out`** (open) |
+| power, workload at tt | | 86.35 mW (the SRAM figures are estimates) |
 | demapper and decoder time of a symbol | under 100 and 200 cycles | 92 and 131 |
 | latency, last bin to last payload byte | equal on RTL and both netlists | 457 cycles, every run's signature equal on RTL, both synthesized netlists and the final netlist |
 | size | 37,000 planned | 38,087 logic cells (40,751 with buffers and ties) |
-| die area, utilization | 3:2, 46% starting utilization | 2417.3 x 1621.1 um die (3.919 mm2), 45.95% at the floorplan, 52.30% routed |
+| die area, utilization | 3:2, 46% starting utilization | 2417.3 x 1621.1 um die (3.919 mm2), 45.95% at the floorplan, 52.29% routed |
 | bench, coverage, mutants | all runs pass; 90% lines and branches | 12 of 12; 100% and 99.6%; 29 of 30 and 19 of 20 |
 
 Closed: the specification, the reference model, the RTL at full size (frozen at bcb3ebb), the testbench, the
 constraints of both modes, synthesis for both kits, the fixed outline, grid, scan, placement, routing to a GDS free of
-DRC, open and antenna violations, setup and hold at every corner in both modes, the clock-pin slew, the diodes on
-clock nets (one at most on a net), the hand-off views, the memory and clock map, and the own checks other than
-`clock` (scan shift through all eight chains, the four-state reset check, the floorplan and scan targets on the final
-layout, the Gray pointer spread, the feed points, the build and figure comparisons, `clock-diodes`).
+DRC, open and antenna violations, setup and hold at every corner in both modes, core clock insertion and skew at every
+corner, the clock-pin slew, the hand-off views, the memory and clock map, and the own checks other than `clock-diodes`
+(scan shift through all eight chains, the four-state reset check, the floorplan and scan targets on the final layout,
+the Gray pointer spread, the feed points, the build and figure comparisons, `clock`).
 
 Open, each in signoff/pending with its attempts:
 
-* Core clock insertion 3.792 ns and skew 0.841 ns at ss on signoff-13's layout, from the trunk net that the
-  detailed route took round. Its best figures this round are 3.269 and 0.462 ns (route-19).
-* Slew: 17 pins at ss on that trunk net and on one signal net with 11 diodes. The repair after routing took route-17's
-  11 pins to 0 with every clock wire unchanged (eco-8), and signoff-13's 13 signal pins (eco-10), but it cannot touch
-  the clock net.
-* The record: power 86.5 mW against signoff-11's 84.1 mW, not renewed because the run missed its targets.
+* Slew: 18 pins at ss and 3 at tt on a few signal nets that the detailed route took round. The repair after routing,
+  which holds every clock wire, did not converge on signoff-14's database (920 router violations after 64 iterations
+  on 634 rerouted nets), so the routing stage's database is final.
+* Two antenna diodes on one clock branch, `clock_branch_k_9_out`, which drives five distant clock gates.
+* The record: power 86.35 mW against signoff-11's 84.1 mW, not renewed because the run missed its targets.
 * The SRAMs have a typical Liberty view only, so every timing and power figure that involves them is an estimate.
 
-The records in runs/ (*Two-sided latency balance*, *Detours at the copy banks' edges*, *Repair after routing keeps
-the clock wires*, *One antenna diode per clock net*, *Whole run of the fifth round*, and those of the earlier
-rounds) give the causes and the figures before and after, and runs/index.rst lists every run.
+The first engineering change, register 13 `FC_ERRORS` (*plrx interface specification*), has its specification,
+model, cases, RTL patch, patched synthesis for both kits and patched testbench in eco/ and signoff/plrx_eco1.toml. The
+ECO on the routed database is not yet part of `make signoff` (runs/ says how far it went).
+
+The records in runs/ (*Clock trunk with one far end per net*, *Whole run of the sixth round*, *FC_ERRORS patch of the
+first engineering change*, *FC_ERRORS bench of the first engineering change*, and those of the earlier rounds) give the
+causes and the figures before and after, and runs/index.rst lists every run.
 
 ## RTL freeze
 
@@ -109,6 +105,9 @@ only in the wrappers, and runs the four-state reset check and the scan shift sim
 | `make trunk`, `make cts` | the clock tree of `clk` built by script, then the tree of `fe_clk`, the latency balance and timing repair |
 | `make route`, `make eco`, `make final` | routing with its repairs (a first and a second session, then up to three repair rounds, the last of which routes in detail), the repair after routing on extracted parasitics with every clock wire held, and the final database and GDS: the repair's when sign-off's routing, DRC and LVS pass on it and no figure is worse against its target, else the routing stage's (`build/plrx/logs/final.log` says which and why) |
 | `make eco-test` | the clock wire comparison of the repair after routing, seen to fail on a routed database with one clock segment removed |
+| `make trunk-test` | the trunk stage's stops, seen to fail on the trunk of an earlier release run, and the routed-length stop on a database given as `TRUNK_ROUTED` |
+| `make eco-rtl`, `make eco-synth` | plrx_eco1: the RTL patch applied to a copy under build/eco1/rtl (rtl/ checked unchanged), and that copy synthesized for both kits |
+| `make eco-bench`, `make eco-gatesim` | plrx_eco1: the patched testbench's 17 runs on the patched RTL, and both patched netlists in gate simulation |
 | `make views` | the hand-off views in build/plrx/views/ |
 | `make clock-check`, `make gray-check` | clock insertion and skew at every corner, and the Gray pointer spread, on the final layout |
 | `make signoff` | every stage from a clean checkout, both sign-off runs and the project's own checks; it ends with each level's verdict line and the own checks' result; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
