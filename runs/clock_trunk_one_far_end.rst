@@ -165,6 +165,16 @@ times, naming the net. On signoff-13's routed database it stops:
    FLOW FAIL: trunk nets routed over 1.25 times their planned length:
    clock_trunk_e_out: 3885 um routed on 1960 um planned (1.98 times)
 
-The grid rows that hold the SRAMs' top edges now keep their full capacity
-from the first global route of every session, and the second global route on
-congestion is gone.
+In route-23 and in signoff-14's route-24 every trunk net came out within 1.01
+times its plan (record *Whole run of the sixth round*), so the stop did not
+trip, and the trunk nets were not routed in a session of their own or held as
+special wires.
+
+The second global route on congestion is gone. Its region adjustment of 0 at
+the SRAM top-edge rows wrapped the router's capacities (964 GRT-0114 underflow
+warnings, and 31,976,562 met2 tracks after derating against 456,872 without
+it), and an adjustment of 0.1, or a region over the free part of the row
+alone, gave the same. signoff-13's clean third route rested on those wrapped
+capacities. Whether they also sent ``clock_trunk_e_out`` round in its detailed
+route was not traced. route-23 and route-24 ended every whole global route
+without overflow and without the adjustment.
