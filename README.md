@@ -91,10 +91,11 @@ repository: the flow makes its run-time copies under build/.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's self-checks, regenerates the cases and
 compares them with the committed ones, runs the bench, coverage and mutants through `signoff`, runs the SRAM wrapper
-comparison, takes the design through synthesis, floorplan and global placement with the constraint and floorplan
+comparison, runs plrx_eco1's patched bench on the patched RTL, takes the design through synthesis, floorplan and global placement with the constraint and floorplan
 checks, synthesizes the IHP reference, runs `signoff run --early` at both levels, checks that the two builds differ
 only in the wrappers, and runs the four-state reset check and the scan shift simulation. It ends with a line
-`N passed, M failed` and takes about 12 minutes with 8 threads (699 s in a clean clone on this machine at 78512f7, beside other runs).
+`N passed, M failed` and takes about 13 minutes with 8 threads (13 of 13 passed in 788 s in a clean clone with an empty
+HOME on this machine at ab48a92, beside other runs).
 
 | command | result |
 | --- | --- |
