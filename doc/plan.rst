@@ -1102,3 +1102,40 @@ transfer, so that RTL and both netlists can be compared transfer by transfer.
 The sustained workload also prints ``FIGURE demap_cycles``, ``FIGURE
 decode_cycles`` (read from ``DEMAP_MAX`` and ``DECODE_MAX``) and ``FIGURE
 latency_cycles``.
+
+Engineering change after release
+--------------------------------
+
+The first change to the routed block is functional, and it is made as an ECO
+on the routed database, so that rtl/ and flow/ stay as they are and ``make``
+still builds the base. Register 13 becomes ``FC_ERRORS`` (*plrx interface
+specification*, sections Frame control and Commands and registers). The
+configuration is called plrx_eco1 and has its own sign-off file with the same
+limits.
+
+The base is the final database that ``make`` builds at commit a28f37c, where
+the clock work of the sixth round ends (record *Whole run of the sixth
+round*). The block was not released from it, so the ECO's documents name that
+commit rather than a release. The change itself is a set of diffs in eco/ to
+the frame-control decoder (the parity flag, held beside the word at its
+output), the output stage (the word's second byte), the configuration handler
+(the counter and the readback select) and the top level, which joins them.
+``make eco-rtl`` applies the diffs to a copy under build/eco1/rtl and checks
+rtl/ against the hashes of the freeze, and ``make eco-synth`` synthesizes the
+copy with the same script for both kits. The testbench change is a diff in
+eco/ as well, applied to a copy of tb/.
+
+The status byte stays as it is. It is put together at the demapper's close
+and carried through the combiner, the Viterbi decoder and the traceback, and a
+bit taken from the decoder's flag at the output could land on another frame's
+status byte.
+
+The ECO stage takes the fan-in cones of the new and changed registers from the
+patched netlist into the base database and places the new cells in free rows
+beside the three units, with every other cell locked. The counter's flops get
+a clkbuf_8 leaf of their own on the ungated feed, since a leaf of 12 registers
+has no slew to spare at tt. The new flops are spread over the nearby ``clk``
+scan chains, so that the chains still differ by at most two. Only the changed
+nets are routed, every clock wire is held and compared as in the repair after
+routing, and the ``[frozen]`` table of plrx_eco1 lists the new cells, the leaf
+and the chain links as its exceptions.
