@@ -1061,3 +1061,13 @@ global route of the placed cells.
      - 0 DRC, LVS clean, 0 antenna nets, 0 opens; 18 slew pins at ss and 3 at tt on signal nets, 0 at ff; clock-pin slew 121.42 ps at tt; insertion 3.225/1.833/1.233 ns and skew 0.559/0.354/0.242 ns at ss/tt/ff (``make clock-check``); 11 diodes on 10 clock nets, 2 on one; SIGNOFF OPEN (electrical, record); own check clock-diodes failed; 86.35 mW
      - 628,695 (52.29%)
      - *Whole run of the sixth round*
+   * - eco-13
+     - a28f37c with no repair margin (trial on route-24, not committed, 6 threads)
+     - repair after routing of the design rules alone, slew and capacitance margin 0
+     -
+     -
+     -
+     -
+     - 4 buffers in 9 nets, 12 nets routed again; DRT-1231 at ``u_combiner.read_row[0]_reg``, then 16,480 violations falling to 47 in seven iterations and no further; stopped
+     -
+     - *Whole run of the sixth round*

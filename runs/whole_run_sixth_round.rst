@@ -92,7 +92,13 @@ nets, and then stayed at 920 violations (804 shorts and 109 spacing, mostly on
 met3) to its 64th iteration. Sign-off's routing, DRC and LVS failed on it, so
 the final choice kept route.odb. A repair of the design rules alone (eco-12,
 stopped) made the same 44 buffers, so the timing repair was not what widened
-it.
+it. A repair with no slew and capacitance margin (eco-13, trial, since the
+stage works on extracted parasitics) made only 4 buffers in 9 nets and routed
+12 nets again. Its route stopped on the same DRT-1231 at
+``u_combiner.read_row[0]_reg``, and after the nets at that cell lost their
+wires it fell from 16,480 violations to 47 in seven iterations and stayed
+there, so it was stopped. Both repairs stall at a cell whose pins the held
+clock wires leave no access to. That was not traced further.
 
 Diodes on clock nets
 --------------------
