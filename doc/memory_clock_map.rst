@@ -15,13 +15,17 @@ the SRAM pin, along the two axes.
 
 .. include:: generated/memory_map.rst
 
-``clk`` enters on the south edge close to the south-west corner, where two
-trunk repeaters sit at the pin. ``clock_trunk_w`` drives the line north to
-``clock_trunk_d`` below the bin memory, and ``clock_trunk_e`` the line east to
-``clock_trunk_b`` in the combiner channel and ``clock_trunk_c`` east of the
-bank column gap. b feeds ``clock_trunk_f`` north of the bank group, and c feeds
-``clock_trunk_h`` in the ACS array and ``clock_trunk_k`` beside the
-configuration handler. Each trunk repeater drives a few branch buffers placed beside
+``clk`` enters on the south edge close to the south-west corner, where three
+trunk repeaters sit at the pin. ``clock_trunk_w`` drives the line north up the
+west edge to ``clock_trunk_d`` below the bin memory. ``clock_trunk_m`` drives
+the line east along the strip below the lower copy banks and up their column
+gap to ``clock_trunk_b``, which feeds the combiner channel and, through the
+gaps, ``clock_trunk_f`` north of the bank group. ``clock_trunk_e`` drives the
+line along the same strip to ``clock_trunk_ch`` and ``clock_trunk_ck``, side by
+side at copy bank 3's south-east corner. ch feeds ``clock_trunk_h`` in the ACS
+array and ck feeds ``clock_trunk_k`` beside the configuration handler. Every
+trunk net has one far end.
+Each trunk repeater drives a few branch buffers placed beside
 it, and each branch buffer drives a set of feeds. A feed is either a clock gate
 of the RTL or a tap for ungated registers, and a gate whose registers are too
 many or too far apart for one feed is cloned (``<gate>_clone<n>``), one copy

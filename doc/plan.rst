@@ -808,6 +808,11 @@ carries two or more. Every such diode is also listed, with the piece that
 needs it, in *plrx memory and clock map*. On route-13's database the check
 fails, with 22 of its 33 clock nets carrying two or more diodes (28 on
 ``clock_branch_a_2_out``), and on route-17's it passes with 6 diodes on 6 nets.
+In signoff-14 it fails on ``clock_branch_k_9_out``, which drives five clock
+gates spread over 260 by 240 um and carries two diodes, one for each of two
+met3 pieces that reach a gate before the driver. A branch with several far
+gates can need more than one diode even with every feed within its reach, and
+such branches still have to be split.
 
 Floorplan
 ---------
