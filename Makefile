@@ -369,11 +369,13 @@ $(P)/eco.gds: $(P)/eco.odb flow/plrx/gds.py
 	$(PYTHON_EXE) flow/plrx/gds.py $(P)/eco.def $@
 
 # trunk stops seen to fail on the trunk of cts-27, and the routed-length stop on a database given as TRUNK_ROUTED
-trunk-test: $(P)/place.odb
+trunk-test:
+	@$(call need,trunk-test,$(P)/place.odb)
 	bash tests/trunk/run.sh $(P)/place.odb $(TRUNK_ROUTED)
 
 # clock wire comparison seen to fail on a routed database with one clock net altered
-eco-test: $(P)/route.odb
+eco-test:
+	@$(call need,eco-test,$(P)/route.odb)
 	bash tests/eco/run.sh $(P)/route.odb clk
 
 # final database and GDS
@@ -494,7 +496,7 @@ signoff: all final views
 	echo "make signoff: own checks passed"
 
 # files that a target reads from a finished build, $(call need,TARGET,FILES)
-# The pictures and the map take no stage as a prerequisite. The stamps from the floorplan on hash THREADS among their
+# The pictures, the map and the two tests on a built database take no stage as a prerequisite. The stamps from the floorplan on hash THREADS among their
 # settings, so a stage prerequisite would rerun the floorplan and every later stage at another THREADS than the build's.
 define need
 for f in $(2); do [ -f "$$f" ] || { echo "make $(1) reads $$f, which is missing: it reads a finished build and runs no stage" >&2; exit 1; }; done
