@@ -68,7 +68,7 @@ Open, each in signoff/pending with its attempts:
 
 The first engineering change, register 13 `FC_ERRORS` (*plrx interface specification*), has its specification,
 model, cases, RTL patch, patched synthesis for both kits and patched testbench in eco/ and signoff/plrx_eco1.toml. The
-ECO on the routed database is not yet part of `make signoff` (runs/ says how far it went).
+ECO stage on the routed database has not landed, so plrx_eco1 has no layout yet and `make signoff` does not build it.
 
 The records in runs/ (*Clock trunk with one far end per net*, *Whole run of the sixth round*, *FC_ERRORS patch of the
 first engineering change*, *FC_ERRORS bench of the first engineering change*, and those of the earlier rounds) give the
