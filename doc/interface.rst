@@ -15,6 +15,8 @@ Ports
 
 Every port is registered at the boundary. There is no combinational path from
 an input port to an output port, and every ``ready`` is a register output.
+Each clock must stay within 0.5% of its rated frequency. The two clocks may
+have any phase to each other and may drift against each other.
 
 .. list-table::
    :header-rows: 1
@@ -146,9 +148,13 @@ Bins, symbols and frames
 
 A symbol is 84 bins, sent in carrier order 0 to 83. The front end sends at most
 one bin per ``fe_clk`` cycle and one symbol per 8.56 us (685 core cycles) in
-operation. The frame mark has a meaning on two carriers only. ``M`` on carrier
-0 starts a frame, and ``M`` on carrier 83 marks the last symbol of a frame. On
-other carriers it is ignored.
+operation. The 685-cycle spacing applies to complete symbols. Bins of
+incomplete symbols and dropped bins may come at one per ``fe_clk`` cycle, and
+the block holds the front end back with ``bin_ready`` while it catches up.
+
+The frame mark has a meaning on two carriers only. ``M`` on carrier 0 starts a
+frame, and ``M`` on carrier 83 marks the last symbol of a frame. On other
+carriers it is ignored.
 
 A frame is a sequence of symbols numbered from 0:
 
@@ -180,8 +186,11 @@ whether a frame is open. Each bin taken from the input queue is handled by the
 first rule that applies:
 
 1. ``k`` = 0 and ``M`` = 1: a new frame starts. An open frame is closed as
-   aborted first (a partial symbol of it is discarded). The frame's settings
-   are taken from the committed registers at this point.
+   aborted as soon as the bin reaches the head of the queue (a partial symbol
+   of it is discarded), and the bin is taken later, once that close has been
+   handed on. ``ABORTS`` counts the close when it happens, so a readback can
+   show it before ``FRAMES`` counts the start. The new frame's settings are
+   taken from the committed registers when the bin is taken.
 2. ``k`` = 0 while ``e`` is not 0: the partial symbol is discarded, the open
    frame is closed as aborted, and no frame is open afterwards. The bin is then
    dropped.
@@ -274,7 +283,7 @@ from 0) carries copy ``n mod 4``. Copy ``c`` places coded position ``p`` at slot
 which is the DBPSK table's slot moved on by 21c carriers, and the block combines the four copies as
 ``clamp(copy0 + copy1 + copy2 + copy3, -127, 127)`` for each position. A ROBO
 frame ends on the last copy of a block. Copies of an incomplete block at the
-frame's end are discarded and set the status bit ``robo_partial``.
+frame's end are discarded (see ``robo_partial`` in the status byte).
 
 Convolutional code and depuncturing
 -----------------------------------
@@ -432,7 +441,8 @@ Output stream
      - one or more bins were dropped while the frame was open
    * - 2
      - ``robo_partial``
-     - copies of an incomplete ROBO block were discarded at the end
+     - complete copies of an incomplete ROBO block were discarded at the end
+       (a partial symbol alone does not set it)
    * - 3
      - reserved
      - always 0
@@ -453,7 +463,9 @@ these rules, and is otherwise free:
 
 Bytes of different tags may interleave at any byte. The block gives readback
 bytes priority over frame-control bytes, and those priority over payload and
-status bytes.
+status bytes. Priority applies as bytes enter the output stage, which holds two
+bytes, so up to two bytes of other tags can leave ahead of a waiting readback
+byte.
 
 Commands and registers
 ----------------------
@@ -490,11 +502,12 @@ its bytes, so a counter is never torn between its low and high byte. That cycle
 is the one in which the byte ahead of the register's low byte (the byte ``n``,
 or the high byte of the register before) is handed to the output stage, so the
 registers of one packet are read in different cycles. While ``dec_ready`` stays
-high from the cycle that takes the read header on, register ``a`` + ``i`` is
-read 4 + 2i cycles after that cycle. A register read in a cycle shows the
-updates of all earlier cycles, and an update in the same cycle appears only in
-a later readback. Only registers 8 to 13 can change during a packet, since no
-command word is taken until it has been handed on. ``FRAMES`` counts a start
+high from the cycle ``h`` that takes the read header on, byte ``j`` of the
+packet (byte 0 is ``a``) leaves at ``dec_`` in cycle ``h`` + 4 + ``j``, and
+register ``a`` + ``i`` is read in cycle ``h`` + 4 + 2i. A register read in a
+cycle shows the updates of all earlier cycles, and an update in the same cycle
+appears only in a later readback. Only registers 8 to 13 can change during a
+packet, since no command word is taken until it has been handed on. ``FRAMES`` counts a start
 bin, and ``DROPPED`` a dropped bin, in the cycle after the one in which the bin
 is taken from the input queue. For example, a read header 0x2A03 taken in cycle
 ``h`` reads ``FRAMES`` in cycle ``h`` + 8. A start bin taken from the queue in
@@ -588,14 +601,22 @@ payload symbol (or ROBO block) enters the Viterbi decoder to the one in which
 the decisions of its last trellis step are written, both included. Symbols
 that are discarded are not counted.
 
+Both times start and end at internal events, so their values cannot be
+predicted from the ports. ``DEMAP_MAX`` and ``DECODE_MAX`` read 0 until the
+first counted symbol and never decrease. In the workload under Performance
+they stay under its limits. Otherwise their values depend on internal timing.
+
 Performance
 -----------
 
-The block decodes DQPSK at rate 3/4 on all carriers, one symbol per 685 core
-cycles, without end. In that workload the demapper time stays under 100 cycles
-and the decoder time under 200. The bench also measures the latency of each
-frame, the number of rising ``clk`` edges from the ``fe_clk`` edge that takes
-the frame's last bin to the ``clk`` edge that moves its last payload byte.
+The block decodes DQPSK at rate 3/4 on all carriers without end, with each
+symbol's 84 bins back to back, one per ``fe_clk`` cycle, and symbols starting
+685 core cycles apart. In that workload the demapper time stays under 100 cycles
+and the decoder time under 200. The demapper time runs from carrier 0 to the
+symbol's last value, so bins spread over the symbol period give a longer time.
+The bench also measures the latency of each frame, the number of rising
+``clk`` edges from the ``fe_clk`` edge that takes the frame's last bin to the
+``clk`` edge that moves its last payload byte.
 
 Back-pressure
 -------------
@@ -622,14 +643,18 @@ between its clock edges.
      - ``bin_`` port
      - core
    * - ``rst_n`` low
-     - ``bin_ready`` falls at the third ``fe_clk`` edge after ``rst_n`` falls.
-       Bins taken up to that edge are discarded.
+     - ``bin_ready`` falls at the third ``fe_clk`` edge after ``rst_n`` falls
+       (or the fourth, see below). Bins taken up to and including that edge
+       are discarded.
      - Every core register returns to its reset value, and the input queue is
        emptied. ``cmd_ready`` and ``dec_valid`` are low from the fall of
        ``rst_n`` until the core leaves reset.
    * - ``fe_rst_n`` low
      - ``bin_ready`` falls at the third ``fe_clk`` edge after ``fe_rst_n``
-       falls. Bins taken up to that edge are discarded.
+       falls (or the fourth, see below), and the bin taken on that edge is
+       discarded. Bins taken on the edges before it are handled as usual if
+       the core takes them from the queue before the reset reaches it, and are
+       discarded with the queue otherwise.
      - The input queue is emptied, a partial symbol is discarded and an open
        frame is closed as aborted. Everything else carries on, registers,
        pending output and frames already closed included. The next frame
@@ -642,6 +667,18 @@ between its clock edges.
      - as above
      - no change
 
+The third edge holds when the fall is sampled at the first ``fe_clk`` edge
+after it. When the fall comes too close before that edge to be sampled there,
+each row above applies one edge later, so ``bin_ready`` falls at the fourth
+edge and the bin taken on it is discarded. No data is lost or corrupted either
+way.
+
+Bins that the core still takes after a front-end reset falls give the outcome
+of a reset that fell up to two ``fe_clk`` edges later. For example, a start bin
+taken on the second edge after the fall can open a frame that the same reset
+then closes as aborted. That frame sends a status byte and is counted in
+``FRAMES`` and ``ABORTS``, and every later frame number is one higher.
+
 A bin, command or byte offered in the first cycle after a reset ends waits for
 ``ready`` and is then taken normally. No port takes a transfer while the logic
 behind it is in reset.
@@ -650,8 +687,12 @@ Test mode
 ---------
 
 ``scan_mode`` and ``scan_en`` are 0 in operation. With ``scan_mode`` at 1 the
-reset synchronizers are bypassed, so ``rst_n`` and ``fe_rst_n`` reset the logic
-directly. ``scan_en`` shifts the scan chains and enables every clock gate. The
-chains are inserted in layout. Before insertion ``scan_out`` is 0, and after
+reset synchronizers are bypassed. ``rst_n`` resets the core at once and reaches
+``bin_ready`` as in operation, at the third ``fe_clk`` edge. The front-end side
+of the input queue has no asynchronous reset, so ``fe_rst_n`` acts there at the
+next ``fe_clk`` edge. ``bin_ready`` falls at that edge, and the bin taken on it
+is discarded. With ``fe_clk`` stopped, ``bin_ready`` keeps its value.
+``scan_en`` shifts the scan chains and enables every clock gate. The chains
+are inserted in layout. Before insertion ``scan_out`` is 0, and after
 it each bit shows the last register of its chain, in operation too, so its
 value there carries no meaning and may be unknown after a reset.

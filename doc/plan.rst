@@ -260,8 +260,8 @@ symbol from the queue, and ``close_ready`` before it closes a frame. A close
 of a frame whose frame-control values were all sent also waits for
 ``fc_idle``, so the frame-control word is with the output stage before the
 status byte can follow it. A close
-always follows the frame's last values. The combiner discards an incomplete
-ROBO block at a close and sets ``robo_partial``.
+always follows the frame's last values. At a close the combiner discards the
+complete copies of an incomplete ROBO block and sets ``robo_partial``.
 
 .. list-table:: ``u_combiner`` to ``u_viterbi``
    :header-rows: 1
@@ -403,9 +403,9 @@ asynchronously at a core reset), and drives ``frontend_reset`` from
 it, and neither side ever reads a pointer that jumps. ``bin_ready`` rises again
 only when the write side sees ``read_busy`` fall, after both pointers are 0.
 The round trip is two synchronizers each way, about 6 ``fe_clk`` and 6 ``clk``
-cycles, well inside the 400 ns minimum reset length. A core reset leaves the
-write side taking bins for two ``fe_clk`` edges, and those bins are discarded
-with the queue.
+cycles, well inside the 400 ns minimum reset length. After a core reset
+falls, the write side takes bins up to and including the ``fe_clk`` edge at
+which ``bin_ready`` falls, and those bins are discarded with the queue.
 
 .. list-table:: ``u_bin_fifo`` registers on the crossing
    :header-rows: 1

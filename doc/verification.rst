@@ -256,7 +256,12 @@ Besides the byte streams, the bench checks at the ports:
   is taken;
 * no ``bin_`` transfer after the third ``fe_clk`` edge after either reset falls
   until the handshake after its release, and no ``cmd_`` transfer while
-  ``rst_n`` is low;
+  ``rst_n`` is low. The specification also allows the fourth edge when the fall
+  comes too close before the first edge to be sampled there. The bench holds
+  the design to the third edge. It moves a reset edge that falls exactly on a
+  rising ``fe_clk`` edge 0.25 ns later, so that the first edge samples the
+  fall in the RTL and in the netlists as simulated here. A simulation with
+  delays on the reset paths would need the check to accept either edge;
 * ``bin_ready`` rises within 16 ``fe_clk`` cycles and ``cmd_ready`` within 4
   ``clk`` cycles of the release, when nothing else holds them;
 * ``cmd_ready`` is high by the cycle in which the last byte of a readback
