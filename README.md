@@ -94,8 +94,8 @@ compares them with the committed ones, runs the bench, coverage and mutants thro
 comparison, runs plrx_eco1's patched bench on the patched RTL, takes the design through synthesis, floorplan and global placement with the constraint and floorplan
 checks, synthesizes the IHP reference, runs `signoff run --early` at both levels, checks that the two builds differ
 only in the wrappers, and runs the four-state reset check and the scan shift simulation. It ends with a line
-`N passed, M failed` and takes about 13 minutes with 8 threads (13 of 13 passed in 742 s in a clean clone with an empty
-HOME on this machine at 4d8b572, beside other runs).
+`N passed, M failed` and takes about 13 minutes with 8 threads (13 of 13 passed in 834 s in a clean clone with an empty
+HOME on this machine at 4866859).
 
 | command | result |
 | --- | --- |
